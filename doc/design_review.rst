@@ -1,0 +1,96 @@
+Emblica-LPM design review
+=========================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. They worked concrete cases through it and reported
+the faults below, each with its failing case. Every fix is in the
+specification (Emblica-LPM plan and Emblica-LPM interface). No test or run has
+been made yet, so every check in the last column is planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Keys reach slice 3 in every cycle and software reads back one S2 row of
+       slice 3. The readback took an acceptance slot, so one lookup was lost
+       with no table write, and ``lost_slots`` credited it and hid the loss.
+     - high
+     - A readback never drops ``key_ready``. It uses the first cycle with no
+       key offered to its slice and waits while keys come in every cycle.
+       ``lost_slots`` credits table writes only.
+     - workload (readbacks in the gaps, ``lost_slots`` = 0) and update_load
+       (the readback waits), planned
+   * - R2
+     - With one 4-way bucket per key, 256 random keys (a quarter of 1,024)
+       overflow a bucket with about 60% probability, and five S3 keys built
+       to one index fail at any load.
+     - high
+     - SRAM a and SRAM b are indexed by different hashes, the builder moves
+       entries between a key's two rows, reaches 80% for random keys and
+       refuses a key it cannot place.
+     - stage_load, planned
+   * - R3
+     - With ::/0 to D and 2000::/4 to B, adding 1000::/4 to C rewrites the
+       root bitmap row and a result word. Between the two writes 2001:db8::1
+       returns C or D instead of B, and nothing points to the root.
+     - high
+     - A ``root`` register in each slice, written in one slot. A new root
+       trie is built in spare rows and switched in.
+     - root_swap, planned
+   * - R4
+     - A key in the first cycle after ``rst_n`` reads unwritten SRAMs. In
+       four-state simulation the result, the parity flag and ``irq`` are X,
+       and in silicon random rows give false hits. A scan test leaves the
+       SRAMs the same way.
+     - high
+     - Lookup enable in ``root``, cleared by ``rst_n``. While it is 0 keys
+       are accepted, no SRAM is read, results have hit 0 and no parity error
+       is reported.
+     - reset_core and the four-state reset simulation, planned
+   * - R5
+     - A north-row result travels at least 160 um to the south edge, and the
+       469 ps output budget also carries the launching register's latency. An
+       estimate at SS came to 483 ps.
+     - medium
+     - Result registers in the south strip next to the pins (latency 11 of
+       13), the key budget derived again for 175 um with the capture
+       latency, and insertion delay checked by the skew script.
+     - placed and routed timing of the top's ``key`` and ``res`` ports at SS,
+       planned
+   * - R6
+     - A bitmap fill while keys arrive in every cycle had one slot for 256
+       row writes, so writes and lookups contended for the SRAM port.
+     - medium
+     - A fill is 256 ordinary row writes, each with its own slot, and
+       ``lost_slots`` credits each one.
+     - update_load (fill under full load, ``lost_slots`` = 0), planned
+   * - R7
+     - The 1,242 SRAM inputs of a slice need 63 ps from the clock at FF and
+       are driven straight from registers. Padding each pin would cost 2,300
+       to 3,500 cells in the 8 um channels.
+     - medium
+     - Hold delay once per bus bit ahead of the fan-out, with about 600 hold
+       cells in the slice's budget.
+     - FF hold after clock-tree synthesis on the slice, with the hold cell
+       count, planned
+   * - R8
+     - The top's ``clk`` flip-flops (768 counter bits, 277 bus stage bits and
+       the result registers, about 1,400) exceed 1,000 in one chain.
+     - medium
+     - Two ``clk`` chains and one ``aclk`` chain at the top, 19 scan ports
+       in all.
+     - scan shift simulation with chain lengths, planned
+   * - R9
+     - With 1 um macro halos a narrow slice of 189 x 100 um leaves about
+       5,100 um2 for 3,300 um2 of cells (64%), above 56%.
+     - medium
+     - Slices of 195 x 105 um (49.4%) and 189 x 105 um in the narrow revision
+       (54.6%), a flatter 150 x 30 um keep-out and a 40 um strip, so the top
+       is about 826 x 272 um.
+     - utilisation script on both placed slices, planned
