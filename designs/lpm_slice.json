@@ -1,0 +1,41 @@
+{
+  "top": "lpm_slice",
+  "files": [
+    "rtl/lpm_clock_gate.sv",
+    "rtl/lpm_sram_256x128.sv",
+    "rtl/lpm_key_input.sv",
+    "rtl/lpm_table_port.sv",
+    "rtl/lpm_hash_stage.sv",
+    "rtl/lpm_trie_stage.sv",
+    "rtl/lpm_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 0.909, "target_ns": 0.909}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "lpm_tb",
+    "files": [
+      "rtl/lpm_axi_slave.sv",
+      "rtl/lpm_regs.sv",
+      "rtl/lpm_update_engine.sv",
+      "rtl/lpm_readback.sv",
+      "rtl/lpm_error_log.sv",
+      "rtl/lpm_counters.sv",
+      "rtl/lpm_result_regs.sv",
+      "rtl/lpm_top.sv",
+      "tb/lpm_tb_pkg.sv",
+      "tb/lpm_tb.sv"
+    ],
+    "inc": [],
+    "data": ["tests/cases"],
+    "instance": "dut.u_slice0",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/lpm_model.py",
+  "macros": ["fakeram_256x128"],
+  "platform": "asap7",
+  "flow": {"config": "flow/lpm_slice/config.mk", "sdc": ["constraints/lpm_slice.func.sdc"]},
+  "goal": {"figure": "cells", "claimed": null},
+  "lineage": {"kind": "own", "documents": ["Scalable architecture for 135 GBPS IPv6 lookup on FPGA (abstract)"]}
+}
