@@ -1,0 +1,133 @@
+// Parity error log of the eight slices.
+module lpm_error_log (
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            aclk_up,
+  input  logic [7:0]      err_valid,
+  input  logic [7:0][3:0] err_target,
+  input  logic [7:0][7:0] err_row,
+  input  logic            clear_toggle,
+  input  logic            clear_first,
+  input  logic [7:0]      clear_mask,
+  output logic            clear_seen,
+  output logic [31:0]     first,
+  output logic [15:0]     count,
+  output logic [7:0]      sticky,
+  output logic            report_event
+);
+
+  logic            rst_q;
+  logic [7:0]      report_q;
+  logic [7:0][3:0] target_q;
+  logic [7:0][7:0] row_q;
+  logic            clear;
+  logic            clear_count;
+  logic [7:0]      clear_bits;
+  logic            any_report;
+  logic [2:0]      lowest;
+  logic [3:0]      reports;
+  logic [16:0]     count_sum;
+  logic            first_valid;
+  logic [2:0]      first_slice;
+  logic [3:0]      first_target;
+  logic [7:0]      first_row;
+  logic            report_last;
+
+  always_ff @(posedge clk) begin
+    rst_q <= rst_n;
+  end
+
+  // INPUT REGISTERS
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      report_q <= '0;
+    end else begin
+      report_q <= err_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    target_q <= err_target;
+    row_q <= err_row;
+  end
+
+  // CLEAR REQUEST
+  // The toggle is followed on every edge, so a change is seen exactly once. A change made by the
+  // AXI reset itself is dropped while aclk_up is low. The clear is registered before it acts to
+  // keep the crossing short, and it still acts before the B response.
+  always_ff @(posedge clk) begin
+    clear_seen <= clear_toggle;
+  end
+
+  assign clear = (clear_toggle ^ clear_seen) & aclk_up;
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      clear_count <= 1'b0;
+      clear_bits <= '0;
+    end else begin
+      clear_count <= clear & clear_first;
+      clear_bits <= clear_mask & {8{clear}};
+    end
+  end
+
+  // LOWEST REPORTING SLICE
+  always_comb begin
+    lowest = 3'd0;
+    for (int i = 7; i >= 0; i--) begin
+      if (report_q[i]) begin
+        lowest = 3'(i);
+      end
+    end
+  end
+
+  assign any_report = |report_q;
+
+  always_comb begin
+    reports = 4'd0;
+    for (int i = 0; i < 8; i++) begin
+      reports = reports + {3'd0, report_q[i]};
+    end
+  end
+
+  assign count_sum = {1'b0, clear_count ? 16'd0 : count} + {13'd0, reports};
+
+  // LOG
+  // A report at the edge of a clear is kept, after the clear.
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      first_valid <= 1'b0;
+      first_slice <= '0;
+      first_target <= '0;
+      first_row <= '0;
+      count <= '0;
+      sticky <= '0;
+    end else begin
+      if (any_report && (!first_valid || clear_count)) begin
+        first_valid <= 1'b1;
+        first_slice <= lowest;
+        first_target <= target_q[lowest];
+        first_row <= row_q[lowest];
+      end else if (clear_count) begin
+        first_valid <= 1'b0;
+      end
+      count <= count_sum[16] ? 16'hffff : count_sum[15:0];
+      sticky <= (sticky & ~clear_bits) | report_q;
+    end
+  end
+
+  assign first = {first_valid, 12'd0, first_slice, 4'd0, first_target, first_row};
+
+  // EVENT TO THE AXI SIDE
+  // Held for two clk cycles so that an aclk edge always samples it.
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      report_last <= 1'b0;
+    end else begin
+      report_last <= any_report;
+    end
+  end
+
+  assign report_event = any_report | report_last;
+
+endmodule

@@ -1,0 +1,150 @@
+// Table update engine driving the broadcast bus to the slices.
+module lpm_update_engine (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         aclk_up,
+  input  logic         cmd_toggle,
+  input  logic         cmd_op,
+  input  logic         cmd_fill,
+  input  logic [3:0]   cmd_target,
+  input  logic [7:0]   cmd_row,
+  input  logic [2:0]   cmd_slice,
+  input  logic [255:0] cmd_data,
+  output logic         cmd_seen,
+  output logic         busy,
+  output logic         readback_valid,
+  output logic         done_event,
+  output logic         upd_valid,
+  output logic         upd_op,
+  output logic [3:0]   upd_target,
+  output logic [7:0]   upd_row,
+  output logic [255:0] upd_data,
+  output logic [7:0]   upd_sel,
+  input  logic         captured,
+  output logic         copy_start,
+  input  logic         copy_done
+);
+
+  // A write is done at the RES write, 12 edges after it leaves this register (two bus registers,
+  // the slot edge and nine pipeline cycles). The next operation leaves on that edge.
+  localparam logic [3:0] WRITE_WAIT = 4'd11;
+  localparam logic [3:0] TARGET_ROOT = 4'd8;
+
+  typedef enum logic [1:0] {
+    IDLE,
+    WRITE,
+    READBACK,
+    COPY
+  } state_t;
+
+  state_t      state;
+  logic        rst_q;
+  logic        complete;
+  logic        done_pulse;
+  logic        done_last;
+  logic        start;
+  logic        next_row;
+  logic        issue;
+  logic        last_row;
+  logic        fill_q;
+  logic [3:0]  wait_count;
+  logic        command_clk;
+
+  always_ff @(posedge clk) begin
+    rst_q <= rst_n;
+  end
+
+  // COMMAND HANDSHAKE
+  // cmd_seen follows the toggle while idle, so a change is taken as one command. It also follows
+  // it during either reset, which drops a command that the core has not taken.
+  assign start = state == IDLE && (cmd_toggle ^ cmd_seen) && aclk_up;
+
+  always_ff @(posedge clk) begin
+    if (!rst_q || !aclk_up || state == IDLE) begin
+      cmd_seen <= cmd_toggle;
+    end
+  end
+
+  assign busy = state != IDLE;
+
+  // SEQUENCE
+  assign last_row = !fill_q || upd_target == TARGET_ROOT || upd_row == 8'hff;
+  assign next_row = state == WRITE && wait_count == 4'd0 && !last_row;
+  assign issue = start || next_row;
+  assign complete = (state == WRITE && wait_count == 4'd0 && last_row) || (state == COPY && copy_done);
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      state <= IDLE;
+      upd_valid <= 1'b0;
+      readback_valid <= 1'b0;
+      copy_start <= 1'b0;
+      wait_count <= '0;
+      done_pulse <= 1'b0;
+      done_last <= 1'b0;
+    end else begin
+      upd_valid <= issue;
+      copy_start <= 1'b0;
+      done_pulse <= complete;
+      done_last <= done_pulse;
+      if (issue) begin
+        wait_count <= WRITE_WAIT;
+      end else if (wait_count != 4'd0) begin
+        wait_count <= wait_count - 4'd1;
+      end
+      case (state)
+        IDLE: begin
+          if (start) begin
+            readback_valid <= 1'b0;
+            state <= cmd_op ? READBACK : WRITE;
+          end
+        end
+        WRITE: begin
+          if (complete) begin
+            state <= IDLE;
+          end
+        end
+        READBACK: begin
+          if (captured) begin
+            copy_start <= 1'b1;
+            state <= COPY;
+          end
+        end
+        default: begin
+          if (complete) begin
+            readback_valid <= 1'b1;
+            state <= IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // Completion is held for two clk cycles so that an aclk edge always samples it. A command
+  // dropped by the core reset never completes.
+  assign done_event = done_pulse | done_last;
+
+  // BUS REGISTER
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      upd_row <= start ? (cmd_fill ? 8'd0 : cmd_row) : upd_row + 8'd1;
+    end
+  end
+
+  lpm_clock_gate u_command_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gclk        (command_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
+    upd_op <= cmd_op;
+    upd_target <= cmd_target;
+    upd_data <= cmd_data;
+    upd_sel <= cmd_op ? 8'(1) << cmd_slice : 8'd0;
+    fill_q <= cmd_fill;
+  end
+
+endmodule
