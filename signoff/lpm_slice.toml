@@ -7,8 +7,8 @@ variant = "base"
 
 [files]
 synth = "build/lpm_slice/synth/lpm_slice.v"
-def = "build/lpm_slice/$variant/final.def"
-gds = "build/lpm_slice/$variant/final.gds"
+def = "build/orfs/results/asap7/lpm_slice/$variant/6_final.def"
+gds = "build/orfs/results/asap7/lpm_slice/$variant/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
@@ -26,3 +26,65 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and chains are stitched after global placement"
+
+# PORT BUDGETS
+# The slice's share of the top's budgets, derived in the plan (Timing budget): the top's port delay, its port
+# buffer and the top wire to each slice edge count as outside.
+[[timing.port]]
+name = "key*"
+modes = ["func"]
+input_ns = [0.0, 0.560]
+output_ns = [0.0, 0.560]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "res_*"
+modes = ["func"]
+output_ns = [0.0, 0.250]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "upd_*"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "rb_word*"
+modes = ["func"]
+input_ns = [0.0, 0.470]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "rb_d*"
+modes = ["func"]
+output_ns = [0.0, 0.450]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "err_*"
+modes = ["func"]
+output_ns = [0.0, 0.450]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.650]
+output_ns = [0.0, 0.650]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10

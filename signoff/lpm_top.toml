@@ -8,17 +8,17 @@ variant = "base"
 
 [files]
 synth = "build/lpm_top/synth/lpm_top.v"
-def = "build/lpm_top/$variant/final.def"
-gds = "build/lpm_top/$variant/final.gds"
+def = "build/orfs/results/asap7/lpm_top/$variant/6_final.def"
+gds = "build/orfs/results/asap7/lpm_top/$variant/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
 
 [[macro]]
 name = "lpm_slice"
-lef = "build/lpm_slice/$variant/views/lpm_slice.lef"
-gds = "build/lpm_slice/$variant/final.gds"
-lib = { slow = "build/lpm_slice/$variant/views/lpm_slice_ss.lib", typical = "build/lpm_slice/$variant/views/lpm_slice_tt.lib", fast = "build/lpm_slice/$variant/views/lpm_slice_ff.lib" }
+lef = "build/orfs/results/asap7/lpm_slice/$variant/views/lpm_slice.lef"
+gds = "build/orfs/results/asap7/lpm_slice/$variant/6_final.gds"
+lib = { slow = "build/orfs/results/asap7/lpm_slice/$variant/views/lpm_slice_ss.lib", typical = "build/orfs/results/asap7/lpm_slice/$variant/views/lpm_slice_tt.lib", fast = "build/orfs/results/asap7/lpm_slice/$variant/views/lpm_slice_ff.lib" }
 report = "build/signoff/lpm_slice-$variant/report.json"
 
 [[mode]]
@@ -34,3 +34,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and chains are stitched after global placement"
+
+# SHIFT MODE PORT BUDGETS
+# The specification gives only the scan ports a shift budget; every other port gets the same 3 ns of the 10 ns cycle.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10

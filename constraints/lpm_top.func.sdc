@@ -1,0 +1,68 @@
+# CLOCKS
+# aclk is clk divided by two outside the block, with its rising edges on every second clk rising edge. Both come
+# from ports with their first rising edge at 0, so the two are timed as synchronous clocks.
+create_clock -name clk -period 909 -waveform {0 454.5} [get_ports clk]
+create_clock -name aclk -period 1818 -waveform {0 909} [get_ports aclk]
+set_clock_uncertainty -setup 30 [get_clocks {clk aclk}]
+set_clock_uncertainty -hold 8 [get_clocks {clk aclk}]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# TEST MODE
+# Shift has its own mode, so scan_en is held low here and the scan muxes and clock-gate test pins stay on the functional path.
+set_case_analysis 0 [get_ports scan_en]
+
+# DRIVE AND LOAD
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set axi [at_mean_arrival aclk]
+
+set clk_scan_in {}
+set clk_scan_out {}
+for {set chain 0} {$chain < 18} {incr chain} {
+  lappend clk_scan_in "scan_in\[$chain\]"
+  lappend clk_scan_out "scan_out\[$chain\]"
+}
+
+# CORE PORTS
+set core_inputs [get_ports [list key*_valid key*_prefix* key*_tag* rst_n scan_en {*}$clk_scan_in]]
+set_input_delay {*}$core -max 410 $core_inputs
+set_input_delay {*}$core -min 0 $core_inputs
+set core_outputs [get_ports [list key*_ready res* {*}$clk_scan_out]]
+set_output_delay {*}$core -max 410 $core_outputs
+set_output_delay {*}$core -min 0 $core_outputs
+
+# AXI4-LITE, INTERRUPT AND ACLK CHAIN
+set axi_inputs [get_ports -filter "direction == input" {s_axi_*}]
+set_input_delay {*}$axi -max 900 $axi_inputs
+set_input_delay {*}$axi -min 0 $axi_inputs
+set axi_outputs [get_ports -filter "direction == output" {s_axi_*}]
+set_output_delay {*}$axi -max 900 $axi_outputs
+set_output_delay {*}$axi -min 0 $axi_outputs
+set aclk_inputs [get_ports {aresetn scan_in[18]}]
+set_input_delay {*}$axi -max 410 $aclk_inputs
+set_input_delay {*}$axi -min 0 $aclk_inputs
+set aclk_outputs [get_ports {irq scan_out[18]}]
+set_output_delay {*}$axi -max 410 $aclk_outputs
+set_output_delay {*}$axi -min 0 $aclk_outputs
+
+# SCAN CHAINS
+# Chain ports reach only scan data pins, which ignore them while scan_en is low, and cross up to 800 um from the
+# east edge. They keep the shift period (10 ns: 11 clk or 6 aclk cycles) rather than being cut, so they stay bounded
+# and keep their hold check.
+set_multicycle_path -setup 11 -from [get_ports $clk_scan_in]
+set_multicycle_path -hold 10 -from [get_ports $clk_scan_in]
+set_multicycle_path -setup 11 -to [get_ports $clk_scan_out]
+set_multicycle_path -hold 10 -to [get_ports $clk_scan_out]
+set_multicycle_path -setup 6 -from [get_ports {scan_in[18]}]
+set_multicycle_path -hold 5 -from [get_ports {scan_in[18]}]
+set_multicycle_path -setup 6 -to [get_ports {scan_out[18]}]
+set_multicycle_path -hold 5 -to [get_ports {scan_out[18]}]
