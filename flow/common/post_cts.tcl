@@ -1,0 +1,15 @@
+# CONSTRAINTS AFTER THE TREE
+# Port delays count from the mean clock arrival, which the constraints can only find once the
+# tree is built, so they are read again before repair.
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# REPAIR
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min

@@ -1,0 +1,304 @@
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+proc inst_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Follows a clock pin back through buffers, inverters and clock gates to its port.
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver NULL
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+        break
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[regexp {^ICG} $master_name]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master_name]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return ""
+}
+
+# Splits placed objects {x y object} into groups of at most limit, cutting the longer side so that
+# the groups come out about equal.
+proc split_by_location {items limit} {
+  set count [llength $items]
+  if {$count <= $limit} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
+  set groups [expr {($count + $limit - 1) / $limit}]
+  set cut [expr {$count * ($groups / 2) / $groups}]
+  return [concat [split_by_location [lrange $sorted 0 [expr {$cut - 1}]] $limit] \
+    [split_by_location [lrange $sorted $cut end] $limit]]
+}
+
+# Removes a net that nothing reads any more, with the cells that only drove it.
+proc remove_unloaded {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+  }
+  set drivers [lmap iterm [$net getITerms] {$iterm getInst}]
+  odb::dbNet_destroy $net
+  foreach inst $drivers {
+    set inputs {}
+    set loaded 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq "NULL"} {
+        continue
+      }
+      if {[$iterm isOutputSignal]} {
+        set loaded 1
+      } elseif {[$iterm isInputSignal]} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    if {!$loaded} {
+      odb::dbInst_destroy $inst
+      foreach input_net $inputs {
+        remove_unloaded $input_net
+      }
+    }
+  }
+}
+
+# FIRST PLACEMENT
+# The chains follow the cells' places, so a quick placement comes first where none exists yet.
+set scan_flops {}
+foreach inst [$block getInsts] {
+  if {[regexp {^SDFH} [[$inst getMaster] getName]]} {
+    lappend scan_flops $inst
+  }
+}
+if {[llength $scan_flops] == 0} {
+  utl::error FLW 20 "no scan flip-flops to stitch"
+}
+if {![[lindex $scan_flops 0] isPlaced]} {
+  global_placement -density $::env(PLACE_DENSITY)
+}
+
+# FLIP-FLOPS BY CLOCK
+foreach inst $scan_flops {
+  set clock [clock_root [$inst findITerm CLK]]
+  if {$clock eq ""} {
+    utl::error FLW 21 "clock of [$inst getName] does not trace to a port"
+  }
+  lassign [inst_center $inst] x y
+  dict lappend flops_by_clock $clock [list $x $y $inst]
+}
+foreach chain $::env(SCAN_CHAINS) {
+  lassign [split $chain :] index clock
+  dict lappend chains_by_clock $clock $index
+}
+foreach clock [dict keys $flops_by_clock] {
+  if {![dict exists $chains_by_clock $clock]} {
+    utl::error FLW 22 "flip-flops on clock $clock have no chain"
+  }
+}
+
+# ORDER
+# The flip-flops of a clock are cut by x into one run for each of its chains. A chain leaves
+# from the end of its run nearer the scan pins, snakes through 8 um strips of the lower half,
+# and comes back through the upper half.
+set strip [expr {round(8.0 * $dbu)}]
+set core [$block getCoreArea]
+set y_middle [expr {([$core yMin] + [$core yMax]) / 2}]
+
+proc snake {items strip reverse} {
+  set ordered {}
+  set strips {}
+  foreach item $items {
+    dict lappend strips [expr {[lindex $item 0] / $strip}] $item
+  }
+  set keys [lsort -integer [dict keys $strips]]
+  if {$reverse} {
+    set keys [lreverse $keys]
+  }
+  set upward 1
+  foreach key $keys {
+    set column [lsort -integer -index 1 [dict get $strips $key]]
+    if {!$upward} {
+      set column [lreverse $column]
+    }
+    lappend ordered {*}$column
+    set upward [expr {!$upward}]
+  }
+  return $ordered
+}
+
+dict for {clock indexes} $chains_by_clock {
+  if {![dict exists $flops_by_clock $clock]} {
+    utl::error FLW 23 "chains [join $indexes {, }] have no flip-flops on clock $clock"
+  }
+  set sorted [lsort -integer -index 0 [dict get $flops_by_clock $clock]]
+  set count [llength $indexes]
+  set total [llength $sorted]
+  for {set part 0} {$part < $count} {incr part} {
+    set first [expr {$part * $total / $count}]
+    set last [expr {($part + 1) * $total / $count - 1}]
+    set run [lrange $sorted $first $last]
+
+    set index [lindex $indexes $part]
+    set port_box [[$block findBTerm "scan_in\[$index\]"] getBBox]
+    set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+    set run_x [expr {([lindex $run 0 0] + [lindex $run end 0]) / 2}]
+    set outward [expr {$port_x > $run_x}]
+
+    set lower {}
+    set upper {}
+    foreach item $run {
+      if {[lindex $item 1] < $y_middle} {
+        lappend lower $item
+      } else {
+        lappend upper $item
+      }
+    }
+    dict set chain_order $index [concat [snake $lower $strip $outward] [snake $upper $strip [expr {!$outward}]]]
+    dict set chain_clock $index $clock
+  }
+}
+
+# STITCH
+# SDFH has only QN, so each flip-flop stores the complement of the one before it.
+set buffer_master [$db findMaster "BUFx4_ASAP7_75t_L"]
+set map_file "$::env(RESULTS_DIR)/scan_chains.tsv"
+set map [open $map_file w]
+puts $map "# scan chains of $::env(DESIGN_NAME), written by flow/common/scan_stitch.tcl"
+puts $map "# inverted = 1: the flip-flop holds the complement of the bit that entered at scan_in"
+puts $map "# scan_out gives the last flip-flop's bit complemented"
+puts $map "chain\tposition\tinstance\tinverted"
+
+foreach index [lsort -integer [dict keys $chain_order]] {
+  set in_port [$block findBTerm "scan_in\[$index\]"]
+  set out_port [$block findBTerm "scan_out\[$index\]"]
+  if {$in_port eq "NULL" || $out_port eq "NULL"} {
+    utl::error FLW 24 "no ports scan_in\[$index\] and scan_out\[$index\]"
+  }
+  set previous [$in_port getNet]
+  if {$previous eq "NULL"} {
+    set previous [odb::dbNet_create $block "scan_in\[$index\]"]
+    $in_port connect $previous
+  }
+
+  set position 0
+  foreach item [dict get $chain_order $index] {
+    set inst [lindex $item 2]
+    set scan_input [$inst findITerm SI]
+    $scan_input disconnect
+    $scan_input connect $previous
+    set output [$inst findITerm QN]
+    set previous [$output getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "scan_chain_${index}_$position"]
+      $output connect $previous
+    }
+    puts $map "$index\t[incr position]\t[$inst getName]\t[expr {($position - 1) % 2}]"
+  }
+
+  # The RTL ties scan_out low. Its drivers go, and a buffer from the last QN drives the port.
+  set old_net [$out_port getNet]
+  $out_port disconnect
+  if {$old_net ne "NULL"} {
+    remove_unloaded $old_net
+  }
+  set out_net [odb::dbNet_create $block "scan_out_$index"]
+  $out_port connect $out_net
+  set out_buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
+  [$out_buffer findITerm A] connect $previous
+  [$out_buffer findITerm Y] connect $out_net
+  lassign [lindex [dict get $chain_order $index] end] x y
+  $out_buffer setLocation $x $y
+  $out_buffer setPlacementStatus PLACED
+  set_dont_touch [$out_buffer getName]
+
+  puts [format "scan chain %d: %s to %s, clock %s, %d flip-flops, output %s" $index \
+    [$in_port getName] [$out_port getName] [dict get $chain_clock $index] $position \
+    [expr {$position % 2 ? "inverted" : "true"}]]
+}
+close $map
+puts "scan chain map: $map_file"
+
+# SCAN ENABLE TREE
+# Buffers are placed at the centre of each group of loads, 24 loads to a leaf and 12 above.
+# They are dont_touch so that the placer's buffer removal keeps them.
+set enable_net [[$block findBTerm $::env(SCAN_ENABLE)] getNet]
+set items {}
+foreach iterm [$enable_net getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  lassign [inst_center [$iterm getInst]] x y
+  lappend items [list $x $y $iterm]
+}
+set limit 24
+set level 0
+set tree_buffers {}
+while {[llength $items] > 12} {
+  set next {}
+  set group 0
+  foreach cluster [split_by_location $items $limit] {
+    set name "scan_enable_tree_${level}_$group"
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set net [odb::dbNet_create $block $name]
+    set sum_x 0
+    set sum_y 0
+    foreach item $cluster {
+      lassign $item x y iterm
+      $iterm disconnect
+      $iterm connect $net
+      incr sum_x $x
+      incr sum_y $y
+    }
+    [$buffer findITerm Y] connect $net
+    set x [expr {$sum_x / [llength $cluster]}]
+    set y [expr {$sum_y / [llength $cluster]}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend tree_buffers $name
+    lappend next [list $x $y [$buffer findITerm A]]
+    incr group
+  }
+  puts "scan enable tree level $level: $group buffers"
+  set items $next
+  set limit 12
+  incr level
+}
+foreach item $items {
+  set iterm [lindex $item 2]
+  if {[$iterm getNet] ne $enable_net} {
+    $iterm connect $enable_net
+  }
+}
+set_dont_touch $tree_buffers
+
+# New cells get their supplies
+global_connect

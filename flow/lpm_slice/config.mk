@@ -1,0 +1,87 @@
+export DESIGN_NAME     = lpm_slice
+export DESIGN_NICKNAME = lpm_slice
+export PLATFORM        = asap7
+
+SLICE_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR    := $(abspath $(SLICE_FLOW_DIR)/../..)
+
+# REVISION
+# base or narrow; the narrow slice gives up 6 um of width to the neighbour in the east
+export VARIANT      ?= base
+export FLOW_VARIANT  = $(VARIANT)
+
+# INPUTS
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export FUNC_SDC     ?= $(PROJECT_DIR)/constraints/lpm_slice.func.sdc
+export SDC_FILE      = $(FUNC_SDC)
+
+export SRAM_LEF  = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export SRAM_LIB  = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export ADDITIONAL_LEFS += $(SRAM_LEF)
+export ADDITIONAL_LIBS += $(SRAM_LIB)
+
+# LIBRARIES AND CORNERS
+# LVT gives the flip-flops, taps and clock buffers; repair may use SLVT up to 32% of cells
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER       = WC
+export CORNERS      = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB)
+
+# The platform assigns DONT_USE_CELLS outright, so only an override survives it.
+# DFFHQx4 has no scan twin. SDFH cells come only from the scan swap, and ICGs only from the RTL.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+# FLOORPLAN
+# 3612 and 3500 sites of 0.054 um by 389 rows of 0.27 um
+ifeq ($(VARIANT),narrow)
+  export SLICE_WIDTH = 189.000
+else ifeq ($(VARIANT),base)
+  export SLICE_WIDTH = 195.048
+else
+  $(error VARIANT must be base or narrow)
+endif
+export SLICE_HEIGHT = 105.030
+export DIE_AREA     = 0 0 $(SLICE_WIDTH) $(SLICE_HEIGHT)
+export CORE_AREA    = 0 0 $(SLICE_WIDTH) $(SLICE_HEIGHT)
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export IO_PLACER_H       = M6
+export IO_PLACER_V       = M5
+
+export MACRO_PLACE_HALO    = 1 1
+export MACRO_ROWS_HALO_X   = 1
+export MACRO_ROWS_HALO_Y   = 1
+export MACRO_PLACEMENT_TCL = $(SLICE_FLOW_DIR)/floorplan.tcl
+export PDN_TCL             = $(SLICE_FLOW_DIR)/pdn.tcl
+export POST_FLOORPLAN_TCL  = $(PROJECT_DIR)/flow/common/scan_swap.tcl
+
+# M5 supply straps alternate VDD and VSS at this step; the pins keep clear of them
+export STRAP_STEP   = 2.7
+export STRAP_OFFSET = 1.35
+
+# Taps go in with the macros and the row cuts in the floorplan script.
+export TAPCELL_TCL = $(SCRIPTS_DIR)/noop.tcl
+
+# SCAN
+# chain index and its clock; chain n runs from scan_in[n] to scan_out[n]
+export SCAN_CHAINS = 0:clk 1:clk
+export SCAN_ENABLE = scan_en
+
+# PLACEMENT
+export PLACE_DENSITY          = 0.62
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
+export TNS_END_PERCENT        = 100
+
+# CLOCK TREE AND REPAIR
+# The port budgets follow the built tree, so repair waits for POST_CTS_TCL to read the constraints again.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(PROJECT_DIR)/flow/common/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 10
+export SETUP_SLACK_MARGIN     = 0
+
+# ROUTING
+export ROUTING_LAYER_ADJUSTMENT = 0.20

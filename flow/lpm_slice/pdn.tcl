@@ -1,0 +1,30 @@
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# STANDARD CELL GRID
+# M1 and M2 follow the rails. The M1 rails are thin (about 70 ohm/um), so M5 straps alternate VDD
+# and VSS every 2.7 um, which keeps the rail drop a small part of the 1% budget. M6 alternates
+# every 5.4 um, leaving room for the signals that cross the SRAMs, and its straps are the slice's
+# supply pins, which the top joins from M7.
+set step $::env(STRAP_STEP)
+define_pdn_grid -name slice -voltage_domains CORE -pins M6
+add_pdn_stripe -grid slice -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid slice -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid slice -layer M5 -width 0.12 -spacing [expr {$step - 0.12}] -pitch [expr {2 * $step}] \
+  -offset $::env(STRAP_OFFSET)
+add_pdn_stripe -grid slice -layer M6 -width 0.288 -spacing 5.112 -pitch 10.8 -offset 2.7
+add_pdn_connect -grid slice -layers {M1 M2}
+add_pdn_connect -grid slice -layers {M2 M5}
+add_pdn_connect -grid slice -layers {M5 M6}
+
+# SRAM GRID
+# The SRAM supply pins are M4 bars across the whole macro, so M5 straps over each macro pick them
+# up and the slice's M6 straps feed those. The grid's halo is kept under the 1 um row halo, or the
+# slice's M5 straps stop short of the first rail beside the macro.
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram_256x128 -halo {0.5 0.5 0.5 0.5}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 2.04 -pitch 4.32 -offset 1.0
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
