@@ -54,7 +54,8 @@ Top level
      - clk
      - the eight result registers next to the result pins
 
-The top has about 13,000 cells of its own, with about 1,400 ``clk``
+The top has about 8,200 cells of its own at synthesis (first planned at
+13,000), with about 1,400 ``clk``
 flip-flops (768 counter bits, 277 bits of the mid-span bus stage and the
 result registers) and about 450 ``aclk`` flip-flops. SRAMs and clock gates sit
 behind the wrappers ``lpm_sram_256x128`` and ``lpm_clock_gate``.
@@ -192,10 +193,16 @@ from a south band. Keys enter at the north edge near the west end. Results,
 the bus, readback, errors, clock, reset and scan use the south edge. Signals
 cross the SRAMs on M5 and M6.
 
-We size the slice from its cells. About 2,000 scan flip-flops (0.36 um2) and
-20,000 logic cells (0.08 um2) give about 2,300 um2 at synthesis. With the
-clock tree, about 600 hold cells and the repair of nine 128-bit read buses we
-allow 3,300 um2 placed.
+The first plan sized the slice for about 22,000 cells and 3,300 um2 placed.
+The first synthesis of the full RTL gave far less: 6,907 cells with ``WAYS`` =
+4 (2,011 flip-flops, 1,134 um2 of cells), and ``WAYS`` moves that by only 6%
+(6,497 cells with 2 ways), because only the way compares and selects scale
+with it. We keep ``WAYS`` = 4, the largest value, and correct the planned size
+to about 7,000 cells at synthesis and about 9,000 to 10,000 after the clock
+tree, hold fixing and repair (9,182 cells after the clock tree in the first
+placed run). The table below keeps the planned 3,300 um2 for reference; the
+trial layout uses this outline, at about 21% utilisation. The outline that
+gives 50% is derived from the placed area when the RTL is frozen.
 
 .. list-table::
    :header-rows: 1
