@@ -259,16 +259,21 @@ sit under it.
    * - width
      - 5 + 4 x 195 + 3 x 12 + 5 = 826 um
    * - height
-     - 40 (strip) + 105 + 12 + 105 + 10 (north margin) = 272 um
+     - 45 (strip) + 105 + 12 + 105 + 5 (north margin) = 272 um
    * - aspect ratio
      - 826 / 272 = 3.04
    * - column origins (x)
      - 5, 212, 419, 626 um
    * - row origins (y)
-     - south row 40 um, north row 157 um
+     - south row 45 um, north row 162 um
    * - keep-out
      - 150 x 30 um, x 435 to 585, y 5 to 35 (centred 510 um from the west
        edge), 4,500 um2 = 2.0% of 224,672 um2
+
+The strip was first planned at 40 um. The trial global route of that
+floorplan overflowed by 11,835 tracks at the keep-out, where a 40 um strip
+leaves only 5 um above it for the strip's east-west wires, so the strip is 45
+um and the north margin 5 um (248 tracks over in the same trial).
 
 No cells and no M1 to M5 wires, power included, lie in the keep-out. It
 falls under column 2 inside the strip, so only slices 4 and 5 have their strip

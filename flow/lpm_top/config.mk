@@ -1,0 +1,101 @@
+export DESIGN_NAME     = lpm_top
+export DESIGN_NICKNAME = lpm_top
+export PLATFORM        = asap7
+
+FLOW_DIR    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/../..)
+
+# REVISION
+# base, or narrow, which cedes the east 3% of the width to the neighbour in the east
+export VARIANT      ?= base
+export FLOW_VARIANT  = $(VARIANT)
+ifeq ($(filter $(VARIANT),base narrow),)
+  $(error VARIANT must be base or narrow)
+endif
+
+# INPUTS
+# The netlist is synthesized outside the flow and copied in as 1_2_yosys.v.
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export FUNC_SDC     ?= $(PROJECT_DIR)/constraints/lpm_top.func.sdc
+export SDC_FILE      = $(FUNC_SDC)
+
+# LIBRARIES AND CORNERS
+export ASAP7_USE_VT   = LVT RVT
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_LIB_SLOW)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_LIB_FAST)
+
+# The platform assigns DONT_USE_CELLS outright, so only an override survives it.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+# SLICE VIEWS
+# the abstract of the same revision, from the slice's own run in the same work tree
+SLICE_VIEW_DIR ?= $(WORK_HOME)/results/asap7/lpm_slice/$(VARIANT)
+SLICE_LEF      ?= $(SLICE_VIEW_DIR)/lpm_slice.lef
+SLICE_LIB_SLOW ?= $(SLICE_VIEW_DIR)/lpm_slice_slow.lib
+SLICE_LIB_FAST ?= $(SLICE_VIEW_DIR)/lpm_slice_fast.lib
+export ADDITIONAL_LEFS = $(SLICE_LEF)
+export ADDITIONAL_LIBS = $(SLICE_LIB_SLOW)
+
+# FLOORPLAN
+# 826 x 272 um; the narrow die ends 25 um further west, at 97% of the base width
+ifeq ($(VARIANT),narrow)
+  export DIE_AREA  = 0 0 801 272
+  export CORE_AREA = 0.864 1.08 800.136 270.92
+else
+  export DIE_AREA  = 0 0 826 272
+  export CORE_AREA = 0.864 1.08 825.136 270.92
+endif
+
+# Both revisions place their north, south and west pins from the base width and the
+# two slice widths, so the narrow die keeps the base's pin coordinates.
+export BASE_DIE_WIDTH   = 826
+export PIN_SLICE_WIDTHS = 195.048 189.0
+
+# The strip is 45 um, not 40, because a 40 um strip left too few horizontal tracks past
+# the 30 um keep-out for the bus and readback, and global routing overflowed there.
+export SLICE_CHANNEL       = 12
+export WEST_MARGIN         = 5
+export STRIP_HEIGHT        = 45
+export KEEPOUT_AREA        = 435 5 585 35
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
+export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_Y   = 2
+export IO_PLACER_H         = M6
+export IO_PLACER_V         = M5
+
+# SCAN
+# chain index and its clock; chains 0 to 15 belong to the slices
+export SCAN_CHAINS        = 16:clk 17:clk 18:aclk
+export SCAN_ENABLE        = scan_en
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/scan_swap.tcl
+
+# POWER GRID
+export PDN_TCL      = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/bumps.tcl
+export BUMP_PITCH   = 50
+export BUMP_PAD     = 16
+
+# PLACEMENT
+# Timing-driven placement buffered the long strip nets while spreading and left more
+# overflow and worse slack after repair than plain placement followed by repair.
+export PLACE_DENSITY                 = 0.45
+export GPL_TIMING_DRIVEN             = 0
+export GPL_ROUTABILITY_DRIVEN        = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
+
+# CLOCK TREE AND REPAIR
+# Port budgets follow the built tree, so repair waits for POST_CTS_TCL to read the constraints again.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(PROJECT_DIR)/flow/common/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 10
+export SETUP_SLACK_MARGIN     = 0
+
+# ROUTING
+# signals on M1 to M7; M8 and M9 carry only the grid
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# FINAL REPORT
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl
