@@ -63,7 +63,7 @@ SCAN_BLOCK_NETLISTS_lpm_top   ?= $(SCAN_NETLIST_lpm_slice)
 .PHONY: scan-sim-lpm_slice scan-sim-lpm_top
 scan-sim-lpm_slice scan-sim-lpm_top: scan-sim-%: $(SIM_MODELS)
 	@mkdir -p $(SIM_WORK)/scan_$*
-	$(PYTHON) scripts/scan_harness.py --level $* --config $(SCAN_CONFIG_$*) \
+	$(PYTHON) -B scripts/scan_harness.py --level $* --config $(SCAN_CONFIG_$*) \
 	  --netlist $(SCAN_NETLIST_$*) $(addprefix --netlist ,$(SCAN_BLOCK_NETLISTS_$*)) --map $(SCAN_MAP_$*) \
 	  $(foreach block,$(SCAN_BLOCKS_$*),--block $(block):clk=$(SCAN_MAP_lpm_slice)) \
 	  --out $(SIM_WORK)/scan_$*/harness.sv
