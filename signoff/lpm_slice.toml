@@ -88,3 +88,9 @@ input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["err_target[3]"]
+reason = "err_target carries the 4-bit target code of the update bus; parity errors come only from targets 0 to 7, so bit 3 is always 0"

@@ -39,24 +39,6 @@ proc clock_root {iterm} {
   return ""
 }
 
-# Splits placed objects {x y object} into groups of at most limit, cutting the longer side so that
-# the groups come out about equal.
-proc split_by_location {items limit} {
-  set count [llength $items]
-  if {$count <= $limit} {
-    return [list $items]
-  }
-  set xs [lmap item $items {lindex $item 0}]
-  set ys [lmap item $items {lindex $item 1}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
-  set groups [expr {($count + $limit - 1) / $limit}]
-  set cut [expr {$count * ($groups / 2) / $groups}]
-  return [concat [split_by_location [lrange $sorted 0 [expr {$cut - 1}]] $limit] \
-    [split_by_location [lrange $sorted $cut end] $limit]]
-}
-
 # Removes a net that nothing reads any more, with the cells that only drove it.
 proc remove_unloaded {net} {
   if {[llength [$net getBTerms]] > 0} {
@@ -248,57 +230,4 @@ close $map
 puts "scan chain map: $map_file"
 
 # SCAN ENABLE TREE
-# Buffers are placed at the centre of each group of loads, 24 loads to a leaf and 12 above.
-# They are dont_touch so that the placer's buffer removal keeps them.
-set enable_net [[$block findBTerm $::env(SCAN_ENABLE)] getNet]
-set items {}
-foreach iterm [$enable_net getITerms] {
-  if {![$iterm isInputSignal]} {
-    continue
-  }
-  lassign [inst_center [$iterm getInst]] x y
-  lappend items [list $x $y $iterm]
-}
-set limit 24
-set level 0
-set tree_buffers {}
-while {[llength $items] > 12} {
-  set next {}
-  set group 0
-  foreach cluster [split_by_location $items $limit] {
-    set name "scan_enable_tree_${level}_$group"
-    set buffer [odb::dbInst_create $block $buffer_master $name]
-    set net [odb::dbNet_create $block $name]
-    set sum_x 0
-    set sum_y 0
-    foreach item $cluster {
-      lassign $item x y iterm
-      $iterm disconnect
-      $iterm connect $net
-      incr sum_x $x
-      incr sum_y $y
-    }
-    [$buffer findITerm Y] connect $net
-    set x [expr {$sum_x / [llength $cluster]}]
-    set y [expr {$sum_y / [llength $cluster]}]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    lappend tree_buffers $name
-    lappend next [list $x $y [$buffer findITerm A]]
-    incr group
-  }
-  puts "scan enable tree level $level: $group buffers"
-  set items $next
-  set limit 12
-  incr level
-}
-foreach item $items {
-  set iterm [lindex $item 2]
-  if {[$iterm getNet] ne $enable_net} {
-    $iterm connect $enable_net
-  }
-}
-set_dont_touch $tree_buffers
-
-# New cells get their supplies
-global_connect
+source [file join [file dirname [info script]] scan_enable_tree.tcl]

@@ -70,10 +70,19 @@ export SCAN_CHAINS = 0:clk 1:clk
 export SCAN_ENABLE = scan_en
 
 # PLACEMENT
-export PLACE_DENSITY          = 0.62
+# Cells take about a quarter of the room beside the SRAMs. A low target spreads them out of the south band
+# and the channel mouths, which the write data and the result pins crowd. Each value is the one of three
+# tried (0.30, 0.35, 0.40) that left global routing without overflow.
+ifeq ($(VARIANT),narrow)
+  export PLACE_DENSITY        = 0.30
+else
+  export PLACE_DENSITY        = 0.35
+endif
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
+# The scan enable tree is built again on the final global placement, which moves the flip-flops away from the first.
+export POST_GLOBAL_PLACE_TCL         = $(PROJECT_DIR)/flow/common/scan_enable_tree.tcl
 export TNS_END_PERCENT        = 100
 
 # CLOCK TREE AND REPAIR
@@ -84,4 +93,4 @@ export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
 
 # ROUTING
-export ROUTING_LAYER_ADJUSTMENT = 0.20
+export PRE_GLOBAL_ROUTE_TCL = $(SLICE_FLOW_DIR)/global_route.tcl
