@@ -2,10 +2,14 @@
 #
 #   make orfs-lpm_slice                            floorplan to detailed placement (ORFS_TO=place)
 #   make orfs-lpm_slice ORFS_TO=cts                on to the clock tree
+#   make orfs-lpm_slice ORFS_TO=finish             on to routing, filler cells, final report and GDS
 #   make orfs-lpm_slice ORFS_FROM=3_3_place_gp     again from that step (a stage or step name of ORFS)
 #   make orfs-def-lpm_slice ORFS_STAGE=3_place     DEF of a saved step, which openroad and signoff read
 #   make orfs-image-lpm_slice ORFS_STAGE=3_place   picture of that DEF
+#   make orfs-small-image-lpm_top ORFS_STAGE=6_final  picture of about 1000 px for the README
 #   make orfs-clean-lpm_slice                      removes the level's results
+#   make orfs-check-lpm_slice                      placement checks of CI on 3_place (CHECK_STAGE, CHECK_SDC)
+#   make orfs-views-lpm_slice                      LEF and Liberty at ss, tt and ff of 6_final, in views/
 #
 # VARIANT=base|narrow picks the revision. A make of ORFS would run Yosys again, so the netlist of gatesyn
 # is copied in as 1_2_yosys.v and both that file and its SDC are passed to ORFS with -o.
@@ -20,6 +24,8 @@ ORFS_TO      ?= place
 ORFS_FROM    ?=
 ORFS_STAGE   ?= 3_place
 VARIANT      ?= base
+CHECK_STAGE  ?= 3_place
+VIEW_CORNERS ?= ss tt ff
 
 ORFS_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -33,12 +39,30 @@ orfs_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   FUNC_SDC=$(abspath $(ORFS_SDC_$(1))) \
   -o $(call orfs_results,$(1))/1_2_yosys.v -o $(call orfs_results,$(1))/1_2_yosys.sdc
 
+# TOP LEVEL
+# The top takes the netlist of its own synthesis and reads the slice of the same revision by its views,
+# so its pictures need the slice's LEF as well.
+ORFS_NETLIST_lpm_top ?= $(SYNTH_NETLIST_lpm_top)
+ORFS_SDC_lpm_top     ?= constraints/lpm_top.func.sdc
+ORFS_SLICE_LEF       ?= $(call orfs_results,lpm_slice)/views/lpm_slice.lef
+ORFS_SMALL_WIDTH     ?= 1000
+
+orfs-image-lpm_top: ORFS_LEFS += $(ORFS_SLICE_LEF)
+
+.PHONY: orfs-small-image-lpm_top
+orfs-small-image-lpm_top: orfs-def-lpm_top
+	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(ORFS_LEFS) $(ORFS_SLICE_LEF)" IMAGE_WIDTH=$(ORFS_SMALL_WIDTH) \
+	  IMAGE_DEF=$(call orfs_results,lpm_top)/$(ORFS_STAGE).def \
+	  IMAGE_PNG=$(call orfs_results,lpm_top)/$(ORFS_STAGE)_small.png \
+	  $(OPENROAD) -exit flow/lpm_top/image.tcl
+
 define orfs_level
 ORFS_NETLIST_$(1) ?= $$(or $$(SYNTH_NETLIST_$(1)),build/$(1)/synth/$(1).v)
 ORFS_SDC_$(1)     ?= constraints/$(1).func.sdc
+CHECK_SDC_$(1)    ?= $$(ORFS_SDC_$(1)) $$(filter-out $$(ORFS_SDC_$(1)),$$(wildcard constraints/$(1).*.sdc))
 
 # A new netlist or SDC drops 1_synth.odb, and with it every later step.
-.PHONY: orfs-netlist-$(1) orfs-$(1) orfs-def-$(1) orfs-image-$(1) orfs-clean-$(1)
+.PHONY: orfs-netlist-$(1) orfs-$(1) orfs-def-$(1) orfs-image-$(1) orfs-clean-$(1) orfs-check-$(1)
 orfs-netlist-$(1): $$(ORFS_NETLIST_$(1)) $$(ORFS_SDC_$(1))
 	@mkdir -p $$(call orfs_results,$(1))
 	@if ! cmp -s $$(ORFS_NETLIST_$(1)) $$(call orfs_results,$(1))/1_2_yosys.v || \
@@ -63,8 +87,24 @@ orfs-image-$(1): orfs-def-$(1)
 	  IMAGE_PNG=$$(call orfs_results,$(1))/$$(ORFS_STAGE).png \
 	  $$(OPENROAD) -exit flow/common/layout_image.tcl
 
+# The flow's constraints come first: its endpoints are judged by them.
+orfs-check-$(1):
+	CHECK_DB=$$(or $$(CHECK_DB),$$(call orfs_results,$(1))/$$(CHECK_STAGE).odb) CHECK_SDC="$$(abspath $$(CHECK_SDC_$(1)))" \
+	  $$(call orfs_make,$(1)) run RUN_SCRIPT=$$(abspath flow/common/check_placed.tcl) \
+	  RUN_LOG_NAME_STEM=$$(CHECK_STAGE)_check
+
 orfs-clean-$(1):
 	rm -rf $$(foreach kind,results logs reports objects,$$(abspath $$(ORFS_WORK))/$$(kind)/asap7/$(1)/$$(VARIANT))
 endef
 
 $(foreach level,$(ORFS_LEVELS),$(eval $(call orfs_level,$(level))))
+
+# VIEWS OF THE SLICE
+# Each corner gets a session of its own, with that corner's libraries alone.
+.PHONY: orfs-views-lpm_slice
+orfs-views-lpm_slice:
+	$(foreach corner,$(VIEW_CORNERS),\
+	  VIEW_CORNER=$(corner) VIEW_DIR=$(call orfs_results,lpm_slice)/views \
+	  VIEW_DB=$(call orfs_results,lpm_slice)/6_final.odb VIEW_SPEF=$(call orfs_results,lpm_slice)/6_final.spef \
+	  VIEW_SDC=$(abspath $(ORFS_SDC_lpm_slice)) \
+	  $(call orfs_make,lpm_slice) run RUN_SCRIPT=$(abspath flow/lpm_slice/views.tcl) RUN_LOG_NAME_STEM=views_$(corner) &&) true
