@@ -442,7 +442,9 @@ def check_macro_grid(design, macros, lef, report):
     for name, component in macros.items():
         x, y = component["origin"]
         report.check(component["status"] in ("FIXED", "FIRM"), f"macro {name} is {component['status']}, not fixed")
-        report.check((x - x0) % site == 0, f"macro {name} x {x} is off the site grid ({site} from {x0})")
+        # SRAMs abut by their backs and are 16.72 um wide, which is no whole number of sites
+        if component["master"] != "fakeram_256x128":
+            report.check((x - x0) % site == 0, f"macro {name} x {x} is off the site grid ({site} from {x0})")
         if row_height:
             report.check((y - y0) % row_height == 0, f"macro {name} y {y} is off the row grid")
 
@@ -649,6 +651,37 @@ def check_slice(design, lef, settings, variant, report):
     check_pin_sides(design, SLICE_SIDES, report)
 
 
+# The plan allows about 1,000 flip-flops in a chain, which we hold to within 2%.
+CHAIN_LIMIT = 1020
+
+
+def check_chains(design, chain_file, settings, report):
+    chains = {}
+    path = Path(chain_file)
+    if not path.is_file():
+        raise InputError(f"no chain map {chain_file}")
+    for line in path.read_text().splitlines():
+        if not line.strip() or line.startswith("#") or line.startswith("chain\t"):
+            continue
+        fields = line.split("\t")
+        if len(fields) != 4 or not fields[0].isdigit() or not fields[1].isdigit():
+            raise InputError(f"unparsed line in {chain_file}: {line!r}")
+        chains.setdefault(int(fields[0]), []).append(fields[2])
+    expected = {int(item.split(":")[0]) for item in settings["SCAN_CHAINS"].split()}
+    report.check(set(chains) == expected, f"chains {sorted(chains)} differ from the settings' {sorted(expected)}")
+    flops = {name for name, component in design["components"].items()
+             if re.match(r"(SDF|DFF)", component["master"])}
+    plain = sorted(name for name in flops if design["components"][name]["master"].startswith("DFF"))
+    report.check(not plain, f"{len(plain)} flip-flops have no scan twin, such as {plain[:3]}")
+    chained = [name for members in chains.values() for name in members]
+    report.check(len(chained) == len(set(chained)), "a flip-flop stands in two chain places")
+    missing = sorted(flops - set(chained))
+    report.check(not missing, f"{len(missing)} flip-flops are in no chain, such as {missing[:3]}")
+    for index, members in sorted(chains.items()):
+        report.check(len(members) <= CHAIN_LIMIT, f"chain {index} holds {len(members)} flip-flops, over {CHAIN_LIMIT}")
+        report.figure(f"chain_{index}_length", len(members))
+
+
 def main():
     parser = argparse.ArgumentParser(
         description="Holds a placed DEF of lpm_slice or lpm_top to the floorplan targets, with the flow settings "
@@ -656,6 +689,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("config")
     parser.add_argument("--variant", default="base", choices=("base", "narrow"))
+    parser.add_argument("--chains", help="chain map written when the chains were stitched")
     parser.add_argument("--set", action="append", default=[], metavar="NAME=VALUE",
                         help="flow variable for make, such as SLICE_LEF=FILE")
     args = parser.parse_args()
@@ -668,7 +702,7 @@ def main():
         platform = make_settings(args.config, args.variant, ["PLATFORM"], args.set)["PLATFORM"]
         platform_dir = Path(flow_home) / "platforms" / platform
         names = ["DESIGN_NAME", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "ADDITIONAL_LEFS",
-                 "DIE_AREA", "KEEPOUT_AREA", "SLICE_CHANNEL", "BASE_DIE_WIDTH"]
+                 "DIE_AREA", "KEEPOUT_AREA", "SLICE_CHANNEL", "BASE_DIE_WIDTH", "SCAN_CHAINS"]
         settings = make_settings(args.config, args.variant, names, [f"PLATFORM_DIR={platform_dir}", *args.set])
         lef_dir = platform_dir / "lef"
         tech = sorted(lef_dir.glob("*tech*.lef"))
@@ -687,6 +721,8 @@ def main():
         else:
             raise InputError(f"no floorplan rules for {design['name']}")
         check_layers(design, lef, settings, report)
+        if args.chains:
+            check_chains(design, args.chains, settings, report)
     except InputError as error:
         print(f"ERROR {error}")
         return 1
