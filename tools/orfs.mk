@@ -5,6 +5,7 @@
 #   make orfs-lpm_slice ORFS_TO=finish             on to routing, filler cells, final report and GDS
 #   make orfs-lpm_slice ORFS_FROM=3_3_place_gp     again from that step (a stage or step name of ORFS)
 #   make orfs-def-lpm_slice ORFS_STAGE=3_place     DEF of a saved step, which openroad and signoff read
+#   make orfs-verilog-lpm_slice ORFS_STAGE=3_place netlist of a saved step
 #   make orfs-image-lpm_slice ORFS_STAGE=3_place   picture of that DEF
 #   make orfs-small-image-lpm_top ORFS_STAGE=6_final  picture of about 1000 px for the README
 #   make orfs-clean-lpm_slice                      removes the level's results
@@ -62,7 +63,7 @@ ORFS_SDC_$(1)     ?= constraints/$(1).func.sdc
 CHECK_SDC_$(1)    ?= $$(ORFS_SDC_$(1)) $$(filter-out $$(ORFS_SDC_$(1)),$$(wildcard constraints/$(1).*.sdc))
 
 # A new netlist or SDC drops 1_synth.odb, and with it every later step.
-.PHONY: orfs-netlist-$(1) orfs-$(1) orfs-def-$(1) orfs-image-$(1) orfs-clean-$(1) orfs-check-$(1)
+.PHONY: orfs-netlist-$(1) orfs-$(1) orfs-def-$(1) orfs-verilog-$(1) orfs-image-$(1) orfs-clean-$(1) orfs-check-$(1)
 orfs-netlist-$(1): $$(ORFS_NETLIST_$(1)) $$(ORFS_SDC_$(1))
 	@mkdir -p $$(call orfs_results,$(1))
 	@if ! cmp -s $$(ORFS_NETLIST_$(1)) $$(call orfs_results,$(1))/1_2_yosys.v || \
@@ -80,6 +81,12 @@ orfs-def-$(1):
 	echo 'read_db $$(call orfs_results,$(1))/$$(ORFS_STAGE).odb' > $$(call orfs_results,$(1))/write_def.tcl
 	echo 'write_def $$(call orfs_results,$(1))/$$(ORFS_STAGE).def' >> $$(call orfs_results,$(1))/write_def.tcl
 	$$(LAYPNR) -exit $$(call orfs_results,$(1))/write_def.tcl
+
+# Netlist of a saved step, for the equivalence check of what the flow has made so far.
+orfs-verilog-$(1):
+	echo 'read_db $$(call orfs_results,$(1))/$$(ORFS_STAGE).odb' > $$(call orfs_results,$(1))/write_verilog.tcl
+	echo 'write_verilog $$(call orfs_results,$(1))/$$(ORFS_STAGE).v' >> $$(call orfs_results,$(1))/write_verilog.tcl
+	$$(LAYPNR) -exit $$(call orfs_results,$(1))/write_verilog.tcl
 
 orfs-image-$(1): orfs-def-$(1)
 	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$$(ORFS_LEFS)" \

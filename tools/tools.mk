@@ -5,6 +5,7 @@ POPPY    ?= poppy
 EQCHECK  ?= eqcheck
 OPENROAD ?= openroad
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 
 # the router runs OpenROAD scripts, so the project's own OpenROAD checks use it too
 OPENROAD_SCRIPTS ?= $(LAYPNR)

@@ -11,7 +11,8 @@ EQCHECK_DIR_lpm_slice     ?= build/lpm_slice/eqcheck
 EQCHECK_DIR_lpm_top       ?= build/lpm_top/eqcheck
 
 EQCHECK_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-EQCHECK_LIBS     = $(foreach vt,$(SYNTH_VT),$(EQCHECK_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+EQCHECK_VT      ?= LVT RVT SLVT
+EQCHECK_LIBS     = $(foreach vt,$(EQCHECK_VT),$(EQCHECK_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
   $(wildcard $(foreach group,AO INVBUF OA SIMPLE,$(EQCHECK_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz))) \
   $(EQCHECK_LIB_DIR)/fakeram_256x128.lib
 
