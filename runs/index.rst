@@ -1,0 +1,82 @@
+Runs
+====
+
+Each row is one run that decided something. Setup is the worst slack at SS
+with 5% OCV and 30 ps uncertainty; hold is at FF where the run reached a clock
+tree. Figures on an interim slice abstract are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level, revision
+     - stage reached
+     - setup WNS / TNS (ps)
+     - hold (ps)
+     - overflow
+     - router DRC
+     - cells / cell area
+     - record
+   * - synthesis 1
+     - slice, top
+     - synthesis
+     - +7 / 0 (estimate)
+     - 
+     - 
+     - 
+     - 6,907 / 1,134 um2; top 8,230 / 1,263 um2
+     - synthesis.rst
+   * - slice place 1
+     - slice base
+     - clock tree
+     - +26.5 / 0
+     - +10.0 (SS)
+     - none past capacity
+     - 
+     - 9,182
+     - slice_placement.rst
+   * - slice place 1
+     - slice narrow
+     - clock tree
+     - +23.2 / 0
+     - +10.0 (SS)
+     - none past capacity
+     - 
+     - 9,059
+     - slice_placement.rst
+   * - top place 1
+     - top base
+     - placement
+     - -81.1 after a trial repair
+     - 
+     - 1,527 (trial route)
+     - 
+     - 8,230 + repair buffers
+     - top_placement.rst
+   * - top place 1
+     - top narrow
+     - placement
+     - -12.8 after a trial repair
+     - 
+     - 182 (trial route)
+     - 
+     - 8,230 + repair buffers
+     - top_placement.rst
+   * - slice route 1
+     - slice base
+     - GDS, sign-off subset
+     - +23.9 / 0
+     - +9.0
+     - 0
+     - 0
+     - 11,145 / 1,659 um2
+     - slice_route.rst
+   * - slice route 1
+     - slice narrow
+     - GDS, sign-off subset
+     - +10.3 / 0
+     - +5.9
+     - 0
+     - 0
+     - 10,755 / 1,634 um2
+     - slice_route.rst
