@@ -1,0 +1,117 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := all
+
+VARIANT ?= base
+THREADS ?= 4
+SIGNOFF ?= signoff
+PYTHON  ?= python3
+export VARIANT
+
+include tools/tools.mk
+-include scripts/checks.mk
+
+ORFS_WORK := build/orfs
+RESULTS = build/orfs/results/asap7/$(1)/$(VARIANT)
+
+.PHONY: all ci model-test bench bench-slice bench-top synth-all place-slice early early-slice early-top \
+  check-placed-slice check-floorplan-slice equiv-placed-slice slice top handoff handoff-revision signoff \
+  own-checks clean
+
+all: handoff
+
+# MODEL AND TESTBENCH
+model-test:
+	$(PYTHON) tests/test_model.py
+
+bench: bench-top bench-slice
+
+bench-top:
+	$(SIGNOFF) run signoff/lpm_top.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/bench-lpm_top
+
+bench-slice:
+	$(SIGNOFF) run signoff/lpm_slice.toml --only lock,design,bench -j $(THREADS) --out build/signoff/bench-lpm_slice
+
+# SYNTHESIS AND PLACEMENT
+synth-all: synth-lpm_slice synth-lpm_top
+
+place-slice: synth-lpm_slice
+	$(MAKE) orfs-lpm_slice ORFS_TO=place
+	$(MAKE) orfs-def-lpm_slice ORFS_STAGE=3_place
+
+# CHECKS OF THE PLACED SLICE
+check-placed-slice:
+	$(MAKE) orfs-check-lpm_slice CHECK_STAGE=3_place
+
+check-floorplan-slice:
+	$(PYTHON) scripts/check_floorplan.py $(call RESULTS,lpm_slice)/3_place.def flow/lpm_slice/config.mk \
+	  --variant $(VARIANT) --chains $(call RESULTS,lpm_slice)/scan_chains.tsv
+
+equiv-placed-slice:
+	$(MAKE) orfs-verilog-lpm_slice ORFS_STAGE=3_place
+	$(MAKE) equiv-lpm_slice EQCHECK_NETLIST_lpm_slice=$(call RESULTS,lpm_slice)/3_place.v
+
+# EARLY SIGN-OFF
+early: early-slice early-top
+
+early-slice:
+	$(SIGNOFF) run signoff/lpm_slice.toml --early $(call RESULTS,lpm_slice)/3_place.def --out build/signoff/early-lpm_slice
+
+early-top: synth-lpm_top
+	$(SIGNOFF) run signoff/lpm_top.toml --early $(SYNTH_NETLIST_lpm_top) --out build/signoff/early-lpm_top
+
+# LAYOUT OF ONE REVISION
+slice: synth-lpm_slice
+	$(MAKE) orfs-lpm_slice ORFS_TO=finish
+	$(MAKE) orfs-def-lpm_slice ORFS_STAGE=6_final
+	$(MAKE) orfs-views-lpm_slice
+
+top: slice synth-lpm_top
+	$(MAKE) orfs-lpm_top ORFS_TO=finish
+	$(MAKE) orfs-def-lpm_top ORFS_STAGE=6_final
+
+# HAND-OFF VIEWS
+# GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in both revisions, under build/handoff.
+HANDOFF = build/handoff/$(VARIANT)
+
+handoff:
+	$(MAKE) handoff-revision VARIANT=base
+	$(MAKE) handoff-revision VARIANT=narrow
+	$(PYTHON) scripts/compare_pins.py build/handoff/base/lpm_top.def build/handoff/narrow/lpm_top.def
+
+handoff-revision: top
+	mkdir -p $(HANDOFF)
+	cp $(call RESULTS,lpm_slice)/6_final.gds $(HANDOFF)/lpm_slice.gds
+	cp $(call RESULTS,lpm_slice)/6_final.v $(HANDOFF)/lpm_slice.v
+	cp $(call RESULTS,lpm_slice)/6_final.spef $(HANDOFF)/lpm_slice.spef
+	cp $(call RESULTS,lpm_slice)/6_final.def $(HANDOFF)/lpm_slice.def
+	cp $(call RESULTS,lpm_slice)/views/lpm_slice.lef $(call RESULTS,lpm_slice)/views/lpm_slice_*.lib $(HANDOFF)/
+	cp constraints/lpm_slice.func.sdc constraints/lpm_slice.shift.sdc $(HANDOFF)/
+	cp $(call RESULTS,lpm_top)/6_final.gds $(HANDOFF)/lpm_top.gds
+	cp $(call RESULTS,lpm_top)/6_final.v $(HANDOFF)/lpm_top.v
+	cp $(call RESULTS,lpm_top)/6_final.spef $(HANDOFF)/lpm_top.spef
+	cp $(call RESULTS,lpm_top)/6_final.def $(HANDOFF)/lpm_top.def
+	cp constraints/lpm_top.func.sdc constraints/lpm_top.shift.sdc $(HANDOFF)/
+
+# SIGN-OFF
+# One whole run at a time: the slice of a revision first, since the top's levels check reads its verdict.
+signoff: handoff
+	$(SIGNOFF) run signoff/lpm_slice.toml -D variant=base -j $(THREADS)
+	$(SIGNOFF) run signoff/lpm_top.toml -D variant=base -j $(THREADS)
+	$(SIGNOFF) run signoff/lpm_slice.toml -D variant=narrow -j $(THREADS)
+	$(SIGNOFF) run signoff/lpm_top.toml -D variant=narrow -j $(THREADS)
+	$(MAKE) own-checks VARIANT=base
+	$(MAKE) own-checks VARIANT=narrow
+
+own-checks:
+	$(PYTHON) scripts/check_floorplan.py $(call RESULTS,lpm_slice)/6_final.def flow/lpm_slice/config.mk \
+	  --variant $(VARIANT) --chains $(call RESULTS,lpm_slice)/scan_chains.tsv
+	$(PYTHON) scripts/check_floorplan.py $(call RESULTS,lpm_top)/6_final.def flow/lpm_top/config.mk \
+	  --variant $(VARIANT) --chains $(call RESULTS,lpm_top)/scan_chains.tsv --set WORK_HOME=$(abspath $(ORFS_WORK))
+	$(MAKE) scan-sim-lpm_slice scan-sim-lpm_top reset-sim-rtl reset-sim-netlist
+	$(MAKE) flat-timing clock-skew vt-share
+
+# CONTINUOUS INTEGRATION
+ci: model-test bench place-slice check-placed-slice check-floorplan-slice equiv-placed-slice early
+
+clean:
+	rm -rf build/*
