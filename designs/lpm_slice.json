@@ -10,8 +10,18 @@
     "rtl/lpm_slice.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.909, "target_ns": 0.909}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "lpm_tb",
     "files": [
@@ -27,15 +37,44 @@
       "tb/lpm_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "instance": "dut.u_slice0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=update_load",
+      "+test=root_swap",
+      "+test=stage_load",
+      "+test=parity",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=axi_protocol",
+      "+test=reset_core +seed=2",
+      "+test=reset_axi +seed=2",
+      "+test=axi_protocol +seed=2"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/lpm_model.py",
-  "macros": ["fakeram_256x128"],
+  "macros": [
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/lpm_slice/config.mk", "sdc": ["constraints/lpm_slice.func.sdc"]},
-  "goal": {"figure": "cells", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Scalable architecture for 135 GBPS IPv6 lookup on FPGA (abstract)"]}
+  "flow": {
+    "config": "flow/lpm_slice/config.mk",
+    "sdc": [
+      "constraints/lpm_slice.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Scalable architecture for 135 GBPS IPv6 lookup on FPGA (abstract)"
+    ]
+  }
 }

@@ -47,7 +47,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=update_load",
+      "+test=root_swap",
+      "+test=stage_load",
+      "+test=parity",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=axi_protocol",
+      "+test=reset_core +seed=2",
+      "+test=reset_axi +seed=2",
+      "+test=axi_protocol +seed=2"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,0 +1,174 @@
+Testbench
+=========
+
+The top-level testbench ``lpm_tb`` (``tb/lpm_tb.sv``, with the package
+``tb/lpm_tb_pkg.sv``) drives ``lpm_top`` as ``dut`` through its ports only and
+checks every result against a reference lookup of its own. The reference is
+written from Emblica-LPM interface, not from the RTL, and the expected results
+of the reference model in ``tests/cases/`` are checked as a second opinion.
+Each run ends with the line ``BENCH PASS``, or stops with ``BENCH FAIL`` and
+the cycle and reason of the first failures.
+
+
+How it checks
+-------------
+
+We keep a shadow copy of every SRAM row and of ``root``. A row is marked known
+once it has been written, and a lookup that would read an unknown row fails
+the run, so every table is filled before lookups are enabled.
+
+* Every key handshake computes the expected result from the shadow tables as
+  they stand at that edge: stage keys, the two hashes, the four-way verify,
+  the last-hit select, the trie popcount, the result slot, parity and lookup
+  enable. The result must appear exactly 11 edges later with the same tag,
+  in acceptance order for each slice.
+* The bench queues the rows of every command it starts. A cycle in which all
+  eight ``key<n>_ready`` are low is a write slot and applies the next queued
+  row to the shadow tables. Keys accepted before the slot therefore expect the
+  old row and keys accepted after it the new one, as the write rule of the
+  interface specification demands. A ready low in one slice only, for two
+  cycles, or with no write queued fails the run.
+* Readbacks are compared with the shadow row as the command starts. Every
+  readback, fill and write is also held to the command time bounds of the
+  interface specification.
+* Results with a parity error build an expected error log (first error,
+  count, sticky bits), which is compared with ``ERR_FIRST``, ``ERR_COUNT``,
+  ``ERR_SLICE``, ``IRQ_STATUS`` and ``irq`` once the reports have settled.
+* Counter snapshots are taken under traffic. The bench keeps the counts of
+  every recent edge and requires the snapshot to match one edge between the
+  write's acceptance and its B response.
+* Keys of a case file also carry the model's results. Before the first slot
+  of the case the reference must give the model's result before the writes,
+  after the last slot the result after them, and in between either one.
+
+The clock and AXI sides follow the specification's sampling rules. Inputs are
+driven a quarter period after a rising edge and outputs are sampled at the
+falling edge of ``clk``. The AXI side is sampled at the ``clk`` falling edge
+that precedes each ``aclk`` rising edge, where a procedural monitor checks the
+ready outputs of an idle channel, the ready outputs held low until the
+response, the stability of B and R until their handshakes, and the ready and
+valid outputs after each reset. Concurrent assertions cover the same key and
+result rules (a result needs a key accepted 11 edges before, ready is equal in
+all slices, a write slot lasts one cycle), and they are active when the
+simulator is built with assertions on.
+
+The bench procedures sit in a class so that the simulator compiles each of
+them once. A class method that writes a design input directly was seen to
+leave the design's logic unevaluated until the next clock edge, so the methods
+set copies of the inputs and one module process moves them to the pins.
+
+
+Runs
+----
+
+Every run starts with both resets and reads ``ID`` and ``CONFIG``. All runs
+except ``axi_protocol`` then load the ``base`` case (a zero fill of the eight
+SRAM targets, the rows, then ``root`` with lookup enable 1) and look up its
+keys before and after.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - plusargs
+     - what it checks
+   * - ``+test=workload``
+     - All eight slices offered keys in 55% of cycles (a 400GbE port leaves
+       45% empty) while the ``update`` case is written, with readbacks and
+       counter snapshots between its writes. Prints the figures below, checks
+       every counter and the empty error log at the end.
+   * - ``+test=update_load``
+     - Keys in every cycle while the ``update`` case is written and while
+       ``RES`` is filled and written back (R6); each slice refuses exactly one
+       key for each row write. A readback waits while its slice has keys in
+       every cycle and completes in the first gap (R1). Readbacks of every
+       target in the gaps of a 55% load lose no slot.
+   * - ``+test=root_swap``
+     - The ``root_swap`` case under keys in every cycle (R3), then twelve more
+       ``root`` writes switching between the old and the new root trie. Every
+       result must be the case's result before or after.
+   * - ``+test=stage_load``
+     - The ``load80`` case, whose three hash stages hold at least 80% of their
+       entries (R2); the bench counts the valid ways and looks up every key.
+   * - ``+test=parity``
+     - The ``parity`` case: a key with an error in each of the eight SRAM
+       targets is offered to three slices in one cycle, and the error log,
+       strobes of ``ERR_SLICE``, ``IRQ_STATUS`` and ``irq`` are checked and
+       cleared each time. Then every key on several slices, the count
+       saturated at 0xFFFF, W1C clears and an ``ERR_FIRST`` clear while
+       reports arrive, the ``disable`` case (no reports with lookup disabled)
+       and the ``repair`` case.
+   * - ``+test=reset_core``
+     - ``rst_n`` for 2 to 5 cycles in mid-traffic while a readback waits:
+       ready low during the reset and high in the first cycle after it, the
+       key offered then accepted with hit 0 and no report (R4), an AXI read
+       held over the reset and accepted in the first ``aclk`` cycle after it,
+       the ``clk`` records cleared and the ``aclk`` registers kept. Then a
+       fill cut by ``rst_n``, with the row in doubt read back and the rest of
+       the table checked.
+   * - ``+test=reset_axi``
+     - ``aresetn`` for 2 or 3 ``aclk`` edges while a fill taken before it runs
+       on, traffic continues and a B response is owed: the owed response is
+       dropped, ``irq`` falls, the ``aclk`` registers clear, a read held over
+       the reset is accepted in the first cycle after it, and the fill, the
+       counters and the error log are untouched. A second ``aresetn`` leaves
+       ``STATUS`` and ``RDATA`` of a finished readback as they were.
+   * - ``+test=axi_protocol``
+     - Every register's reset value, read-only and unmapped addresses,
+       ignored address bits 1:0, strobes, AW before or after W, back-pressure
+       on B and R, a read and a write of one register in the same cycle, every
+       refused command, a command refused while a readback waits, ``root``
+       writes and readbacks of every slice, and counter snapshots.
+   * - ``+test=reset_core +seed=2``, ``+test=reset_axi +seed=2``,
+       ``+test=axi_protocol +seed=2``
+     - The same with other reset lengths and phases, cut points and strobes.
+
+``+seed=N`` sets the bench's random choices (default 1), and ``+period_ns``
+sets the ``clk`` period (default 0.909), with ``aclk`` at twice that. A
+watchdog ends a run after 600,000 cycles.
+
+
+Figures
+-------
+
+The workload run prints ``FIGURE latency_cycles N`` and
+``FIGURE lost_slots N``, defined in Emblica-LPM interface, Lookups at the
+ports. The window of ``lost_slots`` opens with the first key offered after the
+``base`` case has enabled lookups and closes with the last key offered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - figure
+     - measured
+     - limit
+   * - ``latency_cycles``
+     - 11
+     - 13
+   * - ``lost_slots``
+     - 0
+     - 0
+
+
+Running it
+----------
+
+The runs read ``tests/cases/`` by paths from the project root, so they start
+there. With Verilator:
+
+.. code-block:: sh
+
+   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --top-module lpm_tb \
+       -Mdir build/tb/obj -o lpm_tb tb/lpm_tb_pkg.sv rtl/*.sv SRAM_MODEL tb/models/asap7_icg.v tb/lpm_tb.sv
+   build/tb/obj/lpm_tb +test=workload +period_ns=0.909
+
+``SRAM_MODEL`` must write a whole row. The kit's ``fakeram_256x128`` model
+ORs each write into the old row, so a zero fill leaves the unknown power-up
+contents in place and later writes merge with earlier ones. We run with a copy
+whose write replaces the row.
+
+The eleven runs took 17.6 s together in Verilator after a build of about a
+minute, and every run also passes in the four-state simulator. Concurrent
+assertions were checked in the four-state runs and in a Verilator build with
+assertions on.

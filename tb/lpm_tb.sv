@@ -1,0 +1,2199 @@
+`timescale 1ns/1ps
+
+module lpm_tb;
+
+  import lpm_tb_pkg::*;
+
+  localparam int SLICES = 8;
+  localparam int WATCHDOG_CYCLES = 600000;
+  localparam int POLL_LIMIT = 4000;
+
+  // RUN OPTIONS
+  string test_name;
+  int seed;
+  real period_ns;
+  real high_ns;
+  real low_ns;
+  real quarter_ns;
+
+  // PORTS
+  logic clk;
+  logic aclk;
+  logic rst_n = 1'b0;
+  logic aresetn = 1'b0;
+
+  logic [SLICES-1:0] key_valid;
+  logic [SLICES-1:0] key_ready;
+  logic [63:0] key_prefix[SLICES];
+  logic [15:0] key_tag[SLICES];
+  logic [SLICES-1:0] res_valid;
+  logic [SLICES-1:0] res_hit;
+  logic [19:0] res_nexthop[SLICES];
+  logic [15:0] res_tag[SLICES];
+
+  logic s_axi_awvalid = 1'b0;
+  logic s_axi_awready;
+  logic [11:0] s_axi_awaddr;
+  logic s_axi_wvalid = 1'b0;
+  logic s_axi_wready;
+  logic [31:0] s_axi_wdata;
+  logic [3:0] s_axi_wstrb;
+  logic s_axi_bvalid;
+  logic s_axi_bready = 1'b0;
+  logic [1:0] s_axi_bresp;
+  logic s_axi_arvalid = 1'b0;
+  logic s_axi_arready;
+  logic [11:0] s_axi_araddr;
+  logic s_axi_rvalid;
+  logic s_axi_rready = 1'b0;
+  logic [31:0] s_axi_rdata;
+  logic [1:0] s_axi_rresp;
+  logic irq;
+
+  logic scan_en = 1'b0;
+  logic [18:0] scan_in = '0;
+  logic [18:0] scan_out;
+
+  lpm_top dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .aclk          (aclk),
+    .aresetn       (aresetn),
+    .key0_valid    (key_valid[0]),
+    .key0_ready    (key_ready[0]),
+    .key0_prefix   (key_prefix[0]),
+    .key0_tag      (key_tag[0]),
+    .key1_valid    (key_valid[1]),
+    .key1_ready    (key_ready[1]),
+    .key1_prefix   (key_prefix[1]),
+    .key1_tag      (key_tag[1]),
+    .key2_valid    (key_valid[2]),
+    .key2_ready    (key_ready[2]),
+    .key2_prefix   (key_prefix[2]),
+    .key2_tag      (key_tag[2]),
+    .key3_valid    (key_valid[3]),
+    .key3_ready    (key_ready[3]),
+    .key3_prefix   (key_prefix[3]),
+    .key3_tag      (key_tag[3]),
+    .key4_valid    (key_valid[4]),
+    .key4_ready    (key_ready[4]),
+    .key4_prefix   (key_prefix[4]),
+    .key4_tag      (key_tag[4]),
+    .key5_valid    (key_valid[5]),
+    .key5_ready    (key_ready[5]),
+    .key5_prefix   (key_prefix[5]),
+    .key5_tag      (key_tag[5]),
+    .key6_valid    (key_valid[6]),
+    .key6_ready    (key_ready[6]),
+    .key6_prefix   (key_prefix[6]),
+    .key6_tag      (key_tag[6]),
+    .key7_valid    (key_valid[7]),
+    .key7_ready    (key_ready[7]),
+    .key7_prefix   (key_prefix[7]),
+    .key7_tag      (key_tag[7]),
+    .res0_valid    (res_valid[0]),
+    .res0_hit      (res_hit[0]),
+    .res0_nexthop  (res_nexthop[0]),
+    .res0_tag      (res_tag[0]),
+    .res1_valid    (res_valid[1]),
+    .res1_hit      (res_hit[1]),
+    .res1_nexthop  (res_nexthop[1]),
+    .res1_tag      (res_tag[1]),
+    .res2_valid    (res_valid[2]),
+    .res2_hit      (res_hit[2]),
+    .res2_nexthop  (res_nexthop[2]),
+    .res2_tag      (res_tag[2]),
+    .res3_valid    (res_valid[3]),
+    .res3_hit      (res_hit[3]),
+    .res3_nexthop  (res_nexthop[3]),
+    .res3_tag      (res_tag[3]),
+    .res4_valid    (res_valid[4]),
+    .res4_hit      (res_hit[4]),
+    .res4_nexthop  (res_nexthop[4]),
+    .res4_tag      (res_tag[4]),
+    .res5_valid    (res_valid[5]),
+    .res5_hit      (res_hit[5]),
+    .res5_nexthop  (res_nexthop[5]),
+    .res5_tag      (res_tag[5]),
+    .res6_valid    (res_valid[6]),
+    .res6_hit      (res_hit[6]),
+    .res6_nexthop  (res_nexthop[6]),
+    .res6_tag      (res_tag[6]),
+    .res7_valid    (res_valid[7]),
+    .res7_hit      (res_hit[7]),
+    .res7_nexthop  (res_nexthop[7]),
+    .res7_tag      (res_tag[7]),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (s_axi_rready),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (s_axi_rresp),
+    .irq           (irq),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // FAILURE REPORTING
+  int cycle = 0;
+  int failures = 0;
+
+  function automatic void fail(string message);
+    failures++;
+    $display("BENCH FAIL cycle %0d: %s", cycle, message);
+    if (failures >= 10)
+      $fatal(1, "BENCH FAIL: stopped after %0d failures", failures);
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%0d] %s", cycle, message);
+  endfunction
+
+  // CLOCKS
+  // Both clocks rise in one time step from this process, so neither domain samples the other's new values.
+  initial begin
+    int period_ps;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.909;
+    period_ps = int'(period_ns * 1000.0);
+    high_ns = real'(period_ps / 2) / 1000.0;
+    low_ns = real'(period_ps - period_ps / 2) / 1000.0;
+    quarter_ns = real'(period_ps / 4) / 1000.0;
+    clk = 1'b0;
+    aclk = 1'b0;
+    forever begin
+      #(low_ns);
+      clk = 1'b1;
+      aclk = ~aclk;
+      #(high_ns);
+      clk = 1'b0;
+    end
+  end
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  initial begin
+    #1;
+    repeat (WATCHDOG_CYCLES)
+      @(posedge clk);
+    $fatal(1, "BENCH FAIL: watchdog after %0d cycles", WATCHDOG_CYCLES);
+  end
+
+  // INPUT PINS
+  // Procedures of the bench class set these copies and one module process moves them onto the pins. The
+  // simulator does not re-evaluate the design's logic after a class method writes a pin directly.
+  typedef struct packed {
+    logic awvalid;
+    logic [11:0] awaddr;
+    logic wvalid;
+    logic [31:0] wdata;
+    logic [3:0] wstrb;
+    logic bready;
+    logic arvalid;
+    logic [11:0] araddr;
+    logic rready;
+  } axi_inputs_t;
+
+  axi_inputs_t axi_next = '0;
+  logic rst_n_next = 1'b0;
+  logic aresetn_next = 1'b0;
+
+  always @(posedge clk) begin
+    #(quarter_ns + 0.001);
+    rst_n = rst_n_next;
+    aresetn = aresetn_next;
+    s_axi_awvalid = axi_next.awvalid;
+    s_axi_awaddr = axi_next.awaddr;
+    s_axi_wvalid = axi_next.wvalid;
+    s_axi_wdata = axi_next.wdata;
+    s_axi_wstrb = axi_next.wstrb;
+    s_axi_bready = axi_next.bready;
+    s_axi_arvalid = axi_next.arvalid;
+    s_axi_araddr = axi_next.araddr;
+    s_axi_rready = axi_next.rready;
+  end
+
+  // Drive point of the clk domain, a quarter period after a rising edge
+  task automatic core_drive();
+    @(posedge clk);
+    #(quarter_ns);
+  endtask
+
+  task automatic core_cycles(int count);
+    repeat (count)
+      core_drive();
+  endtask
+
+  // Drive and sample points of the aclk domain
+  task automatic axi_drive();
+    @(posedge aclk);
+    #(quarter_ns);
+  endtask
+
+  task automatic axi_sample();
+    do
+      @(negedge clk);
+    while (aclk !== 1'b0);
+  endtask
+
+  // REFERENCE STATE
+  lpm_reference reference = new();
+
+  typedef struct {
+    int target;
+    int row;
+    logic [255:0] data;
+    bit last_of_command;
+    bit in_case;
+  } row_write_t;
+
+  row_write_t pending_rows[$];
+  int slot_deadline = 0;          // edge by which the next slot must come, 0 for none
+  int last_slot_edge = 0;
+
+  // Slots that may have been dropped by rst_n and the content before them
+  typedef struct {
+    int target;
+    int row;
+    int slot_edge;
+    bit old_known;
+    logic [255:0] old_content;
+    logic [255:0] new_content;
+  } slot_record_t;
+
+  slot_record_t recent_slots[$];
+
+  // Rows that an interrupted command may or may not have written
+  typedef struct {
+    int target;
+    int row;
+    bit old_known;
+    logic [255:0] old_content;
+    logic [255:0] new_content;
+  } uncertain_row_t;
+
+  uncertain_row_t uncertain_rows[$];
+
+  // Lookups in flight
+  localparam int MODEL_NONE = 0;
+  localparam int MODEL_BEFORE = 1;
+  localparam int MODEL_AFTER = 2;
+  localparam int MODEL_EITHER = 3;
+
+  typedef struct {
+    logic [63:0] prefix;
+    logic [15:0] tag;
+    int accept_edge;
+    result_t expected;
+    int model_mode;
+    result_t model_before;
+    result_t model_after;
+  } flight_t;
+
+  flight_t flight[SLICES][$];
+
+  // Active case and its lookups
+  string case_name = "";
+  logic [63:0] case_prefix[$];
+  result_t case_before[$];
+  result_t case_after[$];
+  int case_slot_total = 0;
+  int case_slots_seen = 0;
+  localparam int PHASE_BEFORE = 0;
+  localparam int PHASE_WRITING = 1;
+  localparam int PHASE_AFTER = 2;
+  int case_phase = PHASE_BEFORE;
+
+  // Expected error log, counters and interrupt events of the clk domain
+  bit err_first_valid = 0;
+  bit err_first_stale = 0;        // fields left behind by a clear of the valid bit
+  int err_first_slice = 0;
+  int err_first_target = 0;
+  int err_first_row = 0;
+  int err_count = 0;
+  logic [7:0] err_slice_bits = '0;
+  int last_error_cycle = -100;
+  int error_reports = 0;
+  logic [47:0] hit_count[SLICES];
+  logic [47:0] miss_count[SLICES];
+
+  typedef struct {
+    int edge_number;
+    logic [47:0] hits;
+    logic [47:0] misses;
+  } count_point_t;
+
+  count_point_t count_history[SLICES][$];
+
+  // Figures
+  int max_latency = 0;
+  int results_seen = 0;
+  bit window_open = 0;
+  int stalled_in_window[SLICES];
+  int window_writes = 0;
+
+  // Reset tracking at the sample points
+  bit checks_on = 0;
+  logic rst_seen_1 = 1'b0;        // rst_n at the previous sample point
+  logic rst_seen_2 = 1'b0;
+  logic aresetn_seen_1 = 1'b0;
+  logic aresetn_seen_2 = 1'b0;
+  int count_from_cycle = 0;      // results up to this cycle were cleared by rst_n
+
+  // KEY DRIVERS
+  typedef struct {
+    logic [63:0] prefix;
+    int case_index;
+  } key_request_t;
+
+  key_request_t key_queue[SLICES][$];
+  int offer_percent[SLICES];
+  bit random_keys[SLICES];
+  bit gap_request[SLICES];
+  bit accepted_next[SLICES];
+  int offered_case_index[SLICES];
+  logic [15:0] next_tag[SLICES];
+  int keys_offered = 0;
+  int pool_percent = 50;
+  bit case_checked = 1;
+
+  // A key whose S1 or S2 tag differs from a stored one in one bit and whose row in one half is the same
+  function automatic logic [63:0] near_miss(logic [63:0] prefix);
+    int tag_bit;
+    bit half_b;
+    logic [23:0] flip;
+    half_b = 1'($urandom);
+    case ($urandom_range(2))
+      0: begin
+        tag_bit = $urandom_range(23);
+        flip = 24'd1 << tag_bit;
+        prefix[40 + tag_bit] = ~prefix[40 + tag_bit];
+        prefix[39:32] ^= half_b ? hash_b(flip) : hash_a(flip);
+      end
+      1: begin
+        tag_bit = $urandom_range(7);
+        flip = 24'd1 << tag_bit;
+        prefix[24 + tag_bit] = ~prefix[24 + tag_bit];
+        prefix[23:16] ^= half_b ? hash_b(flip) : hash_a(flip);
+      end
+      default: begin
+        tag_bit = $urandom_range(7);
+        flip = 24'd1 << tag_bit;
+        prefix[56 + tag_bit] = ~prefix[56 + tag_bit];
+        prefix[55:48] ^= half_b ? hash_b(flip) : hash_a(flip);
+      end
+    endcase
+    return prefix;
+  endfunction
+
+  function automatic logic [63:0] random_prefix();
+    logic [63:0] prefix;
+    int choice;
+    int bit_index;
+    prefix = {$urandom, $urandom};
+    choice = $urandom_range(99);
+    if (case_prefix.size() > 0 && choice < 30)
+      prefix = near_miss(case_prefix[$urandom_range(case_prefix.size() - 1)]);
+    else if (case_prefix.size() > 0 && choice < 60) begin
+      prefix = case_prefix[$urandom_range(case_prefix.size() - 1)];
+      bit_index = $urandom_range(63);
+      prefix[bit_index] = ~prefix[bit_index];
+    end else if (case_prefix.size() > 0 && choice < 80) begin
+      prefix = case_prefix[$urandom_range(case_prefix.size() - 1)];
+      bit_index = $urandom_range(56);
+      prefix[bit_index +: 8] = 8'($urandom);
+    end
+    return prefix;
+  endfunction
+
+  function automatic void drive_key(int n);
+    key_request_t request;
+    bit have_key;
+
+    if (key_valid[n] === 1'b1 && !accepted_next[n] && !gap_request[n])
+      return;
+
+    if (gap_request[n] || $urandom_range(99) >= offer_percent[n]) begin
+      gap_request[n] = 1'b0;
+      key_valid[n] = 1'b0;
+      key_prefix[n] = {$urandom, $urandom};
+      key_tag[n] = 16'($urandom);
+      return;
+    end
+
+    have_key = 1'b0;
+    if (key_queue[n].size() > 0) begin
+      request = key_queue[n].pop_front();
+      have_key = 1'b1;
+    end else if (random_keys[n]) begin
+      if (case_prefix.size() > 0 && $urandom_range(99) < pool_percent) begin
+        request.case_index = $urandom_range(case_prefix.size() - 1);
+        request.prefix = case_prefix[request.case_index];
+      end else begin
+        request.case_index = -1;
+        request.prefix = random_prefix();
+      end
+      have_key = 1'b1;
+    end
+
+    if (!have_key) begin
+      key_valid[n] = 1'b0;
+      return;
+    end
+    key_valid[n] = 1'b1;
+    key_prefix[n] = request.prefix;
+    key_tag[n] = next_tag[n];
+    next_tag[n] = next_tag[n] + 16'd1;
+    offered_case_index[n] = request.case_index;
+    keys_offered++;
+  endfunction
+
+  initial begin : key_driver
+    for (int n = 0; n < SLICES; n++) begin
+      key_valid[n] = 1'b0;
+      key_prefix[n] = '0;
+      key_tag[n] = '0;
+      offer_percent[n] = 0;
+      random_keys[n] = 1'b0;
+      gap_request[n] = 1'b0;
+      accepted_next[n] = 1'b0;
+      offered_case_index[n] = -1;
+      next_tag[n] = 16'(n << 12);
+      stalled_in_window[n] = 0;
+      hit_count[n] = '0;
+      miss_count[n] = '0;
+    end
+    forever begin
+      core_drive();
+      for (int n = 0; n < SLICES; n++)
+        drive_key(n);
+    end
+  end
+
+  // MONITOR
+  function automatic bit same_result(result_t a, result_t b);
+    return a.hit == b.hit && a.nexthop == b.nexthop && a.error == b.error &&
+           (!a.error || (a.error_target == b.error_target && a.error_row == b.error_row));
+  endfunction
+
+  function automatic void record_error(int n, result_t expected);
+    if (!err_first_valid) begin
+      err_first_valid = 1'b1;
+      err_first_slice = n;
+      err_first_target = expected.error_target;
+      err_first_row = expected.error_row;
+    end
+    if (err_count < 16'hFFFF)
+      err_count++;
+    err_slice_bits[n] = 1'b1;
+    last_error_cycle = cycle;
+    error_reports++;
+  endfunction
+
+  function automatic void check_result(int n);
+    flight_t entry;
+    if (flight[n].size() == 0) begin
+      fail($sformatf("slice %0d: result with no key in flight", n));
+      return;
+    end
+    entry = flight[n].pop_front();
+    if (entry.accept_edge + LATENCY != cycle)
+      fail($sformatf("slice %0d: result of the key accepted at edge %0d registered at edge %0d", n,
+                     entry.accept_edge, cycle));
+    if (cycle - entry.accept_edge > max_latency)
+      max_latency = cycle - entry.accept_edge;
+    results_seen++;
+    if ($isunknown({res_hit[n], res_nexthop[n], res_tag[n]}))
+      fail($sformatf("slice %0d: unknown result bits", n));
+    else if (res_tag[n] !== entry.tag)
+      fail($sformatf("slice %0d: tag 0x%04h, expected 0x%04h", n, res_tag[n], entry.tag));
+    else if (res_hit[n] !== entry.expected.hit || res_nexthop[n] !== entry.expected.nexthop)
+      fail($sformatf("slice %0d: key %016h accepted at edge %0d gave hit %0d nexthop 0x%05h, expected %s",
+                     n, entry.prefix, entry.accept_edge, res_hit[n], res_nexthop[n],
+                     result_text(entry.expected)));
+
+    if (cycle > count_from_cycle) begin
+      if (res_hit[n] === 1'b1)
+        hit_count[n] = hit_count[n] + 48'd1;
+      else
+        miss_count[n] = miss_count[n] + 48'd1;
+      if (entry.expected.error)
+        record_error(n, entry.expected);
+    end
+  endfunction
+
+  function automatic void model_check(int n, ref flight_t entry);
+    case (entry.model_mode)
+      MODEL_BEFORE:
+        if (!same_result(entry.expected, entry.model_before))
+          fail($sformatf("slice %0d: reference gives %s for %016h, model before %s", n,
+                         result_text(entry.expected), entry.prefix, result_text(entry.model_before)));
+      MODEL_AFTER:
+        if (!same_result(entry.expected, entry.model_after))
+          fail($sformatf("slice %0d: reference gives %s for %016h, model after %s", n,
+                         result_text(entry.expected), entry.prefix, result_text(entry.model_after)));
+      MODEL_EITHER:
+        if (!same_result(entry.expected, entry.model_before) && !same_result(entry.expected, entry.model_after))
+          fail($sformatf("slice %0d: reference gives %s for %016h during case %s, model %s or %s", n,
+                         result_text(entry.expected), entry.prefix, case_name,
+                         result_text(entry.model_before), result_text(entry.model_after)));
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void accept_key(int n, int accept_edge);
+    flight_t entry;
+    entry.prefix = key_prefix[n];
+    entry.tag = key_tag[n];
+    entry.accept_edge = accept_edge;
+    entry.expected = reference.lookup(key_prefix[n]);
+    if (reference.unknown_read)
+      fail($sformatf("slice %0d: key %016h reads a row that the bench does not know", n, key_prefix[n]));
+    entry.model_mode = MODEL_NONE;
+    if (case_checked && offered_case_index[n] >= 0 && offered_case_index[n] < case_prefix.size() &&
+        case_prefix[offered_case_index[n]] == key_prefix[n]) begin
+      entry.model_before = case_before[offered_case_index[n]];
+      entry.model_after = case_after[offered_case_index[n]];
+      if (case_phase == PHASE_BEFORE || (case_phase == PHASE_WRITING && case_slots_seen == 0))
+        entry.model_mode = MODEL_BEFORE;
+      else if (case_phase == PHASE_AFTER || case_slots_seen >= case_slot_total)
+        entry.model_mode = MODEL_AFTER;
+      else
+        entry.model_mode = MODEL_EITHER;
+      model_check(n, entry);
+      model_checked++;
+    end
+    flight[n].push_back(entry);
+  endfunction
+
+  function automatic void take_slot(int slot_edge);
+    row_write_t write;
+    slot_record_t record;
+    if (pending_rows.size() == 0) begin
+      fail($sformatf("key_ready low at edge %0d with no table write pending", slot_edge));
+      return;
+    end
+    write = pending_rows.pop_front();
+    if (slot_deadline != 0 && slot_edge > slot_deadline)
+      fail($sformatf("write slot at edge %0d, bound was edge %0d", slot_edge, slot_deadline));
+    record.target = write.target;
+    record.row = write.row;
+    record.slot_edge = slot_edge;
+    record.old_known = reference.is_known(write.target, write.row);
+    record.old_content = reference.read(write.target, write.row);
+    reference.write(write.target, write.row, write.data);
+    record.new_content = reference.read(write.target, write.row);
+    recent_slots.push_back(record);
+    while (recent_slots.size() > 16)
+      void'(recent_slots.pop_front());
+    last_slot_edge = slot_edge;
+    slot_deadline = write.last_of_command ? 0 : slot_edge + 32;
+    if (write.in_case)
+      case_slots_seen++;
+    if (window_open)
+      window_writes++;
+  endfunction
+
+  // Actions of rst_n sampled low at edge r0 after it was high
+  function automatic void core_reset(int r0);
+    slot_record_t record;
+    uncertain_row_t uncertain;
+    for (int n = 0; n < SLICES; n++)
+      while (flight[n].size() > 0 && flight[n][$].accept_edge >= r0 - 10)
+        void'(flight[n].pop_back());
+    foreach (recent_slots[i]) begin
+      record = recent_slots[i];
+      if (record.slot_edge >= r0 - 12 && record.target != TARGET_ROOT) begin
+        uncertain.target = record.target;
+        uncertain.row = record.row;
+        uncertain.old_known = record.old_known;
+        uncertain.old_content = record.old_content;
+        uncertain.new_content = record.new_content;
+        uncertain_rows.push_back(uncertain);
+        reference.forget(record.target, record.row);
+      end
+    end
+    recent_slots.delete();
+    pending_rows.delete();
+    slot_deadline = 0;
+    reference.root = '0;
+    rdata_valid = 1'b0;
+    err_first_valid = 1'b0;
+    err_first_stale = 1'b0;
+    err_count = 0;
+    err_slice_bits = '0;
+    for (int n = 0; n < SLICES; n++) begin
+      hit_count[n] = '0;
+      miss_count[n] = '0;
+      count_history[n].delete();
+    end
+    count_from_cycle = r0;
+  endfunction
+
+  // AXI side state seen at the sample points
+  bit aw_taken = 0;
+  bit w_taken = 0;
+  bit ar_taken = 0;
+  logic axi_tick = 1'b0;
+  bit held_b = 0;
+  bit held_r = 0;
+  logic [1:0] held_bresp;
+  logic [1:0] held_rresp;
+  logic [31:0] held_rdata;
+
+  function automatic void axi_monitor();
+    bit in_reset;
+    in_reset = rst_seen_2 !== 1'b1 || aresetn_seen_1 !== 1'b1;
+    if (aresetn_seen_1 !== 1'b1) begin
+      aw_taken = 1'b0;
+      w_taken = 1'b0;
+      ar_taken = 1'b0;
+    end
+    if ($isunknown({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid, irq}))
+      fail("unknown AXI control output or irq");
+    if (in_reset) begin
+      if (s_axi_awready || s_axi_wready || s_axi_arready)
+        fail("AXI ready high in the aclk cycle after a reset was sampled");
+      if (aresetn_seen_1 !== 1'b1 && (s_axi_bvalid || s_axi_rvalid))
+        fail("AXI response valid in the aclk cycle after aresetn was sampled low");
+    end else begin
+      if (!aw_taken && !s_axi_awready)
+        fail("AWREADY low on an idle write side");
+      if (!w_taken && !s_axi_wready)
+        fail("WREADY low on an idle write side");
+      if (!ar_taken && !s_axi_arready)
+        fail("ARREADY low on an idle read side");
+    end
+    if (aw_taken && s_axi_awready)
+      fail("AWREADY high before the B handshake");
+    if (w_taken && s_axi_wready)
+      fail("WREADY high before the B handshake");
+    if (ar_taken && s_axi_arready)
+      fail("ARREADY high before the R handshake");
+    if (s_axi_bvalid && !(aw_taken && w_taken))
+      fail("BVALID without an accepted write");
+    if (s_axi_rvalid && !ar_taken)
+      fail("RVALID without an accepted read");
+
+    if (!in_reset && held_b && !(s_axi_bvalid && s_axi_bresp === held_bresp))
+      fail("B response changed before its handshake");
+    if (!in_reset && held_r && !(s_axi_rvalid && s_axi_rresp === held_rresp && s_axi_rdata === held_rdata))
+      fail("R response changed before its handshake");
+    held_b = s_axi_bvalid && !s_axi_bready;
+    held_r = s_axi_rvalid && !s_axi_rready;
+    held_bresp = s_axi_bresp;
+    held_rresp = s_axi_rresp;
+    held_rdata = s_axi_rdata;
+
+    if (s_axi_bvalid && s_axi_bready) begin
+      aw_taken = 1'b0;
+      w_taken = 1'b0;
+    end
+    if (s_axi_rvalid && s_axi_rready)
+      ar_taken = 1'b0;
+    if (s_axi_awvalid && s_axi_awready)
+      aw_taken = 1'b1;
+    if (s_axi_wvalid && s_axi_wready)
+      w_taken = 1'b1;
+    if (s_axi_arvalid && s_axi_arready)
+      ar_taken = 1'b1;
+  endfunction
+
+  always @(negedge clk) begin
+    int next_edge;
+    bit running;
+    count_point_t point;
+    next_edge = cycle + 1;
+    running = rst_seen_1 === 1'b1;
+
+    if (checks_on) begin
+      // results of this cycle
+      for (int n = 0; n < SLICES; n++) begin
+        if (res_valid[n] === 1'b1)
+          check_result(n);
+        else if (res_valid[n] !== 1'b0)
+          fail($sformatf("slice %0d: res_valid unknown", n));
+        if (flight[n].size() > 0 && flight[n][0].accept_edge + LATENCY <= cycle) begin
+          fail($sformatf("slice %0d: no result for the key accepted at edge %0d", n, flight[n][0].accept_edge));
+          void'(flight[n].pop_front());
+        end
+        point.edge_number = next_edge;
+        point.hits = hit_count[n];
+        point.misses = miss_count[n];
+        count_history[n].push_back(point);
+        while (count_history[n].size() > 96)
+          void'(count_history[n].pop_front());
+      end
+
+      // slots and reset
+      if ($isunknown(key_ready))
+        fail("key_ready unknown");
+      else if (!running) begin
+        if (key_ready != '0)
+          fail("key_ready high in a cycle after rst_n was sampled low");
+      end else if (key_ready != '0 && key_ready != '1)
+        fail($sformatf("key_ready differs between slices: %b", key_ready));
+      else if (key_ready == '0)
+        take_slot(next_edge);
+      if (running && rst_seen_2 !== 1'b1 && key_ready != '1)
+        fail("key_ready low in the first cycle after rst_n was sampled high");
+      if (slot_deadline != 0 && pending_rows.size() > 0 && next_edge > slot_deadline && key_ready != '0) begin
+        fail($sformatf("no write slot by edge %0d", slot_deadline));
+        slot_deadline = 0;
+      end
+
+      // acceptances for the next edge
+      for (int n = 0; n < SLICES; n++) begin
+        accepted_next[n] = key_valid[n] === 1'b1 && key_ready[n] === 1'b1;
+        if (accepted_next[n])
+          accept_key(n, next_edge);
+        if (window_open && key_valid[n] === 1'b1 && key_ready[n] !== 1'b1)
+          stalled_in_window[n]++;
+      end
+
+      if (rst_n !== 1'b1 && rst_seen_1 === 1'b1)
+        core_reset(next_edge);
+
+      if (aclk === 1'b0)
+        axi_monitor();
+    end else begin
+      for (int n = 0; n < SLICES; n++)
+        accepted_next[n] = 1'b0;
+    end
+
+    if (aclk === 1'b0) begin
+      aresetn_seen_2 = aresetn_seen_1;
+      aresetn_seen_1 = aresetn;
+      axi_tick = 1'b1;
+    end else
+      axi_tick = 1'b0;
+    rst_seen_2 = rst_seen_1;
+    rst_seen_1 = rst_n;
+  end
+
+  // ASSERTIONS
+  logic [SLICES-1:0] handshake;
+  assign handshake = key_valid & key_ready;
+
+  for (genvar n = 0; n < SLICES; n++) begin : g_slice_assertions
+    result_follows_key: assert property (@(negedge clk) disable iff (!checks_on)
+      res_valid[n] |-> $past(handshake[n], 12))
+      else fail($sformatf("slice %0d: result with no key accepted 11 edges before", n));
+
+    miss_has_no_nexthop: assert property (@(negedge clk) disable iff (!checks_on)
+      res_valid[n] && !res_hit[n] |-> res_nexthop[n] == '0)
+      else fail($sformatf("slice %0d: next hop on a miss", n));
+  end
+
+  ready_in_all_slices: assert property (@(negedge clk) disable iff (!checks_on)
+    key_ready == '0 || key_ready == '1)
+    else fail("key_ready differs between slices");
+
+  ready_low_in_reset: assert property (@(negedge clk) disable iff (!checks_on)
+    !$past(rst_n) |-> key_ready == '0)
+    else fail("key_ready high while rst_n acts");
+
+  one_cycle_write_slot: assert property (@(negedge clk) disable iff (!checks_on)
+    $past(rst_n) && rst_n && key_ready == '0 |=> key_ready == '1)
+    else fail("key_ready low for more than one cycle outside reset");
+
+  irq_known: assert property (@(posedge axi_tick) disable iff (!checks_on)
+    !$isunknown(irq))
+    else fail("irq unknown");
+
+  // AXI HANDSHAKE RECORDS
+  int write_accept_edge;
+  int write_response_edge;
+  bit arm_slot_deadline = 0;
+  int read_accept_edge;
+
+  // REGISTER ACCESS
+  logic [31:0] wdata_shadow[8];
+  logic [1:0] irq_enable_shadow = '0;
+  logic [31:0] cmd_shadow = '0;
+
+  function automatic bit action_register(logic [11:0] address);
+    logic [11:0] word;
+    word = {address[11:2], 2'b00};
+    return word == ADDR_CMD || word == ADDR_CNT_SELECT || word == ADDR_ERR_FIRST || word == ADDR_ERR_SLICE;
+  endfunction
+
+  function automatic logic [31:0] strobe_merge(logic [31:0] old_value, logic [31:0] new_value, logic [3:0] strobe);
+    logic [31:0] merged;
+    for (int b = 0; b < 4; b++)
+      merged[8 * b +: 8] = strobe[b] ? new_value[8 * b +: 8] : old_value[8 * b +: 8];
+    return merged;
+  endfunction
+
+  // TABLE OPERATIONS
+  bit readback_busy = 0;
+  bit rdata_valid = 0;            // STATUS bit 1 as the bench expects it when idle
+  int readbacks_checked = 0;
+  int snapshots_checked = 0;
+  int model_checked = 0;
+
+  function automatic logic [255:0] staged_data();
+    logic [255:0] data;
+    for (int k = 0; k < 8; k++)
+      data[32 * k +: 32] = wdata_shadow[k];
+    return data;
+  endfunction
+
+  function automatic logic [31:0] command_word(bit op, bit fill, int target, int row, int slice);
+    return {13'b0, 3'(slice), 8'(row), 4'(target), 2'b00, fill, op};
+  endfunction
+
+  // Readback of one row of one slice, compared with the reference
+  logic [255:0] readback_expected;
+  bit readback_known;
+  int readback_slice;
+  int readback_target;
+  int readback_row;
+
+  // CASE FILES
+  logic [271:0] write_records[4096];
+  logic [143:0] lookup_records[4096];
+
+  function automatic bit keys_drained();
+    for (int n = 0; n < SLICES; n++)
+      if (key_queue[n].size() > 0 || key_valid[n] === 1'b1 || flight[n].size() > 0)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // FIGURES
+  function automatic int lost_slots();
+    int total;
+    total = 0;
+    for (int n = 0; n < SLICES; n++)
+      if (stalled_in_window[n] > window_writes)
+        total += stalled_in_window[n] - window_writes;
+    return total;
+  endfunction
+
+  // Saved SRAM rows, to put a target back after a test has changed it
+  logic [255:0] saved_rows[8][256];
+  logic [18:0] saved_root;
+
+  // BENCH PROCEDURES
+  class lpm_bench;
+
+    // AXI MASTER
+    // Each transfer starts and ends at an aclk drive point.
+    task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                             output logic [1:0] response, input int aw_delay = 0, input int w_delay = 0,
+                             input int b_delay = 0);
+      bit aw_done;
+      bit w_done;
+      bit aw_now;
+      bit w_now;
+      int waited;
+      aw_done = 1'b0;
+      w_done = 1'b0;
+      waited = 0;
+      while (!aw_done || !w_done) begin
+        if (!aw_done && waited >= aw_delay) begin
+          axi_next.awvalid = 1'b1;
+          axi_next.awaddr = address;
+        end
+        if (!w_done && waited >= w_delay) begin
+          axi_next.wvalid = 1'b1;
+          axi_next.wdata = data;
+          axi_next.wstrb = strobe;
+        end
+        axi_sample();
+        aw_now = s_axi_awvalid && s_axi_awready;
+        w_now = s_axi_wvalid && s_axi_wready;
+        aw_done |= aw_now;
+        w_done |= w_now;
+        if (aw_done && w_done) begin
+          write_accept_edge = cycle + 1;
+          if (arm_slot_deadline && slot_deadline == 0 && pending_rows.size() > 0)
+            slot_deadline = write_accept_edge + 16;
+          arm_slot_deadline = 1'b0;
+        end
+        axi_drive();
+        if (aw_now) begin
+          axi_next.awvalid = 1'b0;
+          axi_next.awaddr = 12'($urandom);
+        end
+        if (w_now) begin
+          axi_next.wvalid = 1'b0;
+          axi_next.wdata = $urandom;
+          axi_next.wstrb = 4'($urandom);
+        end
+        waited++;
+        if (waited > POLL_LIMIT) begin
+          fail($sformatf("write to 0x%03h never accepted", address));
+          return;
+        end
+      end
+
+      waited = 0;
+      write_response_edge = -1;
+      forever begin
+        axi_next.bready = waited >= b_delay;
+        axi_sample();
+        if (s_axi_bvalid && write_response_edge < 0)
+          write_response_edge = cycle - 1;
+        if (s_axi_bvalid && s_axi_bready) begin
+          response = s_axi_bresp;
+          axi_drive();
+          axi_next.bready = 1'b0;
+          return;
+        end
+        axi_drive();
+        waited++;
+        if (waited > POLL_LIMIT) begin
+          fail($sformatf("no B response for 0x%03h", address));
+          response = 2'bxx;
+          return;
+        end
+      end
+    endtask
+
+    task automatic axi_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response,
+                            input int r_delay = 0);
+      int waited;
+      waited = 0;
+      axi_next.arvalid = 1'b1;
+      axi_next.araddr = address;
+      forever begin
+        axi_sample();
+        if (s_axi_arready) begin
+          read_accept_edge = cycle + 1;
+          axi_drive();
+          axi_next.arvalid = 1'b0;
+          axi_next.araddr = 12'($urandom);
+          break;
+        end
+        axi_drive();
+        waited++;
+        if (waited > POLL_LIMIT) begin
+          fail($sformatf("read of 0x%03h never accepted", address));
+          return;
+        end
+      end
+
+      waited = 0;
+      forever begin
+        axi_next.rready = waited >= r_delay;
+        axi_sample();
+        if (waited == 0 && !s_axi_rvalid)
+          fail($sformatf("RVALID not high in the aclk cycle after the read of 0x%03h", address));
+        if (s_axi_rvalid && s_axi_rready) begin
+          data = s_axi_rdata;
+          response = s_axi_rresp;
+          axi_drive();
+          axi_next.rready = 1'b0;
+          return;
+        end
+        axi_drive();
+        waited++;
+        if (waited > POLL_LIMIT) begin
+          fail($sformatf("no R response for 0x%03h", address));
+          return;
+        end
+      end
+    endtask
+
+    // REGISTER ACCESS
+    task automatic reg_write(input logic [11:0] address, input logic [31:0] data,
+                             input logic [3:0] strobe = 4'hF, input logic [1:0] expected = RESP_OKAY,
+                             input int b_delay = 0);
+      logic [1:0] response;
+      logic [11:0] word;
+      axi_write(address, data, strobe, response, 0, 0, b_delay);
+      if (response !== expected)
+        fail($sformatf("write of 0x%08h to 0x%03h: response %b, expected %b", data, address, response, expected));
+      if (action_register(address)) begin
+        if (write_response_edge - write_accept_edge > 16)
+          fail($sformatf("B response of 0x%03h %0d cycles after acceptance", address,
+                         write_response_edge - write_accept_edge));
+      end else if (write_response_edge != write_accept_edge)
+        fail($sformatf("B response of 0x%03h not in the aclk cycle after acceptance", address));
+      word = {address[11:2], 2'b00};
+      if (response === RESP_OKAY) begin
+        if (word >= ADDR_WDATA && word < ADDR_WDATA + 32)
+          wdata_shadow[(word - ADDR_WDATA) / 4] = strobe_merge(wdata_shadow[(word - ADDR_WDATA) / 4], data, strobe);
+        if (word == ADDR_IRQ_ENABLE && strobe[0])
+          irq_enable_shadow = data[1:0];
+      end
+    endtask
+
+    task automatic reg_read(input logic [11:0] address, output logic [31:0] data,
+                            input logic [1:0] expected = RESP_OKAY, input int r_delay = 0);
+      logic [1:0] response;
+      axi_read(address, data, response, r_delay);
+      if (response !== expected)
+        fail($sformatf("read of 0x%03h: response %b, expected %b", address, response, expected));
+      if ($isunknown(data))
+        fail($sformatf("read of 0x%03h: unknown data %h", address, data));
+    endtask
+
+    task automatic reg_check(input logic [11:0] address, input logic [31:0] expected,
+                             input logic [31:0] mask = '1, input string what = "");
+      logic [31:0] data;
+      reg_read(address, data);
+      if ((data & mask) !== (expected & mask))
+        fail($sformatf("register 0x%03h %s reads 0x%08h, expected 0x%08h", address, what, data, expected));
+    endtask
+
+    // TABLE OPERATIONS
+    task automatic read_status(output logic [31:0] status);
+      reg_read(ADDR_STATUS, status);
+      if (status[0] === 1'b0 && pending_rows.size() > 0)
+        fail("STATUS.busy reads 0 with row writes still to come");
+      if (status[0] === 1'b1 && pending_rows.size() == 0 && !readback_busy && slot_deadline == 0 &&
+          read_accept_edge > last_slot_edge + 32 + 2)
+        fail($sformatf("STATUS.busy still 1 at edge %0d, last slot at edge %0d", read_accept_edge, last_slot_edge));
+      if (status[0] === 1'b0) begin
+        if (readback_busy)
+          rdata_valid = 1'b1;
+        readback_busy = 1'b0;
+        if (status[1] !== rdata_valid)
+          fail($sformatf("STATUS 0x%08h when idle, readback data valid expected %0d", status, rdata_valid));
+      end
+    endtask
+
+    task automatic wait_idle();
+      logic [31:0] status;
+      for (int i = 0; i < POLL_LIMIT; i++) begin
+        read_status(status);
+        if (status[0] === 1'b0)
+          return;
+      end
+      fail("update engine never idle");
+    endtask
+
+    task automatic stage_data(int target, logic [255:0] data);
+      for (int k = 0; k < target_words(target); k++)
+        if (wdata_shadow[k] !== data[32 * k +: 32])
+          reg_write(12'(ADDR_WDATA + 4 * k), data[32 * k +: 32]);
+    endtask
+
+    // Queues the rows of a command before its CMD write goes out
+    task automatic start_command(logic [31:0] command, bit in_case = 0);
+      row_write_t write;
+      int target;
+      bit op;
+      bit fill;
+      op = command[0];
+      fill = command[1];
+      target = int'(command[7:4]);
+      if (!op) begin
+        write.target = target;
+        write.data = staged_data() & target_mask(target);
+        write.in_case = in_case;
+        if (fill && target != TARGET_ROOT) begin
+          for (int r = 0; r < 256; r++) begin
+            write.row = r;
+            write.last_of_command = r == 255;
+            pending_rows.push_back(write);
+          end
+        end else begin
+          write.row = int'(command[15:8]);
+          write.last_of_command = 1'b1;
+          pending_rows.push_back(write);
+        end
+      end
+      readback_busy = op;
+      rdata_valid = 1'b0;
+      arm_slot_deadline = !op;
+      reg_write(ADDR_CMD, command, 4'($urandom));
+      cmd_shadow = command & 32'h0007_FFF3;
+    endtask
+
+    task automatic table_write(int target, int row, logic [255:0] data, bit in_case = 0);
+      stage_data(target, data);
+      wait_idle();
+      start_command(command_word(0, 0, target, target == TARGET_ROOT ? $urandom_range(255) : row,
+                                 $urandom_range(SLICES - 1)), in_case);
+    endtask
+
+    task automatic table_fill(int target, logic [255:0] data, bit in_case = 0);
+      stage_data(target, data);
+      wait_idle();
+      start_command(command_word(0, 1, target, $urandom_range(255), $urandom_range(SLICES - 1)), in_case);
+    endtask
+
+    task automatic resolve_uncertain(int target, int row, logic [255:0] value);
+      for (int i = uncertain_rows.size() - 1; i >= 0; i--)
+        if (uncertain_rows[i].target == target && uncertain_rows[i].row == row) begin
+          if (uncertain_rows[i].old_known && value !== uncertain_rows[i].old_content &&
+              value !== uncertain_rows[i].new_content)
+            fail($sformatf("target %0d row %0d reads %h, neither before nor after the dropped write", target, row,
+                           value));
+          reference.write(target, row, value);
+          uncertain_rows.delete(i);
+        end
+    endtask
+
+    task automatic readback_start(int slice, int target, int row);
+      wait_idle();
+      readback_expected = reference.read(target, row);
+      readback_known = reference.is_known(target, row);
+      readback_slice = slice;
+      readback_target = target;
+      readback_row = row;
+      start_command(command_word(1, 0, target, row, slice));
+    endtask
+
+    task automatic readback_finish(output logic [255:0] value);
+      logic [31:0] status;
+      logic [31:0] word;
+      for (int i = 0; i < POLL_LIMIT; i++) begin
+        read_status(status);
+        if (status[0] === 1'b0)
+          break;
+      end
+      if (status[1:0] !== 2'b10)
+        fail($sformatf("readback of target %0d row %0d ends with STATUS 0x%08h", readback_target, readback_row,
+                       status));
+      for (int k = 0; k < 8; k++) begin
+        reg_read(12'(ADDR_RDATA + 4 * k), word);
+        value[32 * k +: 32] = word;
+      end
+      if ((value & ~target_mask(readback_target)) != '0)
+        fail($sformatf("readback of target %0d row %0d: bits above the target's width are set: %h", readback_target,
+                       readback_row, value));
+      readbacks_checked++;
+      if (!readback_known)
+        resolve_uncertain(readback_target, readback_row, value);
+      else if (value !== readback_expected)
+        fail($sformatf("readback of slice %0d target %0d row %0d gave %h, expected %h", readback_slice,
+                       readback_target, readback_row, value, readback_expected));
+    endtask
+
+    task automatic table_readback(int slice, int target, int row);
+      logic [255:0] value;
+      readback_start(slice, target, row);
+      readback_finish(value);
+    endtask
+
+    // Readback of a random row that the reference knows
+    task automatic random_readback();
+      int target;
+      int row;
+      target = $urandom_range(TARGET_ROOT);
+      row = $urandom_range(255);
+      for (int i = 0; i < 8 && target != TARGET_ROOT && !reference.is_known(target, row); i++)
+        row = $urandom_range(255);
+      table_readback($urandom_range(SLICES - 1), target, row);
+    endtask
+
+    // CASE FILES
+    task automatic read_case_lookups(string name, int phase = PHASE_BEFORE);
+      string path;
+      path = {"tests/cases/", name, ".lookups.hex"};
+      foreach (lookup_records[i])
+        lookup_records[i] = '0;
+      $readmemh(path, lookup_records);
+      case_prefix.delete();
+      case_before.delete();
+      case_after.delete();
+      for (int i = 0; i < 4096; i++) begin
+        if (lookup_records[i][143:140] == 4'd0)
+          break;
+        if (lookup_records[i][143:140] != 4'd1 || $isunknown(lookup_records[i]))
+          fail($sformatf("%s record %0d is not a lookup", path, i));
+        case_prefix.push_back(lookup_records[i][135:72]);
+        case_before.push_back(case_result(lookup_records[i][71:36]));
+        case_after.push_back(case_result(lookup_records[i][35:0]));
+      end
+      if (case_prefix.size() == 0)
+        fail($sformatf("%s holds no lookups", path));
+      case_name = name;
+      case_phase = phase;
+    endtask
+
+    // Writes of a case in file order
+    task automatic run_case_writes(string name, int extras_every = 0);
+      string path;
+      int records;
+      int slots;
+      path = {"tests/cases/", name, ".writes.hex"};
+      foreach (write_records[i])
+        write_records[i] = '0;
+      $readmemh(path, write_records);
+      records = 0;
+      slots = 0;
+      for (int i = 0; i < 4096; i++) begin
+        if (write_records[i][271:268] == 4'd0)
+          break;
+        records++;
+        if (write_records[i][271:268] == 4'd2 && write_records[i][267:264] != 4'(TARGET_ROOT))
+          slots += 256;
+        else
+          slots += 1;
+      end
+      if (records == 0)
+        fail($sformatf("%s holds no writes", path));
+      case_slot_total = slots;
+      case_slots_seen = 0;
+      case_phase = PHASE_WRITING;
+      for (int i = 0; i < records; i++) begin
+        int op;
+        int target;
+        op = int'(write_records[i][271:268]);
+        target = int'(write_records[i][267:264]);
+        if ($isunknown(write_records[i]) || target > TARGET_ROOT || (op != 1 && op != 2))
+          fail($sformatf("%s record %0d is not a write", path, i));
+        else if (op == 2)
+          table_fill(target, write_records[i][255:0], 1'b1);
+        else
+          table_write(target, int'(write_records[i][263:256]), write_records[i][255:0], 1'b1);
+        if (extras_every > 0 && i % extras_every == extras_every - 1) begin
+          random_readback();
+          check_counters($urandom_range(SLICES - 1));
+        end
+      end
+      wait_idle();
+      case_phase = PHASE_AFTER;
+      if (case_slots_seen != case_slot_total)
+        fail($sformatf("case %s: %0d slots seen of %0d", name, case_slots_seen, case_slot_total));
+      note($sformatf("case %s: %0d writes, %0d slots", name, records, slots));
+    endtask
+
+    task automatic load_case(string name);
+      read_case_lookups(name);
+      run_case_writes(name);
+    endtask
+
+    // Offers every key of the active case once, spread over the slices
+    task automatic lookup_case_keys(int copies = 1);
+      key_request_t request;
+      for (int i = 0; i < case_prefix.size(); i++)
+        for (int c = 0; c < copies; c++) begin
+          request.prefix = case_prefix[i];
+          request.case_index = i;
+          key_queue[(i + c) % SLICES].push_back(request);
+        end
+    endtask
+
+    // TRAFFIC
+    task automatic set_traffic(int percent, bit random_on);
+      for (int n = 0; n < SLICES; n++) begin
+        offer_percent[n] = percent;
+        random_keys[n] = random_on;
+      end
+    endtask
+
+    // Stops new keys and waits for the results in flight
+    task automatic drain();
+      for (int n = 0; n < SLICES; n++) begin
+        random_keys[n] = 1'b0;
+        if (offer_percent[n] == 0)
+          offer_percent[n] = 100;
+      end
+      for (int i = 0; i < 100000 && !keys_drained(); i++)
+        core_drive();
+      if (!keys_drained())
+        fail("keys never drained");
+      core_cycles(4);
+    endtask
+
+    // CHECKS OF THE TOP'S RECORDS
+    task automatic check_error_log();
+      logic [31:0] expected_first;
+      if (cycle < last_error_cycle + 12)
+        core_cycles(last_error_cycle + 12 - cycle);
+      expected_first = err_first_valid ? {1'b1, 12'b0, 3'(err_first_slice), 4'b0, 4'(err_first_target),
+                                          8'(err_first_row)} : 32'b0;
+      reg_check(ADDR_ERR_FIRST, expected_first, (err_first_valid || !err_first_stale) ? '1 : 32'h8000_0000,
+                "ERR_FIRST");
+      reg_check(ADDR_ERR_COUNT, 32'(err_count), '1, "ERR_COUNT");
+      reg_check(ADDR_ERR_SLICE, 32'(err_slice_bits), '1, "ERR_SLICE");
+    endtask
+
+    task automatic clear_error_log();
+      check_error_log();
+      reg_write(ADDR_ERR_FIRST, $urandom);
+      reg_write(ADDR_ERR_SLICE, 32'hFF, 4'b0001);
+      err_first_stale = 1'b1;
+      err_first_valid = 1'b0;
+      err_count = 0;
+      err_slice_bits = '0;
+      check_error_log();
+    endtask
+
+    // Snapshot of one slice's counters, checked against the counts at some edge of the write
+    task automatic check_counters(int slice);
+      logic [31:0] hit_low;
+      logic [31:0] hit_high;
+      logic [31:0] miss_low;
+      logic [31:0] miss_high;
+      logic [47:0] hits;
+      logic [47:0] misses;
+      int first_edge;
+      int last_edge;
+      bit found;
+      reg_write(ADDR_CNT_SELECT, ($urandom & 32'hFFFF_FFF8) | 32'(slice), 4'($urandom));
+      first_edge = write_accept_edge;
+      last_edge = write_response_edge;
+      reg_read(ADDR_CNT_HIT_LO, hit_low);
+      reg_read(ADDR_CNT_HIT_HI, hit_high);
+      reg_read(ADDR_CNT_MISS_LO, miss_low);
+      reg_read(ADDR_CNT_MISS_HI, miss_high);
+      if (hit_high[31:16] != 0 || miss_high[31:16] != 0)
+        fail("counter high words have bits above 15");
+      hits = {hit_high[15:0], hit_low};
+      misses = {miss_high[15:0], miss_low};
+      found = 1'b0;
+      foreach (count_history[slice][i])
+        if (count_history[slice][i].edge_number >= first_edge && count_history[slice][i].edge_number <= last_edge + 1 &&
+            count_history[slice][i].hits == hits && count_history[slice][i].misses == misses)
+          found = 1'b1;
+      snapshots_checked++;
+      if (!found)
+        fail($sformatf("slice %0d snapshot %0d hits %0d misses between edges %0d and %0d; now %0d hits %0d misses",
+                       slice, hits, misses, first_edge, last_edge, hit_count[slice], miss_count[slice]));
+    endtask
+
+    task automatic check_all_counters();
+      for (int n = 0; n < SLICES; n++)
+        check_counters(n);
+    endtask
+
+    // irq follows IRQ_STATUS and IRQ_ENABLE when no event is on its way
+    task automatic check_irq(logic [1:0] expected_status);
+      logic [31:0] status;
+      reg_read(ADDR_IRQ_STATUS, status);
+      if (status[1:0] !== expected_status)
+        fail($sformatf("IRQ_STATUS 0x%0h, expected 0x%0h", status, expected_status));
+      axi_drive();
+      axi_drive();
+      if (irq !== |(status[1:0] & irq_enable_shadow))
+        fail($sformatf("irq %b with IRQ_STATUS 0x%0h and IRQ_ENABLE 0x%0h", irq, status, irq_enable_shadow));
+    endtask
+
+    // START AND LOADING
+    task automatic power_up();
+      logic [31:0] config_value;
+      rst_n_next = 1'b0;
+      aresetn_next = 1'b0;
+      scan_en = 1'b0;
+      scan_in = '0;
+      axi_next.awvalid = 1'b0;
+      axi_next.awaddr = '0;
+      axi_next.wvalid = 1'b0;
+      axi_next.wdata = '0;
+      axi_next.wstrb = '0;
+      axi_next.bready = 1'b0;
+      axi_next.arvalid = 1'b0;
+      axi_next.araddr = '0;
+      axi_next.rready = 1'b0;
+      for (int k = 0; k < 8; k++)
+        wdata_shadow[k] = '0;
+      core_cycles(6);
+      axi_drive();
+      checks_on = 1'b1;
+      axi_drive();
+      rst_n_next = 1'b1;
+      aresetn_next = 1'b1;
+      axi_drive();
+      reg_check(ADDR_ID, ID_VALUE, '1, "ID");
+      reg_read(ADDR_CONFIG, config_value);
+      if (config_value !== CONFIG_VALUE)
+        fail($sformatf("CONFIG reads 0x%08h, expected 0x%08h", config_value, CONFIG_VALUE));
+      reference.ways = int'(config_value[2:0]);
+    endtask
+
+    task automatic load_base();
+      read_case_lookups("base");
+      lookup_case_keys();
+      set_traffic(100, 0);
+      drain();
+      run_case_writes("base");
+      lookup_case_keys(SLICES);
+      drain();
+      check_error_log();
+    endtask
+
+    // Reference checked against the examples of the specification
+    task automatic reference_self_test();
+      lpm_reference example;
+      result_t result;
+      example = new();
+      for (int t = 0; t < 8; t++)
+        for (int r = 0; r < 256; r++)
+          example.write(t, r, '0);
+      example.write(TARGET_S1A, 8'h94, {64'h0, 64'hC05079FF10008680});
+      example.write(TARGET_BM, 8'h3C, {128'h1_0000_0000_0000_0060, 128'h1_0001_0001});
+      example.write(TARGET_RES, 0, {64'h0, 32'h0020_0247, 32'h0});
+      example.write(TARGET_ROOT, 0, 256'h4_0000);
+      if (hash_a(24'h20010D) != 8'h2C || hash_b(24'h20010D) != 8'h03 || hash_b(24'h40585) != 8'h23 ||
+          hash_b(24'h805) != 8'h2A || hash_b(24'h20) != 8'h40)
+        fail("hash functions disagree with the examples");
+      result = example.lookup(64'h2001_0db8_85a3_0000);
+      if (result.hit !== 1'b1 || result.nexthop !== 20'h00123 || result.error)
+        fail($sformatf("reference gives %s for the trie example", result_text(result)));
+      example.write(TARGET_S1A, 8'h94, {64'h0, 64'h8058009190008681});
+      result = example.lookup(64'h2001_0db8_0000_0001);
+      if (result.hit !== 1'b1 || result.nexthop !== 20'h00123 || result.error)
+        fail($sformatf("reference gives %s for the way example", result_text(result)));
+      example.write(TARGET_S1A, 8'h94, {64'h0, 64'h8058009190008680});
+      result = example.lookup(64'h2001_0db8_0000_0001);
+      if (result.hit !== 1'b0 || !result.error || result.error_target != TARGET_S1A || result.error_row != 8'h94)
+        fail($sformatf("reference gives %s for a parity error", result_text(result)));
+    endtask
+
+    // TESTS
+    task automatic open_window();
+      for (int n = 0; n < SLICES; n++)
+        stalled_in_window[n] = 0;
+      window_writes = 0;
+      window_open = 1'b1;
+    endtask
+
+    // With keys in every cycle each slice loses exactly the write slots
+    task automatic check_exact_credit(string what);
+      for (int n = 0; n < SLICES; n++)
+        if (stalled_in_window[n] != window_writes)
+          fail($sformatf("%s: slice %0d refused %0d keys for %0d row writes", what, n, stalled_in_window[n],
+                         window_writes));
+    endtask
+
+    task automatic save_tables();
+      for (int t = 0; t < 8; t++)
+        for (int r = 0; r < 256; r++)
+          saved_rows[t][r] = reference.read(t, r);
+      saved_root = reference.root;
+    endtask
+
+    task automatic restore_target(int target);
+      for (int r = 0; r < 256; r++)
+        if (reference.read(target, r) !== saved_rows[target][r])
+          table_write(target, r, saved_rows[target][r]);
+    endtask
+
+    task automatic test_workload();
+      load_base();
+      save_tables();
+      reg_write(ADDR_IRQ_ENABLE, 32'h3);
+
+      // update case under a port's load
+      read_case_lookups("update");
+      set_traffic(55, 1);
+      open_window();
+      core_cycles(300);
+      run_case_writes("update", 6);
+      for (int i = 0; i < 4; i++) begin
+        core_cycles(200);
+        random_readback();
+      end
+      lookup_case_keys();
+      core_cycles(300);
+      for (int n = 0; n < SLICES; n++) begin
+        random_keys[n] = 1'b0;
+        offer_percent[n] = 55;
+      end
+      for (int i = 0; i < 100000 && !keys_drained(); i++)
+        core_drive();
+      window_open = 1'b0;
+      drain();
+
+      check_all_counters();
+      check_error_log();
+      if (err_count != 0)
+        fail("parity errors in the workload");
+      check_irq(2'b10);
+      reg_write(ADDR_IRQ_STATUS, 32'h2, 4'h1);
+      check_irq(2'b00);
+      $display("FIGURE latency_cycles %0d", max_latency);
+      $display("FIGURE lost_slots %0d", lost_slots());
+      note($sformatf("workload: %0d row writes in the window, refused keys per slice %0d %0d %0d %0d %0d %0d %0d %0d",
+                     window_writes, stalled_in_window[0], stalled_in_window[1], stalled_in_window[2],
+                     stalled_in_window[3], stalled_in_window[4], stalled_in_window[5], stalled_in_window[6],
+                     stalled_in_window[7]));
+      if (max_latency != LATENCY)
+        fail($sformatf("latency %0d cycles", max_latency));
+      if (lost_slots() != 0)
+        fail($sformatf("%0d lost slots", lost_slots()));
+    endtask
+
+    task automatic test_update_load();
+      logic [31:0] status;
+      logic [255:0] value;
+      int slice;
+      load_base();
+      save_tables();
+
+      // row writes with keys in every cycle
+      read_case_lookups("update");
+      pool_percent = 70;
+      set_traffic(100, 1);
+      open_window();
+      core_cycles(50);
+      run_case_writes("update");
+      core_cycles(50);
+      check_exact_credit("update writes");
+      save_tables();
+
+      // fill of RES under full load, then the rows put back
+      case_checked = 1'b0;
+      open_window();
+      table_fill(TARGET_RES, '0);
+      restore_target(TARGET_RES);
+      wait_idle();
+      core_cycles(50);
+      check_exact_credit("fill");
+      if (window_writes < 256)
+        fail("fill took fewer than 256 slots");
+      case_checked = 1'b1;
+
+      // readback waits while keys come in every cycle
+      open_window();
+      slice = $urandom_range(SLICES - 1);
+      readback_start(slice, TARGET_S2A, $urandom_range(255));
+      for (int i = 0; i < 40; i++) begin
+        read_status(status);
+        if (status[1:0] !== 2'b01)
+          fail($sformatf("STATUS 0x%08h while a readback waits for a gap", status));
+      end
+      check_exact_credit("waiting readback");
+      gap_request[slice] = 1'b1;
+      readback_finish(value);
+      check_exact_credit("readback in one gap");
+
+      // readbacks in the gaps of a port's load
+      set_traffic(55, 1);
+      open_window();
+      for (int target = TARGET_S1A; target <= TARGET_ROOT; target++)
+        table_readback($urandom_range(SLICES - 1), target, $urandom_range(255));
+      for (int i = 0; i < 8; i++)
+        random_readback();
+      window_open = 1'b0;
+      note($sformatf("update_load: lost slots %0d with readbacks in gaps", lost_slots()));
+      if (lost_slots() != 0)
+        fail($sformatf("%0d slots lost to readbacks", lost_slots()));
+      drain();
+      lookup_case_keys();
+      drain();
+      check_all_counters();
+      check_error_log();
+    endtask
+
+    task automatic test_root_swap();
+      logic [18:0] old_root;
+      logic [18:0] new_root;
+      load_case("root_swap_base");
+      lookup_case_keys(2);
+      set_traffic(100, 0);
+      drain();
+      old_root = reference.root;
+
+      // new root trie switched in under traffic
+      read_case_lookups("root_swap");
+      pool_percent = 90;
+      set_traffic(100, 1);
+      core_cycles(100);
+      run_case_writes("root_swap");
+      core_cycles(100);
+      new_root = reference.root;
+      if (new_root == old_root)
+        fail("root_swap leaves root unchanged");
+
+      // back and forth, every result the old or the new one
+      case_phase = PHASE_WRITING;
+      case_slot_total = 1 << 30;
+      set_traffic(70, 1);
+      for (int i = 0; i < 12; i++) begin
+        table_write(TARGET_ROOT, 0, 256'(i % 2 == 0 ? old_root : new_root), 1'b1);
+        core_cycles($urandom_range(5, 60));
+      end
+      table_write(TARGET_ROOT, 0, 256'(new_root), 1'b1);
+      wait_idle();
+      case_phase = PHASE_AFTER;
+      drain();
+      lookup_case_keys(2);
+      set_traffic(100, 0);
+      drain();
+      check_all_counters();
+      check_error_log();
+    endtask
+
+    task automatic test_stage_load();
+      int valid_ways;
+      load_case("load80");
+      set_traffic(100, 0);
+      for (int stage = 1; stage <= 3; stage++) begin
+        valid_ways = 0;
+        for (int r = 0; r < 256; r++)
+          for (int half = 0; half < 2; half++) begin
+            logic [255:0] row;
+            row = reference.read(2 * stage - 2 + half, r);
+            valid_ways += int'(row[63] === 1'b1) + int'(row[127] === 1'b1);
+          end
+        note($sformatf("stage S%0d holds %0d of 1024 entries (%0d%%)", stage, valid_ways, valid_ways * 100 / 1024));
+        if (valid_ways * 100 < 80 * 1024)
+          fail($sformatf("stage S%0d below 80%% load", stage));
+      end
+      lookup_case_keys(SLICES);
+      drain();
+      check_all_counters();
+      check_error_log();
+    endtask
+
+    // Offers one key to several slices in the same cycle
+    task automatic offer_together(logic [63:0] prefix, int case_index, logic [7:0] slices);
+      key_request_t request;
+      request.prefix = prefix;
+      request.case_index = case_index;
+      for (int n = 0; n < SLICES; n++)
+        if (slices[n])
+          key_queue[n].push_back(request);
+    endtask
+
+    // Flips every bit of each row that one key reads, one at a time, and looks the key up in every slice
+    task automatic flip_every_bit();
+      int index;
+      int rows_read[8];
+      logic [255:0] original;
+      result_t result;
+      index = -1;
+      for (int i = 0; i < case_prefix.size() && index < 0; i++) begin
+        result = reference.lookup(case_prefix[i]);
+        if (reference.read_row[TARGET_RES] >= 0 && result.hit)
+          index = i;
+      end
+      if (index < 0) begin
+        fail("no key of the case reads a trie");
+        return;
+      end
+      void'(reference.lookup(case_prefix[index]));
+      rows_read = reference.read_row;
+      for (int t = TARGET_S1A; t <= TARGET_RES; t++) begin
+        original = reference.read(t, rows_read[t]);
+        for (int b = 0; b < (t == TARGET_BM ? 256 : 128); b++) begin
+          table_write(t, rows_read[t], original ^ (256'd1 << b));
+          offer_together(case_prefix[index], -1, 8'hFF);
+        end
+        table_write(t, rows_read[t], original);
+      end
+      offer_together(case_prefix[index], index, 8'hFF);
+      drain();
+    endtask
+
+    task automatic test_parity();
+      int chosen[8];
+      logic [7:0] slices;
+      logic [31:0] value;
+      int index;
+      int before_clear;
+      int first_edge;
+      int last_edge;
+      load_base();
+      save_tables();
+      reg_write(ADDR_IRQ_ENABLE, 32'h1);
+      check_irq(2'b10);
+      reg_write(ADDR_IRQ_STATUS, 32'h3);
+      check_irq(2'b00);
+
+      set_traffic(100, 0);
+      flip_every_bit();
+      check_error_log();
+      check_irq(2'b11);
+      clear_error_log();
+      reg_write(ADDR_IRQ_STATUS, 32'h3);
+
+      load_case("parity");
+      set_traffic(100, 0);
+      reg_write(ADDR_IRQ_STATUS, 32'h3);
+
+      // one error of each target, seen by several slices at once
+      for (int t = 0; t < 8; t++) begin
+        chosen[t] = -1;
+        for (int i = 0; i < case_prefix.size(); i++)
+          if (chosen[t] < 0 && case_after[i].error && case_after[i].error_target == t)
+            chosen[t] = i;
+        if (chosen[t] < 0)
+          fail($sformatf("parity case has no key with an error in target %0d", t));
+      end
+      for (int t = 0; t < 8; t++) begin
+        if (chosen[t] < 0)
+          continue;
+        slices = '0;
+        while ($countones(slices) < 3)
+          slices[$urandom_range(SLICES - 1)] = 1'b1;
+        offer_together(case_prefix[chosen[t]], chosen[t], slices);
+        drain();
+        if (err_count != 3 || err_first_target != t)
+          fail($sformatf("bench expected three reports of target %0d", t));
+        check_error_log();
+        check_irq(2'b01);
+        reg_write(ADDR_ERR_SLICE, 32'hFF, 4'h0);
+        reg_check(ADDR_ERR_SLICE, 32'(err_slice_bits), '1, "after a write without strobes");
+        clear_error_log();
+        reg_write(ADDR_IRQ_STATUS, 32'h1, 4'h1);
+        check_irq(2'b00);
+      end
+
+      // every key of the case on every slice
+      lookup_case_keys(SLICES);
+      drain();
+      check_error_log();
+      check_irq(2'b01);
+
+      // count saturation with every slice reporting in every cycle, and clears among the reports
+      index = chosen[TARGET_S1A] >= 0 ? chosen[TARGET_S1A] : 0;
+      for (int i = 0; i < 8400; i++)
+        offer_together(case_prefix[index], index, 8'hFF);
+      core_cycles(2000);
+      reg_write(ADDR_IRQ_STATUS, 32'h1, 4'h1);
+      reg_write(ADDR_ERR_SLICE, 32'hFF, 4'h1);
+      reg_check(ADDR_IRQ_STATUS, 32'h1, 32'h1, "parity bit after a clear under reports");
+      reg_check(ADDR_ERR_SLICE, 32'hFF, '1, "after a clear under reports");
+      drain();
+      if (err_count != 16'hFFFF)
+        fail("bench count did not saturate");
+      check_error_log();
+
+      // ERR_FIRST cleared while reports arrive
+      for (int i = 0; i < 400; i++)
+        offer_together(case_prefix[index], index, 8'hFF);
+      core_cycles(100);
+      before_clear = error_reports;
+      reg_write(ADDR_ERR_FIRST, 32'h0);
+      first_edge = write_accept_edge;
+      last_edge = write_response_edge;
+      drain();
+      reg_read(ADDR_ERR_COUNT, value);
+      if (value[2:0] != 0 || value > 32'(error_reports - before_clear) || value == 0)
+        fail($sformatf("ERR_COUNT %0d after a clear under reports (%0d reports since)", value,
+                       error_reports - before_clear));
+      reg_check(ADDR_ERR_FIRST, {1'b1, 12'b0, 3'd0, 4'b0, 4'(case_after[index].error_target),
+                                 case_after[index].error_row}, '1, "after a clear under reports");
+      err_first_valid = 1'b1;
+      err_first_slice = 0;
+      err_first_target = case_after[index].error_target;
+      err_first_row = case_after[index].error_row;
+      err_count = int'(value);
+      clear_error_log();
+
+      // lookup disabled with the corrupted rows still there
+      load_case("disable");
+      lookup_case_keys(2);
+      drain();
+      check_error_log();
+      if (err_count != 0)
+        fail("parity reports with lookup disabled");
+
+      // rows repaired
+      load_case("repair");
+      lookup_case_keys(2);
+      drain();
+      check_error_log();
+      check_all_counters();
+    endtask
+
+    task automatic test_reset_core();
+      logic [31:0] value;
+      logic [31:0] wdata_before[8];
+      int slice;
+      int low_cycles;
+      load_base();
+      save_tables();
+      reg_write(ADDR_IRQ_ENABLE, 32'h3);
+      for (int k = 0; k < 8; k++)
+        reg_write(12'(ADDR_WDATA + 4 * k), $urandom);
+      wdata_before = wdata_shadow;
+      table_readback(1, TARGET_S1A, 3);
+      reg_write(ADDR_IRQ_STATUS, 32'h3);
+      set_traffic(55, 1);
+      core_cycles(200);
+
+      // a readback left waiting, then rst_n in mid-traffic
+      slice = $urandom_range(SLICES - 1);
+      offer_percent[slice] = 100;
+      readback_start(slice, TARGET_BM, 7);
+      set_traffic(100, 1);
+      case_checked = 1'b0;
+      core_cycles($urandom_range(20, 40));
+      low_cycles = $urandom_range(2, 5);
+      fork
+        begin
+          rst_n_next = 1'b0;
+          core_cycles(low_cycles);
+          rst_n_next = 1'b1;
+        end
+        begin
+          axi_drive();
+          reg_read(ADDR_STATUS, value);
+          if (value !== 32'h0)
+            fail($sformatf("STATUS 0x%08h after rst_n", value));
+        end
+      join
+      readback_busy = 1'b0;
+      core_cycles(30);
+
+      // records of the clk domain cleared, those of the aclk domain kept
+      reg_check(ADDR_STATUS, 32'h0, '1, "after rst_n");
+      for (int k = 0; k < 8; k++) begin
+        reg_check(12'(ADDR_RDATA + 4 * k), 32'h0, '1, "after rst_n");
+        reg_check(12'(ADDR_WDATA + 4 * k), wdata_before[k], '1, "after rst_n");
+      end
+      reg_check(ADDR_IRQ_ENABLE, 32'h3, '1, "after rst_n");
+      reg_check(ADDR_CMD, cmd_shadow, '1, "after rst_n");
+      reg_check(ADDR_IRQ_STATUS, 32'h0, '1, "after a dropped readback");
+      check_error_log();
+      check_all_counters();
+
+      // lookup enabled again over the surviving tables
+      read_case_lookups("base", PHASE_AFTER);
+      table_write(TARGET_ROOT, 0, 256'(saved_root));
+      wait_idle();
+      case_checked = 1'b1;
+      set_traffic(55, 1);
+      lookup_case_keys(2);
+      core_cycles(400);
+
+      // a fill cut by rst_n
+      case_checked = 1'b0;
+      stage_data(TARGET_RES, '0);
+      wait_idle();
+      start_command(command_word(0, 1, TARGET_RES, 0, 0));
+      core_cycles($urandom_range(100, 1500));
+      rst_n_next = 1'b0;
+      core_cycles($urandom_range(2, 4));
+      rst_n_next = 1'b1;
+      core_cycles(20);
+      note($sformatf("fill cut by rst_n, %0d rows uncertain", uncertain_rows.size()));
+      reg_check(ADDR_STATUS, 32'h0, '1, "after a cut fill");
+      while (uncertain_rows.size() > 0)
+        table_readback($urandom_range(SLICES - 1), uncertain_rows[0].target, uncertain_rows[0].row);
+      table_readback(0, TARGET_RES, 0);
+      table_readback(7, TARGET_RES, 255);
+      restore_target(TARGET_RES);
+      table_write(TARGET_ROOT, 0, 256'(saved_root));
+      wait_idle();
+      case_checked = 1'b1;
+      lookup_case_keys(2);
+      core_cycles(400);
+      drain();
+      check_all_counters();
+      check_error_log();
+    endtask
+
+    task automatic test_reset_axi();
+      logic [31:0] value;
+      logic [255:0] row;
+      int low_cycles;
+      load_base();
+      save_tables();
+      reg_write(ADDR_IRQ_ENABLE, 32'h3);
+      set_traffic(55, 1);
+      core_cycles(100);
+
+      // a fill taken by the core before aresetn, and a write whose response is owed at the reset
+      case_checked = 1'b0;
+      stage_data(TARGET_S3B, '0);
+      wait_idle();
+      start_command(command_word(0, 1, TARGET_S3B, 0, 0));
+      for (int k = 0; k < 8; k++)
+        reg_write(12'(ADDR_WDATA + 4 * k), $urandom);
+      check_irq(2'b10);
+      core_cycles($urandom_range(50, 400));
+
+      axi_next.awvalid = 1'b1;
+      axi_next.awaddr = ADDR_WDATA + 12;
+      axi_next.wvalid = 1'b1;
+      axi_next.wdata = 32'h1234_5678;
+      axi_next.wstrb = 4'hF;
+      axi_next.bready = 1'b0;
+      axi_drive();
+      axi_next.awvalid = 1'b0;
+      axi_next.wvalid = 1'b0;
+      axi_drive();
+      if (s_axi_bvalid !== 1'b1)
+        fail("no B response owed before aresetn");
+      if (irq !== 1'b1)
+        fail("irq low before aresetn");
+
+      // aresetn for a few aclk edges with a read waiting
+      low_cycles = $urandom_range(2, 3);
+      aresetn_next = 1'b0;
+      axi_next.arvalid = 1'b1;
+      axi_next.araddr = ADDR_IRQ_ENABLE;
+      for (int i = 0; i < low_cycles; i++) begin
+        axi_drive();
+        if (i > 0 && irq !== 1'b0)
+          fail("irq high an aclk cycle after aresetn was sampled low");
+      end
+      aresetn_next = 1'b1;
+      for (int k = 0; k < 8; k++)
+        wdata_shadow[k] = '0;
+      irq_enable_shadow = '0;
+      cmd_shadow = '0;
+
+      // an access in the first aclk cycle after the reset
+      reg_read(ADDR_IRQ_ENABLE, value);
+      if (value !== 32'h0)
+        fail($sformatf("IRQ_ENABLE 0x%08h after aresetn", value));
+      if (irq !== 1'b0)
+        fail("irq high after aresetn");
+      reg_check(ADDR_CMD, 32'h0, '1, "after aresetn");
+      for (int k = 0; k < 8; k++)
+        reg_check(12'(ADDR_WDATA + 4 * k), 32'h0, '1, "after aresetn");
+      reg_read(ADDR_STATUS, value);
+      if (value[0] !== 1'b1)
+        fail("fill taken before aresetn no longer busy");
+      wait_idle();
+      reg_check(ADDR_IRQ_STATUS, 32'h2, '1, "after a fill that ended after aresetn");
+      check_all_counters();
+      check_error_log();
+
+      // tables put back, then a readback whose data outlives aresetn
+      restore_target(TARGET_S3B);
+      wait_idle();
+      case_checked = 1'b1;
+      lookup_case_keys(2);
+      core_cycles(300);
+      table_readback(2, TARGET_S3B, 9);
+      reg_write(ADDR_IRQ_ENABLE, 32'h2);
+      aresetn_next = 1'b0;
+      axi_drive();
+      axi_drive();
+      aresetn_next = 1'b1;
+      irq_enable_shadow = '0;
+      reg_check(ADDR_STATUS, 32'h2, '1, "after aresetn");
+      for (int k = 0; k < 8; k++)
+        reg_check(12'(ADDR_RDATA + 4 * k), readback_expected[32 * k +: 32], '1, "after aresetn");
+      check_irq(2'b00);
+      drain();
+      check_all_counters();
+      check_error_log();
+    endtask
+
+    task automatic test_axi_protocol();
+      logic [31:0] value;
+      logic [31:0] old_value;
+      logic [31:0] data;
+      logic [1:0] response;
+      logic [11:0] unmapped[$];
+      int slice;
+
+      // reset values
+      reg_check(ADDR_ID, ID_VALUE);
+      reg_check(ADDR_CONFIG, CONFIG_VALUE);
+      reg_check(ADDR_CMD, 32'h0);
+      reg_check(ADDR_STATUS, 32'h0);
+      for (int k = 0; k < 8; k++) begin
+        reg_check(12'(ADDR_WDATA + 4 * k), 32'h0);
+        reg_check(12'(ADDR_RDATA + 4 * k), 32'h0);
+      end
+      reg_check(ADDR_ERR_FIRST, 32'h0);
+      reg_check(ADDR_ERR_COUNT, 32'h0);
+      reg_check(ADDR_ERR_SLICE, 32'h0);
+      reg_check(ADDR_IRQ_ENABLE, 32'h0);
+      reg_check(ADDR_IRQ_STATUS, 32'h0);
+      reg_check(ADDR_CNT_SELECT, 32'h0);
+      reg_check(ADDR_CNT_HIT_LO, 32'h0);
+      reg_check(ADDR_CNT_HIT_HI, 32'h0);
+      reg_check(ADDR_CNT_MISS_LO, 32'h0);
+      reg_check(ADDR_CNT_MISS_HI, 32'h0);
+
+      // staging registers with strobes, back-pressure and either channel first
+      for (int i = 0; i < 24; i++) begin
+        int k;
+        logic [3:0] strobe;
+        k = $urandom_range(7);
+        data = $urandom;
+        strobe = 4'($urandom);
+        axi_write(12'(ADDR_WDATA + 4 * k) | 12'($urandom_range(3)), data, strobe, response, $urandom_range(3),
+                  $urandom_range(3), $urandom_range(4));
+        if (response !== RESP_OKAY)
+          fail("WDATA write refused");
+        wdata_shadow[k] = strobe_merge(wdata_shadow[k], data, strobe);
+        axi_read(12'(ADDR_WDATA + 4 * $urandom_range(7)) | 12'($urandom_range(3)), value, response,
+                 $urandom_range(4));
+        for (int j = 0; j < 8; j++)
+          reg_check(12'(ADDR_WDATA + 4 * j), wdata_shadow[j], '1, "after a strobed write");
+      end
+
+      // every byte strobe of every staging word
+      for (int k = 0; k < 8; k++)
+        for (int b = 0; b < 4; b++) begin
+          data = $urandom;
+          reg_write(12'(ADDR_WDATA + 4 * k), data, 4'(1 << b));
+          reg_check(12'(ADDR_WDATA + 4 * k), wdata_shadow[k], '1, "after a one-byte write");
+        end
+      reg_check(ADDR_IRQ_ENABLE, 32'h0, '1, "after staging writes");
+
+      // read-only registers ignore writes
+      reg_write(ADDR_ID, 32'h0);
+      reg_write(ADDR_CONFIG, 32'hFFFF_FFFF);
+      reg_write(ADDR_STATUS, 32'hFFFF_FFFF);
+      reg_write(ADDR_RDATA + 8, 32'hFFFF_FFFF);
+      reg_write(ADDR_ERR_COUNT, 32'hFFFF_FFFF);
+      reg_write(ADDR_CNT_HIT_LO, 32'hFFFF_FFFF);
+      reg_write(ADDR_CNT_MISS_HI, 32'hFFFF_FFFF);
+      reg_check(ADDR_ID, ID_VALUE);
+      reg_check(ADDR_CONFIG, CONFIG_VALUE);
+      reg_check(ADDR_STATUS, 32'h0);
+      reg_check(ADDR_RDATA + 8, 32'h0);
+      reg_check(ADDR_ERR_COUNT, 32'h0);
+      reg_check(ADDR_CNT_HIT_LO, 32'h0);
+      reg_check(ADDR_CNT_MISS_HI, 32'h0);
+
+      // unmapped addresses
+      unmapped = '{12'h008, 12'h00C, 12'h018, 12'h01C, 12'h06C, 12'h078, 12'h07C, 12'h094, 12'h098, 12'h0FC,
+                   12'h100, 12'h7F0, 12'hFFC};
+      foreach (unmapped[i]) begin
+        reg_read(unmapped[i], value, RESP_SLVERR);
+        if (value !== 32'h0)
+          fail($sformatf("unmapped 0x%03h reads 0x%08h", unmapped[i], value));
+        reg_write(unmapped[i], 32'hFFFF_FFFF, 4'hF, RESP_SLVERR);
+      end
+      for (int j = 0; j < 8; j++)
+        reg_check(12'(ADDR_WDATA + 4 * j), wdata_shadow[j], '1, "after unmapped writes");
+      reg_check(ADDR_IRQ_ENABLE, 32'h0);
+      reg_check(ADDR_CMD, 32'h0);
+      reg_check(ADDR_ID | 12'h3, ID_VALUE, '1, "with address bits 1:0 set");
+
+      // interrupt enable and status with strobes
+      reg_write(ADDR_IRQ_ENABLE, 32'hFFFF_FFFF, 4'hE);
+      reg_check(ADDR_IRQ_ENABLE, 32'h0, '1, "written without byte 0");
+      reg_write(ADDR_IRQ_ENABLE, 32'hFFFF_FFFF, 4'h1);
+      reg_check(ADDR_IRQ_ENABLE, 32'h3);
+      check_irq(2'b00);
+
+      // commands: a ROOT write and readbacks of every slice
+      set_traffic(40, 1);
+      stage_data(TARGET_ROOT, 256'h2_A5C3);
+      wait_idle();
+      start_command(command_word(0, 0, TARGET_ROOT, 0, 0));
+      reg_check(ADDR_CMD, cmd_shadow, '1, "after a ROOT write");
+      wait_idle();
+      check_irq(2'b10);
+      reg_write(ADDR_IRQ_STATUS, 32'h2, 4'h0);
+      check_irq(2'b10);
+      reg_write(ADDR_IRQ_STATUS, 32'h2, 4'h1);
+      check_irq(2'b00);
+      for (int n = 0; n < SLICES; n++)
+        table_readback(n, TARGET_ROOT, $urandom_range(255));
+      reg_write(ADDR_IRQ_STATUS, 32'h2, 4'h1);
+
+      // a fill and readbacks of its rows
+      table_fill(TARGET_S1A, {128'b0, {4{$urandom}}} & {128'b0, 128'h0000_0000_0000_0000_FFFF_FFFF_FFFF_FFFE});
+      table_readback(3, TARGET_S1A, 0);
+      table_readback(5, TARGET_S1A, 255);
+      table_readback(6, TARGET_S1A, $urandom_range(255));
+
+      // refused commands change nothing
+      reg_write(ADDR_IRQ_STATUS, 32'h3);
+      old_value = cmd_shadow;
+      reg_write(ADDR_CMD, command_word(0, 0, 9, 1, 0), 4'hF, RESP_SLVERR);
+      reg_write(ADDR_CMD, command_word(0, 1, 15, 1, 0), 4'hF, RESP_SLVERR);
+      reg_write(ADDR_CMD, command_word(1, 1, TARGET_S1A, 1, 2), 4'hF, RESP_SLVERR);
+      reg_check(ADDR_CMD, old_value, '1, "after refused commands");
+      reg_check(ADDR_STATUS, 32'h2, '1, "after refused commands");
+      check_irq(2'b00);
+
+      // a readback held by keys in every cycle makes the next command busy
+      slice = $urandom_range(SLICES - 1);
+      offer_percent[slice] = 100;
+      readback_start(slice, TARGET_S1A, 17);
+      reg_write(ADDR_CMD, command_word(0, 0, TARGET_S1B, 0, 0), 4'hF, RESP_SLVERR);
+      reg_check(ADDR_CMD, cmd_shadow, '1, "after a command refused while busy");
+      reg_check(ADDR_STATUS, 32'h1, '1, "while a readback waits");
+      gap_request[slice] = 1'b1;
+      begin
+        logic [255:0] row;
+        readback_finish(row);
+      end
+      offer_percent[slice] = 40;
+
+      // simultaneous read and write of one register
+      for (int i = 0; i < 6; i++) begin
+        int k;
+        logic [31:0] old_word;
+        k = $urandom_range(7);
+        old_word = wdata_shadow[k];
+        data = $urandom;
+        fork
+          axi_write(12'(ADDR_WDATA + 4 * k), data, 4'hF, response, 0, 0, $urandom_range(2));
+          axi_read(12'(ADDR_WDATA + 4 * k), value, response, $urandom_range(2));
+        join
+        wdata_shadow[k] = data;
+        if (read_accept_edge == write_accept_edge && value !== old_word)
+          fail($sformatf("read at the write's edge returned 0x%08h, expected the old 0x%08h", value, old_word));
+        if (read_accept_edge > write_accept_edge && value !== data)
+          fail("read after the write's edge returned the old value");
+      end
+
+      // write and read on different registers at once, with back-pressure
+      for (int i = 0; i < 6; i++) begin
+        logic [1:0] write_response;
+        logic [1:0] read_response;
+        fork
+          axi_write(ADDR_IRQ_ENABLE, 32'(i % 4), 4'h1, write_response, $urandom_range(2), $urandom_range(2),
+                    $urandom_range(5));
+          axi_read(ADDR_ID, value, read_response, $urandom_range(5));
+        join
+        irq_enable_shadow = 2'(i % 4);
+        if (write_response !== RESP_OKAY || read_response !== RESP_OKAY || value !== ID_VALUE)
+          fail("simultaneous write and read");
+      end
+      reg_check(ADDR_IRQ_ENABLE, 32'(irq_enable_shadow));
+
+      // counter snapshots under traffic, and the error registers with no errors
+      for (int n = 0; n < SLICES; n++)
+        check_counters(n);
+      reg_check(ADDR_CNT_SELECT, 32'h0);
+      reg_write(ADDR_ERR_SLICE, 32'hFF);
+      check_error_log();
+      drain();
+      check_all_counters();
+    endtask
+
+  endclass
+
+  lpm_bench bench = new();
+
+  // MAIN
+  initial begin : main
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+    note($sformatf("test %s seed %0d", test_name, seed));
+    bench.reference_self_test();
+    bench.power_up();
+
+    case (test_name)
+      "workload":     bench.test_workload();
+      "update_load":  bench.test_update_load();
+      "root_swap":    bench.test_root_swap();
+      "stage_load":   bench.test_stage_load();
+      "parity":       bench.test_parity();
+      "reset_core":   bench.test_reset_core();
+      "reset_axi":    bench.test_reset_axi();
+      "axi_protocol": bench.test_axi_protocol();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    bench.drain();
+    if (failures > 0)
+      $fatal(1, "BENCH FAIL: %0d failures", failures);
+    note($sformatf("%0d results checked, %0d of them against the model, %0d readbacks, %0d counter snapshots",
+                   results_seen, model_checked, readbacks_checked, snapshots_checked));
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
