@@ -1,0 +1,79 @@
+# Emblica-LPM
+
+Emblica-LPM is the IPv6 longest-prefix-match engine of a router line-card ASIC.
+Eight hardened lookup slices (`lpm_slice`, nine 256x128 SRAMs each, 72 in all)
+each take one 64-bit destination prefix per cycle from their port pipeline and
+return a 20-bit next-hop index 11 cycles later. The top (`lpm_top`) holds the
+slices, an AXI4-Lite slave, a table-update engine that writes all eight slices
+in the same cycle, the 8:1 readback, parity error logging and per-slice hit and
+miss counters. The lookup is a binary search on prefix length in three hashed
+stages and a compressed trie with an 8-bit stride. The kit is ASAP7 and the
+core clock is 1.1 GHz (909 ps). Two floorplan revisions are built from the same
+netlists: `base` and `narrow`, which cedes the east 3% of the top's width.
+
+![lpm_slice, base revision, routed](runs/images/lpm_slice_base_route.png)
+
+## Status
+
+Not signed off. Both levels are built at full size (eight slices, 72 SRAMs)
+from one RTL, and the RTL is not frozen yet.
+
+* `lpm_slice`, base revision: a whole sign-off run passes 27 checks (function,
+  logic, timing, layout, DRC and LVS); the only failure is `record`, because
+  `runs/signoff.csv` is written once the design is final.
+* `lpm_slice`, narrow revision: routed and clean in the sign-off command's
+  layout, timing and constraint checks; no whole run yet.
+* `lpm_top`: placed on an interim slice abstract in both revisions; clock
+  tree, routing and sign-off are in progress.
+* Open targets: partition utilisation (50% planned, 28% measured, because the
+  slice came to a third of its planned size and its SRAM row sets its width)
+  and the top's two `clk` scan chains (1,104 and 1,105 flip-flops against
+  about 1,000).
+
+## Targets and results
+
+Figures name their run (`runs/`); all come from commit 7405883 or earlier
+with the slice RTL of 77b1407. SRAM paths rest on a typical-only model and are
+estimates.
+
+| target | requirement | measured | run |
+|---|---|---|---|
+| core clock, setup at SS with 5% OCV, 30 ps uncertainty | 909 ps | slice +23.9 ps (base), +10.3 ps (narrow); top open | slice route 1 |
+| hold at FF, 8 ps uncertainty | >= 0 | slice +9.0 ps (base), +5.9 ps (narrow); top open | slice route 1 |
+| latency, key accepted to result | <= 13 cycles | 11 | testbench workload |
+| throughput, lost slots beyond one per table write | 0 | 0 | testbench workload |
+| testbench coverage, lines / branches | 90% | 100% / 100% | sign-off, slice base |
+| mutants caught, all / control | 85% / 70% | 93% / 95% (slice draw), 100% / 100% (top draw) | sign-off |
+| slice cells (planned about 22,000) | | 6,907 synthesized, 11,145 placed and routed | synthesis 1, slice route 1 |
+| top cells of its own (planned about 13,000) | | 8,230 synthesized | synthesis 1 |
+| partition utilisation at RTL freeze | 50% (narrow at most 56%) | 27.7% (base), 30.5% (narrow) | slice route 1 |
+| top outline | about 3:1 | 826 x 272 um (3.04), narrow 801 x 272 um | top place 1 |
+| channels between partitions | <= 12 um | 11.88 um | top place 1 |
+| monitor keep-out | about 2% of the outline | 150 x 30 um, 2.00% (narrow 2.07%) | top place 1 |
+| SLVT share of cells | <= 32% | slice 2.0% (base), 3.9% (narrow) | slice route 1 |
+| static IR drop, slice share | 1% | 0.53% | sign-off, slice base |
+| static IR drop, top share | 2% | 1.85% estimate on an interim abstract | top place 1 |
+| key and result port budgets | 410 ps | open (top) | |
+| AXI4-Lite port budgets | 900 ps | open (top) | |
+| scan chains | about 1,000 flip-flops | slice 1,005 and 1,006, shift simulation passes; top 1,104 and 1,105 | scan simulation |
+
+## Building
+
+The build needs the machine's tools: the `signoff` command (the project's
+sign-off), OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, KLayout,
+Verilator and the synthesis, layout, simulation and equivalence tools named in
+[tools/README.rst](tools/README.rst), which also says which tool runs each step.
+`build/` holds every result and is never committed.
+
+| command | what it does |
+|---|---|
+| `bash .ci/run` | the test command: everything below that CI runs |
+| `make ci` | model tests, testbench and mutants, slice through placement with its checks, equivalence, early sign-off of both levels |
+| `make model-test` | reference model against a brute-force match, and the generated cases against their generator |
+| `make bench` | `signoff run --only lock,design,bench,mutants` on the top, `lock,design,bench` on the slice |
+| `make synth-all` | synthesis of both levels |
+| `make place-slice` | slice from the netlist through detailed placement |
+
+The specification is in `doc/`: the plan (`doc/plan.rst`), the interface
+(`doc/interface.rst`), integration notes, the design review table, the
+reference model and the testbench. Run records are in `runs/`.
