@@ -28,9 +28,9 @@ the run, so every table is filled before lookups are enabled.
   old row and keys accepted after it the new one, as the write rule of the
   interface specification demands. A ready low in one slice only, for two
   cycles, or with no write queued fails the run.
-* Readbacks are compared with the shadow row as the command starts. Every
-  readback, fill and write is also held to the command time bounds of the
-  interface specification.
+* Readbacks are compared with the shadow row as the command starts. Writes
+  and fills are also held to the command time bounds of the interface
+  specification (B response, first slot, next slot and completion).
 * Results with a parity error build an expected error log (first error,
   count, sticky bits), which is compared with ``ERR_FIRST``, ``ERR_COUNT``,
   ``ERR_SLICE``, ``IRQ_STATUS`` and ``irq`` once the reports have settled.
@@ -40,6 +40,11 @@ the run, so every table is filled before lookups are enabled.
 * Keys of a case file also carry the model's results. Before the first slot
   of the case the reference must give the model's result before the writes,
   after the last slot the result after them, and in between either one.
+
+Random keys are drawn from the active case's keys, from those keys with one
+bit or one byte changed, and as near misses: a key whose S1 or S2 tag differs
+from a stored entry in one bit while its row in one half stays the same, so
+that every tag bit of the verify compare is tried.
 
 The clock and AXI sides follow the specification's sampling rules. Inputs are
 driven a quarter period after a rising edge and outputs are sampled at the
@@ -62,9 +67,10 @@ Runs
 ----
 
 Every run starts with both resets and reads ``ID`` and ``CONFIG``. All runs
-except ``axi_protocol`` then load the ``base`` case (a zero fill of the eight
-SRAM targets, the rows, then ``root`` with lookup enable 1) and look up its
-keys before and after.
+except ``axi_protocol``, ``root_swap`` and ``stage_load`` then load the
+``base`` case (a zero fill of the eight SRAM targets, the rows, then ``root``
+with lookup enable 1), look up its keys before, and look up every key in every
+slice after.
 
 .. list-table::
    :header-rows: 1
@@ -86,18 +92,23 @@ keys before and after.
    * - ``+test=root_swap``
      - The ``root_swap`` case under keys in every cycle (R3), then twelve more
        ``root`` writes switching between the old and the new root trie. Every
-       result must be the case's result before or after.
+       result must be the case's result before or after. Then a root trie of
+       the bench's own with four dense bitmaps, looked up at all 256 infix
+       values, to exercise the popcount.
    * - ``+test=stage_load``
      - The ``load80`` case, whose three hash stages hold at least 80% of their
-       entries (R2); the bench counts the valid ways and looks up every key.
+       entries (R2); the bench counts the valid ways and looks up every key in
+       every slice.
    * - ``+test=parity``
-     - The ``parity`` case: a key with an error in each of the eight SRAM
-       targets is offered to three slices in one cycle, and the error log,
-       strobes of ``ERR_SLICE``, ``IRQ_STATUS`` and ``irq`` are checked and
-       cleared each time. Then every key on several slices, the count
-       saturated at 0xFFFF, W1C clears and an ``ERR_FIRST`` clear while
-       reports arrive, the ``disable`` case (no reports with lookup disabled)
-       and the ``repair`` case.
+     - First every bit of each row that one ``base`` key reads is flipped in
+       turn and the key looked up in all slices (1,152 row writes). Then the
+       ``parity`` case: for each of the eight SRAM targets and each slice, a
+       key with an error there is offered to that slice and some higher ones
+       in one cycle, and the error log is checked and cleared, with
+       ``IRQ_STATUS``, ``irq`` and the strobes of ``ERR_SLICE`` on the way.
+       Then every key in every slice, the count saturated at 0xFFFF, W1C
+       clears and an ``ERR_FIRST`` clear while reports arrive, the ``disable``
+       case (no reports with lookup disabled) and the ``repair`` case.
    * - ``+test=reset_core``
      - ``rst_n`` for 2 to 5 cycles in mid-traffic while a readback waits:
        ready low during the reset and high in the first cycle after it, the
@@ -117,8 +128,9 @@ keys before and after.
      - Every register's reset value, read-only and unmapped addresses,
        ignored address bits 1:0, strobes, AW before or after W, back-pressure
        on B and R, a read and a write of one register in the same cycle, every
-       refused command, a command refused while a readback waits, ``root``
-       writes and readbacks of every slice, and counter snapshots.
+       refused command (none sets an interrupt), a command refused while a
+       readback waits, ``root`` writes and readbacks of every slice with other
+       staging data, a fill, and counter snapshots.
    * - ``+test=reset_core +seed=2``, ``+test=reset_axi +seed=2``,
        ``+test=axi_protocol +seed=2``
      - The same with other reset lengths and phases, cut points and strobes.
@@ -126,6 +138,23 @@ keys before and after.
 ``+seed=N`` sets the bench's random choices (default 1), and ``+period_ns``
 sets the ``clk`` period (default 0.909), with ``aclk`` at twice that. A
 watchdog ends a run after 600,000 cycles.
+
+
+What is not checked
+-------------------
+
+* A ``CMD`` write accepted just before ``rst_n`` but not yet taken by the
+  core, and a ``CMD`` write whose B response ``aresetn`` drops. Both have an
+  outcome left open by the specification, and the bench avoids them.
+* ``IRQ_STATUS`` across ``aresetn``, where the specification allows events to
+  be lost. It is checked only for events after the reset.
+* The exact edge at which an error report, an ``IRQ_STATUS`` bit or a
+  completion lands. The bench waits for the bounds of the specification and
+  checks the state after them, and a readback is held only to the poll
+  limit, because its slot is not seen at the ports.
+* After a fill cut by ``rst_n``, every row whose slot came in the 12 edges
+  before the reset may hold either content. The bench reads those rows back
+  and accepts either, without checking that they form one boundary.
 
 
 Figures
@@ -168,7 +197,9 @@ ORs each write into the old row, so a zero fill leaves the unknown power-up
 contents in place and later writes merge with earlier ones. We run with a copy
 whose write replaces the row.
 
-The eleven runs took 17.6 s together in Verilator after a build of about a
-minute, and every run also passes in the four-state simulator. Concurrent
-assertions were checked in the four-state runs and in a Verilator build with
-assertions on.
+The eleven runs took 17 to 21 s together in Verilator on a shared machine,
+after a build of about a minute, and every run also passes in the four-state
+simulator. Concurrent assertions were checked in the four-state runs and in a
+Verilator build with assertions on. With these eleven runs on the present RTL,
+the sign-off's coverage check found every line and branch reached, and two
+draws of 50 mutants were all caught.

@@ -350,7 +350,6 @@ module lpm_tb;
   logic rst_seen_1 = 1'b0;        // rst_n at the previous sample point
   logic rst_seen_2 = 1'b0;
   logic aresetn_seen_1 = 1'b0;
-  logic aresetn_seen_2 = 1'b0;
   int count_from_cycle = 0;      // results up to this cycle were cleared by rst_n
 
   // KEY DRIVERS
@@ -775,7 +774,6 @@ module lpm_tb;
     end
 
     if (aclk === 1'b0) begin
-      aresetn_seen_2 = aresetn_seen_1;
       aresetn_seen_1 = aresetn;
       axi_tick = 1'b1;
     end else
@@ -820,7 +818,7 @@ module lpm_tb;
   bit arm_slot_deadline = 0;
   int read_accept_edge;
 
-  // REGISTER ACCESS
+  // REGISTER SHADOWS
   logic [31:0] wdata_shadow[8];
   logic [1:0] irq_enable_shadow = '0;
   logic [31:0] cmd_shadow = '0;
@@ -838,7 +836,7 @@ module lpm_tb;
     return merged;
   endfunction
 
-  // TABLE OPERATIONS
+  // COMMAND STATE
   bit readback_busy = 0;
   bit rdata_valid = 0;            // STATUS bit 1 as the bench expects it when idle
   int readbacks_checked = 0;
@@ -863,7 +861,7 @@ module lpm_tb;
   int readback_target;
   int readback_row;
 
-  // CASE FILES
+  // CASE FILE RECORDS
   logic [271:0] write_records[4096];
   logic [143:0] lookup_records[4096];
 
@@ -1587,6 +1585,44 @@ module lpm_tb;
       check_error_log();
     endtask
 
+    // A root trie of the bench's own with a dense bitmap, looked up at every infix value in every slice.
+    // The stages of the root_swap tables are empty, so every key ends in the root trie.
+    task automatic sweep_root_trie();
+      logic [255:0] bitmap;
+      logic [31:0] slot;
+      logic [127:0] word;
+      key_request_t request;
+      for (int w = 64; w < 128; w++) begin
+        for (int k = 0; k < 4; k++) begin
+          slot = {10'b0, 1'b1, 20'(4 * w + k) ^ 20'h5A000, 1'b0};
+          slot[0] = ^slot;
+          word[32 * k +: 32] = slot;
+        end
+        table_write(TARGET_RES, w, 256'(word));
+      end
+      for (int pattern = 0; pattern < 4; pattern++) begin
+        case (pattern)
+          0: bitmap = '1;
+          1: bitmap = {8{32'h5555_5555}};
+          2: bitmap = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+          default: bitmap = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom} &
+                            {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+        endcase
+        bitmap[0] = 1'b0;
+        bitmap[0] = ^bitmap;
+        table_write(TARGET_BM, 200, bitmap);
+        table_write(TARGET_ROOT, 0, 256'({1'b1, 8'd200, 10'd256}));
+        wait_idle();
+        for (int v = 0; v < 256; v++) begin
+          request.prefix = {8'(v), $urandom, 24'($urandom)};
+          request.case_index = -1;
+          key_queue[v % SLICES].push_back(request);
+          key_queue[(v + 3) % SLICES].push_back(request);
+        end
+        drain();
+      end
+    endtask
+
     task automatic test_root_swap();
       logic [18:0] old_root;
       logic [18:0] new_root;
@@ -1622,6 +1658,10 @@ module lpm_tb;
       lookup_case_keys(2);
       set_traffic(100, 0);
       drain();
+
+      // popcount at every infix value
+      case_checked = 1'b0;
+      sweep_root_trie();
       check_all_counters();
       check_error_log();
     endtask
@@ -1689,13 +1729,12 @@ module lpm_tb;
     endtask
 
     task automatic test_parity();
-      int chosen[8];
+      int with_error[8][$];
+      int chosen;
       logic [7:0] slices;
       logic [31:0] value;
       int index;
       int before_clear;
-      int first_edge;
-      int last_edge;
       load_base();
       save_tables();
       reg_write(ADDR_IRQ_ENABLE, 32'h1);
@@ -1714,32 +1753,35 @@ module lpm_tb;
       set_traffic(100, 0);
       reg_write(ADDR_IRQ_STATUS, 32'h3);
 
-      // one error of each target, seen by several slices at once
+      // an error of each target first seen by each slice, with higher slices reporting in the same cycle
+      for (int i = 0; i < case_prefix.size(); i++)
+        if (case_after[i].error)
+          with_error[case_after[i].error_target].push_back(i);
       for (int t = 0; t < 8; t++) begin
-        chosen[t] = -1;
-        for (int i = 0; i < case_prefix.size(); i++)
-          if (chosen[t] < 0 && case_after[i].error && case_after[i].error_target == t)
-            chosen[t] = i;
-        if (chosen[t] < 0)
+        if (with_error[t].size() == 0) begin
           fail($sformatf("parity case has no key with an error in target %0d", t));
-      end
-      for (int t = 0; t < 8; t++) begin
-        if (chosen[t] < 0)
           continue;
-        slices = '0;
-        while ($countones(slices) < 3)
-          slices[$urandom_range(SLICES - 1)] = 1'b1;
-        offer_together(case_prefix[chosen[t]], chosen[t], slices);
-        drain();
-        if (err_count != 3 || err_first_target != t)
-          fail($sformatf("bench expected three reports of target %0d", t));
-        check_error_log();
-        check_irq(2'b01);
-        reg_write(ADDR_ERR_SLICE, 32'hFF, 4'h0);
-        reg_check(ADDR_ERR_SLICE, 32'(err_slice_bits), '1, "after a write without strobes");
-        clear_error_log();
-        reg_write(ADDR_IRQ_STATUS, 32'h1, 4'h1);
-        check_irq(2'b00);
+        end
+        for (int first = 0; first < SLICES; first++) begin
+          chosen = with_error[t][(first + t) % with_error[t].size()];
+          slices = 8'(1 << first);
+          for (int n = first + 1; n < SLICES; n++)
+            slices[n] = 1'($urandom);
+          offer_together(case_prefix[chosen], chosen, slices);
+          drain();
+          if (err_count != $countones(slices) || err_first_target != t || err_first_slice != first)
+            fail($sformatf("bench expected reports of target %0d from slices %b", t, slices));
+          if (first == 0) begin
+            check_irq(2'b01);
+            reg_write(ADDR_ERR_SLICE, 32'hFF, 4'h0);
+            reg_check(ADDR_ERR_SLICE, 32'(err_slice_bits), '1, "after a write without strobes");
+          end
+          clear_error_log();
+          if (first == 0) begin
+            reg_write(ADDR_IRQ_STATUS, 32'h1, 4'h1);
+            check_irq(2'b00);
+          end
+        end
       end
 
       // every key of the case on every slice
@@ -1749,7 +1791,7 @@ module lpm_tb;
       check_irq(2'b01);
 
       // count saturation with every slice reporting in every cycle, and clears among the reports
-      index = chosen[TARGET_S1A] >= 0 ? chosen[TARGET_S1A] : 0;
+      index = with_error[TARGET_S1A].size() > 0 ? with_error[TARGET_S1A][0] : 0;
       for (int i = 0; i < 8400; i++)
         offer_together(case_prefix[index], index, 8'hFF);
       core_cycles(2000);
@@ -1768,8 +1810,6 @@ module lpm_tb;
       core_cycles(100);
       before_clear = error_reports;
       reg_write(ADDR_ERR_FIRST, 32'h0);
-      first_edge = write_accept_edge;
-      last_edge = write_response_edge;
       drain();
       reg_read(ADDR_ERR_COUNT, value);
       if (value[2:0] != 0 || value > 32'(error_reports - before_clear) || value == 0)
@@ -1890,7 +1930,6 @@ module lpm_tb;
 
     task automatic test_reset_axi();
       logic [31:0] value;
-      logic [255:0] row;
       int low_cycles;
       load_base();
       save_tables();
@@ -2083,8 +2122,11 @@ module lpm_tb;
       check_irq(2'b10);
       reg_write(ADDR_IRQ_STATUS, 32'h2, 4'h1);
       check_irq(2'b00);
-      for (int n = 0; n < SLICES; n++)
-        table_readback(n, TARGET_ROOT, $urandom_range(255));
+      // staging data that differs from root, so that a readback taken for a write would show
+      reg_write(ADDR_WDATA, ~32'h2_A5C3);
+      for (int round = 0; round < 2; round++)
+        for (int n = 0; n < SLICES; n++)
+          table_readback(n, TARGET_ROOT, $urandom_range(255));
       reg_write(ADDR_IRQ_STATUS, 32'h2, 4'h1);
 
       // a fill and readbacks of its rows
