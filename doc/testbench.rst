@@ -94,15 +94,21 @@ slice after.
        ``root`` writes switching between the old and the new root trie. Every
        result must be the case's result before or after. Then a root trie of
        the bench's own with four dense bitmaps, looked up at all 256 infix
-       values, to exercise the popcount.
+       values, to exercise the popcount. Last, each way of each stage in turn
+       gets a kind 0 entry, first with a next hop, then with its complement
+       and then with hit 0, and every slice looks it up. The stages of these
+       tables are otherwise empty, so that entry is the last hit.
    * - ``+test=stage_load``
      - The ``load80`` case, whose three hash stages hold at least 80% of their
        entries (R2); the bench counts the valid ways and looks up every key in
        every slice.
    * - ``+test=parity``
      - First every bit of each row that one ``base`` key reads is flipped in
-       turn and the key looked up in all slices (1,152 row writes). Then the
-       ``parity`` case: for each of the eight SRAM targets and each slice, a
+       turn and the key looked up in all slices (1,152 row writes). Then, for
+       each of the six hash targets, an error is placed in a random row and in
+       its complement, and each slice alone looks up a key that reads it, so
+       that every bit of the row in ``ERR_FIRST`` is seen as 0 and as 1 from
+       every slice. Then the ``parity`` case: for each of the eight SRAM targets and each slice, a
        key with an error there is offered to that slice and some higher ones
        in one cycle, and the error log is checked and cleared, with
        ``IRQ_STATUS``, ``irq`` and the strobes of ``ERR_SLICE`` on the way.
@@ -110,11 +116,13 @@ slice after.
        clears and an ``ERR_FIRST`` clear while reports arrive, the ``disable``
        case (no reports with lookup disabled) and the ``repair`` case.
    * - ``+test=reset_core``
-     - ``rst_n`` for 2 to 5 cycles in mid-traffic while a readback waits:
+     - ``rst_n`` for 2 to 5 cycles in mid-traffic while a readback waits and
+       every slice has keys in flight that read a row with a parity error:
        ready low during the reset and high in the first cycle after it, the
        key offered then accepted with hit 0 and no report (R4), an AXI read
        held over the reset and accepted in the first ``aclk`` cycle after it,
-       the ``clk`` records cleared and the ``aclk`` registers kept. Then a
+       the ``clk`` records cleared (the error log empty) and the ``aclk``
+       registers kept. Then a
        fill cut by ``rst_n``, with the row in doubt read back and the rest of
        the table checked.
    * - ``+test=reset_axi``
@@ -155,6 +163,9 @@ What is not checked
 * After a fill cut by ``rst_n``, every row whose slot came in the 12 edges
   before the reset may hold either content. The bench reads those rows back
   and accepts either, without checking that they form one boundary.
+* A slice's own ``err_valid`` in the cycle after ``rst_n`` is sampled low.
+  The top's error log is in reset in that cycle, so a report there never
+  reaches a register, and the slice ports are not seen from the bench.
 
 
 Figures
@@ -197,9 +208,11 @@ ORs each write into the old row, so a zero fill leaves the unknown power-up
 contents in place and later writes merge with earlier ones. We run with a copy
 whose write replaces the row.
 
-The eleven runs took 17 to 21 s together in Verilator on a shared machine,
+The eleven runs took 21 to 23 s together in Verilator on a shared machine,
 after a build of about a minute, and every run also passes in the four-state
 simulator. Concurrent assertions were checked in the four-state runs and in a
 Verilator build with assertions on. With these eleven runs on the present RTL,
-the sign-off's coverage check found every line and branch reached, and two
-draws of 50 mutants were all caught.
+the sign-off's coverage check found every line and branch reached. All 50
+mutants of the top's draw were caught, and 49 of the 50 in the slice's draw.
+The survivor keeps the slice's ``err_valid`` out of reset, which only shows
+in the cycle described under What is not checked.

@@ -1623,6 +1623,52 @@ module lpm_tb;
       end
     endtask
 
+    // A kind 0 entry in every way of every stage, with complementary next hops and with hit 0. The stages
+    // of the root_swap tables are empty, so the earlier stages miss and the entry is the last hit.
+    task automatic way_fields();
+      logic [63:0] prefix;
+      logic [23:0] tag;
+      logic [63:0] entry;
+      logic [255:0] original;
+      logic [255:0] data;
+      logic [19:0] nexthop;
+      result_t expected;
+      int target;
+      int row;
+      bit hit;
+      for (int stage = 1; stage <= 3; stage++)
+        for (int w = 0; w < 4; w++) begin
+          prefix = {$urandom, $urandom};
+          case (stage)
+            1: tag = prefix[63:40];
+            2: tag = {16'b0, prefix[63:56]};
+            default: tag = '0;
+          endcase
+          void'(reference.lookup(prefix));
+          target = 2 * stage - 2 + (w / 2);
+          row = reference.read_row[target];
+          original = reference.read(target, row);
+          nexthop = 20'($urandom);
+          for (int pattern = 0; pattern < 3; pattern++) begin
+            hit = pattern < 2;
+            entry = {1'b1, 1'b0, 10'($urandom_range(1, 1023)), hit, pattern == 1 ? ~nexthop : nexthop, tag, 7'b0};
+            entry[0] = ^entry;
+            data = original;
+            data[64 * (w % 2) +: 64] = entry;
+            table_write(target, row, data);
+            wait_idle();
+            expected = reference.lookup(prefix);
+            if (expected.error || expected.hit != hit || expected.nexthop != (hit ? entry[50:31] : 20'd0))
+              fail($sformatf("bench expected the S%0d way %0d entry %016h, reference gives %s", stage, w, entry,
+                             result_text(expected)));
+            offer_together(prefix, -1, 8'hFF);
+            drain();
+          end
+          table_write(target, row, original);
+          wait_idle();
+        end
+    endtask
+
     task automatic test_root_swap();
       logic [18:0] old_root;
       logic [18:0] new_root;
@@ -1662,6 +1708,7 @@ module lpm_tb;
       // popcount at every infix value
       case_checked = 1'b0;
       sweep_root_trie();
+      way_fields();
       check_all_counters();
       check_error_log();
     endtask
@@ -1728,6 +1775,56 @@ module lpm_tb;
       drain();
     endtask
 
+    // A random key whose lookup reads the given row of a hash target
+    function automatic logic [63:0] prefix_reading(int target, int row);
+      logic [63:0] prefix;
+      for (int i = 0; i < 20000; i++) begin
+        prefix = {$urandom, $urandom};
+        void'(reference.lookup(prefix));
+        if (reference.read_row[target] == row && !reference.unknown_read)
+          return prefix;
+      end
+      fail($sformatf("bench found no key that reads target %0d row %0d", target, row));
+      return prefix;
+    endfunction
+
+    // The reported row must be exact in every bit. Each hash target gets an error in a row and in its
+    // complement, and each slice reports them alone, so that every bit is seen as 0 and as 1.
+    task automatic report_rows();
+      logic [63:0] prefix;
+      logic [255:0] original;
+      result_t expected;
+      int row;
+      for (int t = TARGET_S1A; t <= TARGET_S3B; t++) begin
+        row = $urandom_range(255);
+        for (int pass = 0; pass < 2; pass++) begin
+          row = pass == 0 ? row : row ^ 255;
+          prefix = prefix_reading(t, row);
+          original = reference.read(t, row);
+          table_write(t, row, original ^ (256'd1 << $urandom_range(127)));
+          wait_idle();
+          expected = reference.lookup(prefix);
+          if (!expected.error || expected.error_target != t || expected.error_row != row)
+            fail($sformatf("bench expected an error in target %0d row %0d, reference gives %s", t, row,
+                           result_text(expected)));
+          for (int n = 0; n < SLICES; n++) begin
+            offer_together(prefix, -1, 8'(1 << n));
+            drain();
+            check_error_log();
+            reg_write(ADDR_ERR_FIRST, $urandom);
+            err_first_stale = 1'b1;
+            err_first_valid = 1'b0;
+            err_count = 0;
+          end
+          table_write(t, row, original);
+          wait_idle();
+        end
+      end
+      reg_write(ADDR_ERR_SLICE, 32'hFF, 4'b0001);
+      err_slice_bits = '0;
+      check_error_log();
+    endtask
+
     task automatic test_parity();
       int with_error[8][$];
       int chosen;
@@ -1748,6 +1845,7 @@ module lpm_tb;
       check_irq(2'b11);
       clear_error_log();
       reg_write(ADDR_IRQ_STATUS, 32'h3);
+      report_rows();
 
       load_case("parity");
       set_traffic(100, 0);
@@ -1845,9 +1943,21 @@ module lpm_tb;
       logic [31:0] wdata_before[8];
       int slice;
       int low_cycles;
+      logic [63:0] error_prefix;
+      int error_target;
+      int error_row;
       load_base();
       save_tables();
       reg_write(ADDR_IRQ_ENABLE, 32'h3);
+
+      // a row with a parity error, for keys that are in flight when rst_n falls
+      error_prefix = case_prefix[$urandom_range(case_prefix.size() - 1)];
+      void'(reference.lookup(error_prefix));
+      error_target = $urandom_range(TARGET_S1A, TARGET_S3B);
+      error_row = reference.read_row[error_target];
+      case_checked = 1'b0;
+      table_write(error_target, error_row, saved_rows[error_target][error_row] ^ (256'd1 << $urandom_range(127)));
+
       for (int k = 0; k < 8; k++)
         reg_write(12'(ADDR_WDATA + 4 * k), $urandom);
       wdata_before = wdata_shadow;
@@ -1861,7 +1971,8 @@ module lpm_tb;
       offer_percent[slice] = 100;
       readback_start(slice, TARGET_BM, 7);
       set_traffic(100, 1);
-      case_checked = 1'b0;
+      for (int i = 0; i < 64; i++)
+        offer_together(error_prefix, -1, 8'hFF);
       core_cycles($urandom_range(20, 40));
       low_cycles = $urandom_range(2, 5);
       fork
@@ -1888,12 +1999,14 @@ module lpm_tb;
       end
       reg_check(ADDR_IRQ_ENABLE, 32'h3, '1, "after rst_n");
       reg_check(ADDR_CMD, cmd_shadow, '1, "after rst_n");
-      reg_check(ADDR_IRQ_STATUS, 32'h0, '1, "after a dropped readback");
+      reg_check(ADDR_IRQ_STATUS, 32'h0, 32'h2, "after a dropped readback");
+      reg_write(ADDR_IRQ_STATUS, 32'h1, 4'h1);
       check_error_log();
       check_all_counters();
 
       // lookup enabled again over the surviving tables
       read_case_lookups("base", PHASE_AFTER);
+      table_write(error_target, error_row, saved_rows[error_target][error_row]);
       table_write(TARGET_ROOT, 0, 256'(saved_root));
       wait_idle();
       case_checked = 1'b1;
