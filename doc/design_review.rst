@@ -4,8 +4,8 @@ Emblica-LPM design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. They worked concrete cases through it and reported
 the faults below, each with its failing case. Every fix is in the
-specification (Emblica-LPM plan and Emblica-LPM interface). No test or run has
-been made yet, so every check in the last column is planned.
+specification (Emblica-LPM plan and Emblica-LPM interface). The last column
+names the test or run and its result; runs are recorded under ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +25,7 @@ been made yet, so every check in the last column is planned.
        key offered to its slice and waits while keys come in every cycle.
        ``lost_slots`` credits table writes only.
      - workload (readbacks in the gaps, ``lost_slots`` = 0) and update_load
-       (the readback waits), planned
+       (the readback waits): both pass
    * - R2
      - With one 4-way bucket per key, 256 random keys (a quarter of 1,024)
        overflow a bucket with about 60% probability, and five S3 keys built
@@ -34,7 +34,8 @@ been made yet, so every check in the last column is planned.
      - SRAM a and SRAM b are indexed by different hashes, the builder moves
        entries between a key's two rows, reaches 80% for random keys and
        refuses a key it cannot place.
-     - stage_load, planned
+     - stage_load passes; the model reaches 87 to 92% of every stage with
+       four ways
    * - R3
      - With ::/0 to D and 2000::/4 to B, adding 1000::/4 to C rewrites the
        root bitmap row and a result word. Between the two writes 2001:db8::1
@@ -42,7 +43,7 @@ been made yet, so every check in the last column is planned.
      - high
      - A ``root`` register in each slice, written in one slot. A new root
        trie is built in spare rows and switched in.
-     - root_swap, planned
+     - root_swap passes
    * - R4
      - A key in the first cycle after ``rst_n`` reads unwritten SRAMs. In
        four-state simulation the result, the parity flag and ``irq`` are X,
@@ -52,7 +53,8 @@ been made yet, so every check in the last column is planned.
      - Lookup enable in ``root``, cleared by ``rst_n``. While it is 0 keys
        are accepted, no SRAM is read, results have hit 0 and no parity error
        is reported.
-     - reset_core and the four-state reset simulation, planned
+     - reset_core and the four-state reset simulation (RTL and synthesized
+       netlists) pass
    * - R5
      - A north-row result travels at least 160 um to the south edge, and the
        469 ps output budget also carries the launching register's latency. An
@@ -61,15 +63,15 @@ been made yet, so every check in the last column is planned.
      - Result registers in the south strip next to the pins (latency 11 of
        13), the key budget derived again for 175 um with the capture
        latency, and insertion delay checked by the skew script.
-     - placed and routed timing of the top's ``key`` and ``res`` ports at SS,
-       planned
+     - placed and routed timing of the top's ``key`` and ``res`` ports at SS:
+       open until the top is routed
    * - R6
      - A bitmap fill while keys arrive in every cycle had one slot for 256
        row writes, so writes and lookups contended for the SRAM port.
      - medium
      - A fill is 256 ordinary row writes, each with its own slot, and
        ``lost_slots`` credits each one.
-     - update_load (fill under full load, ``lost_slots`` = 0), planned
+     - update_load (fill under full load, ``lost_slots`` = 0) passes
    * - R7
      - The 1,242 SRAM inputs of a slice need 63 ps from the clock at FF and
        are driven straight from registers. Padding each pin would cost 2,300
@@ -77,15 +79,18 @@ been made yet, so every check in the last column is planned.
      - medium
      - Hold delay once per bus bit ahead of the fan-out, with about 600 hold
        cells in the slice's budget.
-     - FF hold after clock-tree synthesis on the slice, with the hold cell
-       count, planned
+     - FF hold on the routed slice: +9.0 ps (base), +5.9 ps (narrow). Hold
+       repair used about 2,650 and 2,230 buffers, not 600, mostly on flip-flop
+       inputs behind the skew between gated and free clock branches
    * - R8
      - The top's ``clk`` flip-flops (768 counter bits, 277 bus stage bits and
        the result registers, about 1,400) exceed 1,000 in one chain.
      - medium
      - Two ``clk`` chains and one ``aclk`` chain at the top, 19 scan ports
        in all.
-     - scan shift simulation with chain lengths, planned
+     - scan shift simulation: the slice's chains (1,005 and 1,006) pass, and
+       all 19 top chains shift; the top has about 2,200 ``clk`` flip-flops,
+       so its two ``clk`` chains hold 1,104 and 1,105, over the plan's 1,000
    * - R9
      - With 1 um macro halos a narrow slice of 189 x 100 um leaves about
        5,100 um2 for 3,300 um2 of cells (64%), above 56%.
@@ -93,4 +98,6 @@ been made yet, so every check in the last column is planned.
      - Slices of 195 x 105 um (49.4%) and 189 x 105 um in the narrow revision
        (54.6%), a flatter 150 x 30 um keep-out and a 40 um strip, so the top
        is about 826 x 272 um.
-     - utilisation script on both placed slices, planned
+     - utilisation script on both routed slices: 27.7% and 30.5%, under the
+       56% bound; the slice came to a third of its planned size, so the 50%
+       target is missed
