@@ -998,6 +998,13 @@ waits in the bus register for the first edge at which ``key_valid`` is low.
 ``rb_data`` shows the new row from the next edge on. ``rb_data`` after edge t
 is word ``rb_word`` of the row register, both as they stood before edge t.
 
+The slice registers ``rst_n`` once, so at its own ports a core reset acts one
+edge earlier than at the top's. The slice result registered at the first edge
+that samples ``rst_n`` low still appears, and the lookups accepted at the nine
+edges before it and at it give neither ``res_valid`` nor ``err_valid``. A
+readback of ROOT returns zeros above bit 18, and ``rb_data`` keeps the last
+row captured when a readback is addressed to another slice.
+
 
 Resets
 ------

@@ -165,7 +165,8 @@ What is not checked
   and accepts either, without checking that they form one boundary.
 * A slice's own ``err_valid`` in the cycle after ``rst_n`` is sampled low.
   The top's error log is in reset in that cycle, so a report there never
-  reaches a register, and the slice ports are not seen from the bench.
+  reaches a register, and the slice ports are not seen from this bench. The
+  slice bench below checks it.
 
 
 Figures
@@ -215,4 +216,62 @@ Verilator build with assertions on. With these eleven runs on the present RTL,
 the sign-off's coverage check found every line and branch reached. All 50
 mutants of the top's draw were caught, and 49 of the 50 in the slice's draw.
 The survivor keeps the slice's ``err_valid`` out of reset, which only shows
-in the cycle described under What is not checked.
+in the cycle described under What is not checked; the slice bench catches it,
+which brings the slice's draw to 50 of 50.
+
+
+Slice bench
+-----------
+
+The top bench cannot see the ports of a slice, and the top's error log is in
+reset in the cycle after ``rst_n`` is sampled low. The slice bench
+``lpm_slice_tb`` (``tb/lpm_slice_tb.sv``) therefore drives one ``lpm_slice``
+as ``dut`` through its own ports. It is written from Emblica-LPM interface
+(Slice ports, Resets, Table writes) and runs as an extra bench of the slice's
+sign-off, with ``+seed=1`` and ``+seed=2``.
+
+We fill the eight SRAM targets with zero rows over the update bus while keys
+are offered in half the cycles and lookups are still disabled. Then a small
+table is written: one S1 entry for 2001:db8::/32, a root trie with seven runs
+whose results wrap from RES word 0xFF to word 0, and two rows with a parity
+error (S1B row 0x24 and RES word 0x01). ROOT with lookup enable 1 comes last,
+under keys in every cycle. The rows and the results of the bench's eleven keys
+were computed with the reference model and are typed into the bench. The low
+32 bits of every key are random, since they change no result of this table.
+
+The monitor samples at the falling edge of ``clk`` and checks every cycle:
+
+* ``key_ready`` is low exactly in the cycle after an edge that samples a
+  write (target codes 0 to 8) or ``rst_n`` low, and high in every other
+  cycle. Two writes with target codes 9 and 15 take no slot and change
+  nothing. Their rows would give a parity error had they reached S1B or RES.
+* A key accepted at edge a gives its result and error report in cycle a+10,
+  with its tag. Keys accepted before the slot of the ROOT write, or after a
+  reset, give hit 0 with no report. The others give the model's result, and
+  keys that read a bad row give ``err_target`` and ``err_row``. In every other
+  cycle ``res_valid`` and ``err_valid`` are low.
+* Readbacks of BM, S1B, ROOT and S1A pulse ``rb_done`` once within 16 cycles
+  of their slot, and ``rb_data`` then matches the row for the ``rb_word`` of
+  the edge before. A readback issued while keys are offered in every cycle
+  waits for a gap, and one with ``upd_sel`` low never completes.
+
+In mid-traffic, keys that read a bad row are accepted in every cycle, so that
+a lookup with an error report is in every pipeline stage, and a readback
+waits. ``rst_n`` is then held low for two edges (three with ``+seed=2``,
+which also offers keys in random cycles during the reset). The result
+registered at the first edge that samples ``rst_n`` low still comes out, the
+ten lookups behind it give neither ``res_valid`` nor ``err_valid``, and the
+pending readback never completes. The key offered in the first cycle after
+the reset is accepted and answered with hit 0 and no report, because
+``root`` was cleared. A ROOT readback then returns 0, and after a new ROOT
+write the same keys report their errors again, since the tables survive.
+
+Each run ends with counts of what it saw and fails if the reset cut fewer than
+ten lookups with errors or the first key after it was not taken. A run takes
+about 0.1 s in Verilator and about half a second in the four-state simulator.
+The bench catches the mutant that keeps the slice's ``err_valid`` out of
+reset, which raises ``err_valid`` in the cycle after ``rst_n`` is sampled low,
+and with it every mutant of the slice's draw was caught (30 of 30, and 20 of
+20 in control logic). To run it by hand, build the slice's files from
+``designs/lpm_slice.json`` with ``SRAM_MODEL`` and the clock gate model as
+above, with ``--top-module lpm_slice_tb``.

@@ -94,3 +94,8 @@ load_ff = 10
 what = "constant_output"
 names = ["err_target[3]"]
 reason = "err_target carries the 4-bit target code of the update bus; parity errors come only from targets 0 to 7, so bit 3 is always 0"
+
+[[extra_bench]]
+top = "lpm_slice_tb"
+files = ["tb/lpm_slice_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
