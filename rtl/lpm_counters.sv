@@ -19,6 +19,13 @@ module lpm_counters (
   logic [7:0][47:0] miss_count;
   logic             snap_take;
   logic             snap_load;
+  logic [1:0]       select_high;  // clk copy of snap_select[2:1]
+  logic [3:0][47:0] column_hit;
+  logic [3:0][47:0] column_miss;
+  logic             pick_clk;
+  logic             pick_valid;
+  logic [47:0]      pick_hit;     // mid-span stage
+  logic [47:0]      pick_miss;
   logic             snap_clk;
 
   always_ff @(posedge clk) begin
@@ -51,31 +58,66 @@ module lpm_counters (
 
   assign snap_take = (snap_toggle ^ snap_seen) & aclk_up;
 
-  // The counters lag the result registers by one edge, so the snapshot loads one edge after the
-  // request is seen and then holds every result registered before the request edge.
+  // COLUMN SELECT
+  // snap_select changes with the toggle and holds until the B response, so it is registered here.
+  // Each column of slices has its own copy of the low bit, which picks one of its two slices next to
+  // their counters, so that one word for each column reaches the pick.
+  for (genvar c = 0; c < 4; c++) begin : gen_column
+    logic select_low;
+
+    always_ff @(posedge clk) begin
+      select_low <= snap_select[0];
+    end
+
+    assign column_hit[c] = select_low ? hit_count[2 * c + 1] : hit_count[2 * c];
+    assign column_miss[c] = select_low ? miss_count[2 * c + 1] : miss_count[2 * c];
+  end
+
+  always_ff @(posedge clk) begin
+    select_high <= snap_select[2:1];
+  end
+
+  // The counters lag the result registers by one edge, so the pick loads one edge after the
+  // request is seen and then holds every result registered before the request edge. The snapshot
+  // takes the pick one edge later, before the toggle can reach the B response.
   always_ff @(posedge clk) begin
     if (!rst_q) begin
       snap_load <= 1'b0;
+      pick_valid <= 1'b0;
       snap_known <= 1'b0;
     end else begin
       snap_load <= snap_take;
-      if (snap_load) begin
+      pick_valid <= snap_load;
+      if (pick_valid) begin
         snap_known <= 1'b1;
       end
     end
   end
 
+  // MID-SPAN PICK
+  lpm_clock_gate u_pick_gate (
+    .clk         (clk),
+    .enable      (snap_load),
+    .test_enable (scan_en),
+    .gclk        (pick_clk)
+  );
+
+  always_ff @(posedge pick_clk) begin
+    pick_hit <= column_hit[select_high];
+    pick_miss <= column_miss[select_high];
+  end
+
   // SNAPSHOT
   lpm_clock_gate u_snap_gate (
     .clk         (clk),
-    .enable      (snap_load),
+    .enable      (pick_valid),
     .test_enable (scan_en),
     .gclk        (snap_clk)
   );
 
   always_ff @(posedge snap_clk) begin
-    snap_hit <= hit_count[snap_select];
-    snap_miss <= miss_count[snap_select];
+    snap_hit <= pick_hit;
+    snap_miss <= pick_miss;
   end
 
 endmodule

@@ -23,9 +23,14 @@ module lpm_error_log (
   logic            clear;
   logic            clear_count;
   logic [7:0]      clear_bits;
-  logic            any_report;
   logic [2:0]      lowest;
   logic [3:0]      reports;
+  logic            any_log;      // log stage, one edge after the input registers
+  logic [7:0]      report_log;
+  logic [3:0]      reports_log;
+  logic [2:0]      lowest_log;
+  logic [3:0]      target_log;
+  logic [7:0]      row_log;
   logic [16:0]     count_sum;
   logic            first_valid;
   logic [2:0]      first_slice;
@@ -81,8 +86,6 @@ module lpm_error_log (
     end
   end
 
-  assign any_report = |report_q;
-
   always_comb begin
     reports = 4'd0;
     for (int i = 0; i < 8; i++) begin
@@ -90,7 +93,29 @@ module lpm_error_log (
     end
   end
 
-  assign count_sum = {1'b0, clear_count ? 16'd0 : count} + {13'd0, reports};
+  // LOG STAGE
+  // The input registers sit near the slices and the log next to the register file, which reads it
+  // within half an aclk cycle. This stage carries the reduced reports between them, so a report is
+  // recorded two edges after the edge that registers its result.
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      any_log <= 1'b0;
+      report_log <= '0;
+      reports_log <= '0;
+    end else begin
+      any_log <= |report_q;
+      report_log <= report_q;
+      reports_log <= reports;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lowest_log <= lowest;
+    target_log <= target_q[lowest];
+    row_log <= row_q[lowest];
+  end
+
+  assign count_sum = {1'b0, clear_count ? 16'd0 : count} + {13'd0, reports_log};
 
   // LOG
   // A report at the edge of a clear is kept, after the clear.
@@ -103,16 +128,16 @@ module lpm_error_log (
       count <= '0;
       sticky <= '0;
     end else begin
-      if (any_report && (!first_valid || clear_count)) begin
+      if (any_log && (!first_valid || clear_count)) begin
         first_valid <= 1'b1;
-        first_slice <= lowest;
-        first_target <= target_q[lowest];
-        first_row <= row_q[lowest];
+        first_slice <= lowest_log;
+        first_target <= target_log;
+        first_row <= row_log;
       end else if (clear_count) begin
         first_valid <= 1'b0;
       end
       count <= count_sum[16] ? 16'hffff : count_sum[15:0];
-      sticky <= (sticky & ~clear_bits) | report_q;
+      sticky <= (sticky & ~clear_bits) | report_log;
     end
   end
 
@@ -124,10 +149,10 @@ module lpm_error_log (
     if (!rst_q) begin
       report_last <= 1'b0;
     end else begin
-      report_last <= any_report;
+      report_last <= any_log;
     end
   end
 
-  assign report_event = any_report | report_last;
+  assign report_event = any_log | report_last;
 
 endmodule

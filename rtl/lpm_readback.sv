@@ -15,6 +15,7 @@ module lpm_readback (
 );
 
   logic        rst_q;
+  logic [7:0]  done_q;          // rb_done of each slice, registered under its column
   logic        word_active;
   logic        slice_valid;
   logic [2:0]  slice_word;
@@ -30,11 +31,15 @@ module lpm_readback (
   end
 
   // CAPTURE NOTICE
+  // Each slice's done pulse is registered next to it before the select, because the slices lie up
+  // to 500 um from this unit. The copy starts one edge later for it.
   always_ff @(posedge clk) begin
     if (!rst_q) begin
+      done_q <= '0;
       captured <= 1'b0;
     end else begin
-      captured <= |(rb_done & select);
+      done_q <= rb_done;
+      captured <= |(done_q & select);
     end
   end
 
