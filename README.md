@@ -16,42 +16,41 @@ netlists: `base` and `narrow`, which cedes the east 3% of the top's width.
 ## Status
 
 Not signed off. Both levels are built at full size (eight slices, 72 SRAMs)
-from one RTL, and the RTL is not frozen yet.
+from one RTL.
 
-* `lpm_slice`, base revision: a whole sign-off run passes 27 checks (function,
-  logic, timing, layout, DRC and LVS); the only failure is `record`, because
-  `runs/signoff.csv` is written once the design is final.
-* `lpm_slice`, narrow revision: routed and clean in the sign-off command's
-  layout, timing and constraint checks; no whole run yet.
-* `lpm_top`: placed on an interim slice abstract in both revisions; clock
-  tree, routing and sign-off are in progress.
-* Open targets: partition utilisation (50% planned, 28% measured, because the
-  slice came to a third of its planned size and its SRAM row sets its width)
-  and the top's two `clk` scan chains (1,104 and 1,105 flip-flops against
-  about 1,000).
+* `lpm_slice`: SIGNOFF PASS in both revisions (`base` and `narrow`), from
+  whole runs of the sign-off command at commit c3193ea, recorded in
+  `runs/signoff.csv` and `runs/signoff_slice.rst`.
+* `lpm_top`: routed in both revisions on the slices' final views; its whole
+  sign-off run is the next step (see the runs table for the last figures).
+* Open targets, listed in `signoff/pending`: partition utilisation (50%
+  planned, 27.7% and 30.5% measured, because the slice came to a third of its
+  planned size and its row of nine SRAMs sets its width; the plan gives the
+  outline that 50% would need) and the top's two `clk` scan chains (1,104 and
+  1,105 flip-flops against about 1,000).
 
 ## Targets and results
 
-Figures name their run (`runs/`); all come from commit 7405883 or earlier
-with the slice RTL of 77b1407. SRAM paths rest on a typical-only model and are
+Figures name their run (`runs/`). The slice's come from commit c3193ea (slice
+RTL unchanged since 77b1407). SRAM paths rest on a typical-only model and are
 estimates.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV, 30 ps uncertainty | 909 ps | slice +23.9 ps (base), +10.3 ps (narrow); top open | slice route 1 |
-| hold at FF, 8 ps uncertainty | >= 0 | slice +9.0 ps (base), +5.9 ps (narrow); top open | slice route 1 |
+| core clock, setup at SS with 5% OCV, 30 ps uncertainty | 909 ps | slice +23.9 ps (base), +10.3 ps (narrow); top open | slice sign-off |
+| hold at FF, 8 ps uncertainty | >= 0 | slice +9.0 ps (base), +5.9 ps (narrow); top open | slice sign-off |
 | latency, key accepted to result | <= 13 cycles | 11 | testbench workload |
 | throughput, lost slots beyond one per table write | 0 | 0 | testbench workload |
-| testbench coverage, lines / branches | 90% | 100% / 100% | sign-off, slice base |
-| mutants caught, all / control | 85% / 70% | 93% / 95% (slice draw), 100% / 100% (top draw) | sign-off |
+| testbench coverage, lines / branches | 90% | 100% / 100% | slice sign-off |
+| mutants caught, all / control | 85% / 70% | 100% / 100% (slice draw and top draw) | slice sign-off, top bench |
 | slice cells (planned about 22,000) | | 6,907 synthesized, 11,145 placed and routed | synthesis 1, slice route 1 |
 | top cells of its own (planned about 13,000) | | 8,230 synthesized | synthesis 1 |
-| partition utilisation at RTL freeze | 50% (narrow at most 56%) | 27.7% (base), 30.5% (narrow) | slice route 1 |
+| partition utilisation at RTL freeze | 50% (narrow at most 56%) | 27.7% (base), 30.5% (narrow); 50% needs 17,119 um2 a slice, which the one-row floorplan can't reach | slice route 1, plan |
 | top outline | about 3:1 | 826 x 272 um (3.04), narrow 801 x 272 um | top place 1 |
 | channels between partitions | <= 12 um | 11.88 um | top place 1 |
 | monitor keep-out | about 2% of the outline | 150 x 30 um, 2.00% (narrow 2.07%) | top place 1 |
 | SLVT share of cells | <= 32% | slice 2.0% (base), 3.9% (narrow) | slice route 1 |
-| static IR drop, slice share | 1% | 0.53% | sign-off, slice base |
+| static IR drop, slice share | 1% | 0.53% (base), 0.49% (narrow) | slice sign-off |
 | static IR drop, top share | 2% | 1.85% estimate on an interim abstract | top place 1 |
 | key and result port budgets | 410 ps | open (top) | |
 | AXI4-Lite port budgets | 900 ps | open (top) | |
