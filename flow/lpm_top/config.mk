@@ -30,13 +30,16 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_LIB_FAST)
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 # SLICE VIEWS
-# the abstract of the same revision, from the slice's own run in the same work tree
-SLICE_VIEW_DIR ?= $(WORK_HOME)/results/asap7/lpm_slice/$(VARIANT)
-SLICE_LEF      ?= $(SLICE_VIEW_DIR)/lpm_slice.lef
-SLICE_LIB_SLOW ?= $(SLICE_VIEW_DIR)/lpm_slice_slow.lib
-SLICE_LIB_FAST ?= $(SLICE_VIEW_DIR)/lpm_slice_fast.lib
+# the routed slice of the same revision from the same work tree, one timing view a corner
+SLICE_RUN_DIR  ?= $(WORK_HOME)/results/asap7/lpm_slice/$(VARIANT)
+# the view's LEF with its obstructions cut back to the outline, written by the make include
+SLICE_LEF      ?= $(WORK_HOME)/results/asap7/lpm_top/$(VARIANT)/lpm_slice.lef
+SLICE_LIB_SLOW ?= $(SLICE_RUN_DIR)/views/lpm_slice_ss.lib
+SLICE_LIB_FAST ?= $(SLICE_RUN_DIR)/views/lpm_slice_ff.lib
+SLICE_GDS      ?= $(SLICE_RUN_DIR)/6_final.gds
 export ADDITIONAL_LEFS = $(SLICE_LEF)
 export ADDITIONAL_LIBS = $(SLICE_LIB_SLOW)
+export ADDITIONAL_GDS  = $(SLICE_GDS)
 
 # FLOORPLAN
 # 826 x 272 um; the narrow die ends 25 um further west, at 97% of the base width
@@ -84,18 +87,30 @@ export PLACE_DENSITY                 = 0.45
 export GPL_TIMING_DRIVEN             = 0
 export GPL_ROUTABILITY_DRIVEN        = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/global_place.tcl
 
 # CLOCK TREE AND REPAIR
+# The tree balances the slices' clock pins against their own insertion delay from the views, with no
+# skew on purpose, so that repair keeps the tree as built. A bound of 40 ps left the tree builder
+# padding every branch, which put 130 ps more latency on both clocks and lost about 13 ps of that
+# to the 5% derates on every port path to a slice. The tree takes LVT buffers only, which ended it
+# 65 ps earlier than the mix that the builder picks by itself.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 0 \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+
 # Port budgets follow the built tree, so repair waits for POST_CTS_TCL to read the constraints again.
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(PROJECT_DIR)/flow/common/post_cts.tcl
-export HOLD_SLACK_MARGIN      = 10
+export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
+# The hold margin is the slack that repair leaves on top of the 8 ps uncertainty. At 10 ps the global
+# route's repair spent 1,000 buffers on ends that already met hold.
+export HOLD_SLACK_MARGIN      = 5
 export SETUP_SLACK_MARGIN     = 0
 
 # ROUTING
 # signals on M1 to M7; M8 and M9 carry only the grid
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M7
+export MIN_ROUTING_LAYER    = M2
+export MAX_ROUTING_LAYER    = M7
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl

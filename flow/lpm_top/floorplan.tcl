@@ -198,13 +198,17 @@ set res_fields {valid hit nexthop tag}
 set pin_pitch [um 0.768]
 set group_gap [um 2.0]
 
-# north: keys of the north row on M5, keys of the south row on M7 across the north row
+# north: keys of the south row on M7 across the north row, then keys of the north row on M5
+# The slices take their keys within 18 um at their west end, so the key pins are packed at four M5
+# and three M7 tracks and start over those slice pins. Wider groups put up to 130 um of extra wire on
+# the key inputs, which have the tightest budget at the top.
+set key_pitch [um 0.192]
 for {set c 0} {$c < 4} {incr c} {
   lassign [lindex $pin_windows $c] low high
   set x [expr {$low + $group_gap}]
-  foreach n [list [expr {2 * $c}] [expr {2 * $c + 1}]] layer {M5 M7} {
+  foreach n [list [expr {2 * $c + 1}] [expr {2 * $c}]] layer {M7 M5} {
     set ports [ports_of key${n}_ $key_fields]
-    set x [expr {[place_row $ports $layer north $x $pin_pitch] + $group_gap}]
+    set x [expr {[place_row $ports $layer north $x $key_pitch] + $group_gap}]
   }
   if {$x - $group_gap > $high} {
     utl::error FLW 906 "key pins of column $c overrun their window"
@@ -325,14 +329,51 @@ proc units_of {names} {
   return [lsort -unique $result]
 }
 
-# Registers by their module: control at the west end, readback and error log at mid-span.
+# Registers by their module: control at the west end, readback at mid-span.
 array set unit {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[regexp {^u_(axi_slave|regs|update_engine)[./]} $name]} {
     set unit($name) west
-  } elseif {[regexp {^u_(readback|error_log)[./]} $name]} {
+  } elseif {[regexp {^u_readback[./]} $name]} {
     set unit($name) middle
+  }
+}
+
+# The readback registers each slice's done pulse under its column before the select.
+foreach entry $slices {
+  lassign $entry index slice
+  foreach iterm [$slice getITerms] {
+    if {[[$iterm getMTerm] getName] ne "rb_done" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      set inst [$load getInst]
+      if {[$load isInputSignal] && [regexp {^u_readback[./]} [$inst getName]] && [is_end $inst]} {
+        set unit([$inst getName]) column[expr {$index / 2}]
+      }
+    }
+  }
+}
+
+# The error log takes the slices' reports into registers at mid-span. Its own log registers are
+# read by the register file on aclk with only half an aclk period, so they sit at the west end.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![regexp {^u_error_log[./]} $name] || ![is_end $inst]} {
+    continue
+  }
+  if {[lsearch -regexp [inst_ends $inst sources] {^u_slice\d+$}] >= 0} {
+    set unit($name) middle
+  } else {
+    set unit($name) west
+  }
+}
+
+# Each column of slices has its own copy of the counter select, which goes under that column.
+foreach inst [$block getInsts] {
+  if {[regexp {^u_counters\.gen_column\[(\d+)\]\.} [$inst getName] -> column]} {
+    set unit([$inst getName]) column$column
   }
 }
 
@@ -399,10 +440,70 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Logic goes with the unit of the registers it feeds, or else of those it is fed by.
+# The counter pick takes its word from every column, so it sits at mid-span. The snapshot behind
+# it is read only by the register file and sits at the west end.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists unit($name)] || ![regexp {^u_counters[./]} $name] || ![is_end $inst]} {
+    continue
+  }
+  if {[llength [lsearch -all -glob [units_of [inst_ends $inst sources]] column*]] > 1} {
+    set unit($name) middle
+  }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists unit($name)] || ![regexp {^u_counters[./]} $name] || ![is_end $inst]} {
+    continue
+  }
+  if {[units_of [inst_ends $inst sinks]] eq "west"} {
+    set unit($name) west
+  }
+}
+
+# A clock gate goes with the registers that it clocks.
+foreach inst [$block getInsts] {
+  if {![regexp {^ICG} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set units {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          lappend units {*}[units_of [list [[$load getInst] getName]]]
+        }
+      }
+    }
+  }
+  set units [lsort -unique $units]
+  if {[llength $units] == 1} {
+    set unit([$inst getName]) [lindex $units 0]
+  }
+}
+
+# The error log reduces the reports beside its input registers, so that few wires reach the log.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists unit($name)] || [is_end $inst] || ![regexp {^u_error_log[./]} $name]} {
+    continue
+  }
+  if {[units_of [inst_ends $inst sources]] eq "middle"} {
+    set unit($name) middle
+  }
+}
+
+# Logic fed from one column alone stays under it, as the first stage of the counter pick does, so
+# that one word for each column passes the keep-out rather than one for each slice. Other logic goes
+# with the unit of the registers it feeds, or else of those it is fed by.
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[info exists unit($name)] || [is_end $inst]} {
+    continue
+  }
+  set source_units [units_of [inst_ends $inst sources]]
+  if {[llength $source_units] == 1 && [string match column* [lindex $source_units 0]]} {
+    set unit($name) [lindex $source_units 0]
     continue
   }
   set units [units_of [inst_ends $inst sinks]]

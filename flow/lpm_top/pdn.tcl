@@ -26,6 +26,8 @@ add_pdn_connect -grid top -layers {M7 M8} -cut_pitch 0.08
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # SLICE GRID
-# Each slice brings its supply up to M6 pins; the top's M7 straps cross them.
-define_pdn_grid -name slice -macro -cells {lpm_slice} -voltage_domains CORE
+# Each slice brings its supply up to M6 pins; the top's M7 straps cross them. The top's own straps
+# stop 2 um short of the slices, which is where the wires leave the slices' M5 pins; straps up to
+# the edge hemmed the pins in and left spacing faults on M5 against VSS.
+define_pdn_grid -name slice -macro -cells {lpm_slice} -voltage_domains CORE -halo 2
 add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch 0.078
