@@ -50,6 +50,31 @@ ORFS_SMALL_WIDTH     ?= 1000
 
 orfs-image-lpm_top: ORFS_LEFS += $(ORFS_SLICE_LEF)
 
+# The top reads the slice's LEF with its obstructions cut back to the outline, where the router can
+# reach the pins; the flow's configuration names this copy.
+.PHONY: orfs-slice-lef-lpm_top
+orfs-slice-lef-lpm_top:
+	@mkdir -p $(call orfs_results,lpm_top)
+	python3 flow/lpm_top/clip_obstructions.py $(ORFS_SLICE_LEF) $(call orfs_results,lpm_top)/lpm_slice.lef
+
+orfs-netlist-lpm_top: orfs-slice-lef-lpm_top
+
+# laypnr's repairs also buffer against crosstalk on wires into and over hardened blocks, which no limit
+# asks for. At the top's global route that put 19,000 buffers on the nets of the slices and overflowed,
+# so the floorplan turns it off. Setup repair also stopped early on the first ends that it could not
+# close, and left many others that it could; it goes on to close those, at a higher price of area,
+# which the top has to spare. The settings stay in the database for the later steps.
+ORFS_PARTS_lpm_top = $(call orfs_results,lpm_top)/signoff_parts.tcl
+
+orfs-slice-lef-lpm_top: orfs-parts-lpm_top
+.PHONY: orfs-parts-lpm_top
+orfs-parts-lpm_top:
+	@mkdir -p $(call orfs_results,lpm_top)
+	echo 'set_signoff_parts -noise_cures 0' > $(ORFS_PARTS_lpm_top)
+	echo 'set_opt_config -close_reachable 1 -area_per_period 10' >> $(ORFS_PARTS_lpm_top)
+
+orfs-lpm_top: export PRE_FLOORPLAN_TCL = $(ORFS_PARTS_lpm_top)
+
 .PHONY: orfs-small-image-lpm_top
 orfs-small-image-lpm_top: orfs-def-lpm_top
 	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(ORFS_LEFS) $(ORFS_SLICE_LEF)" IMAGE_WIDTH=$(ORFS_SMALL_WIDTH) \
