@@ -1,4 +1,6 @@
-include = "signoff/lpm_top.limits.toml"
+# The bump feed points of each revision are written by the floorplan (flow/lpm_top/bumps.tcl) and
+# committed beside this file; [[rebuilt]] holds the copy to the one just built.
+include = ["signoff/lpm_top.limits.toml", "signoff/lpm_top-$variant.power.toml"]
 name = "lpm_top-$variant"
 design = "designs/lpm_top.json"
 related_clocks = [["clk", "aclk"]]
@@ -44,3 +46,25 @@ input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY (00) and SLVERR (10), so bit 0 of every response is 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "the registers are 32-bit words; address bits 1:0 are ignored and the write strobes select the bytes"
+
+# CROSSINGS
+[[crossing]]
+scheme = "static"
+from = ["u_slice*.err_target[3]"]
+to = ["u_error_log.target_q*"]
+reason = "bit 3 of a slice's err_target is a constant 0, since parity errors come only from targets 0 to 7, so the slice's timing view gives it no clock"
+
+[[rebuilt]]
+committed = "signoff/lpm_top-$variant.power.toml"
+built = "build/orfs/results/asap7/lpm_top/$variant/power_sources.toml"
