@@ -489,6 +489,27 @@ The slice's drop is taken from its M6 pins, and the top's from the bumps to
 the slice pins and to its own rows.
 
 
+Outline at 50% utilisation
+--------------------------
+
+The requirement asks for 50% partition utilisation at RTL freeze. Measured on
+the routed slice of the frozen RTL, the cells (no fill or taps) cover 1,659
+um2 in the base revision and 1,634 um2 in the narrow one. At 50% of the area
+beside the SRAMs and their halos (13,801 um2), a slice is 13,801 + 2 x 1,659
+= 17,119 um2, against the 20,486 um2 (195.05 x 105.03 um) that it has now. The
+top with eight such slices, the same channels, strip and margins, and slices
+of the present width would be 826 x 237.5 um = 196,200 um2, against 224,672
+um2 now.
+
+No outline of the present slice floorplan reaches that area. Its one row of
+nine SRAMs with 8 um pair channels is 195 um wide, so 17,119 um2 leaves a
+height of 87.8 um, and the SRAMs alone are 84 um tall, which leaves no bands
+for the key pipeline and the write data. A 50% slice needs the SRAMs in two
+rows or much narrower channels, which changes the floorplan that the review
+accepted. We keep the present outline for both revisions, at 27.7% (base)
+and 30.5% (narrow), and list the target as open.
+
+
 The narrow revision
 -------------------
 
@@ -505,9 +526,12 @@ so a second revision is built from the same frozen RTL and netlists.
    * - top outline
      - 826 x 272 um
      - 801.2 x 272 um (826 x 0.97)
-   * - slice
+   * - slice, planned utilisation
      - 195 x 105 um, 49.4%
      - 189 x 105 um, 54.6%
+   * - slice, measured utilisation
+     - 195.05 x 105.03 um, 27.7%
+     - 189.0 x 105.03 um, 30.5%
    * - column origins (x)
      - 5, 212, 419, 626 um
      - 5, 206, 407, 608 um

@@ -80,3 +80,21 @@ tree. Figures on an interim slice abstract are estimates.
      - 0
      - 10,755 / 1,634 um2
      - slice_route.rst
+   * - top route 1
+     - top base
+     - GDS, whole sign-off started
+     - -9.4 / -15.7 (``rst_n`` to three slices)
+     - 
+     - 0
+     - 0
+     - 
+     - top_route.rst
+   * - slice sign-off
+     - slice base and narrow
+     - SIGNOFF PASS
+     - +23.9 and +10.3 / 0
+     - +9.0 and +5.9
+     - 0
+     - 0
+     - 11,145 and 10,755
+     - signoff_slice.rst

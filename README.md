@@ -16,28 +16,39 @@ netlists: `base` and `narrow`, which cedes the east 3% of the top's width.
 ## Status
 
 Not signed off. Both levels are built at full size (eight slices, 72 SRAMs)
-from one RTL.
+from one RTL, and both revisions of both levels have a GDS.
 
+* RTL freeze: commit 79c606a. Every layout and figure below comes from that
+  RTL (the slice's RTL has not changed since 77b1407).
 * `lpm_slice`: SIGNOFF PASS in both revisions (`base` and `narrow`), from
   whole runs of the sign-off command at commit c3193ea, recorded in
   `runs/signoff.csv` and `runs/signoff_slice.rst`.
-* `lpm_top`: routed in both revisions on the slices' final views; its whole
-  sign-off run is the next step (see the runs table for the last figures).
-* Open targets, listed in `signoff/pending`: partition utilisation (50%
-  planned, 27.7% and 30.5% measured, because the slice came to a third of its
-  planned size and its row of nine SRAMs sets its width; the plan gives the
-  outline that 50% would need) and the top's two `clk` scan chains (1,104 and
-  1,105 flip-flops against about 1,000).
+* `lpm_top`: routed with no router violations in both revisions. The first
+  whole run of the base revision misses setup by 9.4 ps on `rst_n` from its
+  pin to the east-most slices. Of the other checks it had finished, all pass
+  but structure and crossings, which failed on a constant response bit, the
+  unread address bits 1:0 and a constant bit of the slices' error target;
+  these are now listed with their reasons and pass alone. The narrow revision
+  has no whole run yet (`runs/top_route.rst`).
+* Open items, listed in `signoff/pending`: the top's `rst_n` setup miss and
+  its missing record row, partition utilisation (50% planned, 27.7% and 30.5%
+  measured, because the slice came to a third of its planned size and its
+  row of nine SRAMs sets its width), and the top's two `clk` scan chains
+  (1,104 and 1,105 flip-flops against about 1,000).
+* Outlines at 50% partition utilisation, measured on the frozen design (the
+  plan, Outline at 50% utilisation): 17,119 um2 for a slice (now 20,486) and
+  196,200 um2 for the top (now 224,672). The one-row SRAM floorplan cannot
+  take the slice to that area, so both revisions keep the present outline.
 
 ## Targets and results
 
-Figures name their run (`runs/`). The slice's come from commit c3193ea (slice
-RTL unchanged since 77b1407). SRAM paths rest on a typical-only model and are
+Figures name their run (`runs/`). The slice's come from commit c3193ea, the
+top's from 89b5da4, both on the RTL frozen at 79c606a. SRAM paths rest on a typical-only model and are
 estimates.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV, 30 ps uncertainty | 909 ps | slice +23.9 ps (base), +10.3 ps (narrow); top open | slice sign-off |
+| core clock, setup at SS with 5% OCV, 30 ps uncertainty | 909 ps | slice +23.9 ps (base), +10.3 ps (narrow); top base -9.4 ps (`rst_n`) | slice sign-off, top route 1 |
 | hold at FF, 8 ps uncertainty | >= 0 | slice +9.0 ps (base), +5.9 ps (narrow); top open | slice sign-off |
 | latency, key accepted to result | <= 13 cycles | 11 | testbench workload |
 | throughput, lost slots beyond one per table write | 0 | 0 | testbench workload |
@@ -52,8 +63,8 @@ estimates.
 | SLVT share of cells | <= 32% | slice 2.0% (base), 3.9% (narrow) | slice route 1 |
 | static IR drop, slice share | 1% | 0.53% (base), 0.49% (narrow) | slice sign-off |
 | static IR drop, top share | 2% | 1.85% estimate on an interim abstract | top place 1 |
-| key and result port budgets | 410 ps | open (top) | |
-| AXI4-Lite port budgets | 900 ps | open (top) | |
+| key and result port budgets | 410 ps | met in the top's base run (only `rst_n` misses) | top route 1 |
+| AXI4-Lite port budgets | 900 ps | met in the top's base run | top route 1 |
 | scan chains | about 1,000 flip-flops | slice 1,005 and 1,006, shift simulation passes; top 1,104 and 1,105 | scan simulation |
 
 ## Building
