@@ -16,6 +16,11 @@ set_timing_derate -late 1.05 -net_delay
 # Shift has its own mode, so scan_en is held low here and the scan muxes and clock-gate test pins stay on the functional path.
 set_case_analysis 0 [get_ports scan_en]
 
+# SLICE CONSTANTS
+# Bit 3 of each slice's error target is tied to 0 inside the slice, because parity errors come only from
+# targets 0 to 7. The slice's timing view has no arc to a tied output, so the constant is stated here.
+set_case_analysis 0 [get_pins {u_slice*/err_target[3]}]
+
 # DRIVE AND LOAD
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]

@@ -44,3 +44,18 @@ timing does not allow without a change.
 Not reached before this record was written: the rest of the base run
 (routing, clocks, constraints, IR drop, DRC, LVS, mutants, levels, record) and
 any whole run of the narrow revision.
+
+Later lines of the same run::
+
+    PASS  clocks, exceptions, sdc, mutants, lvs
+    FAIL  constrained  8 endpoints are unconstrained: u_error_log.target_q[3], [7], ... /D
+    FAIL  ir           drop/VDD: 3.609 % (at most 2), 25.3 mV at u_slice0 (165.543, 214.851)
+                       drop/VSS: 3.7437 % (at most 2), 26.2 mV at u_slice4 (579.591, 213.965)
+
+The unconstrained endpoints are the error log's copies of bit 3 of each
+slice's error target, the same tied output as above. The top's constraints
+now state it with a case analysis on ``u_slice*/err_target[3]``, and a run of
+the crossing, constraint, exception and SDC checks alone passes with it (the
+crossing listing is then not needed). The IR drop is a real miss: the worst
+points are inside the north-row slices, 3.6% and 3.7% below the supply
+against the top's 2% share, and stand in ``signoff/pending``.

@@ -58,13 +58,6 @@ what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "the registers are 32-bit words; address bits 1:0 are ignored and the write strobes select the bytes"
 
-# CROSSINGS
-[[crossing]]
-scheme = "static"
-from = ["u_slice*.err_target[3]"]
-to = ["u_error_log.target_q*"]
-reason = "bit 3 of a slice's err_target is a constant 0, since parity errors come only from targets 0 to 7, so the slice's timing view gives it no clock"
-
 [[rebuilt]]
 committed = "signoff/lpm_top-$variant.power.toml"
 built = "build/orfs/results/asap7/lpm_top/$variant/power_sources.toml"
