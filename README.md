@@ -28,10 +28,13 @@ from one RTL, and both revisions of both levels have a GDS.
   pin to the east-most slices. Of the other checks it had finished, all pass
   but structure and crossings, which failed on a constant response bit, the
   unread address bits 1:0 and a constant bit of the slices' error target;
-  these are now listed with their reasons and pass alone. The narrow revision
+  these are now listed or stated in the constraints, with their reasons, and
+  pass alone. IR drop fails, and the run had not reached DRC and its last
+  checks when this was written. The narrow revision
   has no whole run yet (`runs/top_route.rst`).
-* Open items, listed in `signoff/pending`: the top's `rst_n` setup miss and
-  its missing record row, partition utilisation (50% planned, 27.7% and 30.5%
+* Open items, listed in `signoff/pending`: the top's `rst_n` setup miss, its
+  static IR drop (3.6% and 3.7% against its 2% share) and its missing record
+  row, partition utilisation (50% planned, 27.7% and 30.5%
   measured, because the slice came to a third of its planned size and its
   row of nine SRAMs sets its width), and the top's two `clk` scan chains
   (1,104 and 1,105 flip-flops against about 1,000).
@@ -62,7 +65,7 @@ estimates.
 | monitor keep-out | about 2% of the outline | 150 x 30 um, 2.00% (narrow 2.07%) | top place 1 |
 | SLVT share of cells | <= 32% | slice 2.0% (base), 3.9% (narrow) | slice route 1 |
 | static IR drop, slice share | 1% | 0.53% (base), 0.49% (narrow) | slice sign-off |
-| static IR drop, top share | 2% | 1.85% estimate on an interim abstract | top place 1 |
+| static IR drop, top share | 2% | 3.61% (VDD), 3.74% (VSS), worst inside the north-row slices | top route 1 |
 | key and result port budgets | 410 ps | met in the top's base run (only `rst_n` misses) | top route 1 |
 | AXI4-Lite port budgets | 900 ps | met in the top's base run | top route 1 |
 | scan chains | about 1,000 flip-flops | slice 1,005 and 1,006, shift simulation passes; top 1,104 and 1,105 | scan simulation |
