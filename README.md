@@ -11,7 +11,9 @@ stages and a compressed trie with an 8-bit stride. The kit is ASAP7 and the
 core clock is 1.1 GHz (909 ps). Two floorplan revisions are built from the same
 netlists: `base` and `narrow`, which cedes the east 3% of the top's width.
 
-![lpm_slice, base revision, routed](runs/images/lpm_slice_base_route.png)
+![lpm_top, base revision, routed: eight slices in two rows over the south strip](runs/images/lpm_top_base_route.png)
+
+The slice alone: [base](runs/images/lpm_slice_base_route.png), [narrow](runs/images/lpm_slice_narrow_route.png).
 
 ## Status
 
