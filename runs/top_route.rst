@@ -59,3 +59,16 @@ the crossing, constraint, exception and SDC checks alone passes with it (the
 crossing listing is then not needed). The IR drop is a real miss: the worst
 points are inside the north-row slices, 3.6% and 3.7% below the supply
 against the top's 2% share, and stand in ``signoff/pending``.
+
+The routing check then failed on the real slice LEF::
+
+    FAIL  routing      rules/Metal_Spacing/M2 to M6: 19, 19, 222, 269, 82
+                       rules/Short/M5: 3576, e.g. _02741_ and inst:u_slice1 at 112.380 45.079 um
+
+Every marker lies at a slice's north or south edge. The slice's core equals
+its die, so its supply rails stand 23 nm past the outline and its LEF's
+obstructions with them. The top's router was given a copy of the LEF with
+the obstructions clipped to the outline, to reach the pins at the edge, and
+its wires then run where the real obstructions are. The fix belongs in the
+slice: a core inset from the die, so that nothing of it lies past its
+outline, and the unclipped LEF at the top.

@@ -31,12 +31,15 @@ from one RTL, and both revisions of both levels have a GDS.
   but structure and crossings, which failed on a constant response bit, the
   unread address bits 1:0 and a constant bit of the slices' error target;
   these are now listed or stated in the constraints, with their reasons, and
-  pass alone. IR drop fails, and the run had not reached DRC and its last
-  checks when this was written. The narrow revision
+  pass alone. IR drop and routing fail: the top's wires run into the
+  slices' obstructions at their north and south edges, because the slice's
+  rails stand 23 nm past its outline and the top was routed on a clipped
+  copy of its LEF. The run had not reached DRC and its last checks when this
+  was written. The narrow revision
   has no whole run yet (`runs/top_route.rst`).
 * Open items, listed in `signoff/pending`: the top's `rst_n` setup miss, its
-  static IR drop (3.6% and 3.7% against its 2% share) and its missing record
-  row, partition utilisation (50% planned, 27.7% and 30.5%
+  static IR drop (3.6% and 3.7% against its 2% share), its routing markers at
+  the slice edges and its missing record row, partition utilisation (50% planned, 27.7% and 30.5%
   measured, because the slice came to a third of its planned size and its
   row of nine SRAMs sets its width), and the top's two `clk` scan chains
   (1,104 and 1,105 flip-flops against about 1,000).
