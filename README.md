@@ -62,7 +62,10 @@ estimates.
 | throughput, lost slots beyond one per table write | 0 | 0 | testbench workload |
 | testbench coverage, lines / branches | 90% | 100% / 100% | slice sign-off |
 | mutants caught, all / control | 85% / 70% | 100% / 100% (slice draw and top draw) | slice sign-off, top bench |
+| ways per bucket (`WAYS`, 2 to 4) | planned 4 | 4, the largest and the one nearest the planned size | synthesis 1 |
 | slice cells (planned about 22,000) | | 6,907 synthesized, 11,145 placed and routed | synthesis 1, slice route 1 |
+| placed WNS at SS, slice | within -45 ps | +1.6 ps (base), +25.5 ps (narrow) | slice place 1 |
+| placed WNS at SS, top | within -45 ps | -81.1 ps (base) and -12.8 ps (narrow) after a trial repair on an interim abstract; -9.4 ps routed (base) | top place 1, top route 1 |
 | top cells of its own (planned about 13,000) | | 8,230 synthesized | synthesis 1 |
 | partition utilisation at RTL freeze | 50% (narrow at most 56%) | 27.7% (base), 30.5% (narrow); 50% needs 17,119 um2 a slice, which the one-row floorplan can't reach | slice route 1, plan |
 | top outline | about 3:1 | 826 x 272 um (3.04), narrow 801 x 272 um | top place 1 |
