@@ -598,16 +598,20 @@ Readback
 ~~~~~~~~
 
 A readback (``CMD.op`` = 1) reads one row of one slice. It never drops
-``key_ready``. The selected slice waits for the first edge at which
-``key<n>_valid`` is low and uses that empty slot. The row is captured when the
-slot reaches the target's stage, and the engine copies it into ``RDATA0`` to
-``RDATA7`` (128-bit targets in ``RDATA0`` to ``RDATA3`` with the rest 0, ROOT
-in ``RDATA0`` bits 18:0). The captured row is the one that a lookup accepted
-at the same edge would have read.
+``key_ready``. The selected slice keeps the readback's target and row in
+registers of its own and waits for the first edge at which
+``key<n>_valid`` is low and no write takes the slot, and uses that empty slot.
+The row is captured when the slot reaches the target's stage, and the engine
+copies it into ``RDATA0`` to ``RDATA7`` (128-bit targets in ``RDATA0`` to
+``RDATA3`` with the rest 0, ROOT in ``RDATA0`` bits 18:0). The captured row is
+the one that a lookup accepted at the same edge would have read, so a write
+whose slot comes first, including one that started after the readback, is
+seen in it.
 
 If keys are offered to the selected slice in every cycle, the readback waits,
-and ``STATUS.busy`` stays 1 until a gap comes or ``rst_n`` acts. There is no
-time-out. Other slices are not affected.
+and ``STATUS`` bit 3 stays 1 until a gap comes or ``rst_n`` acts. There is no
+time-out. Table writes and fills go on meanwhile, each with its own slot in
+every slice, and other slices are not affected.
 
 Command timing
 ~~~~~~~~~~~~~~
@@ -638,9 +642,10 @@ happens.
    * - an event recorded by the top (error, completion)
      - its ``IRQ_STATUS`` bit set: 4 ``clk`` cycles
 
-At completion ``STATUS.busy`` clears and ``IRQ_STATUS`` bit 1 is set. That
-bit is set no later than the first ``aclk`` edge at which a read of
-``STATUS`` returns busy = 0.
+At the completion of a write or fill ``STATUS`` bit 2 clears, and at that of
+a readback bit 3 clears and bit 1 is set. Each completion sets ``IRQ_STATUS``
+bit 1, no later than the first ``aclk`` edge at which a read of ``STATUS``
+shows the command's bit cleared.
 
 
 Software updates
@@ -728,7 +733,8 @@ are ignored. Bits not listed read 0 and are ignored on write.
      - ``STATUS``
      - RO
      - 0, ``rst_n``
-     - [0] busy, [1] readback data valid
+     - [0] busy (bit 2 or bit 3), [1] readback data valid, [2] write or fill
+       under way, [3] readback under way
    * - 0x020 to 0x03C
      - ``WDATA0`` to ``WDATA7``
      - RW
@@ -797,15 +803,20 @@ that clears each register. Registers cleared by ``rst_n`` are held in the
 Command register
 ~~~~~~~~~~~~~~~~
 
-A ``CMD`` write starts a command, clears ``STATUS`` bit 1 and sets
-``STATUS.busy``. The engine takes a copy of ``WDATA0`` to ``WDATA7`` with the
-command, so later writes to ``WDATA`` (or ``aresetn``) do not change the data
-of a command in progress. The slice field is used only by a readback, and the
-row field is ignored by a fill and by ROOT.
+A ``CMD`` write starts a command and sets ``STATUS.busy``, with bit 2 for a
+write or fill and bit 3 for a readback. A readback also clears bit 1. The
+engine takes a copy of ``WDATA0`` to ``WDATA7``, the target and the row with
+the command, so later writes to ``WDATA`` (or ``aresetn``) do not change the
+data of a command in progress, and every row of a fill gets the data that
+stood in ``WDATA`` when the fill was accepted. The slice field is used only by
+a readback, and the row field is ignored by a fill and by ROOT.
 
+A write or fill may start while a readback waits for its slot or copies its
+row, so a readback that waits on a busy slice never holds up table updates.
 A ``CMD`` write is refused with SLVERR, and has no effect at all, when:
 
-* ``STATUS.busy`` is 1,
+* a write or fill is under way (``STATUS`` bit 2),
+* it is a readback and a readback is under way (``STATUS`` bit 3),
 * the target is above 8, or
 * both op and fill are 1.
 
@@ -993,7 +1004,11 @@ any logic, except ``rb_word``, which only drives the ``rb_data`` multiplexer.
 
 If the bus register of a slice holds a write after edge t, ``key_ready`` is
 low in cycle t and the empty slot of edge t+1 carries the write. A readback
-waits in the bus register for the first edge at which ``key_valid`` is low.
+for this slice (``upd_sel`` high) goes to its own target and row registers
+instead, and waits for the first edge at which ``key_valid`` is low and no
+write takes the slot. Writes behind it on the bus take their slots as usual.
+A readback for another slice is ignored. The top sends a readback only when
+none is waiting or being copied.
 ``rb_done`` is high in the cycle after the row register is loaded, and
 ``rb_data`` shows the new row from the next edge on. ``rb_data`` after edge t
 is word ``rb_word`` of the row register, both as they stood before edge t.
@@ -1009,20 +1024,35 @@ row captured when a readback is addressed to another slice.
 Resets
 ------
 
-Both resets are synchronous and active low, and each unit registers the reset
-it uses once. ``rst_n`` must be held low for at least two ``clk`` edges, so
-that at least one ``aclk`` edge samples it, and ``aresetn`` for at least one
-``aclk`` edge. Both must be asserted at power-up and after a scan test.
+Both resets are synchronous and active low. ``aresetn`` acts at the ``aclk``
+edges that sample it low, and must be held for at least one of them. ``rst_n``
+is sampled first by the AXI slave at ``aclk`` edges. The core takes its reset
+from that sample one ``clk`` edge later, and each ``clk`` unit and slice
+registers it once more. The slave has therefore stopped taking transfers
+before the core reset acts, and the core reset always lasts a whole number of
+``aclk`` cycles. A ``rst_n`` pulse that no ``aclk`` edge samples low has no
+effect. Both resets must be asserted at power-up and after a scan test.
 
 ``rst_n`` alone
 ~~~~~~~~~~~~~~~
 
-Let r0 be the first edge at which ``rst_n`` is sampled low and r1 the first
-edge after it at which it is sampled high.
+Let A0 be the first ``aclk`` edge at which ``rst_n`` is sampled low and A1 the
+first ``aclk`` edge after it at which it is sampled high. Counted in ``clk``
+edges, r0 = A0+2 is the first edge at which the core's units sample their
+reset low and r1 = A1+2 the first at which they sample it high. The core
+reset acts at edges r0+1 to r1.
 
-* Every ``key<n>_ready`` is low in every cycle after an edge at which
-  ``rst_n`` is sampled low (cycles r0 to r1-1), and high in cycle r1, so a key
-  offered then is accepted at edge r1+1. Its result appears in cycle r1+12.
+* AWREADY, WREADY and ARREADY are low in every ``aclk`` cycle after A0, up to
+  the ``aclk`` edge at r1, and high again in the ``aclk`` cycle after it, so
+  no transfer is accepted at an edge at which the core reset acts. Responses
+  already owed are still given.
+* A transfer accepted at A0 or earlier is accepted before the core reset
+  acts. A ``CMD`` write among them is answered with OKAY, and the core takes
+  the command at edge A0+1 at the latest, so it then stands as a command in
+  progress (below).
+* Every ``key<n>_ready`` is low in cycles r0 to r1-1 and high in cycle r1, so
+  a key offered then is accepted at edge r1+1. Its result appears in cycle
+  r1+12.
 * A result registered at edge r0 still appears in cycle r0. Every lookup
   accepted at edge r0-10 or later is dropped, and ``res<n>_valid`` stays low
   from edge r0+1 until new results arrive.
@@ -1034,12 +1064,6 @@ edge after it at which it is sampled high.
 * The error log, ``STATUS``, ``RDATA``, the counters and their snapshot are
   cleared.
 * Table contents survive.
-* The AXI slave accepts no transfer (AWREADY, WREADY and ARREADY low) in every
-  ``aclk`` cycle after an ``aclk`` edge at which ``rst_n`` is sampled low.
-  Responses already owed are still given. A ``CMD`` write accepted before the
-  reset but not yet taken by the core is dropped and answered with OKAY. The
-  first ``aclk`` cycle after an ``aclk`` edge at which both resets are sampled
-  high accepts again.
 * The ``aclk`` registers keep their values, and ``irq`` follows them.
 
 ``aresetn`` alone
@@ -1060,13 +1084,13 @@ Let A0 be the first ``aclk`` edge at which ``aresetn`` is sampled low.
   starts or repeats a command.
 * An event recorded while ``aresetn`` acts, or in the 4 ``clk`` cycles before
   A0, may be lost from ``IRQ_STATUS``. The error log still holds it.
-* In the first ``aclk`` cycle after an ``aclk`` edge at which ``aresetn`` (and
-  ``rst_n``) are sampled high, the ready outputs are high and the slave
-  accepts a transfer.
+* In the first ``aclk`` cycle after an ``aclk`` edge at which ``aresetn`` is
+  sampled high (with ``rst_n`` high at that edge and the one before), the
+  ready outputs are high and the slave accepts a transfer.
 
-After both resets have been sampled low at two edges of their clocks, every
-control output (``key<n>_ready``, ``res<n>_valid``, the AXI ready and valid
-outputs and ``irq``) is known in a four-state simulation.
+After ``rst_n`` has been sampled low at three ``aclk`` edges and ``aresetn``
+at two, every control output (``key<n>_ready``, ``res<n>_valid``, the AXI
+ready and valid outputs and ``irq``) is known in a four-state simulation.
 
 
 Where requests meet
@@ -1087,13 +1111,17 @@ Where requests meet
      - The readback uses an empty slot, so the SRAM port is never contended. It
        returns the row as a lookup accepted at the same edge would read it.
    * - write, then readback of the same row
-     - The readback returns the written row, because the engine starts it
-       only after the write has reached its target.
+     - The readback returns the written row, because a readback is refused
+       until the write has reached its target.
    * - readback and keys in every cycle
      - The readback waits, and no key is refused for it.
+   * - readback waiting, then a write
+     - The write takes its own slot and completes. The readback returns the
+       row as it stands when its own slot reads it.
    * - two commands
-     - One at a time. ``CMD`` while busy is refused with SLVERR and has no
-       effect.
+     - A write or fill and a readback may be under way together; otherwise
+       one at a time. A ``CMD`` that the rules above refuse gets SLVERR and
+       has no effect.
    * - ``WDATA`` write during a command
      - Allowed. It does not change the running command.
    * - several ways match
