@@ -3,6 +3,7 @@ module lpm_axi_slave (
   input  logic        aclk,
   input  logic        aresetn,
   input  logic        rst_n,
+  output logic        core_reset_n,
   input  logic        scan_en,
   input  logic        s_axi_awvalid,
   output logic        s_axi_awready,
@@ -38,6 +39,7 @@ module lpm_axi_slave (
 
   logic        areset_q;
   logic        core_q;
+  logic        core_up;
   logic        accept;
   logic        aw_full;
   logic        w_full;
@@ -56,13 +58,16 @@ module lpm_axi_slave (
   logic        r_clk;
 
   // RESETS
-  // The core reset is sampled here as well, so that no transfer is taken while it acts.
+  // The core takes rst_n from this sample, one clk edge later, so the readies are low before the
+  // core reset acts, and they rise again one aclk cycle after it ends.
   always_ff @(posedge aclk) begin
     areset_q <= aresetn;
     core_q <= rst_n;
+    core_up <= core_q;
   end
 
-  assign accept = areset_q & core_q;
+  assign core_reset_n = core_q;
+  assign accept = areset_q & core_q & core_up;
 
   // HANDSHAKES
   assign s_axi_awready = accept & !aw_full;

@@ -15,7 +15,7 @@ module lpm_hash_stage #(
   input  logic [CARRY_WIDTH-1:0] in_carry,
 
   // TABLE PORT
-  input  logic [7:0]             bus_row,
+  input  logic [7:0]             table_row,
   input  logic                   op_a,
   input  logic                   op_b,
 
@@ -62,8 +62,8 @@ module lpm_hash_stage #(
   // SRAM ACCESS
   assign ce_a = in_active | op_a;
   assign ce_b = in_active | op_b;
-  assign addr_a = op_a ? bus_row : row_a;
-  assign addr_b = op_b ? bus_row : row_b;
+  assign addr_a = op_a ? table_row : row_a;
+  assign addr_b = op_b ? table_row : row_b;
 
   // PROBE REGISTER
   logic                   probe_clk;

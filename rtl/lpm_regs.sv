@@ -21,7 +21,8 @@ module lpm_regs (
   output logic [2:0]   cmd_slice,
   output logic [255:0] staging,
   input  logic         cmd_seen,
-  input  logic         engine_busy,
+  input  logic         write_busy,
+  input  logic         read_busy,
   input  logic         readback_valid,
   input  logic         done_event,
   input  logic [255:0] readback_row,
@@ -67,13 +68,15 @@ module lpm_regs (
 
   logic        areset_q;
   logic        cmd_seen_q;
-  logic        engine_busy_q;
+  logic        write_busy_q;
+  logic        read_busy_q;
   logic        readback_valid_q;
   logic        done_event_q;
   logic        err_clear_seen_q;
   logic        err_event_q;
   logic        snap_seen_q;
-  logic        busy;
+  logic        write_pending;
+  logic        read_pending;
   logic        write_cmd;
   logic        write_select;
   logic        write_err_first;
@@ -105,7 +108,8 @@ module lpm_regs (
   // These have no reset, so a read in the first cycle after aresetn already sees the core.
   always_ff @(posedge aclk) begin
     cmd_seen_q <= cmd_seen;
-    engine_busy_q <= engine_busy;
+    write_busy_q <= write_busy;
+    read_busy_q <= read_busy;
     readback_valid_q <= readback_valid;
     done_event_q <= done_event;
     err_clear_seen_q <= err_clear_seen;
@@ -113,9 +117,10 @@ module lpm_regs (
     snap_seen_q <= snap_seen;
   end
 
-  // A command counts as busy from its write until the core has taken it, and the old readback
+  // A command counts as under way from its write until the core has taken it, and a readback's old
   // data is no longer valid from the same edge.
-  assign busy = cmd_wait | engine_busy_q;
+  assign write_pending = (cmd_wait & !cmd_op) | write_busy_q;
+  assign read_pending = (cmd_wait & cmd_op) | read_busy_q;
 
   // WRITE DECODE
   assign write_cmd = wr_request && wr_word == ADDR_CMD;
@@ -124,7 +129,8 @@ module lpm_regs (
   assign write_err_slice = wr_request && wr_word == ADDR_ERR_SLICE;
   assign write_irq_status = wr_request && wr_word == ADDR_IRQ_STATUS && wr_strb[0];
 
-  assign cmd_refused = busy || wr_data[7:4] > TARGET_LAST || (wr_data[1] && wr_data[0]);
+  assign cmd_refused = write_pending || (wr_data[0] && read_pending) || wr_data[7:4] > TARGET_LAST
+                     || (wr_data[1] && wr_data[0]);
   assign waits = (write_cmd && !cmd_refused) || write_select || write_err_first || write_err_slice;
 
   always_comb begin
@@ -266,7 +272,8 @@ module lpm_regs (
       ADDR_ID: rd_data = ID_VALUE;
       ADDR_CONFIG: rd_data = CONFIG_VALUE;
       ADDR_CMD: rd_data = cmd_value;
-      ADDR_STATUS: rd_data = {30'd0, readback_valid_q & !cmd_wait, busy};
+      ADDR_STATUS: rd_data = {28'd0, read_pending, write_pending, readback_valid_q & !(cmd_wait & cmd_op),
+                              write_pending | read_pending};
       [ADDR_WDATA:ADDR_WDATA + 10'd7]: rd_data = wdata_word;
       [ADDR_RDATA:ADDR_RDATA + 10'd7]: rd_data = rdata_word;
       ADDR_ERR_FIRST: rd_data = err_first;

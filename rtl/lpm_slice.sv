@@ -79,8 +79,12 @@ module lpm_slice #(
   );
 
   // TABLE PORT
-  logic [7:0]        bus_row;
   logic [255:0]      bus_data;
+  logic [7:0]        s1_row;
+  logic [7:0]        s2_row;
+  logic [7:0]        s3_row;
+  logic [7:0]        bitmap_row;
+  logic [7:0]        result_row;
   logic [7:0]        op;
   logic [7:0]        we;
   logic [8:0][127:0] rdata;
@@ -99,8 +103,12 @@ module lpm_slice #(
     .upd_sel       (upd_sel),
     .key_valid     (key_valid),
     .write_slot    (write_slot),
-    .bus_row       (bus_row),
     .bus_data      (bus_data),
+    .s1_row        (s1_row),
+    .s2_row        (s2_row),
+    .s3_row        (s3_row),
+    .bitmap_row    (bitmap_row),
+    .result_row    (result_row),
     .op            (op),
     .we            (we),
     .rdata         (rdata),
@@ -149,7 +157,7 @@ module lpm_slice #(
     .in_active   (key_active_q),
     .in_key      (key_prefix_q[63:32]),
     .in_carry    ({key_tag_q, key_prefix_q[31:0]}),
-    .bus_row     (bus_row),
+    .table_row   (s1_row),
     .op_a        (op[0]),
     .op_b        (op[1]),
     .ce_a        (ce[0]),
@@ -200,7 +208,7 @@ module lpm_slice #(
     .in_active   (s1_active),
     .in_key      ({s1_hit, s1_last_node, s1_half[31:16]}),
     .in_carry    ({s1_tag, s1_half[15:0], s1_entry[31], s1_entry[20:0], s1_first_error}),
-    .bus_row     (bus_row),
+    .table_row   (s2_row),
     .op_a        (op[2]),
     .op_b        (op[3]),
     .ce_a        (ce[2]),
@@ -257,7 +265,7 @@ module lpm_slice #(
     .in_active   (s2_active),
     .in_key      ({s2_key[26], s2_hit, s2_last_node, s2_quarter[15:8]}),
     .in_carry    ({s2_tag, s2_quarter[7:0], s2_last_entry, s2_first_error}),
-    .bus_row     (bus_row),
+    .table_row   (s3_row),
     .op_a        (op[4]),
     .op_b        (op[5]),
     .ce_a        (ce[4]),
@@ -296,7 +304,8 @@ module lpm_slice #(
     .in_fault      (s3_fault),
     .root_row      (root_row),
     .root_base     (root_base),
-    .bus_row       (bus_row),
+    .bitmap_row    (bitmap_row),
+    .result_row    (result_row),
     .op_bitmap     (op[6]),
     .op_result     (op[7]),
     .ce_bitmap     (ce[6]),

@@ -15,8 +15,12 @@ module lpm_table_port (
   output logic                write_slot,
 
   // SRAM WRITE AND READBACK ACCESS, BY TARGET (BM ENABLES BOTH HALVES)
-  output logic [7:0]          bus_row,
   output logic [255:0]        bus_data,
+  output logic [7:0]          s1_row,
+  output logic [7:0]          s2_row,
+  output logic [7:0]          s3_row,
+  output logic [7:0]          bitmap_row,
+  output logic [7:0]          result_row,
   output logic [7:0]          op,
   output logic [7:0]          we,
   input  logic [8:0][127:0]   rdata,         // S1A, S1B, S2A, S2B, S3A, S3B, BMA, BMB, RES
@@ -34,16 +38,25 @@ module lpm_table_port (
 
   localparam int TARGET_ROOT = 8;
 
+  logic [7:0] bus_row;
+
   // BUS REGISTER
+  // Only writes load the bus register. A readback goes to registers of its own, so that writes
+  // behind it can take their slots while it waits.
   logic       bus_clk;
   logic       bus_valid;
-  logic       bus_op;
   logic [3:0] bus_target;
-  logic       bus_sel;
+  logic       upd_write;
+  logic       upd_read;
+  logic       upd_target_ok;
+
+  assign upd_target_ok = ~upd_target[3] | (upd_target[2:0] == 3'd0);
+  assign upd_write = upd_valid & ~upd_op;
+  assign upd_read = upd_valid & upd_op & upd_sel & upd_target_ok;
 
   lpm_clock_gate u_bus_gate (
     .clk         (clk),
-    .enable      (upd_valid),
+    .enable      (upd_write),
     .test_enable (scan_en),
     .gclk        (bus_clk)
   );
@@ -52,84 +65,117 @@ module lpm_table_port (
     if (!rst_q) begin
       bus_valid <= 1'b0;
     end else begin
-      bus_valid <= upd_valid;
+      bus_valid <= upd_write;
     end
   end
 
   always_ff @(posedge bus_clk) begin
-    bus_op <= upd_op;
     bus_target <= upd_target;
     bus_row <= upd_row;
     bus_data <= upd_data;
-    bus_sel <= upd_sel;
+  end
+
+  // READBACK REQUEST
+  logic       read_clk;
+  logic       read_pending;
+  logic       read_start;
+  logic [3:0] read_target;
+  logic [7:0] read_row;
+  logic [3:0] read_phase;     // cycles since the readback's slot, 0 when none is under way
+
+  lpm_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (upd_read),
+    .test_enable (scan_en),
+    .gclk        (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_target <= upd_target;
+    read_row <= upd_row;
   end
 
   // TARGET DECODE
   logic [8:0] is_target;
-  logic       target_ok;
+  logic [8:0] is_read;
 
   always_comb begin
     for (int k = 0; k < 9; k++) begin
       is_target[k] = (bus_target == 4'(k));
+      is_read[k] = (read_target == 4'(k));
     end
   end
 
-  assign target_ok = ~bus_target[3] | (bus_target[2:0] == 3'd0);
-
   // SLOT START
-  logic read_request;
-  logic read_pending;
-  logic read_waiting;
-  logic read_start;
-  logic slot_start;
+  // A write takes the slot after its bus edge. A readback waits for a cycle with no key offered
+  // and no write, so that it never drops key_ready.
+  assign write_slot = bus_valid & (~bus_target[3] | (bus_target[2:0] == 3'd0));
+  assign read_start = read_pending & ~key_valid & ~write_slot;
 
-  assign write_slot = bus_valid & ~bus_op & target_ok;
-  assign read_request = bus_valid & bus_op & bus_sel & target_ok;
-  assign read_waiting = read_request | read_pending;
-  assign read_start = read_waiting & ~key_valid;
-  assign slot_start = write_slot | read_start;
-
-  // A readback waits for a cycle without a key offered, so that it never drops key_ready.
   always_ff @(posedge clk) begin
     if (!rst_q) begin
       read_pending <= 1'b0;
+      read_phase <= '0;
     end else begin
-      read_pending <= read_waiting & key_valid;
+      read_pending <= upd_read | (read_pending & ~read_start);
+      if (read_start) begin
+        read_phase <= 4'd1;
+      end else if (read_phase != 4'd0) begin
+        read_phase <= read_phase == 4'd10 ? 4'd0 : read_phase + 4'd1;
+      end
     end
   end
 
-  // SLOT POSITION
-  logic [9:0] slot;
+  // WRITE SLOT POSITION
+  logic [7:0] slot;
 
   always_ff @(posedge clk) begin
     if (!rst_q) begin
       slot <= '0;
     end else begin
-      slot <= {slot[8:0], slot_start};
+      slot <= {slot[6:0], write_slot};
     end
   end
 
   // SRAM ENABLES AT EACH TARGET'S ADDRESS CYCLE
-  logic [7:0] op_next;
+  // A write and a readback never start in the same slot, so they never meet at one SRAM.
+  logic [7:0] write_next;
+  logic [7:0] read_next;
 
-  assign op_next[0] = slot_start & is_target[0];
-  assign op_next[1] = slot_start & is_target[1];
-  assign op_next[2] = slot[1] & is_target[2];
-  assign op_next[3] = slot[1] & is_target[3];
-  assign op_next[4] = slot[3] & is_target[4];
-  assign op_next[5] = slot[3] & is_target[5];
-  assign op_next[6] = slot[5] & is_target[6];
-  assign op_next[7] = slot[7] & is_target[7];
+  assign write_next[0] = write_slot & is_target[0];
+  assign write_next[1] = write_slot & is_target[1];
+  assign write_next[2] = slot[1] & is_target[2];
+  assign write_next[3] = slot[1] & is_target[3];
+  assign write_next[4] = slot[3] & is_target[4];
+  assign write_next[5] = slot[3] & is_target[5];
+  assign write_next[6] = slot[5] & is_target[6];
+  assign write_next[7] = slot[7] & is_target[7];
+
+  assign read_next[0] = read_start & is_read[0];
+  assign read_next[1] = read_start & is_read[1];
+  assign read_next[2] = (read_phase == 4'd2) & is_read[2];
+  assign read_next[3] = (read_phase == 4'd2) & is_read[3];
+  assign read_next[4] = (read_phase == 4'd4) & is_read[4];
+  assign read_next[5] = (read_phase == 4'd4) & is_read[5];
+  assign read_next[6] = (read_phase == 4'd6) & is_read[6];
+  assign read_next[7] = (read_phase == 4'd8) & is_read[7];
 
   always_ff @(posedge clk) begin
     if (!rst_q) begin
       op <= '0;
       we <= '0;
     end else begin
-      op <= op_next;
-      we <= op_next & {8{~bus_op}};
+      op <= write_next | read_next;
+      we <= write_next;
     end
   end
+
+  // ACCESS ROW OF EACH STAGE
+  assign s1_row = read_phase == 4'd1 ? read_row : bus_row;
+  assign s2_row = read_phase == 4'd3 ? read_row : bus_row;
+  assign s3_row = read_phase == 4'd5 ? read_row : bus_row;
+  assign bitmap_row = read_phase == 4'd7 ? read_row : bus_row;
+  assign result_row = read_phase == 4'd9 ? read_row : bus_row;
 
   // ROOT REGISTER
   // The enable changes at the write's own slot and the row and base at its cycle-7 point, so every
@@ -138,7 +184,7 @@ module lpm_table_port (
   logic root_back;
 
   assign root_front = write_slot & is_target[TARGET_ROOT];
-  assign root_back = slot[5] & ~bus_op & is_target[TARGET_ROOT];
+  assign root_back = slot[5] & is_target[TARGET_ROOT];
 
   always_ff @(posedge clk) begin
     if (!rst_q) begin
@@ -161,12 +207,12 @@ module lpm_table_port (
   // READBACK CAPTURE
   logic capture;
 
-  assign capture = bus_op & ((slot[1] & (is_target[0] | is_target[1]))
-                           | (slot[3] & (is_target[2] | is_target[3]))
-                           | (slot[5] & (is_target[4] | is_target[5]))
-                           | (slot[6] & is_target[TARGET_ROOT])
-                           | (slot[7] & is_target[6])
-                           | (slot[9] & is_target[7]));
+  assign capture = ((read_phase == 4'd2) & (is_read[0] | is_read[1]))
+                 | ((read_phase == 4'd4) & (is_read[2] | is_read[3]))
+                 | ((read_phase == 4'd6) & (is_read[4] | is_read[5]))
+                 | ((read_phase == 4'd7) & is_read[TARGET_ROOT])
+                 | ((read_phase == 4'd8) & is_read[6])
+                 | ((read_phase == 4'd10) & is_read[7]);
 
   always_ff @(posedge clk) begin
     if (!rst_q) begin
@@ -182,11 +228,11 @@ module lpm_table_port (
   always_comb begin
     row_next = '0;
     for (int k = 0; k < 6; k++) begin
-      row_next[127:0] = row_next[127:0] | (rdata[k] & {128{is_target[k]}});
+      row_next[127:0] = row_next[127:0] | (rdata[k] & {128{is_read[k]}});
     end
-    row_next = row_next | ({rdata[7], rdata[6]} & {256{is_target[6]}});
-    row_next[127:0] = row_next[127:0] | (rdata[8] & {128{is_target[7]}});
-    row_next[18:0] = row_next[18:0] | ({lookup_enable, root_row, root_base} & {19{is_target[TARGET_ROOT]}});
+    row_next = row_next | ({rdata[7], rdata[6]} & {256{is_read[6]}});
+    row_next[127:0] = row_next[127:0] | (rdata[8] & {128{is_read[7]}});
+    row_next[18:0] = row_next[18:0] | ({lookup_enable, root_row, root_base} & {19{is_read[TARGET_ROOT]}});
   end
 
   // ROW REGISTER

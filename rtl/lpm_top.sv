@@ -101,6 +101,8 @@ module lpm_top (
   output logic [18:0]  scan_out
 );
 
+  logic             core_reset_n;
+  logic             core_rst_n;
   logic             rst_q;
 
   // Slice outputs
@@ -165,7 +167,9 @@ module lpm_top (
   logic [2:0]       cmd_slice;
   logic [255:0]     staging;
   logic             cmd_seen;
-  logic             engine_busy;
+  logic             write_busy;
+  logic             read_busy;
+  logic [7:0]       read_select;
   logic             readback_valid;
   logic             err_clear_toggle;
   logic             err_clear_first;
@@ -185,7 +189,7 @@ module lpm_top (
   // SLICES
   lpm_slice u_slice0 (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (core_rst_n),
     .key_valid   (key0_valid),
     .key_ready   (key0_ready),
     .key_prefix  (key0_prefix),
@@ -213,7 +217,7 @@ module lpm_top (
 
   lpm_slice u_slice1 (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (core_rst_n),
     .key_valid   (key1_valid),
     .key_ready   (key1_ready),
     .key_prefix  (key1_prefix),
@@ -241,7 +245,7 @@ module lpm_top (
 
   lpm_slice u_slice2 (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (core_rst_n),
     .key_valid   (key2_valid),
     .key_ready   (key2_ready),
     .key_prefix  (key2_prefix),
@@ -269,7 +273,7 @@ module lpm_top (
 
   lpm_slice u_slice3 (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (core_rst_n),
     .key_valid   (key3_valid),
     .key_ready   (key3_ready),
     .key_prefix  (key3_prefix),
@@ -297,7 +301,7 @@ module lpm_top (
 
   lpm_slice u_slice4 (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (core_rst_n),
     .key_valid   (key4_valid),
     .key_ready   (key4_ready),
     .key_prefix  (key4_prefix),
@@ -325,7 +329,7 @@ module lpm_top (
 
   lpm_slice u_slice5 (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (core_rst_n),
     .key_valid   (key5_valid),
     .key_ready   (key5_ready),
     .key_prefix  (key5_prefix),
@@ -353,7 +357,7 @@ module lpm_top (
 
   lpm_slice u_slice6 (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (core_rst_n),
     .key_valid   (key6_valid),
     .key_ready   (key6_ready),
     .key_prefix  (key6_prefix),
@@ -381,7 +385,7 @@ module lpm_top (
 
   lpm_slice u_slice7 (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (core_rst_n),
     .key_valid   (key7_valid),
     .key_ready   (key7_ready),
     .key_prefix  (key7_prefix),
@@ -410,10 +414,17 @@ module lpm_top (
   // Chains 16 to 18 are the top's own and are stitched after placement.
   assign scan_out[18:16] = 3'b000;
 
+  // CORE RESET
+  // The core takes rst_n from the AXI slave's aclk sample, so that the slave refuses transfers
+  // before the core reset acts (see the slave).
+  always_ff @(posedge clk) begin
+    core_rst_n <= core_reset_n;
+  end
+
   // BUS STAGE
   // One register at mid-span, so every slice sees a command after the same number of edges.
   always_ff @(posedge clk) begin
-    rst_q <= rst_n;
+    rst_q <= core_rst_n;
   end
 
   always_ff @(posedge clk) begin
@@ -442,7 +453,7 @@ module lpm_top (
   // UPDATE ENGINE
   lpm_update_engine u_update_engine (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (core_rst_n),
     .scan_en        (scan_en),
     .aclk_up        (aclk_up),
     .cmd_toggle     (cmd_toggle),
@@ -453,7 +464,8 @@ module lpm_top (
     .cmd_slice      (cmd_slice),
     .cmd_data       (staging),
     .cmd_seen       (cmd_seen),
-    .busy           (engine_busy),
+    .write_busy     (write_busy),
+    .read_busy      (read_busy),
     .readback_valid (readback_valid),
     .done_event     (done_event),
     .upd_valid      (upd_valid),
@@ -462,6 +474,7 @@ module lpm_top (
     .upd_row        (upd_row),
     .upd_data       (upd_data),
     .upd_sel        (upd_sel),
+    .read_select    (read_select),
     .captured       (captured),
     .copy_start     (copy_start),
     .copy_done      (copy_done)
@@ -470,9 +483,9 @@ module lpm_top (
   // READBACK
   lpm_readback u_readback (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (core_rst_n),
     .scan_en    (scan_en),
-    .select     (upd_sel),
+    .select     (read_select),
     .rb_done    (rb_done),
     .rb_data    (rb_data),
     .rb_word    (rb_word),
@@ -486,7 +499,7 @@ module lpm_top (
   // ERROR LOG
   lpm_error_log u_error_log (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (core_rst_n),
     .aclk_up      (aclk_up),
     .err_valid    (err_valid),
     .err_target   (err_target),
@@ -504,7 +517,7 @@ module lpm_top (
   // RESULTS AND COUNTERS
   lpm_result_regs u_result_regs (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (core_rst_n),
     .slice_valid   (slice_valid),
     .slice_hit     (slice_hit),
     .slice_nexthop (slice_nexthop),
@@ -551,7 +564,7 @@ module lpm_top (
 
   lpm_counters u_counters (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (core_rst_n),
     .scan_en     (scan_en),
     .aclk_up     (aclk_up),
     .res_valid   (res_valid),
@@ -569,6 +582,7 @@ module lpm_top (
     .aclk          (aclk),
     .aresetn       (aresetn),
     .rst_n         (rst_n),
+    .core_reset_n  (core_reset_n),
     .scan_en       (scan_en),
     .s_axi_awvalid (s_axi_awvalid),
     .s_axi_awready (s_axi_awready),
@@ -620,7 +634,8 @@ module lpm_top (
     .cmd_slice        (cmd_slice),
     .staging          (staging),
     .cmd_seen         (cmd_seen),
-    .engine_busy      (engine_busy),
+    .write_busy       (write_busy),
+    .read_busy        (read_busy),
     .readback_valid   (readback_valid),
     .done_event       (done_event),
     .readback_row     (readback_row),

@@ -20,7 +20,8 @@ module lpm_trie_stage (
   // ROOT AND TABLE PORT
   input  logic [7:0]            root_row,
   input  logic [9:0]            root_base,
-  input  logic [7:0]            bus_row,
+  input  logic [7:0]            bitmap_row,
+  input  logic [7:0]            result_row,
   input  logic                  op_bitmap,
   input  logic                  op_result,
 
@@ -101,7 +102,7 @@ module lpm_trie_stage (
   end
 
   assign ce_bitmap = walk | op_bitmap;
-  assign addr_bitmap = op_bitmap ? bus_row : trie_row;
+  assign addr_bitmap = op_bitmap ? bitmap_row : trie_row;
 
   // SELECT REGISTER
   logic        select_clk;
@@ -230,7 +231,7 @@ module lpm_trie_stage (
   end
 
   assign ce_result = count_walk | op_result;
-  assign addr_result = op_result ? bus_row : index[9:2];
+  assign addr_result = op_result ? result_row : index[9:2];
 
   // INDEX REGISTER
   logic        index_clk;

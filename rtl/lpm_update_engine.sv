@@ -12,7 +12,8 @@ module lpm_update_engine (
   input  logic [2:0]   cmd_slice,
   input  logic [255:0] cmd_data,
   output logic         cmd_seen,
-  output logic         busy,
+  output logic         write_busy,
+  output logic         read_busy,
   output logic         readback_valid,
   output logic         done_event,
   output logic         upd_valid,
@@ -21,26 +22,27 @@ module lpm_update_engine (
   output logic [7:0]   upd_row,
   output logic [255:0] upd_data,
   output logic [7:0]   upd_sel,
+  output logic [7:0]   read_select,
   input  logic         captured,
   output logic         copy_start,
   input  logic         copy_done
 );
 
   // A write is done at the RES write, 12 edges after it leaves this register (two bus registers,
-  // the slot edge and nine pipeline cycles). The next operation leaves on that edge.
+  // the slot edge and nine pipeline cycles). The next write leaves on that edge.
   localparam logic [3:0] WRITE_WAIT = 4'd11;
   localparam logic [3:0] TARGET_ROOT = 4'd8;
 
   typedef enum logic [1:0] {
-    IDLE,
-    WRITE,
-    READBACK,
-    COPY
-  } state_t;
+    READ_IDLE,
+    READ_WAIT,
+    READ_COPY
+  } read_state_t;
 
-  state_t      state;
+  read_state_t read_state;
   logic        rst_q;
-  logic        complete;
+  logic        write_complete;
+  logic        read_complete;
   logic        done_pulse;
   logic        done_last;
   logic        start;
@@ -50,71 +52,79 @@ module lpm_update_engine (
   logic        fill_q;
   logic [3:0]  wait_count;
   logic        command_clk;
+  logic        read_clk;
 
   always_ff @(posedge clk) begin
     rst_q <= rst_n;
   end
 
   // COMMAND HANDSHAKE
-  // cmd_seen follows the toggle while idle, so a change is taken as one command. It also follows
-  // it during either reset, which drops a command that the core has not taken.
-  assign start = state == IDLE && (cmd_toggle ^ cmd_seen) && aclk_up;
+  // A write may start while a readback waits for its slot or copies its row; a readback waits for
+  // neither, since the registers refuse it while another command of either kind is under way.
+  // cmd_seen follows the toggle at each start, so a change is taken as one command. It also
+  // follows it during either reset, which drops a command that the core has not taken.
+  assign start = (cmd_toggle ^ cmd_seen) && aclk_up && !write_busy && !(cmd_op && read_busy);
 
   always_ff @(posedge clk) begin
-    if (!rst_q || !aclk_up || state == IDLE) begin
+    if (!rst_q || !aclk_up || start) begin
       cmd_seen <= cmd_toggle;
     end
   end
 
-  assign busy = state != IDLE;
-
-  // SEQUENCE
+  // WRITE SEQUENCE
   assign last_row = !fill_q || upd_target == TARGET_ROOT || upd_row == 8'hff;
-  assign next_row = state == WRITE && wait_count == 4'd0 && !last_row;
+  assign next_row = write_busy && wait_count == 4'd0 && !last_row;
   assign issue = start || next_row;
-  assign complete = (state == WRITE && wait_count == 4'd0 && last_row) || (state == COPY && copy_done);
+  assign write_complete = write_busy && wait_count == 4'd0 && last_row;
 
   always_ff @(posedge clk) begin
     if (!rst_q) begin
-      state <= IDLE;
+      write_busy <= 1'b0;
       upd_valid <= 1'b0;
-      readback_valid <= 1'b0;
-      copy_start <= 1'b0;
       wait_count <= '0;
-      done_pulse <= 1'b0;
-      done_last <= 1'b0;
     end else begin
       upd_valid <= issue;
-      copy_start <= 1'b0;
-      done_pulse <= complete;
-      done_last <= done_pulse;
       if (issue) begin
         wait_count <= WRITE_WAIT;
       end else if (wait_count != 4'd0) begin
         wait_count <= wait_count - 4'd1;
       end
-      case (state)
-        IDLE: begin
-          if (start) begin
+      if (start && !cmd_op) begin
+        write_busy <= 1'b1;
+      end else if (write_complete) begin
+        write_busy <= 1'b0;
+      end
+    end
+  end
+
+  // READBACK SEQUENCE
+  assign read_busy = read_state != READ_IDLE;
+  assign read_complete = read_state == READ_COPY && copy_done;
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      read_state <= READ_IDLE;
+      readback_valid <= 1'b0;
+      copy_start <= 1'b0;
+    end else begin
+      copy_start <= 1'b0;
+      case (read_state)
+        READ_IDLE: begin
+          if (start && cmd_op) begin
             readback_valid <= 1'b0;
-            state <= cmd_op ? READBACK : WRITE;
+            read_state <= READ_WAIT;
           end
         end
-        WRITE: begin
-          if (complete) begin
-            state <= IDLE;
-          end
-        end
-        READBACK: begin
+        READ_WAIT: begin
           if (captured) begin
             copy_start <= 1'b1;
-            state <= COPY;
+            read_state <= READ_COPY;
           end
         end
         default: begin
-          if (complete) begin
+          if (copy_done) begin
             readback_valid <= 1'b1;
-            state <= IDLE;
+            read_state <= READ_IDLE;
           end
         end
       endcase
@@ -123,6 +133,16 @@ module lpm_update_engine (
 
   // Completion is held for two clk cycles so that an aclk edge always samples it. A command
   // dropped by the core reset never completes.
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      done_pulse <= 1'b0;
+      done_last <= 1'b0;
+    end else begin
+      done_pulse <= write_complete | read_complete;
+      done_last <= done_pulse;
+    end
+  end
+
   assign done_event = done_pulse | done_last;
 
   // BUS REGISTER
@@ -145,6 +165,19 @@ module lpm_update_engine (
     upd_data <= cmd_data;
     upd_sel <= cmd_op ? 8'(1) << cmd_slice : 8'd0;
     fill_q <= cmd_fill;
+  end
+
+  // READBACK SELECT
+  // Held apart from the bus, which a later write takes over while the readback waits.
+  lpm_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (start && cmd_op),
+    .test_enable (scan_en),
+    .gclk        (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_select <= 8'(1) << cmd_slice;
   end
 
 endmodule
