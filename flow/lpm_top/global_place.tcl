@@ -12,10 +12,10 @@ proc centre {box} {
 }
 
 # SLICE RESET PINS
-# The slices take rst_n from the port with no top register, and their reset pins are budgeted at 650 ps
-# after the port's clock. Their pins are the far ends of the die, so they get a tree of their own.
+# The slices' reset comes from the core reset register, and their pins are budgeted at 650 ps after
+# the clock. The pins are the far ends of the die, so they get a tree of their own, rooted at the
+# centre of the south edge beside the strip.
 set port [$block findBTerm rst_n]
-set port_net [$port getNet]
 lassign [centre [$port getBBox]] port_x port_y
 set pins {}
 foreach inst [$block getInsts] {
@@ -28,9 +28,15 @@ foreach inst [$block getInsts] {
 if {[llength $pins] != 8} {
   utl::error FLW 930 "expected 8 slice reset pins, found [llength $pins]"
 }
+set reset_net [[lindex $pins 0 2] getNet]
+foreach item $pins {
+  if {[[lindex $item 2] getNet] ne $reset_net} {
+    utl::error FLW 934 "the slices' reset pins are not on one net"
+  }
+}
 
-# The port's own input buffer keeps the top's reset registers, and the root of the tree is a
-# second load of the port.
+# The register keeps its other loads, the top's own reset registers, and the root of the tree is
+# one more load.
 foreach item $pins {
   [lindex $item 2] disconnect
 }
@@ -69,7 +75,7 @@ if {[llength $north_pins] != 4 || [llength $south_pins] != 4} {
 }
 
 set gap [expr {round(5.0 * $dbu)}]
-set root_net [add_buffer reset_tree_root $port_x [expr {$port_y + round(2.0 * $dbu)}] $port_net]
+set root_net [add_buffer reset_tree_root $port_x [expr {$port_y + round(2.0 * $dbu)}] $reset_net]
 set tree_nets [list $root_net]
 set tree_cells [list reset_tree_root]
 foreach row {south north} row_pins [list $south_pins $north_pins] y [list [expr {$south_y - $gap}] [expr {$north_y - $gap}]] {
@@ -86,9 +92,9 @@ foreach row {south north} row_pins [list $south_pins $north_pins] y [list [expr 
 }
 
 # The trunks rise on M7 and run along the strip and the channel on M6, or lower where the strip's M6
-# is full, and repairs keep the tree as it is. The corner slices lie some 470 um from the port, more
-# than the 330 um that their 650 ps budget allows at the least width, so the tree takes the next width
-# of the layers' tables on every layer that the router may choose.
+# is full, and repairs keep the tree as it is. The corner slices lie some 470 um from the root, more
+# than the 330 um that a 650 ps budget allowed at the least width from the port, so the tree takes the
+# next width of the layers' tables on every layer that the router may choose.
 # Each net also gets a bound on its length, so that the router takes it first and gives way last;
 # on its own the layer range left the south row's branches on 200 um of M4.
 foreach net $tree_nets {
