@@ -26,7 +26,8 @@ Clocks and resets
        its rising edges on every second rising edge of ``clk`` at our pins
    * - ``rst_n``
      - core reset, active low, synchronous to ``clk``, held low for at least
-       two ``clk`` cycles
+       two ``clk`` cycles so that an ``aclk`` edge samples it; the block
+       samples it at ``aclk`` edges, and a shorter pulse has no effect
    * - ``aresetn``
      - AXI reset, active low, synchronous to ``aclk``, held low for at least
        one ``aclk`` cycle
@@ -42,7 +43,10 @@ Both resets must be asserted at power-up and after every scan test. Either
 reset may also be used alone. ``rst_n`` drops lookups in flight, disables
 lookups until software writes the root register again and keeps the tables.
 ``aresetn`` resets only the AXI slave and its registers, and lookups go on.
-The AXI slave accepts nothing while either reset acts.
+The AXI slave accepts nothing while either reset acts. The core reset starts
+two ``clk`` cycles after the ``aclk`` edge that first samples ``rst_n`` low,
+after the slave has stopped taking transfers, and ends two cycles after the
+first ``aclk`` edge that samples it high.
 
 In scan shift mode both clocks run at 10 ns and ``scan_en`` is held at 1. In
 functional mode ``scan_en`` must be held at 0.
@@ -231,7 +235,9 @@ updates): new rows before the pointer that leads to them, copy on write for
 any row that a live pointer reaches, and a new root trie switched in by one
 write of the root register. Every table write costs each slice one lookup
 slot. A readback costs nothing, but waits for a cycle in which its slice has
-no key offered.
+no key offered. Writes may be issued while it waits (``STATUS`` bit 2 says
+when the next write may go), and it returns the row as it stands when it is
+read.
 
 Parity errors raise ``irq`` when enabled and are logged with the first slice,
 table and row. Software repairs the row by rewriting it, or by rebuilding the
