@@ -38,25 +38,18 @@ module lpm_table_port (
 
   localparam int TARGET_ROOT = 8;
 
-  logic [7:0] bus_row;
-
   // BUS REGISTER
-  // Only writes load the bus register. A readback goes to registers of its own, so that writes
-  // behind it can take their slots while it waits.
   logic       bus_clk;
   logic       bus_valid;
+  logic       bus_op;
   logic [3:0] bus_target;
-  logic       upd_write;
-  logic       upd_read;
-  logic       upd_target_ok;
-
-  assign upd_target_ok = ~upd_target[3] | (upd_target[2:0] == 3'd0);
-  assign upd_write = upd_valid & ~upd_op;
-  assign upd_read = upd_valid & upd_op & upd_sel & upd_target_ok;
+  logic [7:0] bus_row;
+  logic       bus_sel;
+  logic       target_ok;
 
   lpm_clock_gate u_bus_gate (
     .clk         (clk),
-    .enable      (upd_write),
+    .enable      (upd_valid),
     .test_enable (scan_en),
     .gclk        (bus_clk)
   );
@@ -65,17 +58,24 @@ module lpm_table_port (
     if (!rst_q) begin
       bus_valid <= 1'b0;
     end else begin
-      bus_valid <= upd_write;
+      bus_valid <= upd_valid;
     end
   end
 
   always_ff @(posedge bus_clk) begin
+    bus_op <= upd_op;
     bus_target <= upd_target;
     bus_row <= upd_row;
     bus_data <= upd_data;
+    bus_sel <= upd_sel;
   end
 
+  assign target_ok = ~bus_target[3] | (bus_target[2:0] == 3'd0);
+
   // READBACK REQUEST
+  // A readback moves from the bus register to registers of its own, so that writes behind it on
+  // the bus take their slots while it waits.
+  logic       read_request;
   logic       read_clk;
   logic       read_pending;
   logic       read_start;
@@ -83,16 +83,18 @@ module lpm_table_port (
   logic [7:0] read_row;
   logic [3:0] read_phase;     // cycles since the readback's slot, 0 when none is under way
 
+  assign read_request = bus_valid & bus_op & bus_sel & target_ok;
+
   lpm_clock_gate u_read_gate (
     .clk         (clk),
-    .enable      (upd_read),
+    .enable      (read_request),
     .test_enable (scan_en),
     .gclk        (read_clk)
   );
 
   always_ff @(posedge read_clk) begin
-    read_target <= upd_target;
-    read_row <= upd_row;
+    read_target <= bus_target;
+    read_row <= bus_row;
   end
 
   // TARGET DECODE
@@ -109,7 +111,7 @@ module lpm_table_port (
   // SLOT START
   // A write takes the slot after its bus edge. A readback waits for a cycle with no key offered
   // and no write, so that it never drops key_ready.
-  assign write_slot = bus_valid & (~bus_target[3] | (bus_target[2:0] == 3'd0));
+  assign write_slot = bus_valid & ~bus_op & target_ok;
   assign read_start = read_pending & ~key_valid & ~write_slot;
 
   always_ff @(posedge clk) begin
@@ -117,7 +119,7 @@ module lpm_table_port (
       read_pending <= 1'b0;
       read_phase <= '0;
     end else begin
-      read_pending <= upd_read | (read_pending & ~read_start);
+      read_pending <= read_request | (read_pending & ~read_start);
       if (read_start) begin
         read_phase <= 4'd1;
       end else if (read_phase != 4'd0) begin
