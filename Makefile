@@ -26,10 +26,10 @@ model-test:
 bench: bench-top bench-slice
 
 bench-top:
-	$(SIGNOFF) run signoff/lpm_top.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/bench-lpm_top
+	$(SIGNOFF) run signoff/lpm_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/bench-lpm_top
 
 bench-slice:
-	$(SIGNOFF) run signoff/lpm_slice.toml --only lock,design,bench -j $(THREADS) --out build/signoff/bench-lpm_slice
+	$(SIGNOFF) run signoff/lpm_slice.toml --only lock,design,bench,coverage -j $(THREADS) --out build/signoff/bench-lpm_slice
 
 # SYNTHESIS AND PLACEMENT
 synth-all: synth-lpm_slice synth-lpm_top
