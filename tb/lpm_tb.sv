@@ -347,10 +347,32 @@ module lpm_tb;
 
   // Reset tracking at the sample points
   bit checks_on = 0;
-  logic rst_seen_1 = 1'b0;        // rst_n at the previous sample point
-  logic rst_seen_2 = 1'b0;
+  logic rst_axi_1 = 1'b0;         // rst_n at the last aclk edge, as seen at an aclk sample point
+  logic rst_axi_2 = 1'b0;         // rst_n at the aclk edge before it
   logic aresetn_seen_1 = 1'b0;
   int count_from_cycle = 0;      // results up to this cycle were cleared by rst_n
+  int core_reset_edge = -1;      // r0 of the last core reset
+  int core_release_edge = -1;    // r1 of the last core reset
+  int core_resets = 0;
+  int reset_edges_checked = 0;    // aclk edges at which the core reset acted
+
+  // CORE RESET
+  // rst_n is sampled at aclk edges, the core takes that sample one clk edge later, and every unit registers it
+  // once more. core_running is the units' copy after the latest clk edge, so the core reset acts at the next
+  // edge when it is 0.
+  logic rst_axi_sample = 1'b0;
+  logic rst_core_taken = 1'b0;
+  logic core_running = 1'b0;
+  logic core_running_before = 1'b0;
+
+  always @(posedge aclk)
+    rst_axi_sample <= rst_n;
+
+  always @(posedge clk) begin
+    rst_core_taken <= rst_axi_sample;
+    core_running <= rst_core_taken;
+    core_running_before <= core_running;
+  end
 
   // KEY DRIVERS
   typedef struct {
@@ -626,10 +648,25 @@ module lpm_tb;
       end
     end
     recent_slots.delete();
+
+    // The next row of a command may be written by a slot that falls in the reset.
+    if (pending_rows.size() > 0 && pending_rows[0].target != TARGET_ROOT) begin
+      uncertain.target = pending_rows[0].target;
+      uncertain.row = pending_rows[0].row;
+      uncertain.old_known = reference.is_known(uncertain.target, uncertain.row);
+      uncertain.old_content = reference.read(uncertain.target, uncertain.row);
+      uncertain.new_content = pending_rows[0].data & target_mask(uncertain.target);
+      uncertain_rows.push_back(uncertain);
+      reference.forget(uncertain.target, uncertain.row);
+    end
     pending_rows.delete();
     slot_deadline = 0;
     reference.root = '0;
     rdata_valid = 1'b0;
+    readback_busy = 1'b0;
+    write_busy = 1'b0;
+    core_reset_edge = r0;
+    core_resets++;
     err_first_valid = 1'b0;
     err_first_stale = 1'b0;
     err_count = 0;
@@ -655,7 +692,12 @@ module lpm_tb;
 
   function automatic void axi_monitor();
     bit in_reset;
-    in_reset = rst_seen_2 !== 1'b1 || aresetn_seen_1 !== 1'b1;
+    in_reset = rst_axi_1 !== 1'b1 || rst_axi_2 !== 1'b1 || aresetn_seen_1 !== 1'b1;
+    if (core_running !== 1'b1) begin
+      reset_edges_checked++;
+      if ((s_axi_awvalid && s_axi_awready) || (s_axi_wvalid && s_axi_wready) || (s_axi_arvalid && s_axi_arready))
+        fail("AXI handshake at an aclk edge at which the core reset acts");
+    end
     if (aresetn_seen_1 !== 1'b1) begin
       aw_taken = 1'b0;
       w_taken = 1'b0;
@@ -716,7 +758,7 @@ module lpm_tb;
     bit running;
     count_point_t point;
     next_edge = cycle + 1;
-    running = rst_seen_1 === 1'b1;
+    running = core_running === 1'b1;
 
     if (checks_on) begin
       // results of this cycle
@@ -742,13 +784,16 @@ module lpm_tb;
         fail("key_ready unknown");
       else if (!running) begin
         if (key_ready != '0)
-          fail("key_ready high in a cycle after rst_n was sampled low");
+          fail("key_ready high while the core reset acts");
       end else if (key_ready != '0 && key_ready != '1)
         fail($sformatf("key_ready differs between slices: %b", key_ready));
       else if (key_ready == '0)
         take_slot(next_edge);
-      if (running && rst_seen_2 !== 1'b1 && key_ready != '1)
-        fail("key_ready low in the first cycle after rst_n was sampled high");
+      if (running && core_running_before !== 1'b1) begin
+        core_release_edge = cycle;
+        if (key_ready != '1)
+          fail("key_ready low in the first cycle after the core reset");
+      end
       if (slot_deadline != 0 && pending_rows.size() > 0 && next_edge > slot_deadline && key_ready != '0) begin
         fail($sformatf("no write slot by edge %0d", slot_deadline));
         slot_deadline = 0;
@@ -763,7 +808,7 @@ module lpm_tb;
           stalled_in_window[n]++;
       end
 
-      if (rst_n !== 1'b1 && rst_seen_1 === 1'b1)
+      if (running && rst_core_taken !== 1'b1)
         core_reset(next_edge);
 
       if (aclk === 1'b0)
@@ -775,11 +820,11 @@ module lpm_tb;
 
     if (aclk === 1'b0) begin
       aresetn_seen_1 = aresetn;
+      rst_axi_2 = rst_axi_1;
+      rst_axi_1 = rst_n;
       axi_tick = 1'b1;
     end else
       axi_tick = 1'b0;
-    rst_seen_2 = rst_seen_1;
-    rst_seen_1 = rst_n;
   end
 
   // ASSERTIONS
@@ -801,12 +846,17 @@ module lpm_tb;
     else fail("key_ready differs between slices");
 
   ready_low_in_reset: assert property (@(negedge clk) disable iff (!checks_on)
-    !$past(rst_n) |-> key_ready == '0)
-    else fail("key_ready high while rst_n acts");
+    !core_running |-> key_ready == '0)
+    else fail("key_ready high while the core reset acts");
 
   one_cycle_write_slot: assert property (@(negedge clk) disable iff (!checks_on)
-    $past(rst_n) && rst_n && key_ready == '0 |=> key_ready == '1)
+    core_running && rst_core_taken && key_ready == '0 |=> key_ready == '1)
     else fail("key_ready low for more than one cycle outside reset");
+
+  no_transfer_in_core_reset: assert property (@(negedge clk) disable iff (!checks_on)
+    !aclk && !core_running |-> !(s_axi_awvalid && s_axi_awready) && !(s_axi_wvalid && s_axi_wready) &&
+                               !(s_axi_arvalid && s_axi_arready))
+    else fail("AXI handshake at an aclk edge at which the core reset acts");
 
   irq_known: assert property (@(posedge axi_tick) disable iff (!checks_on)
     !$isunknown(irq))
@@ -837,8 +887,9 @@ module lpm_tb;
   endfunction
 
   // COMMAND STATE
-  bit readback_busy = 0;
-  bit rdata_valid = 0;            // STATUS bit 1 as the bench expects it when idle
+  bit readback_busy = 0;          // STATUS bit 3 as the bench expects it until a read shows it cleared
+  bit write_busy = 0;             // STATUS bit 2 likewise
+  bit rdata_valid = 0;            // STATUS bit 1 once no readback is under way
   int readbacks_checked = 0;
   int snapshots_checked = 0;
   int model_checked = 0;
@@ -1053,18 +1104,25 @@ module lpm_tb;
     // TABLE OPERATIONS
     task automatic read_status(output logic [31:0] status);
       reg_read(ADDR_STATUS, status);
-      if (status[0] === 1'b0 && pending_rows.size() > 0)
-        fail("STATUS.busy reads 0 with row writes still to come");
-      if (status[0] === 1'b1 && pending_rows.size() == 0 && !readback_busy && slot_deadline == 0 &&
+      if (status[31:4] !== '0 || status[0] !== (status[2] | status[3]))
+        fail($sformatf("STATUS 0x%08h: busy is not bit 2 or bit 3, or bits above 3 are set", status));
+      if (status[2] === 1'b0 && pending_rows.size() > 0)
+        fail("STATUS bit 2 reads 0 with row writes still to come");
+      if (status[2] === 1'b1 && !write_busy)
+        fail("STATUS bit 2 reads 1 with no write or fill started");
+      if (status[3] === 1'b1 && !readback_busy)
+        fail("STATUS bit 3 reads 1 with no readback started");
+      if (status[2] === 1'b1 && pending_rows.size() == 0 && slot_deadline == 0 &&
           read_accept_edge > last_slot_edge + 32 + 2)
-        fail($sformatf("STATUS.busy still 1 at edge %0d, last slot at edge %0d", read_accept_edge, last_slot_edge));
-      if (status[0] === 1'b0) begin
-        if (readback_busy)
-          rdata_valid = 1'b1;
+        fail($sformatf("STATUS bit 2 still 1 at edge %0d, last slot at edge %0d", read_accept_edge, last_slot_edge));
+      if (status[2] === 1'b0 && pending_rows.size() == 0)
+        write_busy = 1'b0;
+      if (status[3] === 1'b0 && readback_busy) begin
+        rdata_valid = 1'b1;
         readback_busy = 1'b0;
-        if (status[1] !== rdata_valid)
-          fail($sformatf("STATUS 0x%08h when idle, readback data valid expected %0d", status, rdata_valid));
       end
+      if (status[1] !== (rdata_valid && !readback_busy))
+        fail($sformatf("STATUS 0x%08h, readback data valid expected %0d", status, rdata_valid && !readback_busy));
     endtask
 
     task automatic wait_idle();
@@ -1075,6 +1133,17 @@ module lpm_tb;
           return;
       end
       fail("update engine never idle");
+    endtask
+
+    // A write or fill may start while a readback waits, so only bit 2 is waited for.
+    task automatic wait_write_idle();
+      logic [31:0] status;
+      for (int i = 0; i < POLL_LIMIT; i++) begin
+        read_status(status);
+        if (status[2] === 1'b0)
+          return;
+      end
+      fail("write or fill never completed");
     endtask
 
     task automatic stage_data(int target, logic [255:0] data);
@@ -1108,8 +1177,11 @@ module lpm_tb;
           pending_rows.push_back(write);
         end
       end
-      readback_busy = op;
-      rdata_valid = 1'b0;
+      if (op) begin
+        readback_busy = 1'b1;
+        rdata_valid = 1'b0;
+      end else
+        write_busy = 1'b1;
       arm_slot_deadline = !op;
       reg_write(ADDR_CMD, command, 4'($urandom));
       cmd_shadow = command & 32'h0007_FFF3;
@@ -1117,14 +1189,14 @@ module lpm_tb;
 
     task automatic table_write(int target, int row, logic [255:0] data, bit in_case = 0);
       stage_data(target, data);
-      wait_idle();
+      wait_write_idle();
       start_command(command_word(0, 0, target, target == TARGET_ROOT ? $urandom_range(255) : row,
                                  $urandom_range(SLICES - 1)), in_case);
     endtask
 
     task automatic table_fill(int target, logic [255:0] data, bit in_case = 0);
       stage_data(target, data);
-      wait_idle();
+      wait_write_idle();
       start_command(command_word(0, 1, target, $urandom_range(255), $urandom_range(SLICES - 1)), in_case);
     endtask
 
@@ -1559,7 +1631,7 @@ module lpm_tb;
       readback_start(slice, TARGET_S2A, $urandom_range(255));
       for (int i = 0; i < 40; i++) begin
         read_status(status);
-        if (status[1:0] !== 2'b01)
+        if (status[3:0] !== 4'b1001)
           fail($sformatf("STATUS 0x%08h while a readback waits for a gap", status));
       end
       check_exact_credit("waiting readback");
@@ -2258,13 +2330,17 @@ module lpm_tb;
       reg_check(ADDR_STATUS, 32'h2, '1, "after refused commands");
       check_irq(2'b00);
 
-      // a readback held by keys in every cycle makes the next command busy
+      // a readback held by keys in every cycle refuses a second readback but takes a write
       slice = $urandom_range(SLICES - 1);
       offer_percent[slice] = 100;
       readback_start(slice, TARGET_S1A, 17);
-      reg_write(ADDR_CMD, command_word(0, 0, TARGET_S1B, 0, 0), 4'hF, RESP_SLVERR);
-      reg_check(ADDR_CMD, cmd_shadow, '1, "after a command refused while busy");
-      reg_check(ADDR_STATUS, 32'h1, '1, "while a readback waits");
+      reg_write(ADDR_CMD, command_word(1, 0, TARGET_S1B, 0, (slice + 1) % SLICES), 4'hF, RESP_SLVERR);
+      reg_check(ADDR_CMD, cmd_shadow, '1, "after a readback refused while one waits");
+      reg_check(ADDR_STATUS, 32'h9, '1, "while a readback waits");
+      table_write(TARGET_S1B, 0, '0);
+      reg_check(ADDR_CMD, cmd_shadow, '1, "after a write taken while a readback waits");
+      wait_write_idle();
+      reg_check(ADDR_STATUS, 32'h9, '1, "after a write while a readback waits");
       gap_request[slice] = 1'b1;
       begin
         logic [255:0] row;
