@@ -384,6 +384,8 @@ module lpm_tb;
   int offer_percent[SLICES];
   bit random_keys[SLICES];
   bit gap_request[SLICES];
+  bit gap_in_slot[SLICES];        // no key offered in a cycle in which key_ready is low
+  int gap_edge[SLICES];           // edge of the last gap given on request
   bit accepted_next[SLICES];
   int offered_case_index[SLICES];
   logic [15:0] next_tag[SLICES];
@@ -444,10 +446,17 @@ module lpm_tb;
     key_request_t request;
     bit have_key;
 
+    if (gap_in_slot[n] && key_ready[n] === 1'b0 && core_running === 1'b1 && !gap_request[n]) begin
+      key_valid[n] = 1'b0;
+      return;
+    end
+
     if (key_valid[n] === 1'b1 && !accepted_next[n] && !gap_request[n])
       return;
 
     if (gap_request[n] || $urandom_range(99) >= offer_percent[n]) begin
+      if (gap_request[n])
+        gap_edge[n] = cycle + 1;
       gap_request[n] = 1'b0;
       key_valid[n] = 1'b0;
       key_prefix[n] = {$urandom, $urandom};
@@ -490,6 +499,8 @@ module lpm_tb;
       offer_percent[n] = 0;
       random_keys[n] = 1'b0;
       gap_request[n] = 1'b0;
+      gap_in_slot[n] = 1'b0;
+      gap_edge[n] = -1;
       accepted_next[n] = 1'b0;
       offered_case_index[n] = -1;
       next_tag[n] = 16'(n << 12);
@@ -1222,15 +1233,22 @@ module lpm_tb;
       start_command(command_word(1, 0, target, row, slice));
     endtask
 
-    task automatic readback_finish(output logic [255:0] value);
+    // With gap_slice set, the readback's slot is the gap last given to that slice, and STATUS bit 3 must
+    // clear within 48 cycles of it.
+    task automatic readback_finish(output logic [255:0] value, input int gap_slice = -1);
       logic [31:0] status;
       logic [31:0] word;
+      int start_edge;
+      start_edge = cycle;
       for (int i = 0; i < POLL_LIMIT; i++) begin
         read_status(status);
-        if (status[0] === 1'b0)
+        if (status[3] === 1'b0)
           break;
+        if (gap_slice >= 0 && gap_edge[gap_slice] >= start_edge && read_accept_edge > gap_edge[gap_slice] + 48)
+          fail($sformatf("readback still under way at edge %0d, its gap was at edge %0d", read_accept_edge,
+                         gap_edge[gap_slice]));
       end
-      if (status[1:0] !== 2'b10)
+      if (status[3] !== 1'b0 || status[1] !== 1'b1)
         fail($sformatf("readback of target %0d row %0d ends with STATUS 0x%08h", readback_target, readback_row,
                        status));
       for (int k = 0; k < 8; k++) begin
@@ -1636,7 +1654,7 @@ module lpm_tb;
       end
       check_exact_credit("waiting readback");
       gap_request[slice] = 1'b1;
-      readback_finish(value);
+      readback_finish(value, slice);
       check_exact_credit("readback in one gap");
 
       // readbacks in the gaps of a port's load
@@ -2010,7 +2028,8 @@ module lpm_tb;
       check_all_counters();
     endtask
 
-    task automatic test_reset_core();
+    // Round 0 holds rst_n low for 2 or 3 cycles in mid-traffic, round 1 for 4 or 5.
+    task automatic reset_core_round(int round);
       logic [31:0] value;
       logic [31:0] wdata_before[8];
       int slice;
@@ -2018,9 +2037,6 @@ module lpm_tb;
       logic [63:0] error_prefix;
       int error_target;
       int error_row;
-      load_base();
-      save_tables();
-      reg_write(ADDR_IRQ_ENABLE, 32'h3);
 
       // a row with a parity error, for keys that are in flight when rst_n falls
       error_prefix = case_prefix[$urandom_range(case_prefix.size() - 1)];
@@ -2046,7 +2062,7 @@ module lpm_tb;
       for (int i = 0; i < 64; i++)
         offer_together(error_prefix, -1, 8'hFF);
       core_cycles($urandom_range(20, 40));
-      low_cycles = $urandom_range(2, 5);
+      low_cycles = round == 0 ? $urandom_range(2, 3) : $urandom_range(4, 5);
       fork
         begin
           rst_n_next = 1'b0;
@@ -2113,12 +2129,21 @@ module lpm_tb;
       check_error_log();
     endtask
 
-    task automatic test_reset_axi();
-      logic [31:0] value;
-      int low_cycles;
+    task automatic test_reset_core();
       load_base();
       save_tables();
       reg_write(ADDR_IRQ_ENABLE, 32'h3);
+      for (int round = 0; round < 2; round++)
+        reset_core_round(round);
+    endtask
+
+    // Round 0 holds aresetn low for 2 aclk edges, round 1 for 3.
+    task automatic reset_axi_round(int round);
+      logic [31:0] value;
+      int low_cycles;
+      reg_write(ADDR_IRQ_ENABLE, 32'h3);
+      table_write(TARGET_ROOT, 0, 256'(saved_root));
+      wait_idle();
       set_traffic(55, 1);
       core_cycles(100);
 
@@ -2148,7 +2173,7 @@ module lpm_tb;
         fail("irq low before aresetn");
 
       // aresetn for a few aclk edges with a read waiting
-      low_cycles = $urandom_range(2, 3);
+      low_cycles = 2 + round;
       aresetn_next = 1'b0;
       axi_next.arvalid = 1'b1;
       axi_next.araddr = ADDR_IRQ_ENABLE;
@@ -2202,6 +2227,13 @@ module lpm_tb;
       check_error_log();
     endtask
 
+    task automatic test_reset_axi();
+      load_base();
+      save_tables();
+      for (int round = 0; round < 2; round++)
+        reset_axi_round(round);
+    endtask
+
     task automatic test_axi_protocol();
       logic [31:0] value;
       logic [31:0] old_value;
@@ -2231,7 +2263,7 @@ module lpm_tb;
       reg_check(ADDR_CNT_MISS_HI, 32'h0);
 
       // staging registers with strobes, back-pressure and either channel first
-      for (int i = 0; i < 24; i++) begin
+      for (int i = 0; i < 48; i++) begin
         int k;
         logic [3:0] strobe;
         k = $urandom_range(7);
@@ -2344,12 +2376,12 @@ module lpm_tb;
       gap_request[slice] = 1'b1;
       begin
         logic [255:0] row;
-        readback_finish(row);
+        readback_finish(row, slice);
       end
       offer_percent[slice] = 40;
 
       // simultaneous read and write of one register
-      for (int i = 0; i < 6; i++) begin
+      for (int i = 0; i < 12; i++) begin
         int k;
         logic [31:0] old_word;
         k = $urandom_range(7);
@@ -2367,7 +2399,7 @@ module lpm_tb;
       end
 
       // write and read on different registers at once, with back-pressure
-      for (int i = 0; i < 6; i++) begin
+      for (int i = 0; i < 12; i++) begin
         logic [1:0] write_response;
         logic [1:0] read_response;
         fork
@@ -2389,6 +2421,572 @@ module lpm_tb;
       check_error_log();
       drain();
       check_all_counters();
+    endtask
+
+    // STAGING DATA DURING A FILL
+    // An S1 row whose first way is a kind 0 entry with tag 0. Keys {24'h0, r, ...} have S1 tag 0 and read row
+    // r of both halves, so every such key shows which fill data its row holds.
+    function automatic logic [255:0] tag_zero_row(logic [19:0] nexthop, bit bad_parity);
+      logic [63:0] entry;
+      entry = {1'b1, 1'b0, 10'($urandom_range(1, 1023)), 1'b1, nexthop, 24'h0, 7'b0};
+      entry[0] = ^entry ^ bad_parity;
+      return 256'(entry);
+    endfunction
+
+    task automatic lookup_every_s1_row(logic [19:0] nexthop);
+      key_request_t request;
+      result_t expected;
+      int matching;
+      matching = 0;
+      for (int r = 0; r < 256; r++) begin
+        request.prefix = {24'h0, 8'(r), $urandom};
+        request.case_index = -1;
+        expected = reference.lookup(request.prefix);
+        if (reference.read_row[TARGET_S1A] != r || reference.read_row[TARGET_S1B] != r)
+          fail($sformatf("bench key %016h does not read S1 row %0d", request.prefix, r));
+        matching += int'(expected.hit === 1'b1 && expected.nexthop == nexthop);
+        for (int n = 0; n < SLICES; n++)
+          key_queue[n].push_back(request);
+      end
+      if (matching < 200)
+        fail($sformatf("only %0d of 256 row keys expect the fill's next hop", matching));
+      drain();
+    endtask
+
+    task automatic check_fill_rows(int target);
+      for (int n = 0; n < SLICES; n++)
+        table_readback(n, target, n == 0 ? 0 : n == SLICES - 1 ? 255 : $urandom_range(255));
+    endtask
+
+    task automatic test_fill_staging();
+      logic [31:0] status;
+      logic [255:0] first;
+      logic [255:0] second;
+      load_base();
+      save_tables();
+      case_checked = 1'b0;
+      set_traffic(100, 1);
+
+      // staging words rewritten as soon as the fill's B response comes
+      first = tag_zero_row(20'hA1A1A, 1'b0);
+      second = tag_zero_row(20'h5E5E5, 1'b1) | {128'b0, {2{32'hFFFF_0000}}, 64'b0};
+      stage_data(TARGET_S1A, first);
+      wait_write_idle();
+      start_command(command_word(0, 1, TARGET_S1A, $urandom_range(255), 0));
+      for (int k = 0; k < 8; k++)
+        reg_write(12'(ADDR_WDATA + 4 * k), second[32 * k +: 32]);
+      read_status(status);
+      if (status[2] !== 1'b1)
+        fail("fill of S1A ended before the staging words were rewritten");
+      wait_write_idle();
+      lookup_every_s1_row(20'hA1A1A);
+      check_fill_rows(TARGET_S1A);
+      restore_target(TARGET_S1A);
+      wait_write_idle();
+
+      // aresetn in the middle of a fill, then other staging words
+      first = tag_zero_row(20'h3C3C3, 1'b0);
+      stage_data(TARGET_S1B, first);
+      wait_write_idle();
+      start_command(command_word(0, 1, TARGET_S1B, $urandom_range(255), 0));
+      core_cycles($urandom_range(40, 400));
+      aresetn_next = 1'b0;
+      axi_drive();
+      axi_drive();
+      aresetn_next = 1'b1;
+      for (int k = 0; k < 8; k++)
+        wdata_shadow[k] = '0;
+      irq_enable_shadow = '0;
+      cmd_shadow = '0;
+      reg_check(ADDR_WDATA + 8, 32'h0, '1, "after aresetn in a fill");
+      for (int k = 0; k < 8; k++)
+        reg_write(12'(ADDR_WDATA + 4 * k), second[32 * k +: 32]);
+      read_status(status);
+      if (status[2] !== 1'b1)
+        fail("fill of S1B ended before aresetn and the staging writes");
+      wait_write_idle();
+      lookup_every_s1_row(20'h3C3C3);
+      check_fill_rows(TARGET_S1B);
+      restore_target(TARGET_S1B);
+      wait_idle();
+      case_checked = 1'b1;
+      lookup_case_keys(2);
+      drain();
+      check_all_counters();
+      check_error_log();
+    endtask
+
+    // LOOKUP ENABLE UNDER TRAFFIC
+    // A BM row and eight RES words that neither root nor any kind 1 way reaches
+    task automatic find_spare_trie(output int spare_row, output int spare_word);
+      bit bm_used[256];
+      bit res_used[256];
+      logic [255:0] row;
+      logic [63:0] way;
+      int trie_rows[$];
+      int trie_bases[$];
+      int count;
+      foreach (bm_used[r]) begin
+        bm_used[r] = 1'b0;
+        res_used[r] = 1'b0;
+      end
+      trie_rows.push_back(int'(reference.root[17:10]));
+      trie_bases.push_back(int'(reference.root[9:0]));
+      for (int t = TARGET_S1A; t <= TARGET_S3B; t++)
+        for (int r = 0; r < 256; r++) begin
+          row = reference.read(t, r);
+          for (int w = 0; w < 2; w++) begin
+            way = row[64 * w +: 64];
+            if (way[63] === 1'b1 && way[62] === 1'b1) begin
+              trie_rows.push_back(int'(way[48:41]));
+              trie_bases.push_back(int'(way[40:31]));
+            end
+          end
+        end
+      foreach (trie_rows[i]) begin
+        bm_used[trie_rows[i]] = 1'b1;
+        count = popcount_below(reference.read(TARGET_BM, trie_rows[i]), 255);
+        for (int k = 0; k <= count; k++)
+          res_used[((trie_bases[i] + k) % 1024) / 4] = 1'b1;
+      end
+      spare_row = -1;
+      for (int r = 255; r > 0 && spare_row < 0; r--)
+        if (!bm_used[r] && reference.is_known(TARGET_BM, r))
+          spare_row = r;
+      spare_word = -1;
+      for (int w = 248; w >= 1 && spare_word < 0; w--) begin
+        bit free;
+        free = 1'b1;
+        for (int k = 0; k < 8; k++)
+          free &= !res_used[w + k] && reference.is_known(TARGET_RES, w + k);
+        if (free)
+          spare_word = w;
+      end
+      if (spare_row < 0 || spare_word < 0)
+        fail("no spare trie rows in the base tables");
+    endtask
+
+    // Share of random keys whose results differ between two root values
+    function automatic int root_difference(logic [18:0] root_a, logic [18:0] root_b);
+      logic [18:0] kept;
+      logic [63:0] prefix;
+      result_t result_a;
+      int differ;
+      kept = reference.root;
+      differ = 0;
+      for (int i = 0; i < 200; i++) begin
+        prefix = random_prefix();
+        reference.root = root_a;
+        result_a = reference.lookup(prefix);
+        reference.root = root_b;
+        differ += int'(!same_result(result_a, reference.lookup(prefix)));
+      end
+      reference.root = kept;
+      return differ / 2;
+    endfunction
+
+    task automatic test_enable_traffic();
+      int spare_row;
+      int spare_word;
+      logic [255:0] bitmap;
+      logic [127:0] word;
+      logic [31:0] slot;
+      logic [18:0] old_root;
+      logic [18:0] new_root;
+      load_base();
+      save_tables();
+      old_root = reference.root;
+      case_checked = 1'b0;
+
+      // a root trie of 32 runs in spare rows, written children first
+      find_spare_trie(spare_row, spare_word);
+      for (int w = 0; w < 8; w++) begin
+        for (int k = 0; k < 4; k++) begin
+          slot = {10'b0, 1'b1, 20'hE0000 | 20'(4 * w + k + 1), 1'b0};
+          slot[0] = ^slot;
+          word[32 * k +: 32] = slot;
+        end
+        table_write(TARGET_RES, spare_word + w, 256'(word));
+      end
+      bitmap = '0;
+      for (int p = 8; p < 256; p += 8)
+        bitmap[p] = 1'b1;
+      bitmap[0] = ^bitmap;
+      table_write(TARGET_BM, spare_row, bitmap);
+      wait_idle();
+      new_root = {1'b1, 8'(spare_row), 10'(4 * spare_word)};
+      note($sformatf("enable_traffic: spare root row %0d base %0d, %0d%% of keys differ from row 0 base 0, %0d%% from the base root",
+                     spare_row, 4 * spare_word, root_difference({1'b1, 18'b0}, new_root),
+                     root_difference(old_root, new_root)));
+      if (root_difference({1'b1, 18'b0}, new_root) < 50 || root_difference(old_root, new_root) < 50)
+        fail("the spare root trie does not tell the roots apart");
+
+      // enable written under keys in every cycle after a core reset, at several distances from it
+      set_traffic(100, 1);
+      for (int phase = 0; phase < 6; phase++) begin
+        core_cycles(30);
+        rst_n_next = 1'b0;
+        core_cycles(2 + phase % 3);
+        rst_n_next = 1'b1;
+        core_cycles(12 + 3 * phase);
+        if (reference.root !== '0)
+          fail("root not cleared by the core reset");
+        table_write(TARGET_ROOT, 0, 256'(new_root));
+        wait_write_idle();
+        core_cycles(30);
+      end
+
+      // lookup disabled and enabled again, then the root swapped with lookups enabled
+      table_write(TARGET_ROOT, 0, 256'({1'b0, new_root[17:0]}));
+      core_cycles($urandom_range(5, 40));
+      table_write(TARGET_ROOT, 0, 256'(new_root));
+      for (int i = 0; i < 10; i++) begin
+        core_cycles($urandom_range(0, 40));
+        table_write(TARGET_ROOT, 0, 256'(i % 2 == 0 ? old_root : new_root));
+      end
+      table_write(TARGET_ROOT, 0, 256'(old_root));
+      wait_idle();
+      drain();
+      case_checked = 1'b1;
+      lookup_case_keys(2);
+      drain();
+      check_all_counters();
+      check_error_log();
+    endtask
+
+    // AXI TRANSFERS AROUND A CORE RESET
+    int stream_aw_edges[$];
+    int stream_ar_edges[$];
+
+    // AW and W to WDATA6 and AR of ID offered in every aclk cycle, with B and R taken at once. A transfer
+    // offered is kept until its handshake, and none is started after aclk_cycles.
+    task automatic axi_stream(int aclk_cycles, bit writes, bit reads);
+      bit aw_done;
+      bit w_done;
+      bit write_open;
+      bit read_open;
+      logic [31:0] data;
+      data = $urandom;
+      aw_done = 1'b0;
+      w_done = 1'b0;
+      write_open = writes;
+      read_open = reads;
+      if (writes)
+        axi_next.bready = 1'b1;
+      if (reads)
+        axi_next.rready = 1'b1;
+      for (int i = 0; (write_open || read_open) && i < POLL_LIMIT; i++) begin
+        if (writes) begin
+          axi_next.awvalid = write_open && !aw_done;
+          axi_next.awaddr = ADDR_WDATA + 24;
+          axi_next.wvalid = write_open && !w_done;
+          axi_next.wdata = data;
+          axi_next.wstrb = 4'hF;
+        end
+        if (reads) begin
+          axi_next.arvalid = read_open;
+          axi_next.araddr = ADDR_ID;
+        end
+        axi_sample();
+        if (writes && s_axi_bvalid && s_axi_bresp !== RESP_OKAY)
+          fail("streamed WDATA write answered with SLVERR");
+        if (reads && s_axi_rvalid && (s_axi_rresp !== RESP_OKAY || s_axi_rdata !== ID_VALUE))
+          fail($sformatf("streamed read of ID gave 0x%08h", s_axi_rdata));
+        if (writes && s_axi_awvalid && s_axi_awready) begin
+          aw_done = 1'b1;
+          stream_aw_edges.push_back(cycle + 1);
+        end
+        if (writes && s_axi_wvalid && s_axi_wready)
+          w_done = 1'b1;
+        if (reads && s_axi_arvalid && s_axi_arready) begin
+          stream_ar_edges.push_back(cycle + 1);
+          read_open = i < aclk_cycles;
+        end
+        if (aw_done && w_done) begin
+          wdata_shadow[6] = data;
+          data = $urandom;
+          aw_done = 1'b0;
+          w_done = 1'b0;
+          write_open = i < aclk_cycles;
+        end
+        axi_drive();
+      end
+      if (write_open || read_open)
+        fail("streamed transfer never accepted");
+      if (writes) begin
+        axi_next.awvalid = 1'b0;
+        axi_next.wvalid = 1'b0;
+      end
+      if (reads)
+        axi_next.arvalid = 1'b0;
+      axi_drive();
+      axi_drive();
+      if (writes)
+        axi_next.bready = 1'b0;
+      if (reads)
+        axi_next.rready = 1'b0;
+    endtask
+
+    // First handshake edge after edge 'after' in a list, -1 for none
+    function automatic int first_after(ref int edges[$], input int after);
+      foreach (edges[i])
+        if (edges[i] > after)
+          return edges[i];
+      return -1;
+    endfunction
+
+    // rst_n low for low_edges aclk edges. Phase 0 drives it just after an aclk edge, so clk samples it one edge
+    // before aclk does; phase 1 just after the clk edge between, so both sample it at the same edge. Modes:
+    // 0 AW, W and AR streamed; 1 a readback CMD accepted at A0; 2 a write CMD accepted at A0; 3 a readback CMD
+    // first offered at r0. AR is streamed in every mode.
+    task automatic reset_round(int phase, int low_edges, int mode);
+      int edge_e;
+      int expected_r0;
+      int expected_r1;
+      int resets_before;
+      int slice;
+      int row;
+      logic [31:0] value;
+      logic [255:0] data;
+      wait_idle();
+      reg_write(ADDR_IRQ_STATUS, 32'h3);
+      stream_aw_edges.delete();
+      stream_ar_edges.delete();
+      slice = $urandom_range(SLICES - 1);
+      row = $urandom_range(255);
+      if (mode == 2)
+        stage_data(TARGET_S2B, reference.read(TARGET_S2B, row) ^ (256'd3 << 95));
+      core_cycles(20);
+      axi_drive();
+      edge_e = cycle;
+      expected_r0 = edge_e + 4;
+      expected_r1 = edge_e + 2 * low_edges + 4;
+      resets_before = core_resets;
+      if (mode == 1 || mode == 3) begin
+        readback_expected = reference.read(TARGET_S3A, row);
+        readback_known = reference.is_known(TARGET_S3A, row);
+        readback_slice = slice;
+        readback_target = TARGET_S3A;
+        readback_row = row;
+      end
+      fork
+        begin
+          if (phase == 1)
+            core_drive();
+          rst_n_next = 1'b0;
+          repeat (low_edges)
+            axi_drive();
+          if (phase == 1)
+            core_drive();
+          rst_n_next = 1'b1;
+        end
+        axi_stream(2 * low_edges + 6, mode == 0, 1'b1);
+        begin
+          case (mode)
+            1: start_command(command_word(1, 0, TARGET_S3A, row, slice));
+            2: start_command(command_word(0, 0, TARGET_S2B, row, slice));
+            3: begin
+              axi_drive();
+              start_command(command_word(1, 0, TARGET_S3A, row, slice));
+            end
+            default: ;
+          endcase
+        end
+      join
+      core_cycles(8);
+
+      if (core_resets != resets_before + 1 || core_reset_edge != expected_r0 || core_release_edge != expected_r1)
+        fail($sformatf("bench saw r0 %0d r1 %0d for a reset expected at %0d to %0d", core_reset_edge,
+                       core_release_edge, expected_r0, expected_r1));
+      if (first_after(stream_ar_edges, expected_r0 - 2) != expected_r1 + 2)
+        fail($sformatf("first AR handshake after the reset at edge %0d, expected %0d",
+                       first_after(stream_ar_edges, expected_r0 - 2), expected_r1 + 2));
+      if (mode == 0 && first_after(stream_aw_edges, expected_r0 - 2) != expected_r1 + 2)
+        fail($sformatf("first AW handshake after the reset at edge %0d, expected %0d",
+                       first_after(stream_aw_edges, expected_r0 - 2), expected_r1 + 2));
+      if ((mode == 1 || mode == 2) && write_accept_edge != expected_r0 - 2)
+        fail($sformatf("CMD accepted at edge %0d, expected A0 = %0d", write_accept_edge, expected_r0 - 2));
+      if (mode == 3 && write_accept_edge != expected_r1 + 2)
+        fail($sformatf("CMD offered at r0 accepted at edge %0d, expected %0d", write_accept_edge,
+                       expected_r1 + 2));
+
+      if (mode == 3) begin
+        // the command came after the reset and runs as usual
+        readback_busy = 1'b1;
+        rdata_valid = 1'b0;
+        readback_finish(data);
+        reg_check(ADDR_IRQ_STATUS, 32'h2, '1, "after a readback taken after the reset");
+      end else begin
+        // a command taken at A0 stands in progress and is dropped
+        reg_check(ADDR_STATUS, 32'h0, '1, "after a core reset");
+        reg_check(ADDR_RDATA, 32'h0, '1, "after a core reset");
+        if (mode == 1)
+          reg_check(ADDR_IRQ_STATUS, 32'h0, '1, "after a readback dropped by the core reset");
+        if (mode == 2)
+          table_readback(slice, TARGET_S2B, row);
+      end
+      table_write(TARGET_ROOT, 0, 256'(saved_root));
+      wait_idle();
+    endtask
+
+    task automatic test_reset_transfer();
+      int mode;
+      int spacing_max;
+      int spacing_min;
+      int resets_before;
+      load_base();
+      save_tables();
+      case_checked = 1'b0;
+      set_traffic(55, 1);
+      core_cycles(50);
+
+      for (int round = 0; round < 8; round++) begin
+        mode = round % 4;
+        reset_round(round / 4, 1 + round % 3, mode);
+        note($sformatf("reset_transfer: mode %0d phase %0d, reset %0d to %0d", mode, round / 4, core_reset_edge,
+                       core_release_edge));
+      end
+
+      // a pulse of one clk cycle that no aclk edge samples, during a fill and streamed transfers
+      stage_data(TARGET_S3B, '0);
+      wait_write_idle();
+      start_command(command_word(0, 1, TARGET_S3B, 0, 0));
+      stream_ar_edges.delete();
+      resets_before = core_resets;
+      core_cycles(30);
+      fork
+        begin
+          axi_drive();
+          axi_drive();
+          rst_n_next = 1'b0;
+          core_drive();
+          rst_n_next = 1'b1;
+        end
+        axi_stream(12, 1'b1, 1'b1);
+      join
+      if (core_resets != resets_before)
+        fail("bench took a pulse that no aclk edge sampled as a reset");
+      spacing_max = 0;
+      spacing_min = 1 << 30;
+      for (int i = 1; i < stream_ar_edges.size(); i++) begin
+        spacing_max = stream_ar_edges[i] - stream_ar_edges[i - 1] > spacing_max ?
+                      stream_ar_edges[i] - stream_ar_edges[i - 1] : spacing_max;
+        spacing_min = stream_ar_edges[i] - stream_ar_edges[i - 1] < spacing_min ?
+                      stream_ar_edges[i] - stream_ar_edges[i - 1] : spacing_min;
+      end
+      if (stream_ar_edges.size() < 4 || spacing_max != spacing_min)
+        fail($sformatf("reads held up by a short rst_n pulse: %0d reads, spacing %0d to %0d",
+                       stream_ar_edges.size(), spacing_min, spacing_max));
+      reg_check(ADDR_STATUS, 32'h4, 32'h4, "in a fill after a short rst_n pulse");
+      wait_idle();
+      check_fill_rows(TARGET_S3B);
+      restore_target(TARGET_S3B);
+      wait_idle();
+      note($sformatf("reset_transfer: %0d aclk edges in core resets checked for handshakes", reset_edges_checked));
+      case_checked = 1'b1;
+      read_case_lookups("base", PHASE_AFTER);
+      lookup_case_keys(2);
+      drain();
+      check_all_counters();
+      check_error_log();
+    endtask
+
+    // READBACK WAITING ON A BUSY SLICE
+    task automatic test_readback_wait();
+      logic [31:0] status;
+      logic [255:0] value;
+      logic [255:0] original;
+      logic [255:0] data;
+      logic [63:0] prefix;
+      logic [63:0] entry;
+      result_t expected;
+      int slice;
+      int row;
+      load_base();
+      save_tables();
+      case_checked = 1'b0;
+      table_readback(0, TARGET_S1A, 0);
+
+      // an S1 entry for a random key, in the row that the readback will read
+      slice = $urandom_range(SLICES - 1);
+      prefix = {$urandom, $urandom};
+      void'(reference.lookup(prefix));
+      row = reference.read_row[TARGET_S1A];
+      original = reference.read(TARGET_S1A, row);
+
+      set_traffic(100, 1);
+      open_window();
+      readback_start(slice, TARGET_S1A, row);
+      reg_check(ADDR_STATUS, 32'h9, '1, "while a readback waits");
+      reg_write(ADDR_CMD, command_word(1, 0, TARGET_S2A, 0, (slice + 3) % SLICES), 4'hF, RESP_SLVERR);
+      reg_check(ADDR_CMD, cmd_shadow, '1, "after a second readback refused");
+      reg_check(ADDR_STATUS, 32'h9, '1, "after a second readback refused");
+
+      // a row write while the readback waits: its own slot in every slice, then done
+      for (int pass = 0; pass < 2; pass++) begin
+        entry = {1'b1, 1'b0, 10'($urandom_range(1, 1023)), 1'b1, 20'($urandom), prefix[63:40], 7'b0};
+        entry[0] = ^entry;
+        data = original;
+        data[63:0] = entry;
+        table_write(TARGET_S1A, row, data);
+        wait_write_idle();
+        read_status(status);
+        if (status[3:0] !== 4'b1001)
+          fail($sformatf("STATUS 0x%08h after a write while a readback waits", status));
+        expected = reference.lookup(prefix);
+        if (expected.hit !== 1'b1 || expected.nexthop !== entry[50:31])
+          fail($sformatf("bench expected next hop 0x%05h from its S1 entry, reference gives %s", entry[50:31],
+                         result_text(expected)));
+        offer_together(prefix, -1, 8'hFF);
+        core_cycles(40);
+      end
+      check_exact_credit("writes while a readback waits");
+
+      // a fill while the readback waits, with no key offered in the write slots of the readback's slice
+      gap_in_slot[slice] = 1'b1;
+      stage_data(TARGET_S3B, '0);
+      wait_write_idle();
+      start_command(command_word(0, 1, TARGET_S3B, 0, 0));
+      reg_check(ADDR_STATUS, 32'hD, '1, "in a fill while a readback waits");
+      reg_write(ADDR_CMD, command_word(1, 0, TARGET_S2A, 0, (slice + 1) % SLICES), 4'hF, RESP_SLVERR);
+      reg_write(ADDR_CMD, command_word(0, 0, TARGET_S2A, 0, 0), 4'hF, RESP_SLVERR);
+      reg_write(ADDR_CMD, command_word(0, 1, TARGET_S2A, 0, 0), 4'hF, RESP_SLVERR);
+      reg_check(ADDR_CMD, cmd_shadow, '1, "after commands refused in a fill");
+      wait_write_idle();
+      read_status(status);
+      if (status[3:0] !== 4'b1001)
+        fail($sformatf("STATUS 0x%08h: the readback did not wait through the fill's slots", status));
+      gap_in_slot[slice] = 1'b0;
+      restore_target(TARGET_S3B);
+      wait_write_idle();
+
+      // the gap: the readback returns the row as its own slot reads it
+      readback_expected = reference.read(TARGET_S1A, row);
+      reg_write(ADDR_IRQ_STATUS, 32'h2, 4'h1);
+      gap_request[slice] = 1'b1;
+      readback_finish(value, slice);
+      reg_check(ADDR_IRQ_STATUS, 32'h2, 32'h2, "after the readback");
+      window_open = 1'b0;
+
+      // a readback refused while a fill is under way, and a fill that leaves STATUS bit 1 alone
+      stage_data(TARGET_S3B, '0);
+      wait_idle();
+      start_command(command_word(0, 1, TARGET_S3B, 0, 0));
+      reg_check(ADDR_STATUS, 32'h7, '1, "in a fill after a readback");
+      reg_write(ADDR_CMD, command_word(1, 0, TARGET_S1A, row, slice), 4'hF, RESP_SLVERR);
+      reg_write(ADDR_CMD, command_word(0, 0, TARGET_S1A, row, slice), 4'hF, RESP_SLVERR);
+      reg_check(ADDR_CMD, cmd_shadow, '1, "after commands refused in a fill");
+      wait_idle();
+      reg_check(ADDR_STATUS, 32'h2, '1, "after a fill");
+      restore_target(TARGET_S3B);
+      table_write(TARGET_S1A, row, original);
+      wait_idle();
+      case_checked = 1'b1;
+      set_traffic(55, 1);
+      lookup_case_keys(2);
+      drain();
+      check_all_counters();
+      check_error_log();
     endtask
 
   endclass
@@ -2415,6 +3013,10 @@ module lpm_tb;
       "reset_core":   bench.test_reset_core();
       "reset_axi":    bench.test_reset_axi();
       "axi_protocol": bench.test_axi_protocol();
+      "fill_staging": bench.test_fill_staging();
+      "enable_traffic": bench.test_enable_traffic();
+      "reset_transfer": bench.test_reset_transfer();
+      "readback_wait": bench.test_readback_wait();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
