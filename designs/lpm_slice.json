@@ -50,9 +50,10 @@
       "+test=reset_core",
       "+test=reset_axi",
       "+test=axi_protocol",
-      "+test=reset_core +seed=2",
-      "+test=reset_axi +seed=2",
-      "+test=axi_protocol +seed=2"
+      "+test=fill_staging",
+      "+test=enable_traffic",
+      "+test=reset_transfer",
+      "+test=readback_wait"
     ]
   },
   "spec": "doc/interface.rst",
