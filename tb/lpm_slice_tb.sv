@@ -18,6 +18,7 @@ module lpm_slice_tb;
   // Rows and expected results were computed with model/lpm_model.py. S1B row 0x24 and RES word 0x01 carry a
   // parity error on purpose.
   localparam logic [127:0] S1A_ROW_94 = 128'h0000000000000000_8058009190008681;
+  localparam logic [127:0] S1A_ROW_94_SPARE = 128'h0000123456780001_8058009190008681;  // way 1 invalid, even parity
   localparam logic [127:0] S1B_ROW_24 = 128'h0000000000000001_0000000000000000;
   localparam logic [255:0] BM_ROW_10 = 256'h0003000000000000000000000000000000000000000000030003000000000000;
   localparam logic [127:0] RES_WORD_FF = 128'h00200601_00000000_00000000_00000000;
@@ -164,7 +165,7 @@ module lpm_slice_tb;
   end
 
   // KEY SOURCE
-  typedef enum int {LOAD_NONE, LOAD_HALF, LOAD_ALL} key_load_t;
+  typedef enum int {LOAD_NONE, LOAD_HALF, LOAD_ALL, LOAD_SLOT_GAPS} key_load_t;
   typedef enum int {POOL_ANY, POOL_ERROR} key_pool_t;
 
   key_load_t key_load = LOAD_NONE;
@@ -177,6 +178,7 @@ module lpm_slice_tb;
     case (key_load)
       LOAD_HALF: key_valid = draw[31];
       LOAD_ALL:  key_valid = 1'b1;
+      LOAD_SLOT_GAPS: key_valid = key_ready !== 1'b0;      // gaps only in write slots
       default:   key_valid = 1'b0;
     endcase
     case (key_pool)
@@ -360,7 +362,8 @@ module lpm_slice_tb;
     end
 
     // bus command at the next edge
-    if (readback_state == READBACK_WAITING && key_valid === 1'b0 && cycle + 1 > readback_issue_edge) begin
+    // A slot that carries a write is not free for a waiting readback, even with key_valid low.
+    if (readback_state == READBACK_WAITING && key_valid === 1'b0 && ready_expected && cycle + 1 > readback_issue_edge) begin
       readback_state = READBACK_FLIGHT;
       readback_slot_edge = cycle + 1;
       readback_deadline = cycle + 1 + READBACK_WINDOW;
@@ -481,6 +484,29 @@ module lpm_slice_tb;
     if (readbacks_done != done_before)
       fail("a readback without upd_sel completed");
 
+    // WRITES WHILE A READBACK WAITS
+    // Keys come in every cycle but the write slots, so each write's slot has key_valid low and must not serve
+    // the readback. The first readback reads another row than the write, the second the row being written.
+    key_load = LOAD_ALL;
+    idle(2);
+    start_readback(BM, 8'h10, 1'b1, BM_ROW_10);
+    key_load = LOAD_SLOT_GAPS;
+    write_row(S1A, 8'h94, {128'h0, S1A_ROW_94_SPARE});
+    write_row(RES, 8'hFF, {128'h0, RES_WORD_FF});
+    if (readback_state != READBACK_WAITING)
+      fail("readback did not wait through the write slots");
+    key_load = LOAD_HALF;
+    finish_readback();
+    key_load = LOAD_ALL;
+    idle(2);
+    start_readback(S1A, 8'h94, 1'b1, {128'h0, S1A_ROW_94});
+    key_load = LOAD_SLOT_GAPS;
+    write_row(S1A, 8'h94, {128'h0, S1A_ROW_94});
+    if (readback_state != READBACK_WAITING)
+      fail("readback did not wait through the write slot");
+    key_load = LOAD_HALF;
+    finish_readback();
+
     // RESET IN MID-TRAFFIC
     // Keys in every cycle read a row with a parity error, so that a lookup with an error report is in every
     // pipeline stage when rst_n is sampled low. A readback is pending and must be dropped.
@@ -534,8 +560,8 @@ module lpm_slice_tb;
       fail($sformatf("only %0d lookups with errors cut by the reset", dropped_error_lookups));
     if (error_results_checked < 50 || results_checked < 1000)
       fail("too few results checked");
-    if (readbacks_done != 6)
-      fail($sformatf("%0d readbacks completed, expected 6", readbacks_done));
+    if (readbacks_done != 8)
+      fail($sformatf("%0d readbacks completed, expected 8", readbacks_done));
     if (resets_after_power_up != 1)
       fail($sformatf("%0d resets after power-up, expected 1", resets_after_power_up));
     if (failures != 0)
