@@ -3,7 +3,7 @@
 
 module reset_x_tb;
 
-  localparam int RESET_CYCLES = 6;      // clk edges with both resets asserted (3 aclk edges)
+  localparam int RESET_CYCLES = 4;      // clk edges before the third aclk edge that samples both resets low
   localparam int KEY_CYCLES   = 8;      // cycles with a key offered to every slice
   localparam int LATENCY      = 11;     // acceptance edge to result register
   localparam int LAST_CYCLE   = 200;
@@ -49,12 +49,14 @@ module reset_x_tb;
 
   int cycle = 0;
   int errors = 0;
-  int clk_reset_edges = 0;
-  int aclk_reset_edges = 0;
+  int rst_aclk_edges = 0;               // aclk edges that sampled rst_n low
+  int aclk_reset_edges = 0;             // aclk edges that sampled aresetn low
+  bit rst_sampled_low = 1'b0;
   bit checks_on = 1'b0;
   int checks_from = -1;
   bit in_reset = 1'b1;
   int release_edge = -1;
+  int core_release_edge = -1;           // r1: two clk edges after the aclk edge that first samples rst_n high
 
   // DESIGN
   lpm_top dut (
@@ -166,15 +168,20 @@ module reset_x_tb;
       clk = 1'b0;
     end
 
-  always @(posedge clk) begin
+  always @(posedge clk)
     cycle <= cycle + 1;
-    if (rst_n === 1'b0)
-      clk_reset_edges++;
-  end
 
-  always @(posedge aclk)
+  // The core takes rst_n from the AXI slave's sample at aclk edges, so the reset ends two clk edges after the
+  // aclk edge that first samples it high.
+  always @(posedge aclk) begin
     if (aresetn === 1'b0)
       aclk_reset_edges++;
+    if (rst_n === 1'b0) begin
+      rst_aclk_edges++;
+      rst_sampled_low = 1'b1;
+    end else if (rst_sampled_low && core_release_edge < 0)
+      core_release_edge = cycle + 1 + 2;
+  end
 
   // Inputs change a quarter period after a rising edge, away from both clocks' edges.
   task automatic drive_point();
@@ -195,9 +202,10 @@ module reset_x_tb;
   endtask
 
   // CONTROL OUTPUTS
-  // Known once both resets have been sampled low at two edges of their clocks, and from then on.
+  // Known once rst_n has been sampled low at three aclk edges and aresetn at two, and from then on.
   always @(negedge clk) begin
-    if (!checks_on && clk_reset_edges >= 2 && aclk_reset_edges >= 2) begin
+    in_reset = core_release_edge < 0 || cycle < core_release_edge;
+    if (!checks_on && rst_aclk_edges >= 3 && aclk_reset_edges >= 2) begin
       checks_on = 1'b1;
       checks_from = cycle;
     end
@@ -224,7 +232,7 @@ module reset_x_tb;
       if (res_valid !== 8'h00)
         fail($sformatf("res_valid %b while rst_n acts", res_valid));
       if ({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid} !== 5'b0)
-        fail("AXI ready or valid high while aresetn acts");
+        fail("AXI ready or valid high while a reset acts");
     end
   end
 
@@ -316,9 +324,10 @@ module reset_x_tb;
     aresetn = 1'b1;
     release_edge = cycle;
 
-    // First cycle after reset: every slice must be ready and is offered a key
-    drive_point();
-    in_reset = 1'b0;
+    // First cycle after the core reset: every slice must be ready and is offered a key
+    do
+      drive_point();
+    while (core_release_edge < 0 || cycle < core_release_edge);
     for (int k = 0; k < KEY_CYCLES; k++) begin
       for (int n = 0; n < 8; n++) begin
         key_valid[n] = 1'b1;
@@ -346,8 +355,8 @@ module reset_x_tb;
              8 * KEY_CYCLES, results, misses);
     if (errors > 0)
       $fatal(1, "RESET X FAIL: %0d errors", errors);
-    $display("RESET X PASS: control outputs known from cycle %0d, resets released after edge %0d",
-             checks_from, release_edge);
+    $display("RESET X PASS: control outputs known from cycle %0d, resets released after edge %0d, core reset ended at edge %0d",
+             checks_from, release_edge, core_release_edge);
     $finish;
   end
 
