@@ -280,6 +280,7 @@ module lpm_tb;
   typedef struct {
     int target;
     int row;
+    int slot_edge;
     bit old_known;
     logic [255:0] old_content;
     logic [255:0] new_content;
@@ -385,6 +386,8 @@ module lpm_tb;
   bit random_keys[SLICES];
   bit gap_request[SLICES];
   bit gap_in_slot[SLICES];        // no key offered in a cycle in which key_ready is low
+  bit gap_after_slot[SLICES];     // one gap in the cycle after the next write slot
+  logic ready_before[SLICES];     // key_ready at the previous drive point
   int gap_edge[SLICES];           // edge of the last gap given on request
   bit accepted_next[SLICES];
   int offered_case_index[SLICES];
@@ -445,6 +448,16 @@ module lpm_tb;
   function automatic void drive_key(int n);
     key_request_t request;
     bit have_key;
+    logic ready_then;
+
+    ready_then = ready_before[n];
+    ready_before[n] = key_ready[n];
+    if (gap_after_slot[n] && ready_then === 1'b0 && key_ready[n] === 1'b1 && core_running === 1'b1) begin
+      gap_after_slot[n] = 1'b0;
+      gap_edge[n] = cycle + 1;
+      key_valid[n] = 1'b0;
+      return;
+    end
 
     if (gap_in_slot[n] && key_ready[n] === 1'b0 && core_running === 1'b1 && !gap_request[n]) begin
       key_valid[n] = 1'b0;
@@ -500,6 +513,8 @@ module lpm_tb;
       random_keys[n] = 1'b0;
       gap_request[n] = 1'b0;
       gap_in_slot[n] = 1'b0;
+      gap_after_slot[n] = 1'b0;
+      ready_before[n] = 1'b0;
       gap_edge[n] = -1;
       accepted_next[n] = 1'b0;
       offered_case_index[n] = -1;
@@ -651,6 +666,7 @@ module lpm_tb;
       if (record.slot_edge >= r0 - 12 && record.target != TARGET_ROOT) begin
         uncertain.target = record.target;
         uncertain.row = record.row;
+        uncertain.slot_edge = record.slot_edge;
         uncertain.old_known = record.old_known;
         uncertain.old_content = record.old_content;
         uncertain.new_content = record.new_content;
@@ -664,6 +680,7 @@ module lpm_tb;
     if (pending_rows.size() > 0 && pending_rows[0].target != TARGET_ROOT) begin
       uncertain.target = pending_rows[0].target;
       uncertain.row = pending_rows[0].row;
+      uncertain.slot_edge = r0;
       uncertain.old_known = reference.is_known(uncertain.target, uncertain.row);
       uncertain.old_content = reference.read(uncertain.target, uncertain.row);
       uncertain.new_content = pending_rows[0].data & target_mask(uncertain.target);
@@ -1114,7 +1131,21 @@ module lpm_tb;
 
     // TABLE OPERATIONS
     task automatic read_status(output logic [31:0] status);
+      int resets_before;
+      resets_before = core_resets;
       reg_read(ADDR_STATUS, status);
+      // A read sampled before a core reset that the bench has already applied is judged only for completion.
+      // Sampled at A0 or earlier, it shows a write complete before the reset acts, so the rows whose slots
+      // came before it are certain again.
+      if (core_resets != resets_before && read_accept_edge <= core_reset_edge) begin
+        if (status[2] === 1'b0 && read_accept_edge <= core_reset_edge - 2)
+          for (int i = uncertain_rows.size() - 1; i >= 0; i--)
+            if (uncertain_rows[i].slot_edge < read_accept_edge && uncertain_rows[i].slot_edge >= core_reset_edge - 12) begin
+              reference.write(uncertain_rows[i].target, uncertain_rows[i].row, uncertain_rows[i].new_content);
+              uncertain_rows.delete(i);
+            end
+        return;
+      end
       if (status[31:4] !== '0 || status[0] !== (status[2] | status[3]))
         fail($sformatf("STATUS 0x%08h: busy is not bit 2 or bit 3, or bits above 3 are set", status));
       if (status[2] === 1'b0 && pending_rows.size() > 0)
@@ -1126,8 +1157,11 @@ module lpm_tb;
       if (status[2] === 1'b1 && pending_rows.size() == 0 && slot_deadline == 0 &&
           read_accept_edge > last_slot_edge + 32 + 2)
         fail($sformatf("STATUS bit 2 still 1 at edge %0d, last slot at edge %0d", read_accept_edge, last_slot_edge));
-      if (status[2] === 1'b0 && pending_rows.size() == 0)
+      // A completed write has reached its target, so a later core reset can no longer undo its rows.
+      if (status[2] === 1'b0 && pending_rows.size() == 0) begin
         write_busy = 1'b0;
+        recent_slots.delete();
+      end
       if (status[3] === 1'b0 && readback_busy) begin
         rdata_valid = 1'b1;
         readback_busy = 1'b0;
@@ -2129,12 +2163,70 @@ module lpm_tb;
       check_error_log();
     endtask
 
+    // A RES word written, then rst_n as soon as STATUS shows the write complete. The row must hold the new
+    // data, because a completed write is no longer a command in progress.
+    task automatic reset_after_completion();
+      logic [255:0] data;
+      int row;
+      case_checked = 1'b0;
+      set_traffic(55, 1);
+      for (int i = 0; i < 4; i++) begin
+        row = $urandom_range(255);
+        data = reference.read(TARGET_RES, row) ^ (256'h3 << (32 * (i % 4) + 1));
+        table_write(TARGET_RES, row, data);
+        wait_write_idle();
+        rst_n_next = 1'b0;
+        core_cycles(2);
+        rst_n_next = 1'b1;
+        core_cycles(10);
+        if (uncertain_rows.size() != 0)
+          fail("bench left a completed write uncertain");
+        table_readback($urandom_range(SLICES - 1), TARGET_RES, row);
+        table_write(TARGET_RES, row, saved_rows[TARGET_RES][row]);
+      end
+
+      // rst_n 2 to 5 cycles after the slot while STATUS is polled. A read taken at A0 or earlier that shows
+      // the write complete makes the row certain, and otherwise it may hold either content.
+      for (int i = 0; i < 6; i++) begin
+        row = $urandom_range(255);
+        data = reference.read(TARGET_RES, row) ^ (256'h3 << (32 * (i % 4) + 1));
+        table_write(TARGET_ROOT, 0, 256'(saved_root));
+        stage_data(TARGET_RES, data);
+        wait_write_idle();
+        fork
+          begin
+            logic [31:0] status;
+            start_command(command_word(0, 0, TARGET_RES, row, 0));
+            for (int k = 0; k < 8; k++)
+              read_status(status);
+          end
+          begin
+            wait (pending_rows.size() == 0);
+            core_cycles(2 + i % 4);
+            rst_n_next = 1'b0;
+            core_cycles(2);
+            rst_n_next = 1'b1;
+          end
+        join
+        core_cycles(10);
+        table_readback($urandom_range(SLICES - 1), TARGET_RES, row);
+        table_write(TARGET_RES, row, saved_rows[TARGET_RES][row]);
+      end
+      table_write(TARGET_ROOT, 0, 256'(saved_root));
+      wait_idle();
+      case_checked = 1'b1;
+      drain();
+      check_all_counters();
+      check_error_log();
+    endtask
+
     task automatic test_reset_core();
       load_base();
       save_tables();
       reg_write(ADDR_IRQ_ENABLE, 32'h3);
       for (int round = 0; round < 2; round++)
         reset_core_round(round);
+      reset_after_completion();
     endtask
 
     // Round 0 holds aresetn low for 2 aclk edges, round 1 for 3.
@@ -2892,6 +2984,79 @@ module lpm_tb;
     endtask
 
     // READBACK WAITING ON A BUSY SLICE
+    // Readbacks of each SRAM target from each slice, in a gap between keys that read another row of the same
+    // target with other content, so that a row captured a cycle early or late shows.
+    task automatic readbacks_between_keys();
+      int key_of_row[8][int];
+      int neighbour_key[8];
+      int neighbour_row[8];
+      int read_row_of[8];
+      logic [255:0] value;
+      for (int i = 0; i < case_prefix.size(); i++) begin
+        void'(reference.lookup(case_prefix[i]));
+        for (int t = TARGET_S1A; t <= TARGET_RES; t++)
+          if (reference.read_row[t] >= 0)
+            key_of_row[t][reference.read_row[t]] = i;
+      end
+      for (int t = TARGET_S1A; t <= TARGET_RES; t++) begin
+        neighbour_key[t] = -1;
+        foreach (key_of_row[t][r])
+          foreach (key_of_row[t][other])
+            if (neighbour_key[t] < 0 && other != r && reference.read(t, other) !== reference.read(t, r)) begin
+              neighbour_key[t] = key_of_row[t][r];
+              neighbour_row[t] = r;
+              read_row_of[t] = other;
+            end
+        if (neighbour_key[t] < 0)
+          fail($sformatf("no two rows of target %0d with different content that keys read", t));
+      end
+      for (int n = 0; n < SLICES; n++)
+        for (int t = TARGET_S1A; t <= TARGET_RES; t++) begin
+          key_request_t request;
+          if (neighbour_key[t] < 0)
+            continue;
+          request.prefix = case_prefix[neighbour_key[t]];
+          request.case_index = -1;
+          for (int k = 0; k < 300; k++)
+            key_queue[n].push_back(request);
+          readback_start(n, t, read_row_of[t]);
+          gap_request[n] = 1'b1;
+          readback_finish(value, n);
+          key_queue[n].delete();
+        end
+    endtask
+
+    // A readback waits on a busy slice while its row is written, and its gap comes in the cycle right after
+    // the write's slot, so it must return the row just written.
+    task automatic readbacks_behind_writes();
+      logic [255:0] value;
+      logic [255:0] data;
+      int slice;
+      int row;
+      for (int index = 0; index < SLICES * (TARGET_ROOT + 1); index++) begin
+        int target;
+        target = index % (TARGET_ROOT + 1);
+        slice = index / (TARGET_ROOT + 1);
+        row = $urandom_range(255);
+        offer_percent[slice] = 100;
+        readback_start(slice, target, row);
+        if (target == TARGET_ROOT)
+          data = 256'(saved_root ^ 19'h00401);
+        else
+          data = reference.read(target, row) ^ (256'h3 << (64 * $urandom_range(1) + 33));
+        gap_after_slot[slice] = 1'b1;
+        table_write(target, row, data);
+        wait_write_idle();
+        readback_expected = reference.read(target, row);
+        readback_finish(value, slice);
+        if (gap_after_slot[slice])
+          fail("no gap came after the write slot");
+        table_write(target, row, target == TARGET_ROOT ? 256'(saved_root) : saved_rows[target][row]);
+        offer_percent[slice] = 55;
+      end
+      wait_idle();
+    endtask
+
     task automatic test_readback_wait();
       logic [31:0] status;
       logic [255:0] value;
@@ -2981,6 +3146,8 @@ module lpm_tb;
       restore_target(TARGET_S3B);
       table_write(TARGET_S1A, row, original);
       wait_idle();
+      readbacks_between_keys();
+      readbacks_behind_writes();
       case_checked = 1'b1;
       set_traffic(55, 1);
       lookup_case_keys(2);
