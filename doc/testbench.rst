@@ -28,9 +28,14 @@ the run, so every table is filled before lookups are enabled.
   old row and keys accepted after it the new one, as the write rule of the
   interface specification demands. A ready low in one slice only, for two
   cycles, or with no write queued fails the run.
-* Readbacks are compared with the shadow row as the command starts. Writes
-  and fills are also held to the command time bounds of the interface
-  specification (B response, first slot, next slot and completion).
+* Readbacks are compared with the shadow row as it stands at the readback's
+  slot. Where no write runs while a readback waits, that is the row as the
+  command starts. ``STATUS`` is checked bit by bit: bit 2 from a write or fill
+  until it completes, bit 3 from a readback until it completes, and bit 1 only
+  cleared by a readback. Writes and fills are also held to the command time
+  bounds of the interface specification (B response, first slot, next slot
+  and completion), and a readback whose gap the bench gives to a busy slice is
+  held to 48 cycles from that gap.
 * Results with a parity error build an expected error log (first error,
   count, sticky bits), which is compared with ``ERR_FIRST``, ``ERR_COUNT``,
   ``ERR_SLICE``, ``IRQ_STATUS`` and ``irq`` once the reports have settled.
@@ -48,8 +53,14 @@ that every tag bit of the verify compare is tried.
 
 The clock and AXI sides follow the specification's sampling rules. Inputs are
 driven a quarter period after a rising edge and outputs are sampled at the
-falling edge of ``clk``. The AXI side is sampled at the ``clk`` falling edge
-that precedes each ``aclk`` rising edge, where a procedural monitor checks the
+falling edge of ``clk``. The bench keeps its own copy of the core reset as
+the specification times it: ``rst_n`` sampled at ``aclk`` edges and two
+``clk`` registers behind that sample, so that ``key_ready``, the dropped
+lookups and the cleared records are judged against r0 = A0+2 and r1 = A1+2.
+The AXI readies must be low in the ``aclk`` cycles that start at A0 to A1, and
+a handshake at an ``aclk`` edge at which the core reset acts fails the run.
+The AXI side is sampled at the ``clk`` falling edge that precedes each
+``aclk`` rising edge, where a procedural monitor checks the
 ready outputs of an idle channel, the ready outputs held low until the
 response, the stability of B and R until their handshakes, and the ready and
 valid outputs after each reset. Concurrent assertions cover the same key and
@@ -116,7 +127,8 @@ slice after.
        clears and an ``ERR_FIRST`` clear while reports arrive, the ``disable``
        case (no reports with lookup disabled) and the ``repair`` case.
    * - ``+test=reset_core``
-     - ``rst_n`` for 2 to 5 cycles in mid-traffic while a readback waits and
+     - Two rounds, with ``rst_n`` low for 2 or 3 cycles and then for 4 or 5.
+       Each holds ``rst_n`` low in mid-traffic while a readback waits and
        every slice has keys in flight that read a row with a parity error:
        ready low during the reset and high in the first cycle after it, the
        key offered then accepted with hit 0 and no report (R4), an AXI read
@@ -124,9 +136,16 @@ slice after.
        the ``clk`` records cleared (the error log empty) and the ``aclk``
        registers kept. Then a
        fill cut by ``rst_n``, with the row in doubt read back and the rest of
-       the table checked.
+       the table checked. Then four RES words are each written and ``rst_n``
+       follows as soon as ``STATUS`` shows the write complete. A completed
+       write is no longer in progress, so every word must read back new.
+       Last, six RES words are written with ``rst_n`` falling 2 to 5 cycles
+       after the slot while ``STATUS`` is polled. A read taken at A0 or earlier
+       that shows the write complete makes the word certain, and otherwise it
+       may read back old or new.
    * - ``+test=reset_axi``
-     - ``aresetn`` for 2 or 3 ``aclk`` edges while a fill taken before it runs
+     - Two rounds, with ``aresetn`` low for 2 and then 3 ``aclk`` edges, each
+       while a fill taken before it runs
        on, traffic continues and a B response is owed: the owed response is
        dropped, ``irq`` falls, the ``aclk`` registers clear, a read held over
        the reset is accepted in the first cycle after it, and the fill, the
@@ -136,12 +155,54 @@ slice after.
      - Every register's reset value, read-only and unmapped addresses,
        ignored address bits 1:0, strobes, AW before or after W, back-pressure
        on B and R, a read and a write of one register in the same cycle, every
-       refused command (none sets an interrupt), a command refused while a
-       readback waits, ``root`` writes and readbacks of every slice with other
-       staging data, a fill, and counter snapshots.
-   * - ``+test=reset_core +seed=2``, ``+test=reset_axi +seed=2``,
-       ``+test=axi_protocol +seed=2``
-     - The same with other reset lengths and phases, cut points and strobes.
+       refused command (none sets an interrupt), a second readback refused
+       and a write taken while a readback waits, ``root`` writes and
+       readbacks of every slice with other staging data, a fill, and counter
+       snapshots.
+   * - ``+test=fill_staging``
+     - A fill of S1A whose ``WDATA`` is rewritten with a row of bad parity as
+       soon as the ``CMD`` has its B response, and a fill of S1B cut by
+       ``aresetn`` (which clears ``WDATA``) and then given other staging data.
+       Each fill row holds an S1 entry with tag 0, so that the keys
+       {24'h0, r, ...} read row r of both halves. After each fill every such
+       key is looked up in every slice and rows are read back from each slice.
+       All must show the data staged when the fill was accepted.
+   * - ``+test=enable_traffic``
+     - A root trie of 32 runs is built in spare rows. Six times, a core reset
+       under keys in every cycle in every slice clears ``root``, and a ROOT
+       write with lookup enable and the new row and base follows 12 to 27
+       cycles later. Then lookup is disabled and enabled again, and the root
+       is swapped ten times between the old and the new trie. The bench first
+       checks that the two roots give different results for most keys, so a
+       lookup that sees the new enable with row 0 and base 0, or the old root
+       after the slot, fails.
+   * - ``+test=reset_transfer``
+     - Eight core resets of 1 to 3 ``aclk`` edges in mid-traffic, with
+       ``rst_n`` falling just after an ``aclk`` edge and just after the
+       ``clk`` edge between two. AR is offered in every ``aclk`` cycle, and in
+       turn AW and W as well, a readback ``CMD`` accepted at A0, a write
+       ``CMD`` accepted at A0, and a readback ``CMD`` first offered at r0.
+       Checks: no handshake while the reset acts, the first AR (and AW) after
+       it at r1+2, a ``CMD`` taken at A0 answered OKAY and dropped (``STATUS``
+       and ``RDATA`` 0, no done bit, the written row either way), and the
+       ``CMD`` offered at r0 accepted at r1+2 and completed. Last, a
+       ``rst_n`` pulse of one ``clk`` cycle that no ``aclk`` edge samples,
+       during a fill and streamed transfers, must change nothing.
+   * - ``+test=readback_wait``
+     - One slice has keys in every cycle while a readback of an S1A row waits
+       on it (``STATUS`` 0x9). A second readback is refused. Two writes of
+       that row take their slots in every slice and complete with bit 3 still
+       set, and every slice looks up the new entry. A fill follows, during
+       which the busy slice has no key in the write slots, and a readback, a
+       write and a fill are refused. The readback must still wait. In the gap
+       that the bench then gives, it returns the row of the second write
+       within 48 cycles. Then a readback and a write are refused during a
+       fill that leaves ``STATUS`` bit 1 set. Then every SRAM target is read
+       back from every slice in one gap between keys that read another row of
+       that target with other content, so that a row captured a cycle early or
+       late shows. Last, in every slice and for every target, a readback
+       waits while its row is written, and its gap comes in the cycle right
+       after the write's slot, so it must return the row just written.
 
 ``+seed=N`` sets the bench's random choices (default 1), and ``+period_ns``
 sets the ``clk`` period (default 0.909), with ``aclk`` at twice that. A
@@ -151,18 +212,18 @@ watchdog ends a run after 600,000 cycles.
 What is not checked
 -------------------
 
-* A ``CMD`` write accepted just before ``rst_n`` but not yet taken by the
-  core, and a ``CMD`` write whose B response ``aresetn`` drops. Both have an
-  outcome left open by the specification, and the bench avoids them.
+* A ``CMD`` write whose B response ``aresetn`` drops. Its outcome is left
+  open by the specification, and the bench avoids it.
 * ``IRQ_STATUS`` across ``aresetn``, where the specification allows events to
   be lost. It is checked only for events after the reset.
 * The exact edge at which an error report, an ``IRQ_STATUS`` bit or a
   completion lands. The bench waits for the bounds of the specification and
-  checks the state after them, and a readback is held only to the poll
-  limit, because its slot is not seen at the ports.
+  checks the state after them. A readback is held only to the poll limit
+  unless the bench gives its gap, because its slot is not seen at the ports.
 * After a fill cut by ``rst_n``, every row whose slot came in the 12 edges
-  before the reset may hold either content. The bench reads those rows back
-  and accepts either, without checking that they form one boundary.
+  before the reset, and the next row of the fill, may hold either content.
+  The bench reads those rows back and accepts either, without checking that
+  they form one boundary.
 * A slice's own ``err_valid`` in the cycle after ``rst_n`` is sampled low.
   The top's error log is in reset in that cycle, so a report there never
   reaches a register, and the slice ports are not seen from this bench. The
@@ -209,16 +270,18 @@ ORs each write into the old row, so a zero fill leaves the unknown power-up
 contents in place and later writes merge with earlier ones. We run with a copy
 whose write replaces the row.
 
-The eleven runs took 21 to 23 s together in Verilator on a shared machine,
-after a build of about a minute, and every run also passes in the four-state
-simulator. Concurrent assertions were checked in the four-state runs and in a
-Verilator build with assertions on. With these eleven runs on the present RTL,
-the sign-off's coverage check found every line and branch reached. All 50
-mutants of the top's draw were caught, and 49 of the 50 in the slice's draw.
-The survivor keeps the slice's ``err_valid`` out of reset, which only shows
-in the cycle described under What is not checked; the slice bench catches it,
-which brings the slice's draw to 50 of 50.
-
+The twelve runs took about 24 s together in Verilator in the sign-off's bench
+check, after a build of about a minute, and every run also passes in the
+four-state simulator. Concurrent assertions were checked in the four-state
+runs and in a Verilator build with assertions on. With these twelve runs on
+the present RTL, the sign-off's coverage check found every line and branch
+reached (598 lines and 251 branches at the top, 224 and 95 in the slice). All
+30 mutants of the top's draw were caught, and all 20 of its control draw. The
+first draw on this RTL left two survivors: a readback row captured two cycles
+early, and a write reported complete before it reached its row. The last
+parts of readback_wait and reset_core were added for them and catch both. The
+slice's draw was caught in full as well (30 of 30, and 20 of 20 in control
+logic), with the slice bench below counted in it.
 
 Slice bench
 -----------
@@ -253,7 +316,14 @@ The monitor samples at the falling edge of ``clk`` and checks every cycle:
 * Readbacks of BM, S1B, ROOT and S1A pulse ``rb_done`` once within 16 cycles
   of their slot, and ``rb_data`` then matches the row for the ``rb_word`` of
   the edge before. A readback issued while keys are offered in every cycle
-  waits for a gap, and one with ``upd_sel`` low never completes.
+  waits for a gap, and one with ``upd_sel`` low never completes. A slot that
+  carries a write is never a readback's slot, even with ``key_valid`` low.
+
+Two readbacks are then held while keys come in every cycle except the write
+slots, so that each write's slot has ``key_valid`` low. Writes to S1A row
+0x94 and RES word 0xFF pass a readback of BM row 0x10, which must return its
+own row, and a write of S1A row 0x94 passes a readback of that row, which must
+return the written row once a gap comes.
 
 In mid-traffic, keys that read a bad row are accepted in every cycle, so that
 a lookup with an error report is in every pipeline stage, and a readback
@@ -270,8 +340,6 @@ Each run ends with counts of what it saw and fails if the reset cut fewer than
 ten lookups with errors or the first key after it was not taken. A run takes
 about 0.1 s in Verilator and about half a second in the four-state simulator.
 The bench catches the mutant that keeps the slice's ``err_valid`` out of
-reset, which raises ``err_valid`` in the cycle after ``rst_n`` is sampled low,
-and with it every mutant of the slice's draw was caught (30 of 30, and 20 of
-20 in control logic). To run it by hand, build the slice's files from
+reset, which raises ``err_valid`` in the cycle after ``rst_n`` is sampled low. To run it by hand, build the slice's files from
 ``designs/lpm_slice.json`` with ``SRAM_MODEL`` and the clock gate model as
 above, with ``--top-module lpm_slice_tb``.
