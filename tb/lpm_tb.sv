@@ -280,6 +280,7 @@ module lpm_tb;
   typedef struct {
     int target;
     int row;
+    int slot_edge;
     bit old_known;
     logic [255:0] old_content;
     logic [255:0] new_content;
@@ -347,10 +348,32 @@ module lpm_tb;
 
   // Reset tracking at the sample points
   bit checks_on = 0;
-  logic rst_seen_1 = 1'b0;        // rst_n at the previous sample point
-  logic rst_seen_2 = 1'b0;
+  logic rst_axi_1 = 1'b0;         // rst_n at the last aclk edge, as seen at an aclk sample point
+  logic rst_axi_2 = 1'b0;         // rst_n at the aclk edge before it
   logic aresetn_seen_1 = 1'b0;
   int count_from_cycle = 0;      // results up to this cycle were cleared by rst_n
+  int core_reset_edge = -1;      // r0 of the last core reset
+  int core_release_edge = -1;    // r1 of the last core reset
+  int core_resets = 0;
+  int reset_edges_checked = 0;    // aclk edges at which the core reset acted
+
+  // CORE RESET
+  // rst_n is sampled at aclk edges, the core takes that sample one clk edge later, and every unit registers it
+  // once more. core_running is the units' copy after the latest clk edge, so the core reset acts at the next
+  // edge when it is 0.
+  logic rst_axi_sample = 1'b0;
+  logic rst_core_taken = 1'b0;
+  logic core_running = 1'b0;
+  logic core_running_before = 1'b0;
+
+  always @(posedge aclk)
+    rst_axi_sample <= rst_n;
+
+  always @(posedge clk) begin
+    rst_core_taken <= rst_axi_sample;
+    core_running <= rst_core_taken;
+    core_running_before <= core_running;
+  end
 
   // KEY DRIVERS
   typedef struct {
@@ -362,6 +385,10 @@ module lpm_tb;
   int offer_percent[SLICES];
   bit random_keys[SLICES];
   bit gap_request[SLICES];
+  bit gap_in_slot[SLICES];        // no key offered in a cycle in which key_ready is low
+  bit gap_after_slot[SLICES];     // one gap in the cycle after the next write slot
+  logic ready_before[SLICES];     // key_ready at the previous drive point
+  int gap_edge[SLICES];           // edge of the last gap given on request
   bit accepted_next[SLICES];
   int offered_case_index[SLICES];
   logic [15:0] next_tag[SLICES];
@@ -421,11 +448,28 @@ module lpm_tb;
   function automatic void drive_key(int n);
     key_request_t request;
     bit have_key;
+    logic ready_then;
+
+    ready_then = ready_before[n];
+    ready_before[n] = key_ready[n];
+    if (gap_after_slot[n] && ready_then === 1'b0 && key_ready[n] === 1'b1 && core_running === 1'b1) begin
+      gap_after_slot[n] = 1'b0;
+      gap_edge[n] = cycle + 1;
+      key_valid[n] = 1'b0;
+      return;
+    end
+
+    if (gap_in_slot[n] && key_ready[n] === 1'b0 && core_running === 1'b1 && !gap_request[n]) begin
+      key_valid[n] = 1'b0;
+      return;
+    end
 
     if (key_valid[n] === 1'b1 && !accepted_next[n] && !gap_request[n])
       return;
 
     if (gap_request[n] || $urandom_range(99) >= offer_percent[n]) begin
+      if (gap_request[n])
+        gap_edge[n] = cycle + 1;
       gap_request[n] = 1'b0;
       key_valid[n] = 1'b0;
       key_prefix[n] = {$urandom, $urandom};
@@ -468,6 +512,10 @@ module lpm_tb;
       offer_percent[n] = 0;
       random_keys[n] = 1'b0;
       gap_request[n] = 1'b0;
+      gap_in_slot[n] = 1'b0;
+      gap_after_slot[n] = 1'b0;
+      ready_before[n] = 1'b0;
+      gap_edge[n] = -1;
       accepted_next[n] = 1'b0;
       offered_case_index[n] = -1;
       next_tag[n] = 16'(n << 12);
@@ -618,6 +666,7 @@ module lpm_tb;
       if (record.slot_edge >= r0 - 12 && record.target != TARGET_ROOT) begin
         uncertain.target = record.target;
         uncertain.row = record.row;
+        uncertain.slot_edge = record.slot_edge;
         uncertain.old_known = record.old_known;
         uncertain.old_content = record.old_content;
         uncertain.new_content = record.new_content;
@@ -626,10 +675,26 @@ module lpm_tb;
       end
     end
     recent_slots.delete();
+
+    // The next row of a command may be written by a slot that falls in the reset.
+    if (pending_rows.size() > 0 && pending_rows[0].target != TARGET_ROOT) begin
+      uncertain.target = pending_rows[0].target;
+      uncertain.row = pending_rows[0].row;
+      uncertain.slot_edge = r0;
+      uncertain.old_known = reference.is_known(uncertain.target, uncertain.row);
+      uncertain.old_content = reference.read(uncertain.target, uncertain.row);
+      uncertain.new_content = pending_rows[0].data & target_mask(uncertain.target);
+      uncertain_rows.push_back(uncertain);
+      reference.forget(uncertain.target, uncertain.row);
+    end
     pending_rows.delete();
     slot_deadline = 0;
     reference.root = '0;
     rdata_valid = 1'b0;
+    readback_busy = 1'b0;
+    write_busy = 1'b0;
+    core_reset_edge = r0;
+    core_resets++;
     err_first_valid = 1'b0;
     err_first_stale = 1'b0;
     err_count = 0;
@@ -655,7 +720,12 @@ module lpm_tb;
 
   function automatic void axi_monitor();
     bit in_reset;
-    in_reset = rst_seen_2 !== 1'b1 || aresetn_seen_1 !== 1'b1;
+    in_reset = rst_axi_1 !== 1'b1 || rst_axi_2 !== 1'b1 || aresetn_seen_1 !== 1'b1;
+    if (core_running !== 1'b1) begin
+      reset_edges_checked++;
+      if ((s_axi_awvalid && s_axi_awready) || (s_axi_wvalid && s_axi_wready) || (s_axi_arvalid && s_axi_arready))
+        fail("AXI handshake at an aclk edge at which the core reset acts");
+    end
     if (aresetn_seen_1 !== 1'b1) begin
       aw_taken = 1'b0;
       w_taken = 1'b0;
@@ -716,7 +786,7 @@ module lpm_tb;
     bit running;
     count_point_t point;
     next_edge = cycle + 1;
-    running = rst_seen_1 === 1'b1;
+    running = core_running === 1'b1;
 
     if (checks_on) begin
       // results of this cycle
@@ -742,13 +812,16 @@ module lpm_tb;
         fail("key_ready unknown");
       else if (!running) begin
         if (key_ready != '0)
-          fail("key_ready high in a cycle after rst_n was sampled low");
+          fail("key_ready high while the core reset acts");
       end else if (key_ready != '0 && key_ready != '1)
         fail($sformatf("key_ready differs between slices: %b", key_ready));
       else if (key_ready == '0)
         take_slot(next_edge);
-      if (running && rst_seen_2 !== 1'b1 && key_ready != '1)
-        fail("key_ready low in the first cycle after rst_n was sampled high");
+      if (running && core_running_before !== 1'b1) begin
+        core_release_edge = cycle;
+        if (key_ready != '1)
+          fail("key_ready low in the first cycle after the core reset");
+      end
       if (slot_deadline != 0 && pending_rows.size() > 0 && next_edge > slot_deadline && key_ready != '0) begin
         fail($sformatf("no write slot by edge %0d", slot_deadline));
         slot_deadline = 0;
@@ -763,7 +836,7 @@ module lpm_tb;
           stalled_in_window[n]++;
       end
 
-      if (rst_n !== 1'b1 && rst_seen_1 === 1'b1)
+      if (running && rst_core_taken !== 1'b1)
         core_reset(next_edge);
 
       if (aclk === 1'b0)
@@ -775,11 +848,11 @@ module lpm_tb;
 
     if (aclk === 1'b0) begin
       aresetn_seen_1 = aresetn;
+      rst_axi_2 = rst_axi_1;
+      rst_axi_1 = rst_n;
       axi_tick = 1'b1;
     end else
       axi_tick = 1'b0;
-    rst_seen_2 = rst_seen_1;
-    rst_seen_1 = rst_n;
   end
 
   // ASSERTIONS
@@ -801,12 +874,17 @@ module lpm_tb;
     else fail("key_ready differs between slices");
 
   ready_low_in_reset: assert property (@(negedge clk) disable iff (!checks_on)
-    !$past(rst_n) |-> key_ready == '0)
-    else fail("key_ready high while rst_n acts");
+    !core_running |-> key_ready == '0)
+    else fail("key_ready high while the core reset acts");
 
   one_cycle_write_slot: assert property (@(negedge clk) disable iff (!checks_on)
-    $past(rst_n) && rst_n && key_ready == '0 |=> key_ready == '1)
+    core_running && rst_core_taken && key_ready == '0 |=> key_ready == '1)
     else fail("key_ready low for more than one cycle outside reset");
+
+  no_transfer_in_core_reset: assert property (@(negedge clk) disable iff (!checks_on)
+    !aclk && !core_running |-> !(s_axi_awvalid && s_axi_awready) && !(s_axi_wvalid && s_axi_wready) &&
+                               !(s_axi_arvalid && s_axi_arready))
+    else fail("AXI handshake at an aclk edge at which the core reset acts");
 
   irq_known: assert property (@(posedge axi_tick) disable iff (!checks_on)
     !$isunknown(irq))
@@ -837,8 +915,9 @@ module lpm_tb;
   endfunction
 
   // COMMAND STATE
-  bit readback_busy = 0;
-  bit rdata_valid = 0;            // STATUS bit 1 as the bench expects it when idle
+  bit readback_busy = 0;          // STATUS bit 3 as the bench expects it until a read shows it cleared
+  bit write_busy = 0;             // STATUS bit 2 likewise
+  bit rdata_valid = 0;            // STATUS bit 1 once no readback is under way
   int readbacks_checked = 0;
   int snapshots_checked = 0;
   int model_checked = 0;
@@ -1052,19 +1131,43 @@ module lpm_tb;
 
     // TABLE OPERATIONS
     task automatic read_status(output logic [31:0] status);
+      int resets_before;
+      resets_before = core_resets;
       reg_read(ADDR_STATUS, status);
-      if (status[0] === 1'b0 && pending_rows.size() > 0)
-        fail("STATUS.busy reads 0 with row writes still to come");
-      if (status[0] === 1'b1 && pending_rows.size() == 0 && !readback_busy && slot_deadline == 0 &&
-          read_accept_edge > last_slot_edge + 32 + 2)
-        fail($sformatf("STATUS.busy still 1 at edge %0d, last slot at edge %0d", read_accept_edge, last_slot_edge));
-      if (status[0] === 1'b0) begin
-        if (readback_busy)
-          rdata_valid = 1'b1;
-        readback_busy = 1'b0;
-        if (status[1] !== rdata_valid)
-          fail($sformatf("STATUS 0x%08h when idle, readback data valid expected %0d", status, rdata_valid));
+      // A read sampled before a core reset that the bench has already applied is judged only for completion.
+      // Sampled at A0 or earlier, it shows a write complete before the reset acts, so the rows whose slots
+      // came before it are certain again.
+      if (core_resets != resets_before && read_accept_edge <= core_reset_edge) begin
+        if (status[2] === 1'b0 && read_accept_edge <= core_reset_edge - 2)
+          for (int i = uncertain_rows.size() - 1; i >= 0; i--)
+            if (uncertain_rows[i].slot_edge < read_accept_edge && uncertain_rows[i].slot_edge >= core_reset_edge - 12) begin
+              reference.write(uncertain_rows[i].target, uncertain_rows[i].row, uncertain_rows[i].new_content);
+              uncertain_rows.delete(i);
+            end
+        return;
       end
+      if (status[31:4] !== '0 || status[0] !== (status[2] | status[3]))
+        fail($sformatf("STATUS 0x%08h: busy is not bit 2 or bit 3, or bits above 3 are set", status));
+      if (status[2] === 1'b0 && pending_rows.size() > 0)
+        fail("STATUS bit 2 reads 0 with row writes still to come");
+      if (status[2] === 1'b1 && !write_busy)
+        fail("STATUS bit 2 reads 1 with no write or fill started");
+      if (status[3] === 1'b1 && !readback_busy)
+        fail("STATUS bit 3 reads 1 with no readback started");
+      if (status[2] === 1'b1 && pending_rows.size() == 0 && slot_deadline == 0 &&
+          read_accept_edge > last_slot_edge + 32 + 2)
+        fail($sformatf("STATUS bit 2 still 1 at edge %0d, last slot at edge %0d", read_accept_edge, last_slot_edge));
+      // A completed write has reached its target, so a later core reset can no longer undo its rows.
+      if (status[2] === 1'b0 && pending_rows.size() == 0) begin
+        write_busy = 1'b0;
+        recent_slots.delete();
+      end
+      if (status[3] === 1'b0 && readback_busy) begin
+        rdata_valid = 1'b1;
+        readback_busy = 1'b0;
+      end
+      if (status[1] !== (rdata_valid && !readback_busy))
+        fail($sformatf("STATUS 0x%08h, readback data valid expected %0d", status, rdata_valid && !readback_busy));
     endtask
 
     task automatic wait_idle();
@@ -1075,6 +1178,17 @@ module lpm_tb;
           return;
       end
       fail("update engine never idle");
+    endtask
+
+    // A write or fill may start while a readback waits, so only bit 2 is waited for.
+    task automatic wait_write_idle();
+      logic [31:0] status;
+      for (int i = 0; i < POLL_LIMIT; i++) begin
+        read_status(status);
+        if (status[2] === 1'b0)
+          return;
+      end
+      fail("write or fill never completed");
     endtask
 
     task automatic stage_data(int target, logic [255:0] data);
@@ -1108,8 +1222,11 @@ module lpm_tb;
           pending_rows.push_back(write);
         end
       end
-      readback_busy = op;
-      rdata_valid = 1'b0;
+      if (op) begin
+        readback_busy = 1'b1;
+        rdata_valid = 1'b0;
+      end else
+        write_busy = 1'b1;
       arm_slot_deadline = !op;
       reg_write(ADDR_CMD, command, 4'($urandom));
       cmd_shadow = command & 32'h0007_FFF3;
@@ -1117,14 +1234,14 @@ module lpm_tb;
 
     task automatic table_write(int target, int row, logic [255:0] data, bit in_case = 0);
       stage_data(target, data);
-      wait_idle();
+      wait_write_idle();
       start_command(command_word(0, 0, target, target == TARGET_ROOT ? $urandom_range(255) : row,
                                  $urandom_range(SLICES - 1)), in_case);
     endtask
 
     task automatic table_fill(int target, logic [255:0] data, bit in_case = 0);
       stage_data(target, data);
-      wait_idle();
+      wait_write_idle();
       start_command(command_word(0, 1, target, $urandom_range(255), $urandom_range(SLICES - 1)), in_case);
     endtask
 
@@ -1150,15 +1267,22 @@ module lpm_tb;
       start_command(command_word(1, 0, target, row, slice));
     endtask
 
-    task automatic readback_finish(output logic [255:0] value);
+    // With gap_slice set, the readback's slot is the gap last given to that slice, and STATUS bit 3 must
+    // clear within 48 cycles of it.
+    task automatic readback_finish(output logic [255:0] value, input int gap_slice = -1);
       logic [31:0] status;
       logic [31:0] word;
+      int start_edge;
+      start_edge = cycle;
       for (int i = 0; i < POLL_LIMIT; i++) begin
         read_status(status);
-        if (status[0] === 1'b0)
+        if (status[3] === 1'b0)
           break;
+        if (gap_slice >= 0 && gap_edge[gap_slice] >= start_edge && read_accept_edge > gap_edge[gap_slice] + 48)
+          fail($sformatf("readback still under way at edge %0d, its gap was at edge %0d", read_accept_edge,
+                         gap_edge[gap_slice]));
       end
-      if (status[1:0] !== 2'b10)
+      if (status[3] !== 1'b0 || status[1] !== 1'b1)
         fail($sformatf("readback of target %0d row %0d ends with STATUS 0x%08h", readback_target, readback_row,
                        status));
       for (int k = 0; k < 8; k++) begin
@@ -1559,12 +1683,12 @@ module lpm_tb;
       readback_start(slice, TARGET_S2A, $urandom_range(255));
       for (int i = 0; i < 40; i++) begin
         read_status(status);
-        if (status[1:0] !== 2'b01)
+        if (status[3:0] !== 4'b1001)
           fail($sformatf("STATUS 0x%08h while a readback waits for a gap", status));
       end
       check_exact_credit("waiting readback");
       gap_request[slice] = 1'b1;
-      readback_finish(value);
+      readback_finish(value, slice);
       check_exact_credit("readback in one gap");
 
       // readbacks in the gaps of a port's load
@@ -1938,7 +2062,8 @@ module lpm_tb;
       check_all_counters();
     endtask
 
-    task automatic test_reset_core();
+    // Round 0 holds rst_n low for 2 or 3 cycles in mid-traffic, round 1 for 4 or 5.
+    task automatic reset_core_round(int round);
       logic [31:0] value;
       logic [31:0] wdata_before[8];
       int slice;
@@ -1946,9 +2071,6 @@ module lpm_tb;
       logic [63:0] error_prefix;
       int error_target;
       int error_row;
-      load_base();
-      save_tables();
-      reg_write(ADDR_IRQ_ENABLE, 32'h3);
 
       // a row with a parity error, for keys that are in flight when rst_n falls
       error_prefix = case_prefix[$urandom_range(case_prefix.size() - 1)];
@@ -1974,7 +2096,7 @@ module lpm_tb;
       for (int i = 0; i < 64; i++)
         offer_together(error_prefix, -1, 8'hFF);
       core_cycles($urandom_range(20, 40));
-      low_cycles = $urandom_range(2, 5);
+      low_cycles = round == 0 ? $urandom_range(2, 3) : $urandom_range(4, 5);
       fork
         begin
           rst_n_next = 1'b0;
@@ -2041,12 +2163,79 @@ module lpm_tb;
       check_error_log();
     endtask
 
-    task automatic test_reset_axi();
-      logic [31:0] value;
-      int low_cycles;
+    // A RES word written, then rst_n as soon as STATUS shows the write complete. The row must hold the new
+    // data, because a completed write is no longer a command in progress.
+    task automatic reset_after_completion();
+      logic [255:0] data;
+      int row;
+      case_checked = 1'b0;
+      set_traffic(55, 1);
+      for (int i = 0; i < 4; i++) begin
+        row = $urandom_range(255);
+        data = reference.read(TARGET_RES, row) ^ (256'h3 << (32 * (i % 4) + 1));
+        table_write(TARGET_RES, row, data);
+        wait_write_idle();
+        rst_n_next = 1'b0;
+        core_cycles(2);
+        rst_n_next = 1'b1;
+        core_cycles(10);
+        if (uncertain_rows.size() != 0)
+          fail("bench left a completed write uncertain");
+        table_readback($urandom_range(SLICES - 1), TARGET_RES, row);
+        table_write(TARGET_RES, row, saved_rows[TARGET_RES][row]);
+      end
+
+      // rst_n 2 to 5 cycles after the slot while STATUS is polled. A read taken at A0 or earlier that shows
+      // the write complete makes the row certain, and otherwise it may hold either content.
+      for (int i = 0; i < 6; i++) begin
+        row = $urandom_range(255);
+        data = reference.read(TARGET_RES, row) ^ (256'h3 << (32 * (i % 4) + 1));
+        table_write(TARGET_ROOT, 0, 256'(saved_root));
+        stage_data(TARGET_RES, data);
+        wait_write_idle();
+        fork
+          begin
+            logic [31:0] status;
+            start_command(command_word(0, 0, TARGET_RES, row, 0));
+            for (int k = 0; k < 8; k++)
+              read_status(status);
+          end
+          begin
+            wait (pending_rows.size() == 0);
+            core_cycles(2 + i % 4);
+            rst_n_next = 1'b0;
+            core_cycles(2);
+            rst_n_next = 1'b1;
+          end
+        join
+        core_cycles(10);
+        table_readback($urandom_range(SLICES - 1), TARGET_RES, row);
+        table_write(TARGET_RES, row, saved_rows[TARGET_RES][row]);
+      end
+      table_write(TARGET_ROOT, 0, 256'(saved_root));
+      wait_idle();
+      case_checked = 1'b1;
+      drain();
+      check_all_counters();
+      check_error_log();
+    endtask
+
+    task automatic test_reset_core();
       load_base();
       save_tables();
       reg_write(ADDR_IRQ_ENABLE, 32'h3);
+      for (int round = 0; round < 2; round++)
+        reset_core_round(round);
+      reset_after_completion();
+    endtask
+
+    // Round 0 holds aresetn low for 2 aclk edges, round 1 for 3.
+    task automatic reset_axi_round(int round);
+      logic [31:0] value;
+      int low_cycles;
+      reg_write(ADDR_IRQ_ENABLE, 32'h3);
+      table_write(TARGET_ROOT, 0, 256'(saved_root));
+      wait_idle();
       set_traffic(55, 1);
       core_cycles(100);
 
@@ -2076,7 +2265,7 @@ module lpm_tb;
         fail("irq low before aresetn");
 
       // aresetn for a few aclk edges with a read waiting
-      low_cycles = $urandom_range(2, 3);
+      low_cycles = 2 + round;
       aresetn_next = 1'b0;
       axi_next.arvalid = 1'b1;
       axi_next.araddr = ADDR_IRQ_ENABLE;
@@ -2130,6 +2319,13 @@ module lpm_tb;
       check_error_log();
     endtask
 
+    task automatic test_reset_axi();
+      load_base();
+      save_tables();
+      for (int round = 0; round < 2; round++)
+        reset_axi_round(round);
+    endtask
+
     task automatic test_axi_protocol();
       logic [31:0] value;
       logic [31:0] old_value;
@@ -2159,7 +2355,7 @@ module lpm_tb;
       reg_check(ADDR_CNT_MISS_HI, 32'h0);
 
       // staging registers with strobes, back-pressure and either channel first
-      for (int i = 0; i < 24; i++) begin
+      for (int i = 0; i < 48; i++) begin
         int k;
         logic [3:0] strobe;
         k = $urandom_range(7);
@@ -2258,22 +2454,26 @@ module lpm_tb;
       reg_check(ADDR_STATUS, 32'h2, '1, "after refused commands");
       check_irq(2'b00);
 
-      // a readback held by keys in every cycle makes the next command busy
+      // a readback held by keys in every cycle refuses a second readback but takes a write
       slice = $urandom_range(SLICES - 1);
       offer_percent[slice] = 100;
       readback_start(slice, TARGET_S1A, 17);
-      reg_write(ADDR_CMD, command_word(0, 0, TARGET_S1B, 0, 0), 4'hF, RESP_SLVERR);
-      reg_check(ADDR_CMD, cmd_shadow, '1, "after a command refused while busy");
-      reg_check(ADDR_STATUS, 32'h1, '1, "while a readback waits");
+      reg_write(ADDR_CMD, command_word(1, 0, TARGET_S1B, 0, (slice + 1) % SLICES), 4'hF, RESP_SLVERR);
+      reg_check(ADDR_CMD, cmd_shadow, '1, "after a readback refused while one waits");
+      reg_check(ADDR_STATUS, 32'h9, '1, "while a readback waits");
+      table_write(TARGET_S1B, 0, '0);
+      reg_check(ADDR_CMD, cmd_shadow, '1, "after a write taken while a readback waits");
+      wait_write_idle();
+      reg_check(ADDR_STATUS, 32'h9, '1, "after a write while a readback waits");
       gap_request[slice] = 1'b1;
       begin
         logic [255:0] row;
-        readback_finish(row);
+        readback_finish(row, slice);
       end
       offer_percent[slice] = 40;
 
       // simultaneous read and write of one register
-      for (int i = 0; i < 6; i++) begin
+      for (int i = 0; i < 12; i++) begin
         int k;
         logic [31:0] old_word;
         k = $urandom_range(7);
@@ -2291,7 +2491,7 @@ module lpm_tb;
       end
 
       // write and read on different registers at once, with back-pressure
-      for (int i = 0; i < 6; i++) begin
+      for (int i = 0; i < 12; i++) begin
         logic [1:0] write_response;
         logic [1:0] read_response;
         fork
@@ -2313,6 +2513,647 @@ module lpm_tb;
       check_error_log();
       drain();
       check_all_counters();
+    endtask
+
+    // STAGING DATA DURING A FILL
+    // An S1 row whose first way is a kind 0 entry with tag 0. Keys {24'h0, r, ...} have S1 tag 0 and read row
+    // r of both halves, so every such key shows which fill data its row holds.
+    function automatic logic [255:0] tag_zero_row(logic [19:0] nexthop, bit bad_parity);
+      logic [63:0] entry;
+      entry = {1'b1, 1'b0, 10'($urandom_range(1, 1023)), 1'b1, nexthop, 24'h0, 7'b0};
+      entry[0] = ^entry ^ bad_parity;
+      return 256'(entry);
+    endfunction
+
+    task automatic lookup_every_s1_row(logic [19:0] nexthop);
+      key_request_t request;
+      result_t expected;
+      int matching;
+      matching = 0;
+      for (int r = 0; r < 256; r++) begin
+        request.prefix = {24'h0, 8'(r), $urandom};
+        request.case_index = -1;
+        expected = reference.lookup(request.prefix);
+        if (reference.read_row[TARGET_S1A] != r || reference.read_row[TARGET_S1B] != r)
+          fail($sformatf("bench key %016h does not read S1 row %0d", request.prefix, r));
+        matching += int'(expected.hit === 1'b1 && expected.nexthop == nexthop);
+        for (int n = 0; n < SLICES; n++)
+          key_queue[n].push_back(request);
+      end
+      if (matching < 200)
+        fail($sformatf("only %0d of 256 row keys expect the fill's next hop", matching));
+      drain();
+    endtask
+
+    task automatic check_fill_rows(int target);
+      for (int n = 0; n < SLICES; n++)
+        table_readback(n, target, n == 0 ? 0 : n == SLICES - 1 ? 255 : $urandom_range(255));
+    endtask
+
+    task automatic test_fill_staging();
+      logic [31:0] status;
+      logic [255:0] first;
+      logic [255:0] second;
+      load_base();
+      save_tables();
+      case_checked = 1'b0;
+      set_traffic(100, 1);
+
+      // staging words rewritten as soon as the fill's B response comes
+      first = tag_zero_row(20'hA1A1A, 1'b0);
+      second = tag_zero_row(20'h5E5E5, 1'b1) | {128'b0, {2{32'hFFFF_0000}}, 64'b0};
+      stage_data(TARGET_S1A, first);
+      wait_write_idle();
+      start_command(command_word(0, 1, TARGET_S1A, $urandom_range(255), 0));
+      for (int k = 0; k < 8; k++)
+        reg_write(12'(ADDR_WDATA + 4 * k), second[32 * k +: 32]);
+      read_status(status);
+      if (status[2] !== 1'b1)
+        fail("fill of S1A ended before the staging words were rewritten");
+      wait_write_idle();
+      lookup_every_s1_row(20'hA1A1A);
+      check_fill_rows(TARGET_S1A);
+      restore_target(TARGET_S1A);
+      wait_write_idle();
+
+      // aresetn in the middle of a fill, then other staging words
+      first = tag_zero_row(20'h3C3C3, 1'b0);
+      stage_data(TARGET_S1B, first);
+      wait_write_idle();
+      start_command(command_word(0, 1, TARGET_S1B, $urandom_range(255), 0));
+      core_cycles($urandom_range(40, 400));
+      aresetn_next = 1'b0;
+      axi_drive();
+      axi_drive();
+      aresetn_next = 1'b1;
+      for (int k = 0; k < 8; k++)
+        wdata_shadow[k] = '0;
+      irq_enable_shadow = '0;
+      cmd_shadow = '0;
+      reg_check(ADDR_WDATA + 8, 32'h0, '1, "after aresetn in a fill");
+      for (int k = 0; k < 8; k++)
+        reg_write(12'(ADDR_WDATA + 4 * k), second[32 * k +: 32]);
+      read_status(status);
+      if (status[2] !== 1'b1)
+        fail("fill of S1B ended before aresetn and the staging writes");
+      wait_write_idle();
+      lookup_every_s1_row(20'h3C3C3);
+      check_fill_rows(TARGET_S1B);
+      restore_target(TARGET_S1B);
+      wait_idle();
+      case_checked = 1'b1;
+      lookup_case_keys(2);
+      drain();
+      check_all_counters();
+      check_error_log();
+    endtask
+
+    // LOOKUP ENABLE UNDER TRAFFIC
+    // A BM row and eight RES words that neither root nor any kind 1 way reaches
+    task automatic find_spare_trie(output int spare_row, output int spare_word);
+      bit bm_used[256];
+      bit res_used[256];
+      logic [255:0] row;
+      logic [63:0] way;
+      int trie_rows[$];
+      int trie_bases[$];
+      int count;
+      foreach (bm_used[r]) begin
+        bm_used[r] = 1'b0;
+        res_used[r] = 1'b0;
+      end
+      trie_rows.push_back(int'(reference.root[17:10]));
+      trie_bases.push_back(int'(reference.root[9:0]));
+      for (int t = TARGET_S1A; t <= TARGET_S3B; t++)
+        for (int r = 0; r < 256; r++) begin
+          row = reference.read(t, r);
+          for (int w = 0; w < 2; w++) begin
+            way = row[64 * w +: 64];
+            if (way[63] === 1'b1 && way[62] === 1'b1) begin
+              trie_rows.push_back(int'(way[48:41]));
+              trie_bases.push_back(int'(way[40:31]));
+            end
+          end
+        end
+      foreach (trie_rows[i]) begin
+        bm_used[trie_rows[i]] = 1'b1;
+        count = popcount_below(reference.read(TARGET_BM, trie_rows[i]), 255);
+        for (int k = 0; k <= count; k++)
+          res_used[((trie_bases[i] + k) % 1024) / 4] = 1'b1;
+      end
+      spare_row = -1;
+      for (int r = 255; r > 0 && spare_row < 0; r--)
+        if (!bm_used[r] && reference.is_known(TARGET_BM, r))
+          spare_row = r;
+      spare_word = -1;
+      for (int w = 248; w >= 1 && spare_word < 0; w--) begin
+        bit free;
+        free = 1'b1;
+        for (int k = 0; k < 8; k++)
+          free &= !res_used[w + k] && reference.is_known(TARGET_RES, w + k);
+        if (free)
+          spare_word = w;
+      end
+      if (spare_row < 0 || spare_word < 0)
+        fail("no spare trie rows in the base tables");
+    endtask
+
+    // Share of random keys whose results differ between two root values
+    function automatic int root_difference(logic [18:0] root_a, logic [18:0] root_b);
+      logic [18:0] kept;
+      logic [63:0] prefix;
+      result_t result_a;
+      int differ;
+      kept = reference.root;
+      differ = 0;
+      for (int i = 0; i < 200; i++) begin
+        prefix = random_prefix();
+        reference.root = root_a;
+        result_a = reference.lookup(prefix);
+        reference.root = root_b;
+        differ += int'(!same_result(result_a, reference.lookup(prefix)));
+      end
+      reference.root = kept;
+      return differ / 2;
+    endfunction
+
+    task automatic test_enable_traffic();
+      int spare_row;
+      int spare_word;
+      logic [255:0] bitmap;
+      logic [127:0] word;
+      logic [31:0] slot;
+      logic [18:0] old_root;
+      logic [18:0] new_root;
+      load_base();
+      save_tables();
+      old_root = reference.root;
+      case_checked = 1'b0;
+
+      // a root trie of 32 runs in spare rows, written children first
+      find_spare_trie(spare_row, spare_word);
+      for (int w = 0; w < 8; w++) begin
+        for (int k = 0; k < 4; k++) begin
+          slot = {10'b0, 1'b1, 20'hE0000 | 20'(4 * w + k + 1), 1'b0};
+          slot[0] = ^slot;
+          word[32 * k +: 32] = slot;
+        end
+        table_write(TARGET_RES, spare_word + w, 256'(word));
+      end
+      bitmap = '0;
+      for (int p = 8; p < 256; p += 8)
+        bitmap[p] = 1'b1;
+      bitmap[0] = ^bitmap;
+      table_write(TARGET_BM, spare_row, bitmap);
+      wait_idle();
+      new_root = {1'b1, 8'(spare_row), 10'(4 * spare_word)};
+      note($sformatf("enable_traffic: spare root row %0d base %0d, %0d%% of keys differ from row 0 base 0, %0d%% from the base root",
+                     spare_row, 4 * spare_word, root_difference({1'b1, 18'b0}, new_root),
+                     root_difference(old_root, new_root)));
+      if (root_difference({1'b1, 18'b0}, new_root) < 50 || root_difference(old_root, new_root) < 50)
+        fail("the spare root trie does not tell the roots apart");
+
+      // enable written under keys in every cycle after a core reset, at several distances from it
+      set_traffic(100, 1);
+      for (int phase = 0; phase < 6; phase++) begin
+        core_cycles(30);
+        rst_n_next = 1'b0;
+        core_cycles(2 + phase % 3);
+        rst_n_next = 1'b1;
+        core_cycles(12 + 3 * phase);
+        if (reference.root !== '0)
+          fail("root not cleared by the core reset");
+        table_write(TARGET_ROOT, 0, 256'(new_root));
+        wait_write_idle();
+        core_cycles(30);
+      end
+
+      // lookup disabled and enabled again, then the root swapped with lookups enabled
+      table_write(TARGET_ROOT, 0, 256'({1'b0, new_root[17:0]}));
+      core_cycles($urandom_range(5, 40));
+      table_write(TARGET_ROOT, 0, 256'(new_root));
+      for (int i = 0; i < 10; i++) begin
+        core_cycles($urandom_range(0, 40));
+        table_write(TARGET_ROOT, 0, 256'(i % 2 == 0 ? old_root : new_root));
+      end
+      table_write(TARGET_ROOT, 0, 256'(old_root));
+      wait_idle();
+      drain();
+      case_checked = 1'b1;
+      lookup_case_keys(2);
+      drain();
+      check_all_counters();
+      check_error_log();
+    endtask
+
+    // AXI TRANSFERS AROUND A CORE RESET
+    int stream_aw_edges[$];
+    int stream_ar_edges[$];
+
+    // AW and W to WDATA6 and AR of ID offered in every aclk cycle, with B and R taken at once. A transfer
+    // offered is kept until its handshake, and none is started after aclk_cycles.
+    task automatic axi_stream(int aclk_cycles, bit writes, bit reads);
+      bit aw_done;
+      bit w_done;
+      bit write_open;
+      bit read_open;
+      logic [31:0] data;
+      data = $urandom;
+      aw_done = 1'b0;
+      w_done = 1'b0;
+      write_open = writes;
+      read_open = reads;
+      if (writes)
+        axi_next.bready = 1'b1;
+      if (reads)
+        axi_next.rready = 1'b1;
+      for (int i = 0; (write_open || read_open) && i < POLL_LIMIT; i++) begin
+        if (writes) begin
+          axi_next.awvalid = write_open && !aw_done;
+          axi_next.awaddr = ADDR_WDATA + 24;
+          axi_next.wvalid = write_open && !w_done;
+          axi_next.wdata = data;
+          axi_next.wstrb = 4'hF;
+        end
+        if (reads) begin
+          axi_next.arvalid = read_open;
+          axi_next.araddr = ADDR_ID;
+        end
+        axi_sample();
+        if (writes && s_axi_bvalid && s_axi_bresp !== RESP_OKAY)
+          fail("streamed WDATA write answered with SLVERR");
+        if (reads && s_axi_rvalid && (s_axi_rresp !== RESP_OKAY || s_axi_rdata !== ID_VALUE))
+          fail($sformatf("streamed read of ID gave 0x%08h", s_axi_rdata));
+        if (writes && s_axi_awvalid && s_axi_awready) begin
+          aw_done = 1'b1;
+          stream_aw_edges.push_back(cycle + 1);
+        end
+        if (writes && s_axi_wvalid && s_axi_wready)
+          w_done = 1'b1;
+        if (reads && s_axi_arvalid && s_axi_arready) begin
+          stream_ar_edges.push_back(cycle + 1);
+          read_open = i < aclk_cycles;
+        end
+        if (aw_done && w_done) begin
+          wdata_shadow[6] = data;
+          data = $urandom;
+          aw_done = 1'b0;
+          w_done = 1'b0;
+          write_open = i < aclk_cycles;
+        end
+        axi_drive();
+      end
+      if (write_open || read_open)
+        fail("streamed transfer never accepted");
+      if (writes) begin
+        axi_next.awvalid = 1'b0;
+        axi_next.wvalid = 1'b0;
+      end
+      if (reads)
+        axi_next.arvalid = 1'b0;
+      axi_drive();
+      axi_drive();
+      if (writes)
+        axi_next.bready = 1'b0;
+      if (reads)
+        axi_next.rready = 1'b0;
+    endtask
+
+    // First handshake edge after edge 'after' in a list, -1 for none
+    function automatic int first_after(ref int edges[$], input int after);
+      foreach (edges[i])
+        if (edges[i] > after)
+          return edges[i];
+      return -1;
+    endfunction
+
+    // rst_n low for low_edges aclk edges. Phase 0 drives it just after an aclk edge, so clk samples it one edge
+    // before aclk does; phase 1 just after the clk edge between, so both sample it at the same edge. Modes:
+    // 0 AW, W and AR streamed; 1 a readback CMD accepted at A0; 2 a write CMD accepted at A0; 3 a readback CMD
+    // first offered at r0. AR is streamed in every mode.
+    task automatic reset_round(int phase, int low_edges, int mode);
+      int edge_e;
+      int expected_r0;
+      int expected_r1;
+      int resets_before;
+      int slice;
+      int row;
+      logic [31:0] value;
+      logic [255:0] data;
+      wait_idle();
+      reg_write(ADDR_IRQ_STATUS, 32'h3);
+      stream_aw_edges.delete();
+      stream_ar_edges.delete();
+      slice = $urandom_range(SLICES - 1);
+      row = $urandom_range(255);
+      if (mode == 2)
+        stage_data(TARGET_S2B, reference.read(TARGET_S2B, row) ^ (256'd3 << 95));
+      core_cycles(20);
+      axi_drive();
+      edge_e = cycle;
+      expected_r0 = edge_e + 4;
+      expected_r1 = edge_e + 2 * low_edges + 4;
+      resets_before = core_resets;
+      if (mode == 1 || mode == 3) begin
+        readback_expected = reference.read(TARGET_S3A, row);
+        readback_known = reference.is_known(TARGET_S3A, row);
+        readback_slice = slice;
+        readback_target = TARGET_S3A;
+        readback_row = row;
+      end
+      fork
+        begin
+          if (phase == 1)
+            core_drive();
+          rst_n_next = 1'b0;
+          repeat (low_edges)
+            axi_drive();
+          if (phase == 1)
+            core_drive();
+          rst_n_next = 1'b1;
+        end
+        axi_stream(2 * low_edges + 6, mode == 0, 1'b1);
+        begin
+          case (mode)
+            1: start_command(command_word(1, 0, TARGET_S3A, row, slice));
+            2: start_command(command_word(0, 0, TARGET_S2B, row, slice));
+            3: begin
+              axi_drive();
+              start_command(command_word(1, 0, TARGET_S3A, row, slice));
+            end
+            default: ;
+          endcase
+        end
+      join
+      core_cycles(8);
+
+      if (core_resets != resets_before + 1 || core_reset_edge != expected_r0 || core_release_edge != expected_r1)
+        fail($sformatf("bench saw r0 %0d r1 %0d for a reset expected at %0d to %0d", core_reset_edge,
+                       core_release_edge, expected_r0, expected_r1));
+      if (first_after(stream_ar_edges, expected_r0 - 2) != expected_r1 + 2)
+        fail($sformatf("first AR handshake after the reset at edge %0d, expected %0d",
+                       first_after(stream_ar_edges, expected_r0 - 2), expected_r1 + 2));
+      if (mode == 0 && first_after(stream_aw_edges, expected_r0 - 2) != expected_r1 + 2)
+        fail($sformatf("first AW handshake after the reset at edge %0d, expected %0d",
+                       first_after(stream_aw_edges, expected_r0 - 2), expected_r1 + 2));
+      if ((mode == 1 || mode == 2) && write_accept_edge != expected_r0 - 2)
+        fail($sformatf("CMD accepted at edge %0d, expected A0 = %0d", write_accept_edge, expected_r0 - 2));
+      if (mode == 3 && write_accept_edge != expected_r1 + 2)
+        fail($sformatf("CMD offered at r0 accepted at edge %0d, expected %0d", write_accept_edge,
+                       expected_r1 + 2));
+
+      if (mode == 3) begin
+        // the command came after the reset and runs as usual
+        readback_busy = 1'b1;
+        rdata_valid = 1'b0;
+        readback_finish(data);
+        reg_check(ADDR_IRQ_STATUS, 32'h2, '1, "after a readback taken after the reset");
+      end else begin
+        // a command taken at A0 stands in progress and is dropped
+        reg_check(ADDR_STATUS, 32'h0, '1, "after a core reset");
+        reg_check(ADDR_RDATA, 32'h0, '1, "after a core reset");
+        if (mode == 1)
+          reg_check(ADDR_IRQ_STATUS, 32'h0, '1, "after a readback dropped by the core reset");
+        if (mode == 2)
+          table_readback(slice, TARGET_S2B, row);
+      end
+      table_write(TARGET_ROOT, 0, 256'(saved_root));
+      wait_idle();
+    endtask
+
+    task automatic test_reset_transfer();
+      int mode;
+      int spacing_max;
+      int spacing_min;
+      int resets_before;
+      load_base();
+      save_tables();
+      case_checked = 1'b0;
+      set_traffic(55, 1);
+      core_cycles(50);
+
+      for (int round = 0; round < 8; round++) begin
+        mode = round % 4;
+        reset_round(round / 4, 1 + round % 3, mode);
+        note($sformatf("reset_transfer: mode %0d phase %0d, reset %0d to %0d", mode, round / 4, core_reset_edge,
+                       core_release_edge));
+      end
+
+      // a pulse of one clk cycle that no aclk edge samples, during a fill and streamed transfers
+      stage_data(TARGET_S3B, '0);
+      wait_write_idle();
+      start_command(command_word(0, 1, TARGET_S3B, 0, 0));
+      stream_ar_edges.delete();
+      resets_before = core_resets;
+      core_cycles(30);
+      fork
+        begin
+          axi_drive();
+          axi_drive();
+          rst_n_next = 1'b0;
+          core_drive();
+          rst_n_next = 1'b1;
+        end
+        axi_stream(12, 1'b1, 1'b1);
+      join
+      if (core_resets != resets_before)
+        fail("bench took a pulse that no aclk edge sampled as a reset");
+      spacing_max = 0;
+      spacing_min = 1 << 30;
+      for (int i = 1; i < stream_ar_edges.size(); i++) begin
+        spacing_max = stream_ar_edges[i] - stream_ar_edges[i - 1] > spacing_max ?
+                      stream_ar_edges[i] - stream_ar_edges[i - 1] : spacing_max;
+        spacing_min = stream_ar_edges[i] - stream_ar_edges[i - 1] < spacing_min ?
+                      stream_ar_edges[i] - stream_ar_edges[i - 1] : spacing_min;
+      end
+      if (stream_ar_edges.size() < 4 || spacing_max != spacing_min)
+        fail($sformatf("reads held up by a short rst_n pulse: %0d reads, spacing %0d to %0d",
+                       stream_ar_edges.size(), spacing_min, spacing_max));
+      reg_check(ADDR_STATUS, 32'h4, 32'h4, "in a fill after a short rst_n pulse");
+      wait_idle();
+      check_fill_rows(TARGET_S3B);
+      restore_target(TARGET_S3B);
+      wait_idle();
+      note($sformatf("reset_transfer: %0d aclk edges in core resets checked for handshakes", reset_edges_checked));
+      case_checked = 1'b1;
+      read_case_lookups("base", PHASE_AFTER);
+      lookup_case_keys(2);
+      drain();
+      check_all_counters();
+      check_error_log();
+    endtask
+
+    // READBACK WAITING ON A BUSY SLICE
+    // Readbacks of each SRAM target from each slice, in a gap between keys that read another row of the same
+    // target with other content, so that a row captured a cycle early or late shows.
+    task automatic readbacks_between_keys();
+      int key_of_row[8][int];
+      int neighbour_key[8];
+      int neighbour_row[8];
+      int read_row_of[8];
+      logic [255:0] value;
+      for (int i = 0; i < case_prefix.size(); i++) begin
+        void'(reference.lookup(case_prefix[i]));
+        for (int t = TARGET_S1A; t <= TARGET_RES; t++)
+          if (reference.read_row[t] >= 0)
+            key_of_row[t][reference.read_row[t]] = i;
+      end
+      for (int t = TARGET_S1A; t <= TARGET_RES; t++) begin
+        neighbour_key[t] = -1;
+        foreach (key_of_row[t][r])
+          foreach (key_of_row[t][other])
+            if (neighbour_key[t] < 0 && other != r && reference.read(t, other) !== reference.read(t, r)) begin
+              neighbour_key[t] = key_of_row[t][r];
+              neighbour_row[t] = r;
+              read_row_of[t] = other;
+            end
+        if (neighbour_key[t] < 0)
+          fail($sformatf("no two rows of target %0d with different content that keys read", t));
+      end
+      for (int n = 0; n < SLICES; n++)
+        for (int t = TARGET_S1A; t <= TARGET_RES; t++) begin
+          key_request_t request;
+          if (neighbour_key[t] < 0)
+            continue;
+          request.prefix = case_prefix[neighbour_key[t]];
+          request.case_index = -1;
+          for (int k = 0; k < 300; k++)
+            key_queue[n].push_back(request);
+          readback_start(n, t, read_row_of[t]);
+          gap_request[n] = 1'b1;
+          readback_finish(value, n);
+          key_queue[n].delete();
+        end
+    endtask
+
+    // A readback waits on a busy slice while its row is written, and its gap comes in the cycle right after
+    // the write's slot, so it must return the row just written.
+    task automatic readbacks_behind_writes();
+      logic [255:0] value;
+      logic [255:0] data;
+      int slice;
+      int row;
+      for (int index = 0; index < SLICES * (TARGET_ROOT + 1); index++) begin
+        int target;
+        target = index % (TARGET_ROOT + 1);
+        slice = index / (TARGET_ROOT + 1);
+        row = $urandom_range(255);
+        offer_percent[slice] = 100;
+        readback_start(slice, target, row);
+        if (target == TARGET_ROOT)
+          data = 256'(saved_root ^ 19'h00401);
+        else
+          data = reference.read(target, row) ^ (256'h3 << (64 * $urandom_range(1) + 33));
+        gap_after_slot[slice] = 1'b1;
+        table_write(target, row, data);
+        wait_write_idle();
+        readback_expected = reference.read(target, row);
+        readback_finish(value, slice);
+        if (gap_after_slot[slice])
+          fail("no gap came after the write slot");
+        table_write(target, row, target == TARGET_ROOT ? 256'(saved_root) : saved_rows[target][row]);
+        offer_percent[slice] = 55;
+      end
+      wait_idle();
+    endtask
+
+    task automatic test_readback_wait();
+      logic [31:0] status;
+      logic [255:0] value;
+      logic [255:0] original;
+      logic [255:0] data;
+      logic [63:0] prefix;
+      logic [63:0] entry;
+      result_t expected;
+      int slice;
+      int row;
+      load_base();
+      save_tables();
+      case_checked = 1'b0;
+      table_readback(0, TARGET_S1A, 0);
+
+      // an S1 entry for a random key, in the row that the readback will read
+      slice = $urandom_range(SLICES - 1);
+      prefix = {$urandom, $urandom};
+      void'(reference.lookup(prefix));
+      row = reference.read_row[TARGET_S1A];
+      original = reference.read(TARGET_S1A, row);
+
+      set_traffic(100, 1);
+      open_window();
+      readback_start(slice, TARGET_S1A, row);
+      reg_check(ADDR_STATUS, 32'h9, '1, "while a readback waits");
+      reg_write(ADDR_CMD, command_word(1, 0, TARGET_S2A, 0, (slice + 3) % SLICES), 4'hF, RESP_SLVERR);
+      reg_check(ADDR_CMD, cmd_shadow, '1, "after a second readback refused");
+      reg_check(ADDR_STATUS, 32'h9, '1, "after a second readback refused");
+
+      // a row write while the readback waits: its own slot in every slice, then done
+      for (int pass = 0; pass < 2; pass++) begin
+        entry = {1'b1, 1'b0, 10'($urandom_range(1, 1023)), 1'b1, 20'($urandom), prefix[63:40], 7'b0};
+        entry[0] = ^entry;
+        data = original;
+        data[63:0] = entry;
+        table_write(TARGET_S1A, row, data);
+        wait_write_idle();
+        read_status(status);
+        if (status[3:0] !== 4'b1001)
+          fail($sformatf("STATUS 0x%08h after a write while a readback waits", status));
+        expected = reference.lookup(prefix);
+        if (expected.hit !== 1'b1 || expected.nexthop !== entry[50:31])
+          fail($sformatf("bench expected next hop 0x%05h from its S1 entry, reference gives %s", entry[50:31],
+                         result_text(expected)));
+        offer_together(prefix, -1, 8'hFF);
+        core_cycles(40);
+      end
+      check_exact_credit("writes while a readback waits");
+
+      // a fill while the readback waits, with no key offered in the write slots of the readback's slice
+      gap_in_slot[slice] = 1'b1;
+      stage_data(TARGET_S3B, '0);
+      wait_write_idle();
+      start_command(command_word(0, 1, TARGET_S3B, 0, 0));
+      reg_check(ADDR_STATUS, 32'hD, '1, "in a fill while a readback waits");
+      reg_write(ADDR_CMD, command_word(1, 0, TARGET_S2A, 0, (slice + 1) % SLICES), 4'hF, RESP_SLVERR);
+      reg_write(ADDR_CMD, command_word(0, 0, TARGET_S2A, 0, 0), 4'hF, RESP_SLVERR);
+      reg_write(ADDR_CMD, command_word(0, 1, TARGET_S2A, 0, 0), 4'hF, RESP_SLVERR);
+      reg_check(ADDR_CMD, cmd_shadow, '1, "after commands refused in a fill");
+      wait_write_idle();
+      read_status(status);
+      if (status[3:0] !== 4'b1001)
+        fail($sformatf("STATUS 0x%08h: the readback did not wait through the fill's slots", status));
+      gap_in_slot[slice] = 1'b0;
+      restore_target(TARGET_S3B);
+      wait_write_idle();
+
+      // the gap: the readback returns the row as its own slot reads it
+      readback_expected = reference.read(TARGET_S1A, row);
+      reg_write(ADDR_IRQ_STATUS, 32'h2, 4'h1);
+      gap_request[slice] = 1'b1;
+      readback_finish(value, slice);
+      reg_check(ADDR_IRQ_STATUS, 32'h2, 32'h2, "after the readback");
+      window_open = 1'b0;
+
+      // a readback refused while a fill is under way, and a fill that leaves STATUS bit 1 alone
+      stage_data(TARGET_S3B, '0);
+      wait_idle();
+      start_command(command_word(0, 1, TARGET_S3B, 0, 0));
+      reg_check(ADDR_STATUS, 32'h7, '1, "in a fill after a readback");
+      reg_write(ADDR_CMD, command_word(1, 0, TARGET_S1A, row, slice), 4'hF, RESP_SLVERR);
+      reg_write(ADDR_CMD, command_word(0, 0, TARGET_S1A, row, slice), 4'hF, RESP_SLVERR);
+      reg_check(ADDR_CMD, cmd_shadow, '1, "after commands refused in a fill");
+      wait_idle();
+      reg_check(ADDR_STATUS, 32'h2, '1, "after a fill");
+      restore_target(TARGET_S3B);
+      table_write(TARGET_S1A, row, original);
+      wait_idle();
+      readbacks_between_keys();
+      readbacks_behind_writes();
+      case_checked = 1'b1;
+      set_traffic(55, 1);
+      lookup_case_keys(2);
+      drain();
+      check_all_counters();
+      check_error_log();
     endtask
 
   endclass
@@ -2339,6 +3180,10 @@ module lpm_tb;
       "reset_core":   bench.test_reset_core();
       "reset_axi":    bench.test_reset_axi();
       "axi_protocol": bench.test_axi_protocol();
+      "fill_staging": bench.test_fill_staging();
+      "enable_traffic": bench.test_enable_traffic();
+      "reset_transfer": bench.test_reset_transfer();
+      "readback_wait": bench.test_readback_wait();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
