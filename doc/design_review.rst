@@ -101,3 +101,68 @@ names the test or run and its result; runs are recorded under ``runs/``.
      - utilisation script on both routed slices: 27.7% and 30.5%, under the
        56% bound; the slice came to a third of its planned size, so the 50%
        target is missed
+
+
+Second review of the plan
+-------------------------
+
+A second reading of the plan against the requirements gave the cases below.
+Each was turned into a directed run of the top-level testbench, which was run
+on the design as it stood; where it failed, the design was fixed at the cause
+and the specification says what now holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R10
+     - A fill takes at least 256 ``clk`` cycles, and only the next command
+       waits for it. Software that loads the next entry into ``WDATA`` (or an
+       ``aresetn``) during the fill would give the remaining rows of every
+       slice another entry, with good parity.
+     - high
+     - None needed: the engine copies ``WDATA``, target and row when it takes
+       a command and holds them until the next one, and ``aresetn`` does not
+       reach that copy. The specification now says that every row of a fill
+       gets the data of its acceptance.
+     - fill_staging passes, as it did on the design before the fixes of R12 and R13
+   * - R11
+     - ``root`` is used at two depths: lookup enable before the S1 read and
+       the root row in cycle 7. If both changed at one point, lookups next to
+       a ROOT write under traffic could see the new enable with the old root
+       (a short route with hit 1) or the reverse.
+     - high
+     - None needed: each lookup samples the enable when it is accepted and
+       carries it, and the row and base change when the write's slot reaches
+       cycle 7, so every lookup sees enable, row and base as they stood at its
+       acceptance edge.
+     - enable_traffic passes, as it did on the design before the fixes of R12 and R13
+   * - R12
+     - With ``rst_n`` falling just after an ``aclk`` edge, the core saw it one
+       ``clk`` cycle before the AXI slave. A ``CMD`` write accepted at the
+       next ``aclk`` edge was dropped by the engine in reset while software
+       got OKAY, and a one-cycle pulse was never seen by the slave.
+     - high
+     - The core's reset is a ``clk`` register loaded from the slave's
+       ``aclk`` sample of ``rst_n``, so the readies are low before it acts,
+       it lasts whole ``aclk`` cycles, and the readies rise one ``aclk``
+       cycle after it ends. A command accepted before it is taken by the
+       core and then stands as a command in progress.
+     - reset_transfer fails on the design before the fix (handshakes at edges where the core reset acts) and passes after it; the four-state reset simulation passes
+   * - R13
+     - Keys reach slice 3 in every cycle, which the requirements allow. A
+       readback from slice 3 waits for an empty slot, and the engine held
+       every later table write behind it, so all eight slices kept an old
+       route for as long as the traffic lasted.
+     - high
+     - The slice keeps a waiting readback's target and row in registers of
+       its own, and the engine runs writes and readbacks as two sequences
+       with ``STATUS`` bits of their own. A write takes its slot while the
+       readback waits, and the readback returns the row as its own slot
+       reads it.
+     - readback_wait fails on the design before the fix (the write is refused while the readback waits) and passes after it; the slice bench runs writes past waiting readbacks

@@ -196,7 +196,7 @@ Lookups at the ports
 
 A key is accepted at edge a when ``key<n>_valid`` and ``key<n>_ready`` are
 both high just before it. ``key<n>_ready`` never depends on ``key<n>_valid``.
-It is low only while ``rst_n`` acts (see Resets) and in the one cycle that a
+It is low only while the core reset acts (see Resets) and in the one cycle that a
 table write takes (see Table writes). The slice places no rule on
 ``key<n>_valid``, and a key that is not accepted is simply not taken.
 
@@ -915,7 +915,7 @@ any logic, except ``rb_word``, which only drives the ``rb_data`` multiplexer.
      - in
      - 1
      - south
-     - from the top port, registered once in the slice
+     - from the top's core reset register, registered once in the slice
    * - ``key_valid``, ``key_ready``
      - in, out
      - 1, 1
@@ -1004,17 +1004,17 @@ any logic, except ``rb_word``, which only drives the ``rb_data`` multiplexer.
 
 If the bus register of a slice holds a write after edge t, ``key_ready`` is
 low in cycle t and the empty slot of edge t+1 carries the write. A readback
-for this slice (``upd_sel`` high) goes to its own target and row registers
-instead, and waits for the first edge at which ``key_valid`` is low and no
-write takes the slot. Writes behind it on the bus take their slots as usual.
+for this slice (``upd_sel`` high) moves from the bus register to its own
+target and row registers at the next edge, and from the edge after that waits
+for the first edge at which ``key_valid`` is low and no write takes the slot. Writes behind it on the bus take their slots as usual.
 A readback for another slice is ignored. The top sends a readback only when
 none is waiting or being copied.
 ``rb_done`` is high in the cycle after the row register is loaded, and
 ``rb_data`` shows the new row from the next edge on. ``rb_data`` after edge t
 is word ``rb_word`` of the row register, both as they stood before edge t.
 
-The slice registers ``rst_n`` once, so at its own ports a core reset acts one
-edge earlier than at the top's. The slice result registered at the first edge
+The slice registers ``rst_n`` once, at the same edge as the top's own ``clk``
+units (r0 of Resets). The slice result registered at the first edge
 that samples ``rst_n`` low still appears, and the lookups accepted at the nine
 edges before it and at it give neither ``res_valid`` nor ``err_valid``. A
 readback of ROOT returns zeros above bit 18, and ``rb_data`` keeps the last
@@ -1057,7 +1057,9 @@ reset acts at edges r0+1 to r1.
   accepted at edge r0-10 or later is dropped, and ``res<n>_valid`` stays low
   from edge r0+1 until new results arrive.
 * ``root`` is cleared, so lookups are disabled until software writes ROOT.
-* A command in progress is dropped, and ``STATUS`` reads 0. A row that it was
+* A command in progress is dropped, and ``STATUS`` reads 0. A command that
+  has completed (its ``STATUS`` bit read clear, or its done bit set) is not
+  undone. A row that it was
   writing may or may not be written. An interrupted fill leaves rows 0 to k-1
   written for some k, row k either way and the rows above unchanged. A pending
   readback is dropped, and no done bit is set.
@@ -1140,8 +1142,9 @@ Where requests meet
    * - snapshot and counter increment at the same edge
      - The snapshot holds the count before that edge's increment.
    * - AXI transfer and ``rst_n``
-     - No new transfer is accepted, owed responses are given, and a command
-       not yet taken or in progress is dropped.
+     - No transfer is accepted while the core reset acts, and owed responses
+       are given. A ``CMD`` accepted before it has been taken by the core, and
+       is dropped if it is still in progress.
    * - AXI transfer and ``aresetn``
      - No transfer is accepted and owed responses are dropped. The core goes
        on.

@@ -586,6 +586,18 @@ The testbench checks every result against the reference model.
        in the first cycle after it
    * - axi_protocol
      - handshake orders, refused commands and requests that meet in one cycle
+   * - fill_staging
+     - ``WDATA`` rewritten and ``aresetn`` pulsed during fills, every row
+       checked for the data of the fill's acceptance
+   * - enable_traffic
+     - ROOT written under full traffic at several phases, lookups on each
+       side of the slot checked for the old or the new enable and root
+   * - reset_transfer
+     - ``rst_n`` at both ``clk`` phases of ``aclk`` with transfers offered
+       throughout, and a pulse that no ``aclk`` edge samples
+   * - readback_wait
+     - writes and fills while a readback waits on a busy slice, and the
+       readback's row as its own slot reads it
 
 The goals are ``bench_latency_cycles`` at most 13 (the design gives 11) and
 ``bench_lost_slots`` equal to 0.
