@@ -633,7 +633,7 @@ def check_slice(design, lef, settings, variant, report):
     report.figure("sram_channels_um", " ".join(f"{gap:g}" for gap in channels))
 
     halo = round(1.0 * units)
-    core = die
+    core = tuple(round(float(value) * units) for value in settings["CORE_AREA"].split())
     free = (core[2] - core[0]) * (core[3] - core[1])
     for box in boxes.values():
         free -= (box[2] - box[0] + 2 * halo) * (box[3] - box[1] + 2 * halo)
@@ -702,7 +702,7 @@ def main():
         platform = make_settings(args.config, args.variant, ["PLATFORM"], args.set)["PLATFORM"]
         platform_dir = Path(flow_home) / "platforms" / platform
         names = ["DESIGN_NAME", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "ADDITIONAL_LEFS",
-                 "DIE_AREA", "KEEPOUT_AREA", "SLICE_CHANNEL", "BASE_DIE_WIDTH", "SCAN_CHAINS"]
+                 "DIE_AREA", "CORE_AREA", "KEEPOUT_AREA", "SLICE_CHANNEL", "BASE_DIE_WIDTH", "SCAN_CHAINS"]
         settings = make_settings(args.config, args.variant, names, [f"PLATFORM_DIR={platform_dir}", *args.set])
         lef_dir = platform_dir / "lef"
         tech = sorted(lef_dir.glob("*tech*.lef"))

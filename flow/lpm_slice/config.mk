@@ -33,17 +33,21 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB)
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 # FLOORPLAN
-# 3612 and 3500 sites of 0.054 um by 389 rows of 0.27 um
+# The die is 3612 and 3500 sites of 0.054 um by 389 rows of 0.27 um. The core stands one row (five
+# sites) inside it on every side, so that the rails and their vias end inside the outline, and the
+# top's wires, which pass just outside it, keep their spacing to the slice's obstructions.
 ifeq ($(VARIANT),narrow)
   export SLICE_WIDTH = 189.000
+  export CORE_X1     = 188.730
 else ifeq ($(VARIANT),base)
   export SLICE_WIDTH = 195.048
+  export CORE_X1     = 194.778
 else
   $(error VARIANT must be base or narrow)
 endif
 export SLICE_HEIGHT = 105.030
 export DIE_AREA     = 0 0 $(SLICE_WIDTH) $(SLICE_HEIGHT)
-export CORE_AREA    = 0 0 $(SLICE_WIDTH) $(SLICE_HEIGHT)
+export CORE_AREA    = 0.270 0.270 $(CORE_X1) 104.760
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
@@ -57,7 +61,8 @@ export MACRO_PLACEMENT_TCL = $(SLICE_FLOW_DIR)/floorplan.tcl
 export PDN_TCL             = $(SLICE_FLOW_DIR)/pdn.tcl
 export POST_FLOORPLAN_TCL  = $(PROJECT_DIR)/flow/common/scan_swap.tcl
 
-# M5 supply straps alternate VDD and VSS at this step; the pins keep clear of them
+# M5 supply straps alternate VDD and VSS at this step; the pins keep clear of them. The offset
+# counts from the die's west edge, where the pins are placed from.
 export STRAP_STEP   = 2.7
 export STRAP_OFFSET = 1.35
 

@@ -1,8 +1,9 @@
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set core [$block getCoreArea]
-set core_width [expr {double([$core xMax]) / $dbu}]
-set core_height [expr {double([$core yMax]) / $dbu}]
+set core_x0 [expr {double([$core xMin]) / $dbu}]
+set core_x1 [expr {double([$core xMax]) / $dbu}]
+set die_height [expr {double([[$block getDieArea] yMax]) / $dbu}]
 lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
 
 # SRAMS
@@ -36,7 +37,7 @@ set sram_master [$sram(s1a) getMaster]
 set sram_width [expr {double([$sram_master getWidth]) / $dbu}]
 set sram_y 10.8
 
-set x 0.0
+set x $core_x0
 foreach tag $sram_order {
   if {[dict get $sram_orient $tag] eq "R0"} {
     set x [expr {$x + $channel}]
@@ -45,8 +46,8 @@ foreach tag $sram_order {
     -orientation [dict get $sram_orient $tag] -exact
   set x [expr {$x + $sram_width}]
 }
-set last_channel [expr {$core_width - $x}]
-puts [format "SRAM row %.3f um wide, last channel %.3f um" $x $last_channel]
+set last_channel [expr {$core_x1 - $x}]
+puts [format "SRAM row ends at %.3f um, last channel %.3f um" $x $last_channel]
 if {$last_channel < 2 * $halo_x + 2.0} {
   utl::error FLW 4 "last channel of $last_channel um is too narrow"
 }
@@ -123,7 +124,7 @@ proc bus_bits {name msb lsb} {
 
 # keys in the parser's order, above the S1 channel
 set key_pins [concat key_valid key_ready [bus_bits key_prefix 63 0] [bus_bits key_tag 15 0]]
-place_pin_row $key_pins [expr {$core_height - 0.096}] 4.0 0.192
+place_pin_row $key_pins [expr {$die_height - 0.096}] 4.0 0.192
 
 # bus, clock and scan, readback, errors and results from west to east
 set bus_pins [concat upd_valid upd_op [bus_bits upd_target 3 0] [bus_bits upd_row 7 0] upd_sel \

@@ -9,13 +9,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # and VSS every 2.7 um, which keeps the rail drop a small part of the 1% budget. M6 alternates
 # every 5.4 um, leaving room for the signals that cross the SRAMs, and its straps are the slice's
 # supply pins, which the top joins from M7.
+# Strap offsets count from the core, which stands inside the die; the straps keep their places on
+# the die, where the pins are set clear of them.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set core_x [expr {double([[$block getCoreArea] xMin]) / $dbu}]
+set core_y [expr {double([[$block getCoreArea] yMin]) / $dbu}]
 set step $::env(STRAP_STEP)
 define_pdn_grid -name slice -voltage_domains CORE -pins M6
 add_pdn_stripe -grid slice -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid slice -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid slice -layer M5 -width 0.12 -spacing [expr {$step - 0.12}] -pitch [expr {2 * $step}] \
-  -offset $::env(STRAP_OFFSET)
-add_pdn_stripe -grid slice -layer M6 -width 0.288 -spacing 5.112 -pitch 10.8 -offset 2.7
+  -offset [expr {$::env(STRAP_OFFSET) - $core_x}]
+add_pdn_stripe -grid slice -layer M6 -width 0.288 -spacing 5.112 -pitch 10.8 -offset [expr {2.7 - $core_y}]
 add_pdn_connect -grid slice -layers {M1 M2}
 add_pdn_connect -grid slice -layers {M2 M5}
 add_pdn_connect -grid slice -layers {M5 M6}
