@@ -347,10 +347,9 @@ foreach entry $slices {
     if {[[$iterm getMTerm] getName] ne "rb_done" || [$iterm getNet] eq "NULL"} {
       continue
     }
-    foreach load [[$iterm getNet] getITerms] {
-      set inst [$load getInst]
-      if {[$load isInputSignal] && [regexp {^u_readback[./]} [$inst getName]] && [is_end $inst]} {
-        set unit([$inst getName]) column[expr {$index / 2}]
+    foreach name [net_ends [$iterm getNet] sinks] {
+      if {[regexp {^u_readback[./]} $name]} {
+        set unit($name) column[expr {$index / 2}]
       }
     }
   }
@@ -435,7 +434,8 @@ foreach entry $slices {
 # held at the west end: then 32 wires cross the strip rather than 256.
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[regexp {^u_readback[./]} $name] && [is_end $inst] && [units_of [inst_ends $inst sinks]] eq "west"} {
+  if {[regexp {^u_readback[./]} $name] && [is_end $inst] && ![string match column* $unit($name)] && \
+      [units_of [inst_ends $inst sinks]] eq "west"} {
     set unit($name) west
   }
 }
