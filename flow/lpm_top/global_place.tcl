@@ -89,12 +89,15 @@ foreach row {south north} row_pins [list $south_pins $north_pins] y [list [expr 
 # is full, and repairs keep the tree as it is. The corner slices lie some 470 um from the port, more
 # than the 330 um that their 650 ps budget allows at the least width, so the tree takes the next width
 # of the layers' tables on every layer that the router may choose.
-# Each net also gets a bound on its length, so that the router takes it first and gives way last;
-# on its own the layer range left the south row's branches on 200 um of M4.
+# The layer ranges go to a file that the router's own settings read before repair. Each net of the
+# tree also gets a bound on its length, so that the router takes it first and gives way last; on its
+# own the layer range left the south row's branches on 200 um of M4.
+set layer_file [open $::env(RESULTS_DIR)/net_layers.tsv w]
+puts $layer_file "# net, routing layers, longest length in um (0: none); written by flow/lpm_top/global_place.tcl"
 foreach net $tree_nets {
   set box [$net getTermBBox]
   set length [expr {1.2 * ([$box dx] + [$box dy]) / $dbu + 10.0}]
-  set_net_routing -layers M4-M7 -max_length $length [get_nets [$net getName]]
+  puts $layer_file [format "%s\tM4-M7\t%.1f" [$net getName] $length]
 }
 create_ndr -name reset_wide -width {M2:M3 0.09 M4:M5 0.12 M6:M7 0.16} -spacing {M2:M7 0.072}
 foreach net $tree_nets {
@@ -147,6 +150,8 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set long_nets [lsort -unique $long_nets]
-set_net_routing -layers M4-M7 [get_nets $long_nets]
-utl::info FLW 933 "[llength $long_nets] long nets to the slices on M4 to M7"
+foreach net [lsort -unique $long_nets] {
+  puts $layer_file "$net\tM4-M7\t0"
+}
+close $layer_file
+utl::info FLW 933 "[llength [lsort -unique $long_nets]] long nets to the slices on M4 to M7"
