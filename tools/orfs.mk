@@ -75,6 +75,24 @@ orfs-parts-lpm_top:
 
 orfs-lpm_top: export PRE_FLOORPLAN_TCL = $(ORFS_PARTS_lpm_top)
 
+# The placement hook lists the nets to the slices with their routing layers, and laypnr's own
+# set_net_routing takes them before the first repair; the database keeps them for the later steps.
+ORFS_LAYERS_lpm_top = $(call orfs_results,lpm_top)/net_layers.tcl
+
+orfs-parts-lpm_top: orfs-layers-lpm_top
+.PHONY: orfs-layers-lpm_top
+orfs-layers-lpm_top:
+	@mkdir -p $(call orfs_results,lpm_top)
+	echo 'set file [open $$::env(RESULTS_DIR)/net_layers.tsv]' > $(ORFS_LAYERS_lpm_top)
+	echo 'foreach line [split [read $$file] "\n"] {' >> $(ORFS_LAYERS_lpm_top)
+	echo '  if {[regexp {^([^#\t]+)\t(\S+)\t(\S+)$$} $$line -> net layers length]} {' >> $(ORFS_LAYERS_lpm_top)
+	echo '    set_net_routing -layers $$layers -max_length $$length [get_nets $$net]' >> $(ORFS_LAYERS_lpm_top)
+	echo '  }' >> $(ORFS_LAYERS_lpm_top)
+	echo '}' >> $(ORFS_LAYERS_lpm_top)
+	echo 'close $$file' >> $(ORFS_LAYERS_lpm_top)
+
+orfs-lpm_top: export PRE_RESIZE_TCL = $(ORFS_LAYERS_lpm_top)
+
 .PHONY: orfs-small-image-lpm_top
 orfs-small-image-lpm_top: orfs-def-lpm_top
 	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(ORFS_LEFS) $(ORFS_SLICE_LEF)" IMAGE_WIDTH=$(ORFS_SMALL_WIDTH) \
