@@ -50,14 +50,7 @@ ORFS_SMALL_WIDTH     ?= 1000
 
 orfs-image-lpm_top: ORFS_LEFS += $(ORFS_SLICE_LEF)
 
-# The top reads the slice's LEF with its obstructions cut back to the outline, where the router can
-# reach the pins; the flow's configuration names this copy.
-.PHONY: orfs-slice-lef-lpm_top
-orfs-slice-lef-lpm_top:
-	@mkdir -p $(call orfs_results,lpm_top)
-	python3 flow/lpm_top/clip_obstructions.py $(ORFS_SLICE_LEF) $(call orfs_results,lpm_top)/lpm_slice.lef
-
-orfs-netlist-lpm_top: orfs-slice-lef-lpm_top
+orfs-netlist-lpm_top: orfs-parts-lpm_top
 
 # laypnr's repairs also buffer against crosstalk on wires into and over hardened blocks, which no limit
 # asks for. At the top's global route that put 19,000 buffers on the nets of the slices and overflowed,
@@ -66,7 +59,6 @@ orfs-netlist-lpm_top: orfs-slice-lef-lpm_top
 # which the top has to spare. The settings stay in the database for the later steps.
 ORFS_PARTS_lpm_top = $(call orfs_results,lpm_top)/signoff_parts.tcl
 
-orfs-slice-lef-lpm_top: orfs-parts-lpm_top
 .PHONY: orfs-parts-lpm_top
 orfs-parts-lpm_top:
 	@mkdir -p $(call orfs_results,lpm_top)
