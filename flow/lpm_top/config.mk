@@ -32,8 +32,7 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP
 # SLICE VIEWS
 # the routed slice of the same revision from the same work tree, one timing view a corner
 SLICE_RUN_DIR  ?= $(WORK_HOME)/results/asap7/lpm_slice/$(VARIANT)
-# the view's LEF with its obstructions cut back to the outline, written by the make include
-SLICE_LEF      ?= $(WORK_HOME)/results/asap7/lpm_top/$(VARIANT)/lpm_slice.lef
+SLICE_LEF      ?= $(SLICE_RUN_DIR)/views/lpm_slice.lef
 SLICE_LIB_SLOW ?= $(SLICE_RUN_DIR)/views/lpm_slice_ss.lib
 SLICE_LIB_FAST ?= $(SLICE_RUN_DIR)/views/lpm_slice_ff.lib
 SLICE_GDS      ?= $(SLICE_RUN_DIR)/6_final.gds
