@@ -50,14 +50,7 @@ ORFS_SMALL_WIDTH     ?= 1000
 
 orfs-image-lpm_top: ORFS_LEFS += $(ORFS_SLICE_LEF)
 
-# The top reads the slice's LEF with its obstructions cut back to the outline, where the router can
-# reach the pins; the flow's configuration names this copy.
-.PHONY: orfs-slice-lef-lpm_top
-orfs-slice-lef-lpm_top:
-	@mkdir -p $(call orfs_results,lpm_top)
-	python3 flow/lpm_top/clip_obstructions.py $(ORFS_SLICE_LEF) $(call orfs_results,lpm_top)/lpm_slice.lef
-
-orfs-netlist-lpm_top: orfs-slice-lef-lpm_top
+orfs-netlist-lpm_top: orfs-parts-lpm_top
 
 # laypnr's repairs also buffer against crosstalk on wires into and over hardened blocks, which no limit
 # asks for. At the top's global route that put 19,000 buffers on the nets of the slices and overflowed,
@@ -66,7 +59,6 @@ orfs-netlist-lpm_top: orfs-slice-lef-lpm_top
 # which the top has to spare. The settings stay in the database for the later steps.
 ORFS_PARTS_lpm_top = $(call orfs_results,lpm_top)/signoff_parts.tcl
 
-orfs-slice-lef-lpm_top: orfs-parts-lpm_top
 .PHONY: orfs-parts-lpm_top
 orfs-parts-lpm_top:
 	@mkdir -p $(call orfs_results,lpm_top)
@@ -74,6 +66,24 @@ orfs-parts-lpm_top:
 	echo 'set_opt_config -close_reachable 1 -area_per_period 10' >> $(ORFS_PARTS_lpm_top)
 
 orfs-lpm_top: export PRE_FLOORPLAN_TCL = $(ORFS_PARTS_lpm_top)
+
+# The placement hook lists the nets to the slices with their routing layers, and laypnr's own
+# set_net_routing takes them before the first repair; the database keeps them for the later steps.
+ORFS_LAYERS_lpm_top = $(call orfs_results,lpm_top)/net_layers.tcl
+
+orfs-parts-lpm_top: orfs-layers-lpm_top
+.PHONY: orfs-layers-lpm_top
+orfs-layers-lpm_top:
+	@mkdir -p $(call orfs_results,lpm_top)
+	echo 'set file [open $$::env(RESULTS_DIR)/net_layers.tsv]' > $(ORFS_LAYERS_lpm_top)
+	echo 'foreach line [split [read $$file] "\n"] {' >> $(ORFS_LAYERS_lpm_top)
+	echo '  if {[regexp {^([^#\t]+)\t(\S+)\t(\S+)$$} $$line -> net layers length]} {' >> $(ORFS_LAYERS_lpm_top)
+	echo '    set_net_routing -layers $$layers -max_length $$length [get_nets $$net]' >> $(ORFS_LAYERS_lpm_top)
+	echo '  }' >> $(ORFS_LAYERS_lpm_top)
+	echo '}' >> $(ORFS_LAYERS_lpm_top)
+	echo 'close $$file' >> $(ORFS_LAYERS_lpm_top)
+
+orfs-lpm_top: export PRE_RESIZE_TCL = $(ORFS_LAYERS_lpm_top)
 
 .PHONY: orfs-small-image-lpm_top
 orfs-small-image-lpm_top: orfs-def-lpm_top
