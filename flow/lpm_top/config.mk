@@ -102,8 +102,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 # The hold margin is the slack that repair leaves on top of the 8 ps uncertainty. At 10 ps the global
 # route's repair spent 1,000 buffers on ends that already met hold.
+# Setup repair aims 10 ps past the clock: the routed narrow top missed by 0.5 ps on an aclk-to-clk path
+# into the update engine that met at global route.
 export HOLD_SLACK_MARGIN      = 5
-export SETUP_SLACK_MARGIN     = 0
+export SETUP_SLACK_MARGIN     = 10
 
 # ROUTING
 # signals on M1 to M7; M8 and M9 carry only the grid
