@@ -6,9 +6,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # STANDARD CELL GRID
 # M1 and M2 follow the rails. The M1 rails are thin (about 70 ohm/um), so M5 straps alternate VDD
-# and VSS every 2.7 um, which keeps the rail drop a small part of the 1% budget. M6 alternates
-# every 5.4 um, leaving room for the signals that cross the SRAMs, and its straps are the slice's
-# supply pins, which the top joins from M7.
+# and VSS every 2.7 um, which keeps the rail drop a small part of the 1% budget. M6 straps are
+# the slice's supply pins, which the top joins from M7. They alternate every 2.7 um at the widest
+# strap width, because the top's drop analysis draws the slice's current at the middle of each pin,
+# and at 0.288 um every 10.8 um these pins carried most of the top's drop.
 # Strap offsets count from the core, which stands inside the die; the straps keep their places on
 # the die, where the pins are set clear of them.
 set block [ord::get_db_block]
@@ -21,7 +22,7 @@ add_pdn_stripe -grid slice -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid slice -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid slice -layer M5 -width 0.12 -spacing [expr {$step - 0.12}] -pitch [expr {2 * $step}] \
   -offset [expr {$::env(STRAP_OFFSET) - $core_x}]
-add_pdn_stripe -grid slice -layer M6 -width 0.288 -spacing 5.112 -pitch 10.8 -offset [expr {2.7 - $core_y}]
+add_pdn_stripe -grid slice -layer M6 -width 0.544 -spacing 2.156 -pitch 5.4 -offset [expr {2.7 - $core_y}]
 add_pdn_connect -grid slice -layers {M1 M2}
 add_pdn_connect -grid slice -layers {M2 M5}
 add_pdn_connect -grid slice -layers {M5 M6}
