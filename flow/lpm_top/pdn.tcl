@@ -13,8 +13,11 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch 10.0 -offset 2.5
-add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch 10.0 -offset 2.5
+
+# M8 and M9 carry no signals, so they are as dense as their 1 um spacing allows: at 0.4 ohm a
+# square they spread each bump's current over the slices.
+add_pdn_stripe -grid top -layer M8 -width 1.5 -pitch 5.0 -offset 1.25
+add_pdn_stripe -grid top -layer M9 -width 1.5 -pitch 5.0 -offset 1.25
 
 # Via arrays above M6 need wider cut pitches than the default, or they break the kit's
 # via spacing rules.
@@ -26,8 +29,17 @@ add_pdn_connect -grid top -layers {M7 M8} -cut_pitch 0.08
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # SLICE GRID
-# Each slice brings its supply up to M6 pins; the top's M7 straps cross them. The top's own straps
-# stop 2 um short of the slices, which is where the wires leave the slices' M5 pins; straps up to
-# the edge hemmed the pins in and left spacing faults on M5 against VSS.
+# Each slice brings its supply up to M6 pins. The top's own straps stop 2 um short of the slices,
+# which is where the wires leave the slices' M5 pins; straps up to the edge hemmed the pins in and
+# left spacing faults on M5 against VSS.
+# Over each slice, pairs of M7 straps cross its pins every 2.7 um, set from the slice's middle. The
+# drop analysis draws a block's current at the middle of each of its pins, and with the top's M7
+# every 10.8 um that current ran up to 5 um along the thin pins to a strap (6.5% of drop).
 define_pdn_grid -name slice -macro -cells {lpm_slice} -voltage_domains CORE -halo 2
+set slice_master [[ord::get_db] findMaster lpm_slice]
+set slice_width [expr {double([$slice_master getWidth]) / [[ord::get_db_block] getDefUnits]}]
+set pair_pitch 2.7
+add_pdn_stripe -grid slice -layer M7 -width 0.544 -spacing 0.156 -pitch $pair_pitch \
+  -offset [expr {fmod($slice_width / 2.0 - 0.35, $pair_pitch)}]
 add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid slice -layers {M7 M8} -cut_pitch 0.08
