@@ -325,11 +325,15 @@ The top routes signals on M1 to M7 and power on M8 and M9. Power enters from
 bumps at a 50 um pitch for each rail on M9.
 
 * Slice grid: M1 and M2 rails, M5 and M6 straps, M5 reaching the SRAM M4
-  supply stripes.
-* Top grid: M8 and M9 straps over the whole outline. M9 crosses the slices'
-  M6 straps and reaches them through via stacks. The top's own rows in the
-  strip and the channels have M1 and M2 rails and M5 straps under M8, with
-  every M1 to M5 shape cut out of the keep-out.
+  supply stripes. The core stands one row (0.27 um) inside the die, so no
+  shape of the slice lies past its outline. The M6 straps are the supply
+  pins, 0.544 um wide with VDD and VSS alternating every 2.7 um.
+* Top grid: M8 and M9 straps over the whole outline, 1.5 um wide every 5 um
+  for each rail. Over each slice, pairs of M7 straps cross the slice's M6
+  pins every 2.7 um, with one pair at the slice's middle, and M8 joins them
+  from above. The top's own rows in the strip and the channels have M1 and M2
+  rails, M5 and M6 straps and M7 every 10.8 um, with every M1 to M5 shape cut
+  out of the keep-out.
 
 
 Clocking

@@ -98,3 +98,21 @@ tree. Figures on an interim slice abstract are estimates.
      - 0
      - 11,145 and 10,755
      - signoff_slice.rst
+   * - slice route 2
+     - slice base and narrow
+     - GDS, sign-off subset
+     - +36.3 and +37.7 / 0
+     - +7.3 and +2.8
+     - 3 edges at capacity, free tracks
+     - 0
+     - 
+     - slice_route.rst
+   * - top route 2
+     - top base
+     - GDS, routing and IR checks
+     - 
+     - 
+     - 4 edges short at the north slices' reset pins
+     - 0
+     - 
+     - top_grid.rst

@@ -73,3 +73,43 @@ known to lose 4 to 6 ps of hold inside a block.
 The kit has no layout for ``fakeram_256x128``, so the GDS holds the SRAMs as
 empty cells. Not run in this record: the testbench, gate-level simulation,
 mutants, coverage, power and IR drop, which need the testbench.
+
+Core inset and supply pins
+--------------------------
+
+The slice's core now stands one row inside its die, so that no shape of the
+slice lies past its outline (Slice, top routing and supply grid). Its M6
+supply pins were then widened from 0.288 to 0.544 um and set every 2.7 um
+instead of 5.4, because the top's drop analysis draws the slice's current at
+the middle of each pin. Both revisions were built again and checked with the
+sign-off command's routing, electrical and slack checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base
+     - narrow
+   * - setup WNS at SS, core inset
+     - +22.3 ps
+     - +51.5 ps
+   * - hold, core inset
+     - +9.3 ps
+     - +0.7 ps
+   * - setup WNS at SS, inset and new pins
+     - +36.3 ps
+     - +37.7 ps
+   * - hold, inset and new pins
+     - +7.3 ps
+     - +2.8 ps
+   * - routing check
+     - pass
+     - pass
+
+The narrow slice's hold margin is thin: its worst ends are input port paths
+(``rst_n`` to its register at FF, +2.8 ps, and ``upd_data[40]`` to its bus
+register at SS), which the top's own registers and wires delay further; flat
+timing at the top still has to confirm them. The base slice's worst hold end
+is a scan path (+7.3 ps). A whole run of the base slice with the inset core and the first pins
+passed (SIGNOFF PASS, 66.0 mW, its own drop 0.43% against 1%); the slice with
+the new pins has not had a whole run yet.

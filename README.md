@@ -31,15 +31,16 @@ from one RTL, and both revisions of both levels have a GDS.
   but structure and crossings, which failed on a constant response bit, the
   unread address bits 1:0 and a constant bit of the slices' error target;
   these are now listed or stated in the constraints, with their reasons, and
-  pass alone. IR drop and routing fail: the top's wires run into the
-  slices' obstructions at their north and south edges, because the slice's
-  rails stand 23 nm past its outline and the top was routed on a clipped
-  copy of its LEF. The run had not reached DRC and its last checks when this
-  was written. The narrow revision
-  has no whole run yet (`runs/top_route.rst`).
+  pass alone. IR drop and routing failed there. The slice's core now stands
+  one row inside its die and the top is routed on the slice's own LEF, which
+  cleared the routing markers at the slice edges, and the top's grid and the
+  slice's M6 pins were redrawn for the drop (`runs/top_grid.rst`). The
+  narrow revision has no whole run yet (`runs/top_route.rst`).
+* The slice's layout changed after its whole runs: a whole run of the base
+  slice with the inset core passed, and the present slice (new M6 pins) has
+  passed the routing, electrical and slack checks in both revisions.
 * Open items, listed in `signoff/pending`: the top's `rst_n` setup miss, its
-  static IR drop (3.6% and 3.7% against its 2% share), its routing markers at
-  the slice edges and its missing record row, partition utilisation (50% planned, 27.7% and 30.5%
+  missing record row, partition utilisation (50% planned, 29.6% and 33.5%
   measured, because the slice came to a third of its planned size and its
   row of nine SRAMs sets its width), and the top's two `clk` scan chains
   (1,104 and 1,105 flip-flops against about 1,000).
@@ -56,7 +57,7 @@ estimates.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV, 30 ps uncertainty | 909 ps | slice +23.9 ps (base), +10.3 ps (narrow); top base -9.4 ps (`rst_n`) | slice sign-off, top route 1 |
+| core clock, setup at SS with 5% OCV, 30 ps uncertainty | 909 ps | slice +36.3 ps (base), +37.7 ps (narrow); top base -9.4 ps (`rst_n`) | slice route 2, top route 1 |
 | hold at FF, 8 ps uncertainty | >= 0 | slice +9.0 ps (base), +5.9 ps (narrow); top open | slice sign-off |
 | latency, key accepted to result | <= 13 cycles | 11 | testbench workload |
 | throughput, lost slots beyond one per table write | 0 | 0 | testbench workload |
@@ -67,13 +68,13 @@ estimates.
 | placed WNS at SS, slice | within -45 ps | +1.6 ps (base), +25.5 ps (narrow) | slice place 1 |
 | placed WNS at SS, top | within -45 ps | -81.1 ps (base) and -12.8 ps (narrow) after a trial repair on an interim abstract; -9.4 ps routed (base) | top place 1, top route 1 |
 | top cells of its own (planned about 13,000) | | 8,230 synthesized | synthesis 1 |
-| partition utilisation at RTL freeze | 50% (narrow at most 56%) | 27.7% (base), 30.5% (narrow); 50% needs 17,119 um2 a slice, which the one-row floorplan can't reach | slice route 1, plan |
+| partition utilisation at RTL freeze | 50% (narrow at most 56%) | 29.6% (base), 33.5% (narrow) over the inset core; 50% needs 17,119 um2 a slice, which the one-row floorplan can't reach | slice route 2, plan |
 | top outline | about 3:1 | 826 x 272 um (3.04), narrow 801 x 272 um | top place 1 |
 | channels between partitions | <= 12 um | 11.88 um | top place 1 |
 | monitor keep-out | about 2% of the outline | 150 x 30 um, 2.00% (narrow 2.07%) | top place 1 |
 | SLVT share of cells | <= 32% | slice 2.0% (base), 3.9% (narrow) | slice route 1 |
 | static IR drop, slice share | 1% | 0.53% (base), 0.49% (narrow) | slice sign-off |
-| static IR drop, top share | 2% | 3.61% (VDD), 3.74% (VSS), worst inside the north-row slices | top route 1 |
+| static IR drop, top share | 2% | 6.48% (VDD) on the routed top with the slice's 66 mW, before the grid changes; 1.68% (VDD) and 1.49% (VSS) with the sign-off solver on the new grid, not yet confirmed by the check | top route 2 |
 | key and result port budgets | 410 ps | met in the top's base run (only `rst_n` misses) | top route 1 |
 | AXI4-Lite port budgets | 900 ps | met in the top's base run | top route 1 |
 | scan chains | about 1,000 flip-flops | slice 1,005 and 1,006, shift simulation passes; top 1,104 and 1,105 | scan simulation |
