@@ -1,8 +1,8 @@
 name,figure,value
 lpm_slice-base,bench_latency_cycles,11
 lpm_slice-base,bench_lost_slots,0
-lpm_slice-base,cell_area_um2,1659.1
-lpm_slice-base,core_area_um2,20485.9
+lpm_slice-base,cell_area_um2,1620.33
+lpm_slice-base,core_area_um2,20324.1
 lpm_slice-base,die_area_um2,20485.9
 lpm_slice-base,excepted_endpoints,0
 lpm_slice-base,exceptions,2
