@@ -46,6 +46,8 @@ orfs_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 ORFS_NETLIST_lpm_top ?= $(SYNTH_NETLIST_lpm_top)
 ORFS_SDC_lpm_top     ?= constraints/lpm_top.func.sdc
 ORFS_SLICE_LEF       ?= $(call orfs_results,lpm_slice)/views/lpm_slice.lef
+ORFS_EXTRA_INPUTS_lpm_top = $(sort $(wildcard $(call orfs_results,lpm_slice)/views/*)) \
+  $(call orfs_results,lpm_slice)/6_final.gds
 ORFS_SMALL_WIDTH     ?= 1000
 
 orfs-image-lpm_top: ORFS_LEFS += $(ORFS_SLICE_LEF)
@@ -97,16 +99,23 @@ ORFS_NETLIST_$(1) ?= $$(or $$(SYNTH_NETLIST_$(1)),build/$(1)/synth/$(1).v)
 ORFS_SDC_$(1)     ?= constraints/$(1).func.sdc
 CHECK_SDC_$(1)    ?= $$(ORFS_SDC_$(1)) $$(filter-out $$(ORFS_SDC_$(1)),$$(wildcard constraints/$(1).*.sdc))
 
-# A new netlist or SDC drops 1_synth.odb, and with it every later step.
+# A change in the content of any input of the layout (netlist, SDC, the level's and the common flow
+# scripts and settings, this include, and for the top the slice's views and GDS) drops 1_synth.odb, and
+# with it every later step. laypnr's make rule follows dates only.
+ORFS_INPUTS_$(1) = $$(ORFS_NETLIST_$(1)) $$(ORFS_SDC_$(1)) $$(sort $$(wildcard flow/$(1)/* flow/common/*)) \
+  tools/orfs.mk $$(ORFS_EXTRA_INPUTS_$(1))
+
 .PHONY: orfs-netlist-$(1) orfs-$(1) orfs-def-$(1) orfs-verilog-$(1) orfs-image-$(1) orfs-clean-$(1) orfs-check-$(1)
 orfs-netlist-$(1): $$(ORFS_NETLIST_$(1)) $$(ORFS_SDC_$(1))
 	@mkdir -p $$(call orfs_results,$(1))
-	@if ! cmp -s $$(ORFS_NETLIST_$(1)) $$(call orfs_results,$(1))/1_2_yosys.v || \
-	    ! cmp -s $$(ORFS_SDC_$(1)) $$(call orfs_results,$(1))/1_2_yosys.sdc; then \
+	@sha256sum $$(ORFS_INPUTS_$(1)) > $$(call orfs_results,$(1))/inputs.sha256.new || exit 1
+	@if ! cmp -s $$(call orfs_results,$(1))/inputs.sha256.new $$(call orfs_results,$(1))/inputs.sha256; then \
+	  echo "layout inputs of $(1) ($$(VARIANT)) changed: every step is redone"; \
 	  cp $$(ORFS_NETLIST_$(1)) $$(call orfs_results,$(1))/1_2_yosys.v; \
 	  cp $$(ORFS_SDC_$(1)) $$(call orfs_results,$(1))/1_2_yosys.sdc; \
 	  rm -f $$(call orfs_results,$(1))/1_synth.odb; \
 	fi
+	@mv $$(call orfs_results,$(1))/inputs.sha256.new $$(call orfs_results,$(1))/inputs.sha256
 
 orfs-$(1): orfs-netlist-$(1)
 	$$(if $$(ORFS_FROM),$$(call orfs_make,$(1)) do-$$(ORFS_FROM))
