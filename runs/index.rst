@@ -109,7 +109,7 @@ tree. Figures on an interim slice abstract are estimates.
      - slice_route.rst
    * - top route 2
      - top base
-     - GDS, routing and IR checks
+     - GDS, routing check, IR 1.68% (VDD) and 1.49% (VSS)
      - 
      - 
      - 4 edges short at the north slices' reset pins

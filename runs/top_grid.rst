@@ -38,14 +38,15 @@ Static IR drop
 --------------
 
 On the routed top with the real LEF, the drop was 6.48% on VDD (45.3 mV,
-``u_slice0``), higher than the 3.61% of the first run because the slice's own
-run now gives it 66 mW. The drop map shows where it comes from. The analysis
-draws a hardened block's current at the middle of each of its supply pins, and
-the slice's pins are its M6 straps, 0.288 um wide (1.3 ohm/um) every 10.8 um.
-With the top's M7 every 10.8 um, that current ran along the pin to the
-nearest M7 strap of its rail: 5.8 mA over 2.75 um in ``u_slice0``, about 21 mV
-on its own. M8 and M9 (1.6 um every 10 um, 0.4 ohm a square) spread the rest.
-The vias into the pins carried under 0.3 mV.
+``u_slice0``) and 7.53% on VSS, against 3.61% and 3.74% in the first run. The
+slice's own whole run now gives each slice 66.0 mW. The drop map shows where
+the drop comes from. The analysis draws a hardened block's current at the
+middle of each of its supply pins, and the slice's pins are its M6 straps,
+0.288 um wide (1.3 ohm/um) every 10.8 um. With the top's M7 every 10.8 um,
+that current ran along the pin to the nearest M7 strap of its rail: 5.8 mA
+over 2.75 um in ``u_slice0``, about 21 mV on its own. M8 and M9 (1.6 um every
+10 um, 0.4 ohm a square) spread the rest. The vias into the pins carried under
+0.3 mV.
 
 We tried the changes on the floorplan's grid with the same solver, resistances
 and powers as the sign-off check, which reproduced its 45.3 mV to 0.1 mV:
@@ -75,14 +76,35 @@ its 10.8 um pitch.
 
 The top was routed again on this grid and the slice's new LEF. Detailed
 routing ends with no violations, and sign-off's routing check passes again
-(``q-top-routing-2``: 0 markers, 0 shorts, 0 opens). Global routing now leaves 4 gcell edges short
-of tracks, each just below a north-row slice's ``rst_n`` pin, where the reset
-tree's wide wires meet the ends of the new M7 straps; detailed routing clears
-them.
+(``q-top-routing-2``: 0 markers, 0 shorts, 0 opens). Global routing now leaves
+4 gcell edges short of tracks, each just below a north-row slice's ``rst_n``
+pin, where the reset tree's wide wires meet the ends of the new M7 straps;
+detailed routing clears them.
 
-Not yet checked: the sign-off drop check on the routed top. It takes each
-slice's power from the slice's own whole run, and the run of the slice with
-its new pins was still going when this was written (a check against the older
-run took the slices at 0 W and is not counted). The narrow top has its new
-grid and feed points but no new route. DRC of the new grid (V6, V7 and V8
-spacing) is left to the next whole run.
+Sign-off's drop check on the routed base top (``q-top-ir-3``), with each
+slice at the 66.0 mW of its own whole run on the new pins::
+
+    drop/VDD: 1.68 %, 11.7 mV, worst at u_slice0
+    drop/VSS: 1.49 %
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - first grid (``q-top-ir-1``)
+     - new grid and slice pins (``q-top-ir-3``)
+     - limit
+   * - VDD
+     - 6.48%
+     - 1.68%
+     - 2%
+   * - VSS
+     - 7.53%
+     - 1.49%
+     - 2%
+
+A check run between the two (``q-top-ir-2``) took the slices at 0 W, because
+the slice's whole run was older than its layout, and is not counted. Not yet
+checked: the narrow top, which has its new grid and feed points but no new
+route, and DRC of the new grid (V6, V7 and V8 spacing), which is left to the
+next whole run.

@@ -73,8 +73,8 @@ estimates.
 | channels between partitions | <= 12 um | 11.88 um | top place 1 |
 | monitor keep-out | about 2% of the outline | 150 x 30 um, 2.00% (narrow 2.07%) | top place 1 |
 | SLVT share of cells | <= 32% | slice 2.0% (base), 3.9% (narrow) | slice route 1 |
-| static IR drop, slice share | 1% | 0.53% (base), 0.49% (narrow) | slice sign-off |
-| static IR drop, top share | 2% | 6.48% (VDD) on the routed top with the slice's 66 mW, before the grid changes; 1.68% (VDD) and 1.49% (VSS) with the sign-off solver on the new grid, not yet confirmed by the check | top route 2 |
+| static IR drop, slice share | 1% | 0.49% (base, new pins), 0.49% (narrow, first pins) | slice sign-off, base slice whole run 2 |
+| static IR drop, top share | 2% | 1.68% (VDD), 1.49% (VSS), with each slice at 66.0 mW (6.48% and 7.53% on the first grid) | top route 2 |
 | key and result port budgets | 410 ps | met in the top's base run (only `rst_n` misses) | top route 1 |
 | AXI4-Lite port budgets | 900 ps | met in the top's base run | top route 1 |
 | scan chains | about 1,000 flip-flops | slice 1,005 and 1,006, shift simulation passes; top 1,104 and 1,105 | scan simulation |
