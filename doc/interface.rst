@@ -1048,7 +1048,7 @@ reset acts at edges r0+1 to r1.
   already owed are still given.
 * A transfer accepted at A0 or earlier is accepted before the core reset
   acts. A ``CMD`` write among them is answered with OKAY, and the core takes
-  the command at edge A0+1 at the latest, so it then stands as a command in
+  the command at edge A0+2 at the latest, so it then stands as a command in
   progress (below).
 * Every ``key<n>_ready`` is low in cycles r0 to r1-1 and high in cycle r1, so
   a key offered then is accepted at edge r1+1. Its result appears in cycle

@@ -58,16 +58,29 @@ module lpm_update_engine (
     rst_q <= rst_n;
   end
 
+  // COMMAND SAMPLE
+  // The toggle, op and aclk_up are registered here before the start logic, which otherwise took
+  // the whole aclk-to-clk crossing. The command fields stay put until the command is seen.
+  logic toggle_q;
+  logic op_q;
+  logic up_q;
+
+  always_ff @(posedge clk) begin
+    toggle_q <= cmd_toggle;
+    op_q <= cmd_op;
+    up_q <= aclk_up;
+  end
+
   // COMMAND HANDSHAKE
   // A write may start while a readback waits for its slot or copies its row; a readback waits for
   // neither, since the registers refuse it while another command of either kind is under way.
   // cmd_seen follows the toggle at each start, so a change is taken as one command. It also
   // follows it during either reset, which drops a command that the core has not taken.
-  assign start = (cmd_toggle ^ cmd_seen) && aclk_up && !write_busy && !(cmd_op && read_busy);
+  assign start = (toggle_q ^ cmd_seen) && up_q && !write_busy && !(op_q && read_busy);
 
   always_ff @(posedge clk) begin
-    if (!rst_q || !aclk_up || start) begin
-      cmd_seen <= cmd_toggle;
+    if (!rst_q || !up_q || start) begin
+      cmd_seen <= toggle_q;
     end
   end
 
@@ -89,7 +102,7 @@ module lpm_update_engine (
       end else if (wait_count != 4'd0) begin
         wait_count <= wait_count - 4'd1;
       end
-      if (start && !cmd_op) begin
+      if (start && !op_q) begin
         write_busy <= 1'b1;
       end else if (write_complete) begin
         write_busy <= 1'b0;
@@ -110,7 +123,7 @@ module lpm_update_engine (
       copy_start <= 1'b0;
       case (read_state)
         READ_IDLE: begin
-          if (start && cmd_op) begin
+          if (start && op_q) begin
             readback_valid <= 1'b0;
             read_state <= READ_WAIT;
           end
@@ -171,7 +184,7 @@ module lpm_update_engine (
   // Held apart from the bus, which a later write takes over while the readback waits.
   lpm_clock_gate u_read_gate (
     .clk         (clk),
-    .enable      (start && cmd_op),
+    .enable      (start && op_q),
     .test_enable (scan_en),
     .gclk        (read_clk)
   );
