@@ -92,9 +92,9 @@ foreach row {south north} row_pins [list $south_pins $north_pins] y [list [expr 
 }
 
 # The trunks rise on M7 and run along the strip and the channel on M6, or lower where the strip's M6
-# is full, and repairs keep the tree as it is. The corner slices lie some 470 um from the root, more
-# than the 330 um that a 650 ps budget allowed at the least width from the port, so the tree takes the
-# next width of the layers' tables on every layer that the router may choose.
+# is full, and repairs keep the tree as it is. The tree is launched by a register, so it has most of a
+# cycle and takes the default width; the wider rule that it had when it hung on the port left M6
+# shapes that were not rectangles and spacing faults along the south trunks.
 # The layer ranges go to a file that the router's own settings read before repair. Each net of the
 # tree also gets a bound on its length, so that the router takes it first and gives way last; on its
 # own the layer range left the south row's branches on 200 um of M4.
@@ -104,10 +104,6 @@ foreach net $tree_nets {
   set box [$net getTermBBox]
   set length [expr {1.2 * ([$box dx] + [$box dy]) / $dbu + 10.0}]
   puts $layer_file [format "%s\tM4-M7\t%.1f" [$net getName] $length]
-}
-create_ndr -name reset_wide -width {M2:M3 0.09 M4:M5 0.12 M6:M7 0.16} -spacing {M2:M7 0.072}
-foreach net $tree_nets {
-  assign_ndr -ndr reset_wide -net [$net getName]
 }
 set_dont_touch [get_cells $tree_cells]
 set_dont_touch [get_nets [lmap net $tree_nets {$net getName}]]
