@@ -50,13 +50,19 @@ module lpm_counters (
   end
 
   // SNAPSHOT REQUEST
-  // The toggle is followed on every edge, so a change is seen exactly once. A change made by the
-  // AXI reset itself is dropped while aclk_up is low.
+  // The toggle and aclk_up are registered on arrival, so the crossing from aclk is register to
+  // register. The toggle is followed on every edge, so a change is seen exactly once, and a change
+  // made by the AXI reset itself is dropped while aclk_up is low.
+  logic toggle_q;
+  logic up_q;
+
   always_ff @(posedge clk) begin
-    snap_seen <= snap_toggle;
+    toggle_q <= snap_toggle;
+    up_q <= aclk_up;
+    snap_seen <= toggle_q;
   end
 
-  assign snap_take = (snap_toggle ^ snap_seen) & aclk_up;
+  assign snap_take = (toggle_q ^ snap_seen) & up_q;
 
   // COLUMN SELECT
   // snap_select changes with the toggle and holds until the B response, so it is registered here.

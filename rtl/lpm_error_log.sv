@@ -57,14 +57,20 @@ module lpm_error_log (
   end
 
   // CLEAR REQUEST
-  // The toggle is followed on every edge, so a change is seen exactly once. A change made by the
-  // AXI reset itself is dropped while aclk_up is low. The clear is registered before it acts to
-  // keep the crossing short, and it still acts before the B response.
+  // The toggle and aclk_up are registered on arrival, so the crossing from aclk is register to
+  // register; the logic behind it had taken the crossing's hold delay on top of its own. The toggle
+  // is followed on every edge, so a change is seen exactly once, and a change made by the AXI reset
+  // itself is dropped while aclk_up is low. The clear still acts before the B response.
+  logic toggle_q;
+  logic up_q;
+
   always_ff @(posedge clk) begin
-    clear_seen <= clear_toggle;
+    toggle_q <= clear_toggle;
+    up_q <= aclk_up;
+    clear_seen <= toggle_q;
   end
 
-  assign clear = (clear_toggle ^ clear_seen) & aclk_up;
+  assign clear = (toggle_q ^ clear_seen) & up_q;
 
   always_ff @(posedge clk) begin
     if (!rst_q) begin
