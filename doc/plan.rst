@@ -497,21 +497,22 @@ Outline at 50% utilisation
 --------------------------
 
 The requirement asks for 50% partition utilisation at RTL freeze. Measured on
-the routed slice of the frozen RTL, the cells (no fill or taps) cover 1,659
-um2 in the base revision and 1,634 um2 in the narrow one. At 50% of the area
-beside the SRAMs and their halos (13,801 um2), a slice is 13,801 + 2 x 1,659
-= 17,119 um2, against the 20,486 um2 (195.05 x 105.03 um) that it has now. The
-top with eight such slices, the same channels, strip and margins, and slices
-of the present width would be 826 x 237.5 um = 196,200 um2, against 224,672
-um2 now.
+the routed slice of the frozen RTL (whole sign-off runs of the slice at d88ac1d,
+with the inset core), the cells (no fill or taps) cover 1,628 um2 in
+the base revision and 1,654 um2 in the narrow one. At 50% of the area beside
+the SRAMs and their halos (13,801 um2), a slice is 13,801 + 2 x 1,628 = 17,057
+um2, against the 20,486 um2 (195.05 x 105.03 um) that it has now. The top with
+eight such slices, the same channels, strip and margins, and slices of the
+present width would be 826 x 236.8 um = 195,600 um2, against 224,672 um2 now.
 
 No outline of the present slice floorplan reaches that area. Its one row of
-nine SRAMs with 8 um pair channels is 195 um wide, so 17,119 um2 leaves a
-height of 87.8 um, and the SRAMs alone are 84 um tall, which leaves no bands
+nine SRAMs with 8 um pair channels is 195 um wide, so 17,057 um2 leaves a
+height of 87.5 um, and the SRAMs alone are 84 um tall, which leaves no bands
 for the key pipeline and the write data. A 50% slice needs the SRAMs in two
 rows or much narrower channels, which changes the floorplan that the review
-accepted. We keep the present outline for both revisions, at 27.7% (base)
-and 30.5% (narrow), and list the target as open.
+accepted. We keep the present outline for both revisions, at 29.7% (base)
+and 33.8% (narrow) of the free area over the inset core, and list the target
+as open.
 
 
 The narrow revision
