@@ -20,7 +20,8 @@ export FUNC_SDC     ?= $(PROJECT_DIR)/constraints/lpm_top.func.sdc
 export SDC_FILE      = $(FUNC_SDC)
 
 # LIBRARIES AND CORNERS
-export ASAP7_USE_VT   = LVT RVT
+# SLVT serves repair and the routed-database ECO; the slices' own share is under 4%.
+export ASAP7_USE_VT   = LVT RVT SLVT
 export CORNER         = WC
 export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_LIB_SLOW)
@@ -106,6 +107,13 @@ export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 # into the update engine that met at global route.
 export HOLD_SLACK_MARGIN      = 5
 export SETUP_SLACK_MARGIN     = 10
+
+# ECO ON THE ROUTED DATABASE
+# The fill step's hook moves the logic cells of paths below the margin to SLVT (flow/lpm_top/eco.tcl).
+# The hold floor in ps stops the step if a swap lowers the worst hold slack below it.
+export POST_DENSITY_FILL_TCL = $(FLOW_DIR)/eco.tcl
+export ECO_SETUP_MARGIN      = 10
+export ECO_HOLD_FLOOR        = 5
 
 # ROUTING
 # signals on M1 to M7; M8 and M9 carry only the grid
