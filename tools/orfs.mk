@@ -101,7 +101,8 @@ CHECK_SDC_$(1)    ?= $$(ORFS_SDC_$(1)) $$(filter-out $$(ORFS_SDC_$(1)),$$(wildca
 
 # A change in the content of any input of the layout (netlist, SDC, the level's and the common flow
 # scripts and settings, this include, and for the top the slice's views and GDS) drops 1_synth.odb, and
-# with it every later step. laypnr's make rule follows dates only.
+# with it every later step, and the variant's objects (library copies and the GDS merge's layer and LEF
+# list, which a change of ASAP7_USE_VT must renew). laypnr's make rule follows dates only.
 ORFS_INPUTS_$(1) = $$(ORFS_NETLIST_$(1)) $$(ORFS_SDC_$(1)) $$(sort $$(wildcard flow/$(1)/* flow/common/*)) \
   tools/orfs.mk $$(ORFS_EXTRA_INPUTS_$(1))
 
@@ -114,6 +115,7 @@ orfs-netlist-$(1): $$(ORFS_NETLIST_$(1)) $$(ORFS_SDC_$(1))
 	  cp $$(ORFS_NETLIST_$(1)) $$(call orfs_results,$(1))/1_2_yosys.v; \
 	  cp $$(ORFS_SDC_$(1)) $$(call orfs_results,$(1))/1_2_yosys.sdc; \
 	  rm -f $$(call orfs_results,$(1))/1_synth.odb; \
+	  rm -rf $$(abspath $$(ORFS_WORK))/objects/asap7/$(1)/$$(VARIANT); \
 	fi
 	@mv $$(call orfs_results,$(1))/inputs.sha256.new $$(call orfs_results,$(1))/inputs.sha256
 
