@@ -6,8 +6,8 @@
 #   make clock-skew-fast          one corner
 #   make vt-share                 SLVT share of the cells of both levels
 #
-# Flat timing and skew read the final netlists and extracted parasitics of the last whole sign-off run of each
-# level. VARIANT=base|narrow picks the revision.
+# Flat timing and skew read the final netlists and extracted parasitics (SS, TT, FF) of the last whole sign-off
+# run of each level. VARIANT=base|narrow picks the revision.
 
 VARIANT        ?= base
 FLOW_HOME      ?= /opt/orfs/flow
@@ -48,7 +48,8 @@ define flat_recipe
 	FLAT_TOP=lpm_top FLAT_BLOCK=lpm_slice FLAT_MODE=$(2) FLAT_CORNER=$(3) \
 	  FLAT_LIBERTY="$(strip $(call FLAT_LIBERTY,$(3)))" FLAT_LEFS="$(strip $(FLAT_LEFS))" \
 	  FLAT_NETLISTS="$(FLAT_NETLISTS)" FLAT_SDC=constraints/lpm_top.$(2).sdc \
-	  FLAT_SPEF=$(subst CORNER,$(3),$(FLAT_SPEF)) FLAT_BLOCK_SPEF=$(subst CORNER,$(3),$(FLAT_BLOCK_SPEF)) \
+	  FLAT_SPEF=$(subst CORNER,$(call kit_process,$(3)),$(FLAT_SPEF)) \
+	  FLAT_BLOCK_SPEF=$(subst CORNER,$(call kit_process,$(3)),$(FLAT_BLOCK_SPEF)) \
 	  FLAT_REPORT=$(4) CLOCK_SKEW_REPORT=$(4) \
 	  timeout $(CHECKS_TIMEOUT) $(FLAT_STA) -no_init -threads $(CHECKS_THREADS) -exit scripts/$(1) \
 	  > $(basename $(4)).log 2>&1; status=$$?; \
@@ -84,7 +85,7 @@ export CLOCK_SKEW_PCT CLOCK_SKEW_PS
 
 # VT MIX
 # The layouts that sign-off reads. Fill, decap and tap cells and the macros are left out of the count.
-VT_FILES ?= build/lpm_slice/$(VARIANT)/final.def build/lpm_top/$(VARIANT)/final.def
+VT_FILES ?= $(SIGNOFF_OUT_lpm_slice)/layout/final.def $(SIGNOFF_OUT_lpm_top)/layout/final.def
 
 .PHONY: vt-share
 vt-share:
