@@ -63,8 +63,9 @@ names the test or run and its result; runs are recorded under ``runs/``.
      - Result registers in the south strip next to the pins (latency 11 of
        13), the key budget derived again for 175 um with the capture
        latency, and insertion delay checked by the skew script.
-     - placed and routed timing of the top's ``key`` and ``res`` ports at SS:
-       open until the top is routed
+     - whole sign-off runs of the routed top: every port budget met in both
+       revisions; flat timing misses ``key4_ready`` by 4.4 ps in the narrow
+       revision (listed)
    * - R6
      - A bitmap fill while keys arrive in every cycle had one slot for 256
        row writes, so writes and lookups contended for the SRAM port.
@@ -79,18 +80,20 @@ names the test or run and its result; runs are recorded under ``runs/``.
      - medium
      - Hold delay once per bus bit ahead of the fan-out, with about 600 hold
        cells in the slice's budget.
-     - FF hold on the routed slice: +9.0 ps (base), +5.9 ps (narrow). Hold
-       repair used about 2,650 and 2,230 buffers, not 600, mostly on flip-flop
-       inputs behind the skew between gated and free clock branches
+     - FF hold on the routed slice: +9.3 ps (base), +7.3 ps (narrow) in the
+       slice's sign-off. Hold repair used over 2,000 buffers, not 600, mostly
+       on flip-flop inputs behind the skew between gated and free clock
+       branches
    * - R8
      - The top's ``clk`` flip-flops (768 counter bits, 277 bus stage bits and
        the result registers, about 1,400) exceed 1,000 in one chain.
      - medium
      - Two ``clk`` chains and one ``aclk`` chain at the top, 19 scan ports
        in all.
-     - scan shift simulation: the slice's chains (1,005 and 1,006) pass, and
-       all 19 top chains shift; the top has about 2,200 ``clk`` flip-flops,
-       so its two ``clk`` chains hold 1,104 and 1,105, over the plan's 1,000
+     - scan shift simulation: the slice's chains (1,012 and 1,013) pass, and
+       all 19 top chains shift; the top has about 2,360 ``clk`` flip-flops,
+       so its two ``clk`` chains hold 1,182 and 1,183, over the plan's 1,000
+       (listed)
    * - R9
      - With 1 um macro halos a narrow slice of 189 x 100 um leaves about
        5,100 um2 for 3,300 um2 of cells (64%), above 56%.
@@ -98,9 +101,9 @@ names the test or run and its result; runs are recorded under ``runs/``.
      - Slices of 195 x 105 um (49.4%) and 189 x 105 um in the narrow revision
        (54.6%), a flatter 150 x 30 um keep-out and a 40 um strip, so the top
        is about 826 x 272 um.
-     - utilisation script on both routed slices: 27.7% and 30.5%, under the
+     - utilisation script on both routed slices: 29.7% and 33.8%, under the
        56% bound; the slice came to a third of its planned size, so the 50%
-       target is missed
+       target is missed (listed)
 
 
 Second review of the plan

@@ -116,3 +116,21 @@ tree. Figures on an interim slice abstract are estimates.
      - 0
      - 
      - top_grid.rst
+   * - slice sign-off 2
+     - slice base and narrow
+     - SIGNOFF PASS
+     - +40.5 and +52.3 / 0
+     - +9.3 and +7.3
+     - 0
+     - 0
+     - 10,772 and 11,034 / 1,628 and 1,654 um2
+     - signoff_slice.rst
+   * - top sign-off
+     - top base and narrow
+     - GDS, whole runs (DRC and mutants unfinished when recorded)
+     - +15.5 and +39.4 / 0
+     - +6.1 and +5.5
+     - 0
+     - 0
+     - 8,927 synthesized
+     - top_signoff.rst

@@ -14,43 +14,61 @@ scripts do, and each was seen to fail on a bad input that was made for it.
      - result
      - bad inputs it failed on
    * - scan shift simulation (``scripts/scan_harness.py``)
-     - routed slice, base; placed top with eight slice netlists
-     - slice chains of 1,005 and 1,006 flip-flops pass; all 19 top chains
-       pass (16 x 841 on the earlier slice netlist, 1,104, 1,105 and 392)
+     - routed slice in both revisions; routed top (base) with the routed
+       slice netlist in all eight slices
+     - slice chains of 1,012 and 1,013 flip-flops pass in both revisions;
+       all 19 top chains pass: 16 slice chains of 1,012 and 1,013, and the
+       top's own 1,182, 1,183 (``clk``) and 394 (``aclk``), 18,959
+       flip-flops in all, 0 mismatches
      - two map entries swapped, a chain one short, an SI tied low, a slice's
        two scan inputs crossed, an ``aclk`` flip-flop in a ``clk`` chain, a
        missing map
    * - four-state reset simulation (``tests/reset_x_tb.sv``)
-     - RTL; synthesized top and slice netlists
-     - control outputs known from cycle 3; 64 keys in the first cycle after
-       reset miss with no parity report
+     - RTL of the freeze; synthesized top and slice netlists
+     - passes on both: control outputs known from cycle 5, resets released
+       after edge 5, core reset ended at edge 9; fails on the RTL before the
+       reset change (ccb5656), as it should under the new specification
      - ``res_valid`` left unreset; lookup enable set at reset; a missing
        simulator; a missing netlist
    * - Vt share (``scripts/vt_share.py``)
-     - synthesized, placed and routed netlists and DEFs
-     - SLVT 0 to 3.9%
+     - the layouts of the last whole sign-off runs
+     - SLVT 4.04% of the base slice's cells and 2.03% of the narrow slice's;
+       28.93% of the base top's and 24.98% of the narrow top's, under 32%
      - 70% SLVT, an unknown cell, an unparsed line, a DEF without
        components, a missing file
    * - flat timing (``scripts/flat_timing.tcl``)
-     - placed top with estimated parasitics only
-     - runs end to end; no routed top yet, so no figure
+     - routed top and slice netlists of the whole runs, each slice with the
+       slice's own parasitics, func and shift at SS and FF
+     - base passes all four (func SS setup +17.7 ps, FF hold +2.1 ps);
+       narrow passes three and misses func at SS by 4.4 ps at ``key4_ready``
+       (listed in ``signoff/pending``)
      - a block SPEF with three nets, a truncated SPEF, a missing netlist, a
-       killed run
+       killed run, and (this session) parasitics under names that sign-off
+       does not write
    * - port-register skew (``scripts/clock_skew.tcl``)
-     - placed top only (no clock tree yet)
-     - runs end to end; no figure yet
+     - routed top and slices, insertion delay at every port register
+     - FF passes in both revisions; SS spreads 54.8 ps (base) and 59.2 ps
+       (narrow) against 45.5 ps, because the top's tree reaches the slices'
+       clock pins up to 50 ps apart (listed in ``signoff/pending``)
      - a spread over the bound, a missing input
    * - floorplan and scan targets (``scripts/check_floorplan.py``)
-     - placed and routed slice in both revisions, placed top
-     - slice and top pass; chains of 1,005 and 1,006
+     - routed slice and top in both revisions
+     - slice passes (utilisation 29.7% and 33.8%, channels 8 um, chains
+       1,012 and 1,013); top passes all but its two ``clk`` chains of 1,182
+       and 1,183 (listed): outline 826 x 272 um (narrow 801 x 272 um),
+       channels 11.88 um, keep-out 2.00% (2.07%), signal layers M2 to M7
      - a slice turned MX, a cell and an M5 stripe in the keep-out, a key pin
        on the wrong edge, a chain map cut to 17 entries
    * - pin comparison (``scripts/compare_pins.py``)
-     - placed top, base against narrow
-     - every north, south and west pin identical
+     - routed top, base against narrow
+     - every north (656), south (306) and west (108) pin identical, the 40
+       east pins on the same edge
      - a moved pin, a changed layer, a missing pin, a missing file
    * - placed-design check (``flow/common/check_placed.tcl``)
      - placed slice in both revisions
      - passes
      - an SDC naming ``key_vaild``, a flip-flop's VDD disconnected, an SRAM
        turned R90
+
+These figures come from the layouts of commit 8388afc (flow) with the RTL of
+the freeze, run after the whole sign-off runs of the top at that commit.

@@ -1,0 +1,145 @@
+Top sign-off on the frozen RTL
+==============================
+
+These runs take the top from the second review's RTL changes to whole
+sign-off runs in both revisions. The slices are those of the slice sign-off
+record (inset core, wide M6 pins), the top's grid that of the grid record.
+
+RTL changes and their reasons
+-----------------------------
+
+Four of the RTL changes since the first freeze come from the second review
+(R12 and R13 in Emblica-LPM design review): the core reset now comes from the
+AXI slave's ``aclk`` sample of ``rst_n`` through a ``clk`` register, and table
+writes overtake a waiting readback. The slices' ``rst_n`` pins hang on that
+register, so the port path that missed setup by 9.4 ps in the first run no
+longer exists.
+
+The first builds on the new RTL then showed three paths, each fixed at its
+cause:
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - miss
+     - cause
+     - fix
+   * - base, global route
+     - -58.3 ps, ``bus_target`` to ``u_slice6/upd_target``
+     - the slice decoded a readback ahead of its bus register, into a clock
+       gate's enable (130 ps of setup at the pin in its view)
+     - the bus register takes every command again, and the readback moves to
+       its own registers one edge later (e503551)
+   * - narrow, routed
+     - -27.5 ps, ``u_regs.cmd_toggle`` (``aclk``) to
+       ``u_update_engine.upd_row``
+     - the engine's start logic read the ``aclk`` toggle directly, and the
+       crossing's hold buffers sat on that logic
+     - toggle, op and ``aclk_up`` registered in ``clk`` first (e67ecbc)
+   * - narrow, routed
+     - -39.7 ps on ten endpoints, ``u_regs.err_clear_toggle`` to
+       ``u_error_log.clear_bits``
+     - the same pattern in the error log and the counters
+     - the same registers there (8b882f7)
+
+The slices' reset tree also lost its wide rule: launched by a register it has
+most of a cycle, and the wide M6 wires had left 88 router violations (shapes
+that were not rectangles, spacing) along the south trunks.
+
+Routed-database ECO
+-------------------
+
+The routed base top then missed setup by 19.8 ps in sign-off on six
+endpoints of the counters' 48-bit carry chains, which had met at global
+route. The top's libraries gained SLVT, and the fill step's hook
+(``flow/lpm_top/eco.tcl``) now extracts the routed database and moves the
+combinational cells of every path within 10 ps of the clock at SS to the SLVT
+flavour of the same cell, which keeps footprint, pins and wires. In the last
+build repair already had SLVT to hand, and the step found nothing to change
+in the base revision; in the narrow one it moved two cells::
+
+    [INFO FLW-0951] ECO: 0 cells to SLVT; worst setup 11.0 ps, worst hold 3.7 ps    (base)
+    [INFO FLW-0951] ECO: 2 cells to SLVT; worst setup -22.5 ps, worst hold 2.1 ps   (narrow)
+
+The narrow figure is the layout step's own view, two corners in one session;
+its worst path is the ``key4_ready`` port budget, which sign-off meets.
+
+GDS merge
+---------
+
+The first whole runs of this layout failed LVS: 31,246 (narrow) and 42,818
+(base) filler and decap cells of the SLVT flavour stood one row off in the
+GDS. The GDS merge's layer and LEF list had been written when the top used
+LVT and RVT only, and the layout step did not renew it, so the merge placed
+the flipped SLVT cells without their LEF height. The layout step now clears a
+variant's objects whenever its inputs change, and the GDS of both revisions
+was merged again from the same DEF.
+
+Whole runs
+----------
+
+Whole runs of ``signoff run signoff/lpm_top.toml -D variant=base`` and
+``variant=narrow`` with ``--record``, at commit 8388afc with the objects fix
+of the next commit applied to the GDS merge by hand (the layout step would
+otherwise have redone every stage, to the same result):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base
+     - narrow
+   * - setup, func at SS (ps)
+     - +15.5
+     - +39.4
+   * - hold, func at FF (ps)
+     - +6.1
+     - +5.5
+   * - static IR drop, VDD / VSS (share 2%)
+     - 1.68% / 1.49%
+     - 1.70% / 0.76%
+   * - slew at SS
+     - passes
+     - 2 pins over (0.345 ns at ``load_slew24896/A`` against 0.32 ns, and
+       0.300 ns at ``u_slice3/scan_en`` against 0.294 ns), listed
+   * - verdict
+     - every finished check passes; DRC, mutants, levels and record still running
+     - every finished check passes but the listed slew; DRC, mutants, levels and record still running
+
+The narrow revision's two slew misses are invisible to the layout step's own
+timing, which puts the worst slew 52 ps inside the limit; the two tools
+extract differently, and the step had nothing to repair. They stand in
+``signoff/pending`` for that revision only.
+
+From the base revision's report::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    PASS  rebuilt      1 of 1 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 51 s
+    PASS  structure    7 of 7 items passed, 55 s
+    PASS  placement    4 of 4 items passed, 74 s
+    PASS  design       14 of 14 items passed, 82 s
+    PASS  crossings    2 of 2 items passed, 103 s
+    PASS  equiv        6 of 6 items passed, 210 s
+    PASS  parasitics   3 of 3 items passed, 374 s
+    PASS  electrical   13 of 13 items passed, 390 s
+    PASS  slack        36 of 36 items passed, 393 s
+    PASS  corners      11 of 11 items passed, 394 s
+    PASS  grid         7 of 7 items passed, 524 s
+    PASS  coverage     3 of 3 items passed, 579 s
+    PASS  rtl          6 of 6 items passed, 647 s
+    PASS  bench        16 of 16 items passed, 662 s
+    PASS  macros       7 of 7 items passed, 738 s
+    PASS  power        4 of 4 items passed, 738 s
+    PASS  clocks       16 of 16 items passed, 826 s
+    PASS  constrained  19 of 19 items passed, 826 s
+    PASS  exceptions   3 of 3 items passed, 826 s
+    PASS  sdc          21 of 21 items passed, 833 s
+    PASS  gatesim      24 of 24 items passed, 854 s
+    PASS  lvs          7 of 7 items passed, 1079 s
+    PASS  routing      6 of 6 items passed, 1216 s
+    PASS  ir           2 of 2 items passed, 1541 s
+    PASS  mutants      2 of 2 items passed, 2089 s
