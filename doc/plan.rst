@@ -347,6 +347,15 @@ west end of the strip. Its tree is balanced against ``clk`` at the registers
 where the two clocks meet. We time ``aclk`` as ``clk`` divided by two and
 name the pair as related for the crossing check.
 
+``rst_n`` is sampled first by an ``aclk`` register in the AXI slave, and a
+``clk`` register at the top loads that sample and drives every ``clk`` unit
+and the eight slices' ``rst_n`` pins. The slices' pins hang on a tree of
+their own with four trunks rooted at the south centre, so the reset to the
+corner slices is a register-to-register path with most of a cycle. The
+``aclk``-to-``clk`` handshakes (command, error log clear, counter snapshot)
+are registered on arrival before any logic, so each crossing is a single
+register-to-register path.
+
 Pipeline registers sit behind clock gates enabled by the stage's valid, as do
 the bus register and the readback row register. Every gate's test enable is
 ``scan_en``. The tree builder runs with a bounded skew so that it does not
