@@ -127,7 +127,7 @@ tree. Figures on an interim slice abstract are estimates.
      - signoff_slice.rst
    * - top sign-off
      - top base and narrow
-     - GDS, whole runs (DRC and mutants unfinished when recorded)
+     - GDS, whole runs: every check passes but the level check (stale slice report); narrow slew open
      - +15.5 and +39.4 / 0
      - +6.1 and +5.5
      - 0

@@ -104,8 +104,8 @@ otherwise have redone every stage, to the same result):
      - 2 pins over (0.345 ns at ``load_slew24896/A`` against 0.32 ns, and
        0.300 ns at ``u_slice3/scan_en`` against 0.294 ns), listed
    * - verdict
-     - every finished check passes; DRC, mutants, levels and record still running
-     - every finished check passes but the listed slew; DRC, mutants, levels and record still running
+     - SIGNOFF FAIL: 29 passed; failed: levels
+     - SIGNOFF FAIL: 28 passed; failed: levels; open: electrical (the listed slew)
 
 The narrow revision's two slew misses are invisible to the layout step's own
 timing, which puts the worst slew 52 ps inside the limit; the two tools
@@ -143,3 +143,18 @@ From the base revision's report::
     PASS  routing      6 of 6 items passed, 1216 s
     PASS  ir           2 of 2 items passed, 1541 s
     PASS  mutants      2 of 2 items passed, 2089 s
+    PASS  drc          3 of 3 items passed, 4537 s
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail lpm_slice: build/signoff/lpm_slice-base/report.json says PASS, but changed since: rtl/lpm_error_log.sv, rtl/lpm_counters.sv
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL lpm_top-base (not signed off): 29 passed; failed: levels; not applicable: frozen, antenna, faults, record
+
+The one failing check is the level check: the slice's whole runs (at d88ac1d)
+predate the last RTL change of two top units (8b882f7, the registered
+handshakes in the error log and the counters), and the slice's configuration
+lists the whole top RTL, because its bench is the top's testbench. Every
+other check of both revisions passes, DRC included (4,537 s of the 5,000 s
+run). The slice's whole runs were started again at the present RTL; the
+README says how they ended.

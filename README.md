@@ -30,12 +30,16 @@ sign-off run from the same RTL and flow.
   runs at commit d88ac1d with the slice RTL of the freeze, recorded in
   `runs/signoff.csv` and `runs/signoff_slice.rst`.
 * `lpm_top`: routed with no router violations in both revisions, after an
-  ECO step on the routed database (`flow/lpm_top/eco.tcl`). The whole runs of
-  both revisions at commit 8388afc pass every check that had finished when
-  this was written (setup, hold, port budgets, electrical in base, crossings,
-  structure, equivalence, LVS, routing, IR drop, gatesim, bench, coverage);
-  the narrow revision's slew check misses on two pins (listed). DRC, mutants,
-  levels and the record were still running (`runs/top_signoff.rst`).
+  ECO step on the routed database (`flow/lpm_top/eco.tcl`). Whole runs of
+  both revisions at commit 8388afc, recorded in `runs/signoff.csv`: base
+  SIGNOFF FAIL with 29 checks passed and one failed, narrow SIGNOFF FAIL with
+  28 passed, one failed and one open. The failed check in both is the level
+  check: the slices' whole runs predate the last RTL change of two top units,
+  which the slice's configuration lists because its bench is the top's
+  testbench. Setup, hold, port budgets, IR drop, routing, DRC, LVS,
+  equivalence, crossings, gate-level simulation, coverage and mutants all
+  pass; the open item is the narrow top's slew on two pins
+  (`runs/top_signoff.rst`).
 * Open items, listed in `signoff/pending`: two slew misses of the narrow
   top, the spread of insertion delay at the top's port registers at SS
   (54.8 and 59.2 ps against 45.5), a 4.4 ps flat-timing miss of the narrow
