@@ -155,6 +155,6 @@ The one failing check is the level check: the slice's whole runs (at d88ac1d)
 predate the last RTL change of two top units (8b882f7, the registered
 handshakes in the error log and the counters), and the slice's configuration
 lists the whole top RTL, because its bench is the top's testbench. Every
-other check of both revisions passes, DRC included (4,537 s of the 5,000 s
+other check of both revisions passes, DRC included (it ended 4,537 s into the
 run). The slice's whole runs were started again at the present RTL; the
 README says how they ended.
