@@ -8,7 +8,7 @@ lpm_slice-base,excepted_endpoints,0
 lpm_slice-base,exceptions,2
 lpm_slice-base,hold_slack_ns,0.009267
 lpm_slice-base,period_ns,0.909
-lpm_slice-base,power_mw,66.0341
+lpm_slice-base,power_mw,66.0283
 lpm_slice-base,setup_slack_ns,0.040473
 lpm_slice-base,synth_cells,6985
 lpm_slice-base,timed_endpoints,10790
@@ -22,7 +22,7 @@ lpm_slice-narrow,excepted_endpoints,0
 lpm_slice-narrow,exceptions,2
 lpm_slice-narrow,hold_slack_ns,0.007343
 lpm_slice-narrow,period_ns,0.909
-lpm_slice-narrow,power_mw,66.0271
+lpm_slice-narrow,power_mw,66.0193
 lpm_slice-narrow,setup_slack_ns,0.052314
 lpm_slice-narrow,synth_cells,6985
 lpm_slice-narrow,timed_endpoints,10790

@@ -50,7 +50,11 @@ before the inset reached its floorplan (the layout step then compared only the
 netlist and SDC); the layout step now redoes every stage when any of its
 inputs changes, and those runs are not counted.
 
-From the base revision's report::
+Both revisions were run whole again, with ``--record``, at commit 2b11a06,
+after the last RTL change of two top units (which the slice's bench
+includes): SIGNOFF PASS in both, with the same figures.
+
+From the base revision's report (d88ac1d)::
 
     N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   frozen       the configuration freezes nothing

@@ -156,5 +156,5 @@ predate the last RTL change of two top units (8b882f7, the registered
 handshakes in the error log and the counters), and the slice's configuration
 lists the whole top RTL, because its bench is the top's testbench. Every
 other check of both revisions passes, DRC included (it ended 4,537 s into the
-run). The slice's whole runs were started again at the present RTL; the
-README says how they ended.
+run). The slice's whole runs were made again at the present RTL (2b11a06) and
+pass in both revisions; a whole top run after them has not been made yet.

@@ -27,8 +27,8 @@ sign-off run from the same RTL and flow.
   of the plan (R10 to R13 in `doc/design_review.rst`) and from the first
   routed tops on that RTL (`runs/top_signoff.rst`), each with its reason.
 * `lpm_slice`: SIGNOFF PASS in both revisions (`base` and `narrow`), whole
-  runs at commit d88ac1d with the slice RTL of the freeze, recorded in
-  `runs/signoff.csv` and `runs/signoff_slice.rst`.
+  runs at commit d88ac1d and again at 2b11a06 on the whole frozen RTL (same
+  figures), recorded in `runs/signoff.csv` and `runs/signoff_slice.rst`.
 * `lpm_top`: routed with no router violations in both revisions, after an
   ECO step on the routed database (`flow/lpm_top/eco.tcl`). Whole runs of
   both revisions at commit 8388afc, recorded in `runs/signoff.csv`: base
@@ -36,7 +36,8 @@ sign-off run from the same RTL and flow.
   28 passed, one failed and one open. The failed check in both is the level
   check: the slices' whole runs predate the last RTL change of two top units,
   which the slice's configuration lists because its bench is the top's
-  testbench. Setup, hold, port budgets, IR drop, routing, DRC, LVS,
+  testbench; the slices have since passed again at 2b11a06, and a whole top
+  run after them is the next step. Setup, hold, port budgets, IR drop, routing, DRC, LVS,
   equivalence, crossings, gate-level simulation, coverage and mutants all
   pass; the open item is the narrow top's slew on two pins
   (`runs/top_signoff.rst`).
