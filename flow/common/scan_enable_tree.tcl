@@ -2,22 +2,22 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set tree_master [$db findMaster "BUFx4_ASAP7_75t_L"]
 
-# Splits placed objects {x y object} into groups of at most limit, cutting the longer side so that
-# the groups come out about equal.
-proc split_by_location {items limit} {
+# Splits placed objects {x y object} into groups of at most limit whose box spans at most span (DBU,
+# half its perimeter), cutting the longer side so that the groups come out about equal.
+proc split_by_location {items limit span} {
   set count [llength $items]
-  if {$count <= $limit} {
-    return [list $items]
-  }
   set xs [lmap item $items {lindex $item 0}]
   set ys [lmap item $items {lindex $item 1}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$count == 1 || ($count <= $limit && $width + $height <= $span)} {
+    return [list $items]
+  }
   set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
-  set groups [expr {($count + $limit - 1) / $limit}]
+  set groups [expr {max(2, ($count + $limit - 1) / $limit)}]
   set cut [expr {$count * ($groups / 2) / $groups}]
-  return [concat [split_by_location [lrange $sorted 0 [expr {$cut - 1}]] $limit] \
-    [split_by_location [lrange $sorted $cut end] $limit]]
+  return [concat [split_by_location [lrange $sorted 0 [expr {$cut - 1}]] $limit $span] \
+    [split_by_location [lrange $sorted $cut end] $limit $span]]
 }
 
 # EARLIER TREE
@@ -56,14 +56,18 @@ if {[llength $old_buffers] > 0} {
 }
 
 # NEW TREE
-# Buffers are placed at the centre of each group of loads, 24 loads to a leaf and 12 above.
-# They are dont_touch so that the placer's buffer removal keeps them.
+# Buffers are placed at the centre of each group of loads, 24 loads to a leaf and 12 above, and a
+# leaf's group spans at most 120 um (half the perimeter of its box). A load is taken where its pin
+# is: for a hardened block that is its edge, not its centre. Taken at a slice's centre, a top leaf
+# came out with a 250 um net whose far-end slew sign-off put over the limit at SS.
+# The buffers are dont_touch so that the placer's buffer removal keeps them.
+set span [expr {120 * [$block getDbUnitsPerMicron]}]
 set items {}
 foreach iterm [$enable_net getITerms] {
   if {![$iterm isInputSignal]} {
     continue
   }
-  set box [[$iterm getInst] getBBox]
+  set box [expr {[[[$iterm getInst] getMaster] isBlock] ? [$iterm getBBox] : [[$iterm getInst] getBBox]}]
   lappend items [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
 }
 set limit 24
@@ -72,7 +76,7 @@ set tree_buffers {}
 while {[llength $items] > 12} {
   set next {}
   set group 0
-  foreach cluster [split_by_location $items $limit] {
+  foreach cluster [split_by_location $items $limit $span] {
     # A net must not share its buffer's name: SPEF keeps one name map for both, and the
     # net would lose its parasitics.
     set name "scan_enable_tree_${level}_$group"
@@ -98,7 +102,9 @@ while {[llength $items] > 12} {
   }
   puts "scan enable tree level $level: $group buffers"
   set items $next
+  # Above the leaves only the count bounds a group, or the levels would never come down to 12.
   set limit 12
+  set span [expr {1 << 40}]
   incr level
 }
 foreach item $items {
