@@ -37,6 +37,8 @@ SLICE_LEF      ?= $(SLICE_RUN_DIR)/views/lpm_slice.lef
 SLICE_LIB_SLOW ?= $(SLICE_RUN_DIR)/views/lpm_slice_ss.lib
 SLICE_LIB_FAST ?= $(SLICE_RUN_DIR)/views/lpm_slice_ff.lib
 SLICE_GDS      ?= $(SLICE_RUN_DIR)/6_final.gds
+# insertion delay to the slice's port registers, for the clock trim of the routed-database ECO
+export SLICE_PORT_LATENCY ?= $(SLICE_RUN_DIR)/views/lpm_slice_ss.port_latency
 export ADDITIONAL_LEFS = $(SLICE_LEF)
 export ADDITIONAL_LIBS = $(SLICE_LIB_SLOW)
 export ADDITIONAL_GDS  = $(SLICE_GDS)

@@ -22,6 +22,204 @@ write_spef $::env(RESULTS_DIR)/6_1_fill_eco.spef
 read_spef $::env(RESULTS_DIR)/6_1_fill_eco.spef
 set hold_before [sta::worst_slack_cmd min]
 
+# CLOCK TRIM AT THE PORT REGISTERS
+# The port budgets take the slices' key capture and result launch registers and the top's result
+# registers at one insertion delay, and the project's skew check bounds their spread at 5% of the
+# clock. The tree builder balances the slices' clock pins on estimated wires: after routing they
+# spread by up to 36 ps at SS, the north slices' long feeds being the latest, and the result
+# registers' leaves come out up to 40 ps before the slices' registers. Each slice's clock pin has a
+# buffer of its own, and the result registers a few leaf buffers. The step moves these (or, once one
+# has no flavour left, the tree buffer that drives it) between the SLVT, LVT and RVT flavours of the
+# same cell, which keeps footprint, pins and wires, one at a time, while that narrows the spread at
+# the slow corner and keeps the worst hold slack at or above the floor and the worst setup slack at
+# or above zero (each, or where it stood before the step, if that was lower). The insertion delay
+# inside a slice comes from its views, by the slew at its clock pin (flow/lpm_slice/views.tcl).
+proc read_port_latency {file} {
+  set table {}
+  set input [open $file]
+  foreach line [split [read $input] "\n"] {
+    if {[regexp {^port_latency\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> transition min mean max]} {
+      lappend table [list $transition $min $max]
+    }
+  }
+  close $input
+  if {[llength $table] < 2} {
+    utl::error FLW 953 "clock trim: no port latency table in $file"
+  }
+  return [lsort -real -index 0 $table]
+}
+
+# {min max} insertion delay inside a slice at the given clock pin slew (ps), linear between rows.
+proc slice_latency {table slew} {
+  set lower [lindex $table 0]
+  foreach row [lrange $table 1 end] {
+    if {$slew <= [lindex $row 0] || $row eq [lindex $table end]} {
+      lassign $lower t0 min0 max0
+      lassign $row t1 min1 max1
+      set f [expr {($slew - $t0) / double($t1 - $t0)}]
+      return [list [expr {$min0 + $f * ($min1 - $min0)}] [expr {$max0 + $f * ($max1 - $max0)}]]
+    }
+    set lower $row
+  }
+}
+
+proc pin_driver {pin} {
+  global block
+  set net [get_nets -of_objects $pin]
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    return ""
+  }
+  return [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+}
+
+# Elements of the spread: {kind name inst clock_pins}; slices count their port registers' range.
+proc trim_elements {} {
+  set elements {}
+  foreach cell [get_cells -filter "ref_name == lpm_slice" *] {
+    set pin [get_pins -of_objects $cell -filter "is_clock == 1"]
+    lappend elements [list slice [get_full_name $cell] [pin_driver $pin] $pin]
+  }
+  set result_clock_pins {}
+  foreach pin [get_fanin -to [get_ports res*] -flat -startpoints_only] {
+    if {[catch {get_cells -quiet -of_objects $pin} cells]} {
+      continue
+    }
+    foreach cell $cells {
+      lappend result_clock_pins {*}[get_pins -quiet -of_objects $cell -filter "is_register_clock == 1"]
+    }
+  }
+  set leaves {}
+  foreach pin [lsort -unique $result_clock_pins] {
+    set inst [pin_driver $pin]
+    dict lappend leaves [expr {$inst eq "" ? "" : [$inst getName]}] $pin
+  }
+  dict for {name pins} $leaves {
+    set inst [expr {$name eq "" ? "" : [[ord::get_db_block] findInst $name]}]
+    lappend elements [list result $name $inst $pins]
+  }
+  return $elements
+}
+
+# Spread at the port registers: {spread latest earliest spread_of_centres ranges}, where ranges holds
+# {late early element} for each element.
+proc trim_spread {elements table} {
+  set ranges {}
+  foreach element $elements {
+    lassign $element kind name inst pins
+    set element_late -1e9
+    set element_early 1e9
+    foreach pin $pins {
+      set arrival [expr {[get_property $pin arrival_max_rise]}]
+      if {$kind eq "slice"} {
+        lassign [slice_latency $table [get_property $pin slew_max_rise]] min max
+        set early [expr {$arrival + $min}]
+        set late [expr {$arrival + $max}]
+      } else {
+        set early $arrival
+        set late $arrival
+      }
+      set element_late [expr {max($element_late, $late)}]
+      set element_early [expr {min($element_early, $early)}]
+    }
+    lappend ranges [list $element_late $element_early $element]
+  }
+  set latest [tcl::mathfunc::max {*}[lmap range $ranges {lindex $range 0}]]
+  set earliest [tcl::mathfunc::min {*}[lmap range $ranges {lindex $range 1}]]
+  # Sum of squared distances of the elements' centres from their mean: it breaks ties between moves.
+  set centres [lmap range $ranges {expr {([lindex $range 0] + [lindex $range 1]) / 2.0}}]
+  set mean [expr {[tcl::mathop::+ {*}$centres] / [llength $centres]}]
+  set squares 0.0
+  foreach centre $centres {
+    set squares [expr {$squares + ($centre - $mean) ** 2}]
+  }
+  return [list [expr {$latest - $earliest}] $latest $earliest $squares $ranges]
+}
+
+# The same cell one flavour faster (-1) or slower (+1), or "" where there is none.
+proc flavour_step {inst direction} {
+  global db
+  if {$inst eq "" || [$inst isDoNotTouch]} {
+    return ""
+  }
+  set order {SL L R}
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> stem flavour]} {
+    return ""
+  }
+  set index [expr {[lsearch $order $flavour] + $direction}]
+  if {$index < 0 || $index >= [llength $order]} {
+    return ""
+  }
+  set next [$db findMaster "$stem[lindex $order $index]"]
+  return [expr {$next eq "NULL" ? "" : $next}]
+}
+
+set latency_table [read_port_latency $::env(SLICE_PORT_LATENCY)]
+set elements [trim_elements]
+lassign [trim_spread $elements $latency_table] spread
+set spread_before $spread
+utl::info FLW 954 [format "clock trim: %d slices and %d leaves of result registers, spread %.1f ps at SS" \
+  [llength [lsearch -all -index 0 $elements slice]] [llength [lsearch -all -index 0 $elements result]] $spread]
+set setup_limit [expr {min([sta::worst_slack_cmd max], 0.0)}]
+set hold_limit [expr {min([sta::worst_slack_cmd min], $hold_floor * 1e-12)}]
+# Each move tries the three latest elements one flavour faster and the three earliest one slower, and
+# takes the trial with the smallest spread; a trial that leaves the spread where it was (within 0.1
+# ps) counts if it draws the elements closer together, since two elements often share an extreme.
+for {set move 1} {$move <= 40} {incr move} {
+  lassign [trim_spread $elements $latency_table] spread latest earliest squares ranges
+  set trials {}
+  foreach range [lrange [lsort -real -decreasing -index 0 $ranges] 0 2] {
+    lappend trials [lindex $range 2] -1 [expr {[lindex $range 0] > $latest - 1.0}]
+  }
+  foreach range [lrange [lsort -real -increasing -index 1 $ranges] 0 2] {
+    lappend trials [lindex $range 2] 1 [expr {[lindex $range 1] < $earliest + 1.0}]
+  }
+  set best ""
+  foreach {element direction extreme} $trials {
+    # the element's own buffer, or where that has no flavour left, the buffer that drives it
+    set inst [lindex $element 2]
+    set next [flavour_step $inst $direction]
+    if {$next eq "" && $inst ne ""} {
+      set inst [pin_driver [get_pins [$inst getName]/A]]
+      if {$inst eq "" || ![string match clkbuf* [$inst getName]]} {
+        continue
+      }
+      set next [flavour_step $inst $direction]
+    }
+    if {$next eq ""} {
+      continue
+    }
+    set old [$inst getMaster]
+    $inst swapMaster $next
+    lassign [trim_spread $elements $latency_table] trial - - trial_squares
+    set setup [sta::worst_slack_cmd max]
+    set hold [sta::worst_slack_cmd min]
+    $inst swapMaster $old
+    set hold_ok [expr {$hold >= $hold_limit}]
+    set setup_ok [expr {$setup >= $setup_limit}]
+    set better [expr {$trial < $spread - 0.5 || \
+      ($extreme && $trial < $spread + 0.1 && $trial_squares < $squares - 1.0)}]
+    utl::info FLW 957 [format "clock trim: try %s to %s: spread %.1f ps, setup %.1f ps, hold %.1f ps" \
+      [$inst getName] [$next getName] $trial [expr {$setup * 1e12}] [expr {$hold * 1e12}]]
+    if {$better && $hold_ok && $setup_ok && ($best eq "" || $trial < [lindex $best 0] ||
+        ($trial == [lindex $best 0] && $trial_squares < [lindex $best 3]))} {
+      set best [list $trial $inst $next $trial_squares]
+    }
+  }
+  if {$best eq ""} {
+    break
+  }
+  lassign $best trial inst next
+  set from [[$inst getMaster] getName]
+  $inst swapMaster $next
+  utl::info FLW 955 [format "clock trim: %s %s to %s, spread %.1f to %.1f ps" [$inst getName] $from \
+    [$next getName] $spread $trial]
+}
+lassign [trim_spread $elements $latency_table] spread latest earliest
+utl::info FLW 956 [format "clock trim: spread %.1f ps at SS (from %.1f), latest %.1f, earliest %.1f" \
+  $spread $spread_before $latest $earliest]
+
 proc slvt_master {inst} {
   global db
   set master [[$inst getMaster] getName]
