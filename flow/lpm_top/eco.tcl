@@ -1,5 +1,5 @@
 # The flow sources this file inside a procedure, so what the procedures below share is global.
-global block db
+global block db elements latency_table setup_limit
 
 # ROUTED-DATABASE ECO
 # Runs after the fill step has copied the routed database, with that database loaded. The last setup
@@ -267,6 +267,132 @@ for {set round 1} {$round <= 6} {incr round} {
     break
   }
 }
+
+# HOLD BY FLAVOUR
+# Detailed routing can take hold slack that the global route's repair left: on one build the aclk
+# crossing from the error log to the read data register lost 24 ps from global route to the routed
+# database and missed hold at SS by 13 ps. Each round takes every path below the floor, at either
+# corner, and moves one logic cell or hold buffer of each to the next slower flavour of the same
+# cell (SLVT to LVT to RVT; same footprint and wires): the one with the most setup slack through its
+# output, and only if that slack is at least the setup margin and 20 ps more, so that setup keeps
+# the margin after the step.
+proc slower_candidate {pin} {
+  global block db
+  if {![regsub {/[^/]+$} [get_full_name $pin] {} name]} {
+    return ""
+  }
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [$inst isDoNotTouch]} {
+    return ""
+  }
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(clkbuf|clkload|reset_tree|aclk_delay|scan_enable_tree)} $name] || \
+      [regexp {^(SDF|DFF|ICG|DHL|DLL)} $master]} {
+    return ""
+  }
+  set order {SL L R}
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> stem flavour] || $flavour eq "R"} {
+    return ""
+  }
+  set next [$db findMaster "$stem[lindex $order [expr {[lsearch $order $flavour] + 1}]]"]
+  return [expr {$next eq "NULL" ? "" : [list $inst $next]}]
+}
+
+# A path with no such cell (one RVT gate between two registers) gets the leaf buffer of its capture
+# clock one flavour faster or that of its launch clock one flavour slower, whichever raises the
+# worst hold slack without taking setup below its floor or widening the port registers' spread.
+proc register_clock_driver {pin} {
+  set cells [get_cells -quiet -of_objects $pin]
+  if {$cells eq ""} {
+    return ""
+  }
+  set clock_pin [get_pins -quiet -of_objects $cells -filter "is_register_clock == 1"]
+  if {[llength $clock_pin] != 1} {
+    return ""
+  }
+  set driver [pin_driver $clock_pin]
+  return [expr {$driver ne "" && [string match clkbuf* [$driver getName]] ? $driver : ""}]
+}
+
+proc hold_clock_move {pins} {
+  global elements latency_table setup_limit
+  set hold_now [sta::worst_slack_cmd min]
+  set spread_now [lindex [trim_spread $elements $latency_table] 0]
+  # A path's pins run from its endpoint back through the launching register to the clock source.
+  set launch ""
+  foreach pin [lrange $pins 1 end] {
+    if {[get_property $pin is_register_clock]} {
+      set launch $pin
+      break
+    }
+  }
+  foreach {pin direction} [list [lindex $pins 0] -1 $launch 1] {
+    if {$pin eq ""} {
+      continue
+    }
+    set inst [register_clock_driver $pin]
+    set next [flavour_step $inst $direction]
+    if {$next eq ""} {
+      continue
+    }
+    set old [$inst getMaster]
+    $inst swapMaster $next
+    set hold [sta::worst_slack_cmd min]
+    set setup [sta::worst_slack_cmd max]
+    set spread [lindex [trim_spread $elements $latency_table] 0]
+    utl::info FLW 961 [format "ECO hold: try clock buffer %s to %s: worst hold %.1f ps, setup %.1f ps, spread %.1f ps" \
+      [$inst getName] [$next getName] [expr {$hold * 1e12}] [expr {$setup * 1e12}] $spread]
+    if {$hold > $hold_now + 0.5e-12 && $setup >= $setup_limit && $spread <= $spread_now + 0.5} {
+      utl::info FLW 960 [format "ECO hold: clock buffer %s %s to %s, worst hold %.1f to %.1f ps" [$inst getName] \
+        [$old getName] [$next getName] [expr {$hold_now * 1e12}] [expr {$hold * 1e12}]]
+      return 1
+    }
+    $inst swapMaster $old
+  }
+  return 0
+}
+
+set setup_limit [expr {min([sta::worst_slack_cmd max], 0.0)}]
+set slowed 0
+for {set round 1} {$round <= 10} {incr round} {
+  set paths [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 \
+    -slack_max $hold_floor]
+  if {[llength $paths] == 0} {
+    break
+  }
+  set changed 0
+  foreach path_end $paths {
+    set best ""
+    foreach pin [[$path_end path] pins] {
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set candidate [slower_candidate $pin]
+      if {$candidate eq ""} {
+        continue
+      }
+      set setup_slack [get_property $pin slack_max]
+      if {[string is double -strict $setup_slack] && $setup_slack >= $margin + 20.0 && \
+          ($best eq "" || $setup_slack > [lindex $best 2])} {
+        set best [list {*}$candidate $setup_slack]
+      }
+    }
+    if {$best ne ""} {
+      lassign $best inst next
+      $inst swapMaster $next
+      incr changed
+    } elseif {[hold_clock_move [[$path_end path] pins]]} {
+      incr changed
+    }
+  }
+  utl::info FLW 958 [format "ECO hold round %d: %d paths below %.0f ps, %d cells one flavour slower" \
+    $round [llength $paths] $hold_floor $changed]
+  incr slowed $changed
+  if {$changed == 0} {
+    break
+  }
+}
+utl::info FLW 959 [format "ECO: %d cells slower for hold" $slowed]
 
 set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
