@@ -103,7 +103,12 @@ CHECK_SDC_$(1)    ?= $$(ORFS_SDC_$(1)) $$(filter-out $$(ORFS_SDC_$(1)),$$(wildca
 # scripts and settings, this include, and for the top the slice's views and GDS) drops 1_synth.odb, and
 # with it every later step, and the variant's objects (library copies and the GDS merge's layer and LEF
 # list, which a change of ASAP7_USE_VT must renew). laypnr's make rule follows dates only.
-ORFS_INPUTS_$(1) = $$(ORFS_NETLIST_$(1)) $$(ORFS_SDC_$(1)) $$(sort $$(wildcard flow/$(1)/* flow/common/*)) \
+#
+# The routed-database ECO (the fill step's hook, flow/<level>/eco.tcl) acts only from the fill step on,
+# so a change to it alone drops 6_1_fill.odb and the steps after it, and routing is kept.
+ORFS_ECO_INPUTS_$(1) = $$(wildcard flow/$(1)/eco.tcl)
+ORFS_INPUTS_$(1) = $$(ORFS_NETLIST_$(1)) $$(ORFS_SDC_$(1)) \
+  $$(filter-out $$(ORFS_ECO_INPUTS_$(1)),$$(sort $$(wildcard flow/$(1)/* flow/common/*))) \
   tools/orfs.mk $$(ORFS_EXTRA_INPUTS_$(1))
 
 .PHONY: orfs-netlist-$(1) orfs-$(1) orfs-def-$(1) orfs-verilog-$(1) orfs-image-$(1) orfs-clean-$(1) orfs-check-$(1)
@@ -118,6 +123,14 @@ orfs-netlist-$(1): $$(ORFS_NETLIST_$(1)) $$(ORFS_SDC_$(1))
 	  rm -rf $$(abspath $$(ORFS_WORK))/objects/asap7/$(1)/$$(VARIANT); \
 	fi
 	@mv $$(call orfs_results,$(1))/inputs.sha256.new $$(call orfs_results,$(1))/inputs.sha256
+	@if [ -n "$$(ORFS_ECO_INPUTS_$(1))" ]; then \
+	  sha256sum $$(ORFS_ECO_INPUTS_$(1)) > $$(call orfs_results,$(1))/eco_inputs.sha256.new || exit 1; \
+	  if ! cmp -s $$(call orfs_results,$(1))/eco_inputs.sha256.new $$(call orfs_results,$(1))/eco_inputs.sha256; then \
+	    echo "ECO inputs of $(1) ($$(VARIANT)) changed: the fill step and those after it are redone"; \
+	    rm -f $$(call orfs_results,$(1))/6_1_fill.odb; \
+	  fi; \
+	  mv $$(call orfs_results,$(1))/eco_inputs.sha256.new $$(call orfs_results,$(1))/eco_inputs.sha256; \
+	fi
 
 orfs-$(1): orfs-netlist-$(1)
 	$$(if $$(ORFS_FROM),$$(call orfs_make,$(1)) do-$$(ORFS_FROM))
