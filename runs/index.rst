@@ -134,3 +134,12 @@ tree. Figures on an interim slice abstract are estimates.
      - 0
      - 8,927 synthesized
      - top_signoff.rst
+   * - top sign-off 2
+     - top base and narrow
+     - GDS, whole runs at 2a187ea after the slices' runs at 2b11a06: base SIGNOFF PASS; narrow SIGNOFF OPEN (listed slew)
+     - +15.5 and +39.4 / 0
+     - +6.1 and +5.5
+     - 0
+     - 0
+     - 8,973 synthesized
+     - top_signoff.rst

@@ -37,7 +37,7 @@ lpm_top-base,exceptions,12
 lpm_top-base,hold_slack_ns,0.006055
 lpm_top-base,multicycles,32
 lpm_top-base,period_ns,0.909
-lpm_top-base,power_mw,533.033
+lpm_top-base,power_mw,532.986
 lpm_top-base,setup_slack_ns,0.01549
 lpm_top-base,synth_cells,8973
 lpm_top-base,timed_endpoints,17586
@@ -52,7 +52,7 @@ lpm_top-narrow,exceptions,12
 lpm_top-narrow,hold_slack_ns,0.005511
 lpm_top-narrow,multicycles,32
 lpm_top-narrow,period_ns,0.909
-lpm_top-narrow,power_mw,532.691
+lpm_top-narrow,power_mw,532.629
 lpm_top-narrow,setup_slack_ns,0.039413
 lpm_top-narrow,synth_cells,8973
 lpm_top-narrow,timed_endpoints,17586

@@ -31,16 +31,14 @@ sign-off run from the same RTL and flow.
   figures), recorded in `runs/signoff.csv` and `runs/signoff_slice.rst`.
 * `lpm_top`: routed with no router violations in both revisions, after an
   ECO step on the routed database (`flow/lpm_top/eco.tcl`). Whole runs of
-  both revisions at commit 8388afc, recorded in `runs/signoff.csv`: base
-  SIGNOFF FAIL with 29 checks passed and one failed, narrow SIGNOFF FAIL with
-  28 passed, one failed and one open. The failed check in both is the level
-  check: the slices' whole runs predate the last RTL change of two top units,
-  which the slice's configuration lists because its bench is the top's
-  testbench; the slices have since passed again at 2b11a06, and a whole top
-  run after them is the next step. Setup, hold, port budgets, IR drop, routing, DRC, LVS,
-  equivalence, crossings, gate-level simulation, coverage and mutants all
-  pass; the open item is the narrow top's slew on two pins
-  (`runs/top_signoff.rst`).
+  both revisions at commit 2a187ea, after the slices' runs, recorded in
+  `runs/signoff.csv` and `runs/top_signoff.rst`: base SIGNOFF PASS (30
+  checks passed); narrow SIGNOFF OPEN, 29 passed and one open, the listed
+  slew of two pins at SS. Setup, hold, port budgets, IR drop, routing, DRC,
+  LVS, equivalence, crossings, gate-level simulation, coverage and mutants
+  all pass in both. The layout flow changed after those runs (the
+  scan-enable tree, and the clock trim and hold steps of the ECO, 08fc698 to
+  1a2f842); layouts of that flow have no whole sign-off run yet.
 * Open items, listed in `signoff/pending`: two slew misses of the narrow
   top, the spread of insertion delay at the top's port registers at SS
   (54.8 and 59.2 ps against 45.5), a 4.4 ps flat-timing miss of the narrow
@@ -60,8 +58,9 @@ sign-off run from the same RTL and flow.
 
 ## Targets and results
 
-Figures name their run (`runs/`). The slice's come from commit d88ac1d, the
-top's from 8388afc, both on the RTL frozen at 8b882f7. SRAM paths rest on a
+Figures name their run (`runs/`). The slice's come from commit d88ac1d (and
+again 2b11a06), the top's from 8388afc (and again 2a187ea), all on the RTL
+frozen at 8b882f7. SRAM paths rest on a
 typical-only model and are estimates.
 
 | target | requirement | measured | run |
