@@ -342,7 +342,17 @@ Clocking
 ``clk`` enters at the south centre. Its top tree runs through the strip and
 the channels to the eight slice clock pins and the top's ``clk`` registers,
 and it is balanced against each slice's own insertion delay taken from the
-slice's timing views. ``aclk`` enters on the west edge and drives only the
+slice's timing views. The tree builder balances on estimated wires, and
+after routing the slices' clock pins arrived up to 36 ps apart at SS, so the
+ECO on the routed top trims the tree at the port registers: it moves each
+slice's clock-pin buffer and the result registers' leaf buffers between the
+SLVT, LVT and RVT flavours of the same cell (same footprint and wires) until
+the spread of insertion delay across the slices' key capture and result
+launch registers and the top's result registers stops narrowing, with the
+slice's own insertion delay to those registers taken from its views. The same
+step mends the hold misses that detailed routing leaves, by slower flavours
+on the data path or, for a path with no such cell, by a leaf buffer of its
+clocks. ``aclk`` enters on the west edge and drives only the
 west end of the strip. Its tree is balanced against ``clk`` at the registers
 where the two clocks meet. We time ``aclk`` as ``clk`` divided by two and
 name the pair as related for the crossing check.
