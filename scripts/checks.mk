@@ -70,9 +70,12 @@ $(FLAT_TARGETS): flat-timing-%:
 	  $(CHECKS_WORK)/flat_timing/$(VARIANT)/$*.rpt),FLAT TIMING PASS)
 
 # CLOCK SKEW
-# Bounds of the spread of insertion delay: CLOCK_SKEW_PCT of the clk period, or CLOCK_SKEW_PS where set.
-CLOCK_SKEW_PCT ?= 5
-CLOCK_SKEW_PS  ?=
+# Bounds of the spread of insertion delay at all port registers: CLOCK_SKEW_PCT of the clk period, or
+# CLOCK_SKEW_PS where set; and of the skew between registers that talk across a slice's edge (the plan,
+# Clocking): CLOCK_SKEW_PAIR_PS.
+CLOCK_SKEW_PCT     ?= 5
+CLOCK_SKEW_PS      ?=
+CLOCK_SKEW_PAIR_PS ?= 40
 SKEW_TARGETS := $(foreach corner,$(FLAT_CORNERS),clock-skew-$(corner))
 
 .PHONY: clock-skew $(SKEW_TARGETS)
@@ -81,7 +84,7 @@ clock-skew: $(SKEW_TARGETS)
 $(SKEW_TARGETS): clock-skew-%:
 	$(call flat_recipe,clock_skew.tcl,func,$*,$(CHECKS_WORK)/clock_skew/$(VARIANT)/$*.rpt,CLOCK SKEW PASS)
 
-export CLOCK_SKEW_PCT CLOCK_SKEW_PS
+export CLOCK_SKEW_PCT CLOCK_SKEW_PS CLOCK_SKEW_PAIR_PS
 
 # VT MIX
 # The layouts that sign-off reads. Fill, decap and tap cells and the macros are left out of the count.

@@ -106,7 +106,41 @@ lassign [lindex $sorted end] latest latest_pin latest_group
 set spread [expr {$latest - $earliest}]
 lappend lines [format "spread at the top's port registers %.1f ps: %.1f at %s (%s), %.1f at %s (%s)" $spread \
   $earliest $earliest_pin $earliest_group $latest $latest_pin $latest_group]
-set verdict [expr {$spread > $bound ? "FAIL: spread [format %.1f $spread] ps over [format %.1f $bound] ps" : "PASS"}]
+# PAIRS ACROSS THE SLICE BOUNDARY
+# The plan bounds the skew between registers that talk across a slice's edge: slice n's result launch
+# registers and the top's res<n> registers.
+if {![info exists ::env(CLOCK_SKEW_PAIR_PS)] || ![string is double -strict $::env(CLOCK_SKEW_PAIR_PS)]} {
+  skew_fail "CLOCK_SKEW_PAIR_PS is not set to a number"
+}
+set pair_bound $::env(CLOCK_SKEW_PAIR_PS)
+set pair_misses {}
+foreach n $slices {
+  set pair_groups [lsearch -all -inline -glob [dict keys $groups] "res$n launch *"]
+  if {[llength $pair_groups] != 2} {
+    skew_fail "res$n has [llength $pair_groups] launch groups, not the top's and its slice's"
+  }
+  set pair_arrivals {}
+  foreach group $pair_groups {
+    foreach pin [dict get $groups $group] {
+      lappend pair_arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  set pair_spread [expr {[tcl::mathfunc::max {*}$pair_arrivals] - [tcl::mathfunc::min {*}$pair_arrivals]}]
+  lappend lines [format "skew across the edge of slice %d (res%d launch, slice and top) %.1f ps, bound %.1f ps" \
+    $n $n $pair_spread $pair_bound]
+  if {$pair_spread > $pair_bound} {
+    lappend pair_misses [format "res%d %.1f ps" $n $pair_spread]
+  }
+}
+
+set failures {}
+if {$spread > $bound} {
+  lappend failures "spread [format %.1f $spread] ps over [format %.1f $bound] ps"
+}
+if {[llength $pair_misses] > 0} {
+  lappend failures "across a slice's edge over [format %.1f $pair_bound] ps: [join $pair_misses {, }]"
+}
+set verdict [expr {[llength $failures] > 0 ? "FAIL: [join $failures {; }]" : "PASS"}]
 lappend lines "CLOCK SKEW $verdict"
 
 set report_file [setting CLOCK_SKEW_REPORT]
@@ -116,6 +150,6 @@ puts $report [join $lines "\n"]
 close $report
 puts [join $lines "\n"]
 puts "clock skew: $verdict: $corner ($report_file)"
-if {$spread > $bound} {
+if {[llength $failures] > 0} {
   exit 1
 }
