@@ -234,6 +234,57 @@ proc slvt_master {inst} {
   return [$db findMaster $flavour]
 }
 
+# SLVT RECOVERY
+# Repair picks SLVT wherever it helps, and one build of the base top came out with 32.6% of its cells
+# SLVT against the plan's 32%. SLVT logic cells whose outputs keep at least 60 ps of setup slack at SS
+# move to the LVT flavour of the same cell, the most slack first, until SLVT is a quarter of the cells
+# (fill, tap and decap cells aside), all at once; the setup swap below then takes back the cells of any
+# path that falls under the margin. A slower cell only adds hold slack.
+set recover_slack 60.0
+set recover_share 0.25
+set cells 0
+set slvt 0
+set candidates {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(TAP|FILL|DECAP)} $master]} {
+    continue
+  }
+  incr cells
+  if {![regexp {^(.*_ASAP7_75t_)SL$} $master -> stem]} {
+    continue
+  }
+  incr slvt
+  set name [$inst getName]
+  if {[$inst isDoNotTouch] || [regexp {^(clkbuf|clkload|reset_tree|aclk_delay|scan_enable_tree)} $name] || \
+      [regexp {^(SDF|DFF|ICG|DHL|DLL)} $master]} {
+    continue
+  }
+  set worst ""
+  foreach pin [get_pins -quiet -of_objects [get_cells $name] -filter "direction == output"] {
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  set lvt [$db findMaster "${stem}L"]
+  if {$worst ne "" && $worst >= $recover_slack && $lvt ne "NULL"} {
+    lappend candidates [list $worst $inst $lvt]
+  }
+}
+set excess [expr {$slvt - int($recover_share * $cells)}]
+set recovered 0
+foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+  if {$recovered >= $excess} {
+    break
+  }
+  lassign $candidate worst inst lvt
+  $inst swapMaster $lvt
+  incr recovered
+}
+utl::info FLW 962 [format "ECO: %d of %d cells SLVT; %d with %.0f ps of setup slack or more to LVT; worst setup %.1f ps" \
+  $slvt $cells $recovered $recover_slack [expr {[sta::worst_slack_cmd max] * 1e12}]]
+
 # SWAP
 # Each round takes the cells of every path below the margin at the slow corner, worst first.
 set swapped 0
