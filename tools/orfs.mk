@@ -136,10 +136,15 @@ orfs-$(1): orfs-netlist-$(1)
 	$$(if $$(ORFS_FROM),$$(call orfs_make,$(1)) do-$$(ORFS_FROM))
 	$$(call orfs_make,$(1)) $$(ORFS_TO)
 
+# The DEF is replaced only when its content changes: the GDS merge of laypnr's make rule follows the
+# DEF's date, and a merged GDS carries the date it was written, which the top's input hash would see.
 orfs-def-$(1):
 	echo 'read_db $$(call orfs_results,$(1))/$$(ORFS_STAGE).odb' > $$(call orfs_results,$(1))/write_def.tcl
-	echo 'write_def $$(call orfs_results,$(1))/$$(ORFS_STAGE).def' >> $$(call orfs_results,$(1))/write_def.tcl
+	echo 'write_def $$(call orfs_results,$(1))/$$(ORFS_STAGE).def.new' >> $$(call orfs_results,$(1))/write_def.tcl
 	$$(LAYPNR) -exit $$(call orfs_results,$(1))/write_def.tcl
+	cmp -s $$(call orfs_results,$(1))/$$(ORFS_STAGE).def.new $$(call orfs_results,$(1))/$$(ORFS_STAGE).def && \
+	  rm $$(call orfs_results,$(1))/$$(ORFS_STAGE).def.new || \
+	  mv $$(call orfs_results,$(1))/$$(ORFS_STAGE).def.new $$(call orfs_results,$(1))/$$(ORFS_STAGE).def
 
 # Netlist of a saved step, for the equivalence check of what the flow has made so far.
 orfs-verilog-$(1):
@@ -168,9 +173,17 @@ $(foreach level,$(ORFS_LEVELS),$(eval $(call orfs_level,$(level))))
 # VIEWS OF THE SLICE
 # Each corner gets a session of its own, with that corner's libraries alone.
 .PHONY: orfs-views-lpm_slice
+# The views are written to views.new and a file replaces its copy in views/ only when its content changes.
 orfs-views-lpm_slice:
+	rm -rf $(call orfs_results,lpm_slice)/views.new
 	$(foreach corner,$(VIEW_CORNERS),\
-	  VIEW_CORNER=$(corner) VIEW_DIR=$(call orfs_results,lpm_slice)/views \
+	  VIEW_CORNER=$(corner) VIEW_DIR=$(call orfs_results,lpm_slice)/views.new \
 	  VIEW_DB=$(call orfs_results,lpm_slice)/6_final.odb VIEW_SPEF=$(call orfs_results,lpm_slice)/6_final.spef \
 	  VIEW_SDC=$(abspath $(ORFS_SDC_lpm_slice)) \
 	  $(call orfs_make,lpm_slice) run RUN_SCRIPT=$(abspath flow/lpm_slice/views.tcl) RUN_LOG_NAME_STEM=views_$(corner) &&) true
+	mkdir -p $(call orfs_results,lpm_slice)/views
+	for file in $(call orfs_results,lpm_slice)/views.new/*; do \
+	  cmp -s $$file $(call orfs_results,lpm_slice)/views/$$(basename $$file) || \
+	    cp $$file $(call orfs_results,lpm_slice)/views/ || exit 1; \
+	done
+	rm -rf $(call orfs_results,lpm_slice)/views.new
