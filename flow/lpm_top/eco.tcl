@@ -1,5 +1,5 @@
 # The flow sources this file inside a procedure, so what the procedures below share is global.
-global block db elements latency_table setup_limit
+global block db elements latency_table setup_limit clock_slew_limit
 
 # ROUTED-DATABASE ECO
 # Runs after the fill step has copied the routed database, with that database loaded. The last setup
@@ -155,6 +155,22 @@ proc flavour_step {inst direction} {
   return [expr {$next eq "NULL" ? "" : $next}]
 }
 
+# Worst slew at the clock pins that a clock buffer drives, at SS (ps). Sign-off holds clock pins to
+# 60 ps at TT; an RVT leaf with 59 loads put 44 pins of the narrow top at 65 ps (74 ps at SS), so a
+# move may not leave a buffer's loads above 60 ps at SS unless it lowers their slew.
+set clock_slew_limit 60.0
+proc clock_load_slew {inst} {
+  set driver [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == output"]
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+    set slew [get_property $pin slew_max_rise]
+    if {[string is double -strict $slew] && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+
 set latency_table [read_port_latency $::env(SLICE_PORT_LATENCY)]
 set elements [trim_elements]
 lassign [trim_spread $elements $latency_table] spread
@@ -191,18 +207,21 @@ for {set move 1} {$move <= 40} {incr move} {
       continue
     }
     set old [$inst getMaster]
+    set slew_before [clock_load_slew $inst]
     $inst swapMaster $next
     lassign [trim_spread $elements $latency_table] trial - - trial_squares
     set setup [sta::worst_slack_cmd max]
     set hold [sta::worst_slack_cmd min]
+    set slew [clock_load_slew $inst]
     $inst swapMaster $old
+    set slew_ok [expr {$slew <= $clock_slew_limit || $slew <= $slew_before}]
     set hold_ok [expr {$hold >= $hold_limit}]
     set setup_ok [expr {$setup >= $setup_limit}]
     set better [expr {$trial < $spread - 0.5 || \
       ($extreme && $trial < $spread + 0.1 && $trial_squares < $squares - 1.0)}]
-    utl::info FLW 957 [format "clock trim: try %s to %s: spread %.1f ps, setup %.1f ps, hold %.1f ps" \
-      [$inst getName] [$next getName] $trial [expr {$setup * 1e12}] [expr {$hold * 1e12}]]
-    if {$better && $hold_ok && $setup_ok && ($best eq "" || $trial < [lindex $best 0] ||
+    utl::info FLW 957 [format "clock trim: try %s to %s: spread %.1f ps, setup %.1f ps, hold %.1f ps, slew %.1f ps" \
+      [$inst getName] [$next getName] $trial [expr {$setup * 1e12}] [expr {$hold * 1e12}] $slew]
+    if {$better && $hold_ok && $setup_ok && $slew_ok && ($best eq "" || $trial < [lindex $best 0] ||
         ($trial == [lindex $best 0] && $trial_squares < [lindex $best 3]))} {
       set best [list $trial $inst $next $trial_squares]
     }
@@ -350,8 +369,9 @@ proc slower_candidate {pin} {
 }
 
 # A path with no such cell (one RVT gate between two registers) gets the leaf buffer of its capture
-# clock one flavour faster or that of its launch clock one flavour slower, whichever raises the
-# worst hold slack without taking setup below its floor or widening the port registers' spread.
+# clock one flavour faster or that of its launch clock one flavour slower, or else the buffer that
+# drives that leaf, the first that raises the worst hold slack without taking setup below its floor,
+# widening the port registers' spread or raising a clock pin's slew past the limit.
 proc register_clock_driver {pin} {
   set cells [get_cells -quiet -of_objects $pin]
   if {$cells eq ""} {
@@ -366,7 +386,7 @@ proc register_clock_driver {pin} {
 }
 
 proc hold_clock_move {pins} {
-  global elements latency_table setup_limit
+  global elements latency_table setup_limit clock_slew_limit
   set hold_now [sta::worst_slack_cmd min]
   set spread_now [lindex [trim_spread $elements $latency_table] 0]
   # A path's pins run from its endpoint back through the launching register to the clock source.
@@ -377,23 +397,38 @@ proc hold_clock_move {pins} {
       break
     }
   }
+  # the leaf buffer of each clock, then the buffer that drives that leaf
+  set moves {}
   foreach {pin direction} [list [lindex $pins 0] -1 $launch 1] {
     if {$pin eq ""} {
       continue
     }
-    set inst [register_clock_driver $pin]
+    set leaf [register_clock_driver $pin]
+    if {$leaf eq ""} {
+      continue
+    }
+    lappend moves $leaf $direction
+    set parent [pin_driver [get_pins [$leaf getName]/A]]
+    if {$parent ne "" && [string match clkbuf* [$parent getName]]} {
+      lappend moves $parent $direction
+    }
+  }
+  foreach {inst direction} $moves {
     set next [flavour_step $inst $direction]
     if {$next eq ""} {
       continue
     }
     set old [$inst getMaster]
+    set slew_before [clock_load_slew $inst]
     $inst swapMaster $next
     set hold [sta::worst_slack_cmd min]
     set setup [sta::worst_slack_cmd max]
     set spread [lindex [trim_spread $elements $latency_table] 0]
-    utl::info FLW 961 [format "ECO hold: try clock buffer %s to %s: worst hold %.1f ps, setup %.1f ps, spread %.1f ps" \
-      [$inst getName] [$next getName] [expr {$hold * 1e12}] [expr {$setup * 1e12}] $spread]
-    if {$hold > $hold_now + 0.5e-12 && $setup >= $setup_limit && $spread <= $spread_now + 0.5} {
+    set slew [clock_load_slew $inst]
+    utl::info FLW 961 [format "ECO hold: try clock buffer %s to %s: worst hold %.1f ps, setup %.1f ps, spread %.1f ps, slew %.1f ps" \
+      [$inst getName] [$next getName] [expr {$hold * 1e12}] [expr {$setup * 1e12}] $spread $slew]
+    if {$hold > $hold_now + 0.5e-12 && $setup >= $setup_limit && $spread <= $spread_now + 0.5 && \
+        ($slew <= $clock_slew_limit || $slew <= $slew_before)} {
       utl::info FLW 960 [format "ECO hold: clock buffer %s %s to %s, worst hold %.1f to %.1f ps" [$inst getName] \
         [$old getName] [$next getName] [expr {$hold_now * 1e12}] [expr {$hold * 1e12}]]
       return 1
