@@ -156,9 +156,10 @@ proc flavour_step {inst direction} {
 }
 
 # Worst slew at the clock pins that a clock buffer drives, at SS (ps). Sign-off holds clock pins to
-# 60 ps at TT; an RVT leaf with 59 loads put 44 pins of the narrow top at 65 ps (74 ps at SS), so a
-# move may not leave a buffer's loads above 60 ps at SS unless it lowers their slew.
-set clock_slew_limit 60.0
+# 60 ps at TT; an RVT leaf with 59 loads put 44 pins of the narrow top at 65 ps at TT (74 ps at SS in
+# the layout step's timing, a ratio of 0.88), so a move may not leave a buffer's loads above 64 ps at
+# SS (about 56 ps at TT) unless it lowers their slew.
+set clock_slew_limit 64.0
 proc clock_load_slew {inst} {
   set driver [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == output"]
   set worst 0.0
@@ -193,37 +194,47 @@ for {set move 1} {$move <= 40} {incr move} {
   }
   set best ""
   foreach {element direction extreme} $trials {
-    # the element's own buffer, or where that has no flavour left, the buffer that drives it
-    set inst [lindex $element 2]
-    set next [flavour_step $inst $direction]
-    if {$next eq "" && $inst ne ""} {
-      set inst [pin_driver [get_pins [$inst getName]/A]]
-      if {$inst eq "" || ![string match clkbuf* [$inst getName]]} {
+    # the element's own buffer, or where that has no flavour left or its move would raise its clock
+    # pins' slew past the limit, the buffer that drives it
+    set leaf [lindex $element 2]
+    set candidates {}
+    if {[flavour_step $leaf $direction] ne ""} {
+      lappend candidates $leaf
+    }
+    if {$leaf ne ""} {
+      set parent [pin_driver [get_pins [$leaf getName]/A]]
+      if {$parent ne "" && [string match clkbuf* [$parent getName]]} {
+        lappend candidates $parent
+      }
+    }
+    foreach inst $candidates {
+      set next [flavour_step $inst $direction]
+      if {$next eq ""} {
         continue
       }
-      set next [flavour_step $inst $direction]
-    }
-    if {$next eq ""} {
-      continue
-    }
-    set old [$inst getMaster]
-    set slew_before [clock_load_slew $inst]
-    $inst swapMaster $next
-    lassign [trim_spread $elements $latency_table] trial - - trial_squares
-    set setup [sta::worst_slack_cmd max]
-    set hold [sta::worst_slack_cmd min]
-    set slew [clock_load_slew $inst]
-    $inst swapMaster $old
-    set slew_ok [expr {$slew <= $clock_slew_limit || $slew <= $slew_before}]
-    set hold_ok [expr {$hold >= $hold_limit}]
-    set setup_ok [expr {$setup >= $setup_limit}]
-    set better [expr {$trial < $spread - 0.5 || \
-      ($extreme && $trial < $spread + 0.1 && $trial_squares < $squares - 1.0)}]
-    utl::info FLW 957 [format "clock trim: try %s to %s: spread %.1f ps, setup %.1f ps, hold %.1f ps, slew %.1f ps" \
-      [$inst getName] [$next getName] $trial [expr {$setup * 1e12}] [expr {$hold * 1e12}] $slew]
-    if {$better && $hold_ok && $setup_ok && $slew_ok && ($best eq "" || $trial < [lindex $best 0] ||
-        ($trial == [lindex $best 0] && $trial_squares < [lindex $best 3]))} {
-      set best [list $trial $inst $next $trial_squares]
+      set old [$inst getMaster]
+      set slew_before [clock_load_slew $inst]
+      $inst swapMaster $next
+      lassign [trim_spread $elements $latency_table] trial - - trial_squares
+      set setup [sta::worst_slack_cmd max]
+      set hold [sta::worst_slack_cmd min]
+      set slew [clock_load_slew $inst]
+      $inst swapMaster $old
+      set slew_ok [expr {$slew <= $clock_slew_limit || $slew <= $slew_before}]
+      set hold_ok [expr {$hold >= $hold_limit}]
+      set setup_ok [expr {$setup >= $setup_limit}]
+      set better [expr {$trial < $spread - 0.5 || \
+        ($extreme && $trial < $spread + 0.1 && $trial_squares < $squares - 1.0)}]
+      utl::info FLW 957 [format "clock trim: try %s to %s: spread %.1f ps, setup %.1f ps, hold %.1f ps, slew %.1f ps" \
+        [$inst getName] [$next getName] $trial [expr {$setup * 1e12}] [expr {$hold * 1e12}] $slew]
+      if {$better && $hold_ok && $setup_ok && $slew_ok && ($best eq "" || $trial < [lindex $best 0] ||
+          ($trial == [lindex $best 0] && $trial_squares < [lindex $best 3]))} {
+        set best [list $trial $inst $next $trial_squares]
+      }
+      # the driving buffer is tried only where the element's own move is barred by slew
+      if {$inst eq $leaf && $slew_ok} {
+        break
+      }
     }
   }
   if {$best eq ""} {
