@@ -158,15 +158,21 @@ proc flavour_step {inst direction} {
 # Worst slew at the clock pins that a clock buffer drives, at SS (ps). Sign-off holds clock pins to
 # 60 ps at TT; an RVT leaf with 59 loads put 44 pins of the narrow top at 65 ps at TT (74 ps at SS in
 # the layout step's timing, a ratio of 0.88), so a move may not leave a buffer's loads above 64 ps at
-# SS (about 56 ps at TT) unless it lowers their slew.
+# SS (about 56 ps at TT) unless it lowers their slew. The clock pins are those at the end of the tree
+# below the buffer: a slower buffer also slows the edges of the leaves that it drives.
 set clock_slew_limit 64.0
-proc clock_load_slew {inst} {
+proc clock_load_slew {inst {depth 0}} {
   set driver [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == output"]
   set worst 0.0
   foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
     set slew [get_property $pin slew_max_rise]
     if {[string is double -strict $slew] && $slew > $worst} {
       set worst $slew
+    }
+    # through the clock buffers below, to the clock pins at the end of the tree
+    set cell [get_full_name [get_cells -of_objects $pin]]
+    if {$depth < 6 && [string match clkbuf* $cell]} {
+      set worst [expr {max($worst, [clock_load_slew [[ord::get_db_block] findInst $cell] [expr {$depth + 1}]])}]
     }
   }
   return $worst
