@@ -256,6 +256,45 @@ lassign [trim_spread $elements $latency_table] spread latest earliest
 utl::info FLW 956 [format "clock trim: spread %.1f ps at SS (from %.1f), latest %.1f, earliest %.1f" \
   $spread $spread_before $latest $earliest]
 
+# CLOCK SLEW
+# A leaf that the tree builder sized for many loads can leave its clock pins over the bound by itself:
+# the narrow top's 59-load BUFx24 leaf put its registers at 69 ps at SS. Each clock buffer whose
+# clock pins (at the end of the tree below it) are over the bound goes one flavour faster, as long
+# as hold and setup stay at their floors and the port registers' spread does not grow by more than
+# 0.5 ps.
+set fixed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match clkbuf_leaf_* $name]} {
+    continue
+  }
+  set slew_before [clock_load_slew $inst]
+  if {$slew_before <= $clock_slew_limit} {
+    continue
+  }
+  set next [flavour_step $inst -1]
+  if {$next eq ""} {
+    utl::warn FLW 964 [format "clock slew: %s at %.1f ps has no faster flavour" $name $slew_before]
+    continue
+  }
+  set old [$inst getMaster]
+  $inst swapMaster $next
+  set slew [clock_load_slew $inst]
+  set hold [sta::worst_slack_cmd min]
+  set setup [sta::worst_slack_cmd max]
+  set trial [lindex [trim_spread $elements $latency_table] 0]
+  if {$slew < $slew_before && $hold >= $hold_limit && $setup >= $setup_limit && $trial <= $spread + 0.5} {
+    utl::info FLW 963 [format "clock slew: %s %s to %s, clock pins %.1f to %.1f ps at SS" $name \
+      [$old getName] [$next getName] $slew_before $slew]
+    set spread [expr {max($spread, $trial)}]
+    incr fixed
+  } else {
+    $inst swapMaster $old
+    utl::warn FLW 965 [format "clock slew: %s stays at %.1f ps (%s gave %.1f ps, hold %.1f, setup %.1f, spread %.1f)" \
+      $name $slew_before [$next getName] $slew [expr {$hold * 1e12}] [expr {$setup * 1e12}] $trial]
+  }
+}
+
 proc slvt_master {inst} {
   global db
   set master [[$inst getMaster] getName]
