@@ -369,9 +369,14 @@ register-to-register path.
 Pipeline registers sit behind clock gates enabled by the stage's valid, as do
 the bus register and the readback row register. Every gate's test enable is
 ``scan_en``. The tree builder runs with a bounded skew so that it does not
-spend skew on timing. The targets checked by our skew script are 25 ps of
-skew inside a slice and 40 ps between any two registers that talk across the
-slice boundary, with the insertion delay reported for both levels.
+spend skew on timing. The targets are 25 ps of skew inside a slice and 40 ps
+between any two registers that talk across the slice boundary (a slice's
+result launch registers and the top's result registers for it). Our skew
+script times both levels as one design and checks the 40 ps, and also bounds
+the spread of insertion delay across all port registers of the top and the
+slices at 5% of the clock, since the port budgets take them all at one
+insertion delay; it reports the insertion delay of every group. Skew inside a
+slice is the slice sign-off's clock skew figure.
 
 Test
 ----

@@ -143,3 +143,21 @@ tree. Figures on an interim slice abstract are estimates.
      - 0
      - 8,973 synthesized
      - top_signoff.rst
+   * - slice sign-off 3
+     - slice base and narrow
+     - SIGNOFF PASS at a73f7fb (same layout as sign-off 2)
+     - +40.5 and +52.3 / 0
+     - +9.3 and +7.3
+     - 0
+     - 0
+     - 10,772 and 11,034
+     - signoff_slice.rst
+   * - top sign-off 3
+     - top base and narrow
+     - GDS, whole runs at a73f7fb on the third layout (scan-enable tree, clock trim, hold and Vt steps): base SIGNOFF PASS; narrow SIGNOFF OPEN (listed clock-pin slew at TT)
+     - +24.5 and +41.5 / 0
+     - +7.2 and +5.9
+     - 0
+     - 0
+     - 8,973 synthesized
+     - top_signoff.rst

@@ -96,3 +96,16 @@ From the base revision's report (d88ac1d)::
 The narrow revision's report has the same checks, ending::
 
     SIGNOFF PASS lpm_slice-narrow: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Whole runs with the third top layout
+------------------------------------
+
+The slice's layout did not change with the top's third layout (its DEF and
+views are the same, byte for byte; only the GDS's date stamp moves), but the
+flow files it reads did, so both revisions were run whole again at 0d7670b
+and at a73f7fb, each after the top's runs had read the slice's report for
+their power check. Both end ``SIGNOFF PASS`` with 27 checks passed and the
+figures above: setup +40.5 ps (base) and +52.3 ps (narrow), hold +9.3 ps and
++7.3 ps, static IR drop 0.46% and 0.75%. The run's clock skew figure is
+30.7 ps (base) and 27.3 ps (narrow), over the 25 ps that the plan sets inside
+a slice; it is listed in ``signoff/pending``.

@@ -188,3 +188,122 @@ slices' whole runs at 2b11a06 on the whole frozen RTL:
 
 The level check passes in both. The figures are those of the runs at 8388afc;
 ``runs/signoff.csv`` holds them.
+
+Third layout: scan-enable tree, clock trim, hold and Vt steps
+-------------------------------------------------------------
+
+Four causes from the runs above, each fixed where it arises:
+
+.. list-table::
+   :header-rows: 1
+
+   * - miss
+     - cause
+     - fix
+   * - narrow slew at SS, 0.345 ns at ``load_slew24896/A`` and 0.300 ns at
+       ``u_slice3/scan_en``
+     - one 250 um leaf net of the scan-enable tree: the tree took
+       ``u_slice3``'s load at the slice's centre, and the far end of the
+       net sign-off reads with its own slew, which the layout step's timing
+       put at 0.124 ns
+     - loads of a hardened block count at their pin, and a leaf's group
+       spans at most 120 um (``flow/common/scan_enable_tree.tcl``, 08fc698);
+       the narrow slew passes in sign-off since, and its two pending rows
+       are gone
+   * - spread of insertion delay at the port registers at SS, 54.8 ps (base)
+       and 59.2 ps (narrow) against 45.5 ps
+     - the tree builder balances the slices' clock pins on estimated wires;
+       routed, they arrive up to 36 ps apart, the north slices' long feeds
+       latest, and the result registers' leaves up to 40 ps before the
+       slices' registers
+     - the routed-database ECO trims the tree: it moves each slice's
+       clock-pin buffer and the result registers' leaves (or the buffer
+       above, where a leaf has no flavour left or its move would break the
+       clock slew bound) between SLVT, LVT and RVT of the same cell while
+       the spread narrows; the slice's views now carry the insertion delay
+       to its port registers by clock-pin slew (3d20ee5)
+   * - hold at SS after detailed routing, -13.0 ps (base) and -4.6 ps
+       (narrow) in the layout step's timing, both on ``clk``-to-``aclk``
+       crossings
+     - routing took up to 24 ps of the hold slack that the global route's
+       repair left
+     - the ECO moves a cell or hold buffer of each path under 5 ps one
+       flavour slower where setup allows, or else a leaf (or the buffer
+       above it) of the path's clocks (590fb2b)
+   * - SLVT 32.56% of the base top's cells against 32% (own Vt check)
+     - repair picks SLVT freely, and the new placement gave it more work
+     - SLVT logic cells with 60 ps of setup slack go back to LVT, the most
+       slack first, down to a quarter of the cells (faa2db1)
+
+Two interim whole runs found the limits of the trim: with every result leaf
+free to go to RVT, the narrow top's clock pins reached 65.2 ps at TT against
+60 (44 pins behind a 59-load leaf the hold step had slowed), so a clock move
+is now refused if it leaves the clock pins at the end of the tree below it
+over 64 ps at SS, and a leaf over that bound goes one flavour faster
+(bfdd92c to 69761a0). Those
+interim runs also showed that a top run reads the slice's report for its
+power check: the slices' runs must end before the top's start, so the
+slices were run once the tops had passed that check.
+
+The ECO's own report on the final databases (the layout step's timing, both
+corners in one session)::
+
+    (base)
+    (27 moves of the clock trim, each logged as FLW-0955)
+    FLW-0956 clock trim: spread 21.5 ps at SS (from 53.0), latest 530.3, earliest 508.8
+    FLW-0963 clock slew: clkbuf_leaf_1_aclk BUFx8_ASAP7_75t_L to BUFx8_ASAP7_75t_SL, clock pins 64.4 to 59.0 ps at SS
+    FLW-0962 ECO: 8790 of 27007 cells SLVT; 2039 with 60 ps of setup slack or more to LVT; worst setup -70.0 ps
+    FLW-0950 ECO round 1: 1 paths below 10 ps, 4 cells to SLVT
+    FLW-0960 ECO hold: clock buffer clkbuf_leaf_7_aclk BUFx4_ASAP7_75t_L to BUFx4_ASAP7_75t_SL, worst hold 4.7 to 7.5 ps
+    FLW-0958 ECO hold round 1: 4 paths below 5 ps, 4 cells one flavour slower
+    FLW-0959 ECO: 4 cells slower for hold
+    FLW-0951 ECO: 4 cells to SLVT; worst setup 22.2 ps, worst hold 7.5 ps
+
+    (narrow)
+    (23 moves of the clock trim, each logged as FLW-0955)
+    FLW-0956 clock trim: spread 41.4 ps at SS (from 79.1), latest 524.8, earliest 483.4
+    WARNING FLW-0965 clock slew: clkbuf_leaf_8_clk stays at 69.0 ps (BUFx8_ASAP7_75t_SL gave 69.0 ps, hold -11.5, setup 12.6, spread 41.4)
+    WARNING FLW-0965 clock slew: clkbuf_leaf_10_clk stays at 69.0 ps (BUFx12f_ASAP7_75t_SL gave 69.0 ps, hold -11.4, setup 12.6, spread 41.4)
+    WARNING FLW-0965 clock slew: clkbuf_leaf_13_clk stays at 69.0 ps (BUFx24_ASAP7_75t_SL gave 66.2 ps, hold -10.8, setup 12.6, spread 41.4)
+    FLW-0962 ECO: 6044 of 23580 cells SLVT; 149 with 60 ps of setup slack or more to LVT; worst setup 12.6 ps
+    FLW-0960 ECO hold: clock buffer clkbuf_leaf_10_aclk BUFx8_ASAP7_75t_L to BUFx8_ASAP7_75t_SL, worst hold -4.6 to -1.0 ps
+    FLW-0960 ECO hold: clock buffer clkbuf_2_0__f_aclk BUFx4_ASAP7_75t_L to BUFx4_ASAP7_75t_SL, worst hold -1.0 to 0.6 ps
+    FLW-0958 ECO hold round 1: 3 paths below 5 ps, 3 cells one flavour slower
+    FLW-0958 ECO hold round 2: 1 paths below 5 ps, 0 cells one flavour slower
+    FLW-0959 ECO: 3 cells slower for hold
+    FLW-0951 ECO: 0 cells to SLVT; worst setup 12.6 ps, worst hold 0.6 ps
+
+Whole runs of the third layout
+------------------------------
+
+Whole runs of both revisions at commit a73f7fb, with ``--record``, the
+slices' whole runs of the same commit ending before the tops' level check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base
+     - narrow
+   * - setup, worst over modes at SS (ps)
+     - +24.5
+     - +41.5
+   * - hold, worst at FF (ps)
+     - +7.2
+     - +5.9
+   * - static IR drop, VDD / VSS (share 2%)
+     - 1.68% / 1.49%
+     - 1.70% / 0.76%
+   * - slew (data) at SS
+     - passes
+     - passes (the two pins of the earlier layout are gone)
+   * - clock-pin slew at TT (60 ps)
+     - 53.951 ps, passes
+     - 35 of 2,759 pins over, worst 62.758 ps at
+       ``u_update_engine.toggle_q$_DFF_P_/CLK``, listed
+   * - verdict
+     - SIGNOFF PASS lpm_top-base: 30 passed (DRC ended at 6,385 s)
+     - SIGNOFF OPEN lpm_top-narrow (not signed off): 29 passed; open: clocks (DRC ended at 6,224 s)
+
+The setup and hold figures are the worst slacks of the runs' timing reports
+(``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``).
