@@ -307,3 +307,13 @@ slices' whole runs of the same commit ending before the tops' level check:
 
 The setup and hold figures are the worst slacks of the runs' timing reports
 (``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``).
+
+Limits of this record: the clock trim is a greedy walk over flavour swaps and
+stops where the extreme elements have no flavour left or the clock slew bound
+bars the move (the narrow top stops at 41.4 ps in the ECO's own estimate); the
+layout step's extraction differs from sign-off's by a few ps either way, so the
+ECO's figures are estimates and the own checks and sign-off are the measure.
+The layout records of the two tops (``inputs.sha256``) were brought up to date
+by hand for 0d7670b, which changes when the DEF and views are written and no
+layout, so the last two top builds restarted at the fill step; a clean make
+lays out every step.
