@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 44000
+cells = 14000
 
 [limits]
 ir_drop_pct = 1.0
@@ -23,3 +23,7 @@ name = "clk"
 modes = ["func"]
 period_ns = 0.909
 uncertainty_ns = [0.008, 0.030]
+
+[[goal]]
+figure = "die_area_um2"
+max = 17300

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 26000
+cells = 18000
 
 [limits]
 ir_drop_pct = 2.0
@@ -79,3 +79,7 @@ max = 13
 [[goal]]
 figure = "bench_lost_slots"
 max = 0
+
+[[goal]]
+figure = "die_area_um2"
+max = 200000
