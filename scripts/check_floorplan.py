@@ -338,6 +338,45 @@ def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
 
+def clip(box, bound):
+    """The part of box inside bound, or None."""
+    result = (max(box[0], bound[0]), max(box[1], bound[1]), min(box[2], bound[2]), min(box[3], bound[3]))
+    return result if result[0] < result[2] and result[1] < result[3] else None
+
+
+def union_area(boxes):
+    """Exact area of a union of rectangles, summed over the grid that their edges make."""
+    xs = sorted({x for box in boxes for x in (box[0], box[2])})
+    ys = sorted({y for box in boxes for y in (box[1], box[3])})
+    area = 0
+    for x0, x1 in zip(xs, xs[1:]):
+        spans = [box for box in boxes if box[0] <= x0 and x1 <= box[2]]
+        for y0, y1 in zip(ys, ys[1:]):
+            if any(box[1] <= y0 and y1 <= box[3] for box in spans):
+                area += (x1 - x0) * (y1 - y0)
+    return area
+
+
+def counts_as_cell(macro):
+    """Standard cells that carry logic: fill, decap and tap cells are left out."""
+    kind = macro["class"].split()
+    return kind[:1] == ["CORE"] and not set(kind[1:]) & {"SPACER", "WELLTAP"}
+
+
+def placed_cell_area(design, lef, units, region=None):
+    area = 0
+    for component in design["components"].values():
+        macro = lef["macros"].get(component["master"])
+        if macro is None:
+            raise InputError(f"no LEF for master {component['master']}")
+        if component["origin"] is None or not counts_as_cell(macro):
+            continue
+        box = component_box(component, lef, units)
+        if region is None or box[3] <= region[3]:
+            area += (box[2] - box[0]) * (box[3] - box[1])
+    return area
+
+
 def component_box(component, lef, units):
     macro = lef["macros"].get(component["master"])
     if macro is None:
@@ -543,16 +582,7 @@ def check_top(design, lef, settings, variant, report):
 
     # strip
     strip = (die[0], die[1], die[2], min(box[1] for box in boxes.values()))
-    cell_area = 0
-    for name, component in design["components"].items():
-        macro = lef["macros"].get(component["master"])
-        if component["origin"] is None or macro is None or not macro["class"].startswith("CORE"):
-            continue
-        if "SPACER" in macro["class"]:
-            continue
-        box = component_box(component, lef, units)
-        if box[3] <= strip[3]:
-            cell_area += (box[2] - box[0]) * (box[3] - box[1])
+    cell_area = placed_cell_area(design, lef, units, strip)
     free = (strip[2] - strip[0]) * (strip[3] - strip[1]) - (keep[2] - keep[0]) * (keep[3] - keep[1])
     report.figure("strip_utilisation_pct", f"{100.0 * cell_area / free:.1f}")
 
@@ -632,18 +662,28 @@ def check_slice(design, lef, settings, variant, report):
             report.check(gap == 0, f"backs of {west} and {east} are {gap / units:g} um apart, not abutted")
     report.figure("sram_channels_um", " ".join(f"{gap:g}" for gap in channels))
 
-    halo = round(1.0 * units)
+    # Utilisation is cell area over the core less the union of the SRAMs grown by their halos. The union
+    # counts the halos of abutting backs once, and clipping drops the part of a halo outside the core.
+    halo = [round(float(value) * units) for value in settings["MACRO_PLACE_HALO"].split()]
+    if len(halo) == 1:
+        halo *= 2
+    if len(halo) != 2:
+        raise InputError(f"MACRO_PLACE_HALO is {settings['MACRO_PLACE_HALO']!r}, not 'x y' in um")
     core = tuple(round(float(value) * units) for value in settings["CORE_AREA"].split())
-    free = (core[2] - core[0]) * (core[3] - core[1])
-    for box in boxes.values():
-        free -= (box[2] - box[0] + 2 * halo) * (box[3] - box[1] + 2 * halo)
-    cell_area = 0
-    for name, component in design["components"].items():
-        macro = lef["macros"].get(component["master"])
-        if macro is None:
-            raise InputError(f"no LEF for master {component['master']}")
-        if macro["class"].startswith("CORE") and "SPACER" not in macro["class"]:
-            cell_area += round(macro["size"][0] * units) * round(macro["size"][1] * units)
+    if len(core) != 4:
+        raise InputError(f"CORE_AREA is {settings['CORE_AREA']!r}, not four numbers")
+    grown = [clip((box[0] - halo[0], box[1] - halo[1], box[2] + halo[0], box[3] + halo[1]), core)
+             for box in boxes.values()]
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    blocked = union_area([box for box in grown if box])
+    free = core_area - blocked
+    cell_area = placed_cell_area(design, lef, units)
+    report.figure("slice_core_area_um2", f"{core_area / units ** 2:.2f}")
+    report.figure("slice_sram_halo_union_um2", f"{blocked / units ** 2:.2f}")
+    report.figure("slice_free_area_um2", f"{free / units ** 2:.2f}")
+    report.figure("slice_cell_area_um2", f"{cell_area / units ** 2:.2f}")
+    if free <= 0:
+        raise InputError(f"the SRAMs and halos leave no free area in the core {settings['CORE_AREA']}")
     utilisation = 100.0 * cell_area / free
     limit = SLICE_UTILISATION[variant]
     report.check(utilisation <= limit, f"slice utilisation {utilisation:.1f}% is above {limit:g}%")
@@ -651,15 +691,18 @@ def check_slice(design, lef, settings, variant, report):
     check_pin_sides(design, SLICE_SIDES, report)
 
 
-# The plan allows about 1,000 flip-flops in a chain, which we hold to within 2%.
-CHAIN_LIMIT = 1020
+# The plan allows about 1,000 flip-flops in a slice chain, which we hold to within 2%. The top's chains
+# are held to the slices' longest chain instead, so that the slices set the shift length.
+SLICE_CHAIN_LIMIT = 1020
+LATCH = re.compile(r"D[HL]Lx")
 
 
-def check_chains(design, chain_file, settings, report):
-    chains = {}
+def read_chains(chain_file):
+    """Instances of each chain in the map's order."""
     path = Path(chain_file)
     if not path.is_file():
         raise InputError(f"no chain map {chain_file}")
+    chains = {}
     for line in path.read_text().splitlines():
         if not line.strip() or line.startswith("#") or line.startswith("chain\t"):
             continue
@@ -667,19 +710,46 @@ def check_chains(design, chain_file, settings, report):
         if len(fields) != 4 or not fields[0].isdigit() or not fields[1].isdigit():
             raise InputError(f"unparsed line in {chain_file}: {line!r}")
         chains.setdefault(int(fields[0]), []).append(fields[2])
+    if not chains:
+        raise InputError(f"chain map {chain_file} holds no chain")
+    return chains
+
+
+def longest_slice_chain(chain_file):
+    """Flip-flops in the slice's longest chain. The slice has no lockup latches, so every row counts."""
+    return max(len(members) for members in read_chains(chain_file).values())
+
+
+def check_chains(design, chain_file, settings, limit, report):
+    chains = read_chains(chain_file)
     expected = {int(item.split(":")[0]) for item in settings["SCAN_CHAINS"].split()}
     report.check(set(chains) == expected, f"chains {sorted(chains)} differ from the settings' {sorted(expected)}")
-    flops = {name for name, component in design["components"].items()
-             if re.match(r"(SDF|DFF)", component["master"])}
-    plain = sorted(name for name in flops if design["components"][name]["master"].startswith("DFF"))
+    components = design["components"]
+    flops = {name for name, component in components.items() if re.match(r"(SDF|DFF)", component["master"])}
+    plain = sorted(name for name in flops if components[name]["master"].startswith("DFF"))
     report.check(not plain, f"{len(plain)} flip-flops have no scan twin, such as {plain[:3]}")
     chained = [name for members in chains.values() for name in members]
     report.check(len(chained) == len(set(chained)), "a flip-flop stands in two chain places")
     missing = sorted(flops - set(chained))
     report.check(not missing, f"{len(missing)} flip-flops are in no chain, such as {missing[:3]}")
+
+    # A lockup latch where a chain changes clock has a row of its own and adds no shift cycle.
     for index, members in sorted(chains.items()):
-        report.check(len(members) <= CHAIN_LIMIT, f"chain {index} holds {len(members)} flip-flops, over {CHAIN_LIMIT}")
-        report.figure(f"chain_{index}_length", len(members))
+        length = 0
+        latches = 0
+        for name in members:
+            master = components[name]["master"] if name in components else None
+            if name in flops:
+                length += 1
+            elif master and LATCH.match(master):
+                latches += 1
+            else:
+                report.failures.append(f"chain {index} holds {name} ({master or 'not in the DEF'}), "
+                                       "which is no scan flip-flop or latch")
+        report.check(length <= limit, f"chain {index} holds {length} flip-flops, over {limit}")
+        report.figure(f"chain_{index}_length", length)
+        if latches:
+            report.figure(f"chain_{index}_latches", latches)
 
 
 def main():
@@ -690,6 +760,8 @@ def main():
     parser.add_argument("config")
     parser.add_argument("--variant", default="base", choices=("base", "narrow"))
     parser.add_argument("--chains", help="chain map written when the chains were stitched")
+    parser.add_argument("--slice-chains", help="the slice's chain map, whose longest chain bounds the top's; "
+                        "by default the one in SLICE_RUN_DIR of the top's settings")
     parser.add_argument("--set", action="append", default=[], metavar="NAME=VALUE",
                         help="flow variable for make, such as SLICE_LEF=FILE")
     args = parser.parse_args()
@@ -702,7 +774,8 @@ def main():
         platform = make_settings(args.config, args.variant, ["PLATFORM"], args.set)["PLATFORM"]
         platform_dir = Path(flow_home) / "platforms" / platform
         names = ["DESIGN_NAME", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "ADDITIONAL_LEFS",
-                 "DIE_AREA", "CORE_AREA", "KEEPOUT_AREA", "SLICE_CHANNEL", "BASE_DIE_WIDTH", "SCAN_CHAINS"]
+                 "DIE_AREA", "CORE_AREA", "KEEPOUT_AREA", "SLICE_CHANNEL", "BASE_DIE_WIDTH", "SCAN_CHAINS",
+                 "MACRO_PLACE_HALO", "SLICE_RUN_DIR"]
         settings = make_settings(args.config, args.variant, names, [f"PLATFORM_DIR={platform_dir}", *args.set])
         lef_dir = platform_dir / "lef"
         tech = sorted(lef_dir.glob("*tech*.lef"))
@@ -722,7 +795,18 @@ def main():
             raise InputError(f"no floorplan rules for {design['name']}")
         check_layers(design, lef, settings, report)
         if args.chains:
-            check_chains(design, args.chains, settings, report)
+            limit = SLICE_CHAIN_LIMIT
+            source = "the plan's bound for a slice chain"
+            if design["name"] == "lpm_top":
+                slice_chains = args.slice_chains
+                if not slice_chains:
+                    if not settings["SLICE_RUN_DIR"]:
+                        raise InputError("no slice chain map: give --slice-chains or set SLICE_RUN_DIR")
+                    slice_chains = str(Path(settings["SLICE_RUN_DIR"]) / "scan_chains.tsv")
+                limit = longest_slice_chain(slice_chains)
+                source = f"the longest chain of {slice_chains}"
+            report.figure("chain_limit", f"{limit} ({source})")
+            check_chains(design, args.chains, settings, limit, report)
     except InputError as error:
         print(f"ERROR {error}")
         return 1
