@@ -169,3 +169,138 @@ and the specification says what now holds.
        readback waits, and the readback returns the row as its own slot
        reads it.
      - readback_wait fails on the design before the fix (the write is refused while the readback waits) and passes after it; the slice bench runs writes past waiting readbacks
+
+
+Review of the routed design and the revised plan
+------------------------------------------------
+
+The first routed design of the frozen RTL was read against its targets (F1 to
+F6), and the revised plan was then reviewed against the requirements by a
+reviewer who had no part in it (R14 to R17). Each case was checked, and the
+plan's revision at RTL freeze carries each fix. The runs that cover the new
+slice floorplan, the balanced slice clock tree, the designed top clock tree
+and the rebalanced top chains have not been made. Their rows name the run or
+check that will cover them, and the figures go in when it is run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The routed slice holds 1,628 um2 of cells in a 195 x 105 um outline,
+       29.7% by the floorplan check as it stood (24.6% with the halo union
+       of R14), against 50% at RTL freeze. The slice's size sets the top's
+       outline.
+     - high
+     - A second slice floorplan. The north band goes, the SRAMs stand
+       against the north core edge, and the pair channels are sized from
+       the pin escapes, at the die-area goal of 17,300 um2.
+     - slice trials judged at global route, then the slice sign-off run and
+       the floorplan check: not yet run
+   * - F2
+     - The slice's gated and free clock branches differ by about 70 ps. Hold
+       repair put about 2,650 buffers on flip-flop D and SI pins, a quarter
+       of the slice's cells, against about 600 planned, and the skew is
+       30.7 ps against 25 ps.
+     - high
+     - The slice's tree balances the branches through the clock gates to
+       within 25 ps, so hold repair is left mostly with the SRAM inputs.
+     - slice sign-off run, with skew, hold-buffer count and cell area
+       before and after in ``runs/``: not yet run
+   * - F3
+     - The top's insertion delay at the slice clock pins and port registers
+       is evened out after routing by clock-buffer flavour swaps, which stop
+       where a leaf has no faster flavour. In the narrow top a leaf of 59
+       loads left 35 clock pins over 60 ps of slew at TT, the worst at
+       62.8 ps.
+     - high
+     - A designed distribution from the ``clk`` pin to the eight slice clock
+       pins with matched length and stages, the slices' insertion delay
+       taken as the pins' latency, and leaf loads bounded so that no clock
+       pin exceeds 60 ps at TT. The routed-database ECO only trims what
+       remains.
+     - top sign-off runs of both revisions (clock-pin slew at TT) and the
+       port-register skew check at SS and FF: not yet run
+   * - F4
+     - The top's two ``clk`` chains hold 1,182 and 1,183 flip-flops, more
+       than any slice chain (1,013), so the top sets the shift length.
+     - medium
+     - Lockup latches where a chain changes clock, so the top's about 2,760
+       flip-flops fill its three scan ports with chains of about 920. The
+       floorplan check holds the top's chains to the slice's longest chain.
+     - scan shift simulation through all 19 chains and the floorplan check
+       on the routed top (today it fails at 1,182 and 1,183 against 1,013):
+       not yet run on the rebalanced chains
+   * - F5
+     - An integrator places and times the top as a block, the way the top
+       uses the slice, but the hand-off has no LEF or Liberty of the top, and
+       the top's SDC sources a script of the sign-off installation.
+     - medium
+     - A LEF abstract and Liberty models at the three corners for the top
+       of each revision, and plain SDC written from the constraints.
+     - the hand-off target reading each view back: not yet run
+   * - F6
+     - In func mode the top's scan ports carry multicycles of 11 (``clk``)
+       and 6 (``aclk``) cycles with a reason but no proof or testbench
+       assertion behind it.
+     - low
+     - The constraint names its proof (``scan_en`` held at 0 by case
+       analysis in func mode, so the scan data pins are not used) or a
+       testbench assertion checks it.
+     - the func constraints in the top sign-off run: not yet done
+   * - R14
+     - The outline was sized as the SRAMs with their halos (13,801 um2)
+       plus twice 1,628 um2, taking the die as the core and each halo once.
+       The check subtracted every halo box on its own, counting abutted
+       backs twice, over a core one row inside the die. A die of the
+       formula's size would read far above 50%.
+     - high
+     - One definition in the plan and the check: cell area without fill or
+       taps over the core less the union of the SRAM boxes grown by their
+       halos and clipped to the core. The ring between die and core is
+       added to the outline, and the die-area goal is 17,300 um2.
+     - floorplan check cases in ``tests/cases/floorplan``: abutted backs
+       pass at 34.6% where the old count read 85.3%, and cells over the
+       bound fail at 52.7%. On the routed slices of slice sign-off 3 the
+       check reads 24.6% (base) and 27.7% (narrow), where it read 29.7%
+       and 33.8%. The new slice's outline: not yet run
+   * - R15
+     - At 176 x 97 um with 5 um channels, a south band of 176 x 11 um
+       holding the key pipeline, hashes, compare, trie stage and write data
+       is 84% dense with all 1,628 um2 of cells, and cells spread into the
+       channels end up to 86 um from the read-data pins.
+     - high
+     - The room goes beside the read-data pins, with each stage's compare
+       and select in the lower part of its pair channel. The second trial
+       takes channels of about 7 um with a band of about 6 um.
+     - both slice trials judged at global route (overflow and the band's
+       density), then the slice sign-off run: not yet run
+   * - R16
+     - The outline is sized on a cell area that includes about 2,050 hold
+       buffers (about 164 um2) that the balanced slice tree of F2 removes.
+     - medium
+     - The outline stays as fixed from the RTL-freeze figure. Utilisation
+       may fall below 50% after area recovery, and no cell is added to
+       raise it. The definition and the stage at which it is measured are
+       stated once.
+     - slice sign-off run with the balanced tree, with cell area and
+       utilisation before and after in ``runs/``: not yet run
+   * - R17
+     - With 160.48 um of SRAMs and halos and five channels of about 5 um,
+       a narrow slice 3.6 um narrower cuts every channel 14% below its
+       derived width.
+     - medium
+     - The narrow revision uses the base slice unchanged and takes its 3%
+       from the top's column channels (at least about 6 um) and edge
+       margins.
+     - narrow top sign-off run on the base slice, with its channels from
+       the floorplan check and the pin comparison: not yet run
+
+
+Floorplan review at RTL freeze
+------------------------------
