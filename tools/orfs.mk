@@ -12,8 +12,9 @@
 #   make orfs-check-lpm_slice                      placement checks of CI on 3_place (CHECK_STAGE, CHECK_SDC)
 #   make orfs-views-lpm_slice                      LEF and Liberty at ss, tt and ff of 6_final, in views/
 #
-# VARIANT=base|narrow picks the revision. A make of ORFS would run Yosys again, so the netlist of gatesyn
-# is copied in as 1_2_yosys.v and both that file and its SDC are passed to ORFS with -o.
+# VARIANT=base|narrow picks the revision of the top; the slice has one, built as base. A make of ORFS
+# would run Yosys again, so the netlist of gatesyn is copied in as 1_2_yosys.v and both that file and its
+# SDC are passed to ORFS with -o.
 
 FLOW_HOME    ?= /opt/orfs/flow
 LAYPNR       ?= /usr/local/bin/laypnr
@@ -33,6 +34,8 @@ ORFS_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
 
 orfs_results = $(abspath $(ORFS_WORK))/results/asap7/$(1)/$(VARIANT)
+# one slice, laid out under the name base, serves both revisions of the top
+orfs_slice_results = $(abspath $(ORFS_WORK))/results/asap7/lpm_slice/base
 
 orfs_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) WORK_HOME=$(abspath $(ORFS_WORK)) \
@@ -41,13 +44,13 @@ orfs_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(call orfs_results,$(1))/1_2_yosys.v -o $(call orfs_results,$(1))/1_2_yosys.sdc
 
 # TOP LEVEL
-# The top takes the netlist of its own synthesis and reads the slice of the same revision by its views,
+# The top takes the netlist of its own synthesis and reads the slice by its views,
 # so its pictures need the slice's LEF as well.
 ORFS_NETLIST_lpm_top ?= $(SYNTH_NETLIST_lpm_top)
 ORFS_SDC_lpm_top     ?= constraints/lpm_top.func.sdc
-ORFS_SLICE_LEF       ?= $(call orfs_results,lpm_slice)/views/lpm_slice.lef
-ORFS_EXTRA_INPUTS_lpm_top = $(sort $(wildcard $(call orfs_results,lpm_slice)/views/*)) \
-  $(call orfs_results,lpm_slice)/6_final.gds
+ORFS_SLICE_LEF       ?= $(orfs_slice_results)/views/lpm_slice.lef
+ORFS_EXTRA_INPUTS_lpm_top = $(sort $(wildcard $(orfs_slice_results)/views/*)) \
+  $(orfs_slice_results)/6_final.gds
 ORFS_SMALL_WIDTH     ?= 1000
 
 orfs-image-lpm_top: ORFS_LEFS += $(ORFS_SLICE_LEF)

@@ -47,8 +47,8 @@ $(SIM_WORK)/models/asap7_%.v: $(SIM_WORK)/models/asap7_R.v
 	  sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' > $@
 
 # SCAN SHIFT
-SCAN_NETLIST_lpm_slice ?= build/orfs/results/asap7/lpm_slice/$(VARIANT)/6_final.v
-SCAN_MAP_lpm_slice     ?= build/orfs/results/asap7/lpm_slice/$(VARIANT)/scan_chains.tsv
+SCAN_NETLIST_lpm_slice ?= build/orfs/results/asap7/lpm_slice/base/6_final.v
+SCAN_MAP_lpm_slice     ?= build/orfs/results/asap7/lpm_slice/base/scan_chains.tsv
 SCAN_NETLIST_lpm_top   ?= build/orfs/results/asap7/lpm_top/$(VARIANT)/6_final.v
 SCAN_MAP_lpm_top       ?= build/orfs/results/asap7/lpm_top/$(VARIANT)/scan_chains.tsv
 SCAN_CONFIG_lpm_slice  ?= flow/lpm_slice/config.mk
