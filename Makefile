@@ -13,6 +13,9 @@ include tools/tools.mk
 ORFS_WORK := build/orfs
 RESULTS = build/orfs/results/asap7/$(1)/$(VARIANT)
 
+# One hardened slice serves both revisions of the top; it is laid out under the name base.
+SLICE_RESULTS = build/orfs/results/asap7/lpm_slice/base
+
 .PHONY: all ci model-test bench bench-slice bench-top synth-all place-slice early early-slice early-top \
   check-placed-slice check-floorplan-slice equiv-placed-slice slice top handoff handoff-revision signoff \
   own-checks clean
@@ -35,35 +38,35 @@ bench-slice:
 synth-all: synth-lpm_slice synth-lpm_top
 
 place-slice: synth-lpm_slice
-	$(MAKE) orfs-lpm_slice ORFS_TO=place
-	$(MAKE) orfs-def-lpm_slice ORFS_STAGE=3_place
+	$(MAKE) orfs-lpm_slice ORFS_TO=place VARIANT=base
+	$(MAKE) orfs-def-lpm_slice ORFS_STAGE=3_place VARIANT=base
 
 # CHECKS OF THE PLACED SLICE
 check-placed-slice:
-	$(MAKE) orfs-check-lpm_slice CHECK_STAGE=3_place
+	$(MAKE) orfs-check-lpm_slice CHECK_STAGE=3_place VARIANT=base
 
 check-floorplan-slice:
-	$(PYTHON) scripts/check_floorplan.py $(call RESULTS,lpm_slice)/3_place.def flow/lpm_slice/config.mk \
-	  --variant $(VARIANT) --chains $(call RESULTS,lpm_slice)/scan_chains.tsv
+	$(PYTHON) scripts/check_floorplan.py $(SLICE_RESULTS)/3_place.def flow/lpm_slice/config.mk \
+	  --variant base --chains $(SLICE_RESULTS)/scan_chains.tsv
 
 equiv-placed-slice:
-	$(MAKE) orfs-verilog-lpm_slice ORFS_STAGE=3_place
-	$(MAKE) equiv-lpm_slice EQCHECK_NETLIST_lpm_slice=$(call RESULTS,lpm_slice)/3_place.v
+	$(MAKE) orfs-verilog-lpm_slice ORFS_STAGE=3_place VARIANT=base
+	$(MAKE) equiv-lpm_slice EQCHECK_NETLIST_lpm_slice=$(SLICE_RESULTS)/3_place.v
 
 # EARLY SIGN-OFF
 early: early-slice early-top
 
 early-slice:
-	$(SIGNOFF) run signoff/lpm_slice.toml --early $(call RESULTS,lpm_slice)/3_place.def --out build/signoff/early-lpm_slice
+	$(SIGNOFF) run signoff/lpm_slice.toml --early $(SLICE_RESULTS)/3_place.def --out build/signoff/early-lpm_slice
 
 early-top: synth-lpm_top
 	$(SIGNOFF) run signoff/lpm_top.toml --early $(SYNTH_NETLIST_lpm_top) --out build/signoff/early-lpm_top
 
 # LAYOUT OF ONE REVISION
 slice: synth-lpm_slice
-	$(MAKE) orfs-lpm_slice ORFS_TO=finish
-	$(MAKE) orfs-def-lpm_slice ORFS_STAGE=6_final
-	$(MAKE) orfs-views-lpm_slice
+	$(MAKE) orfs-lpm_slice ORFS_TO=finish VARIANT=base
+	$(MAKE) orfs-def-lpm_slice ORFS_STAGE=6_final VARIANT=base
+	$(MAKE) orfs-views-lpm_slice VARIANT=base
 
 top: slice synth-lpm_top
 	$(MAKE) orfs-lpm_top ORFS_TO=finish
@@ -80,11 +83,11 @@ handoff:
 
 handoff-revision: top
 	mkdir -p $(HANDOFF)
-	cp $(call RESULTS,lpm_slice)/6_final.gds $(HANDOFF)/lpm_slice.gds
-	cp $(call RESULTS,lpm_slice)/6_final.v $(HANDOFF)/lpm_slice.v
-	cp $(call RESULTS,lpm_slice)/6_final.spef $(HANDOFF)/lpm_slice.spef
-	cp $(call RESULTS,lpm_slice)/6_final.def $(HANDOFF)/lpm_slice.def
-	cp $(call RESULTS,lpm_slice)/views/lpm_slice.lef $(call RESULTS,lpm_slice)/views/lpm_slice_*.lib $(HANDOFF)/
+	cp $(SLICE_RESULTS)/6_final.gds $(HANDOFF)/lpm_slice.gds
+	cp $(SLICE_RESULTS)/6_final.v $(HANDOFF)/lpm_slice.v
+	cp $(SLICE_RESULTS)/6_final.spef $(HANDOFF)/lpm_slice.spef
+	cp $(SLICE_RESULTS)/6_final.def $(HANDOFF)/lpm_slice.def
+	cp $(SLICE_RESULTS)/views/lpm_slice.lef $(SLICE_RESULTS)/views/lpm_slice_*.lib $(HANDOFF)/
 	cp constraints/lpm_slice.func.sdc constraints/lpm_slice.shift.sdc $(HANDOFF)/
 	cp $(call RESULTS,lpm_top)/6_final.gds $(HANDOFF)/lpm_top.gds
 	cp $(call RESULTS,lpm_top)/6_final.v $(HANDOFF)/lpm_top.v
@@ -93,18 +96,17 @@ handoff-revision: top
 	cp constraints/lpm_top.func.sdc constraints/lpm_top.shift.sdc $(HANDOFF)/
 
 # SIGN-OFF
-# One whole run at a time: the slice of a revision first, since the top's levels check reads its verdict.
+# One whole run at a time: the slice first, since the top's levels check reads its verdict.
 signoff: handoff
-	$(SIGNOFF) run signoff/lpm_slice.toml -D variant=base -j $(THREADS)
+	$(SIGNOFF) run signoff/lpm_slice.toml -j $(THREADS)
 	$(SIGNOFF) run signoff/lpm_top.toml -D variant=base -j $(THREADS)
-	$(SIGNOFF) run signoff/lpm_slice.toml -D variant=narrow -j $(THREADS)
 	$(SIGNOFF) run signoff/lpm_top.toml -D variant=narrow -j $(THREADS)
 	$(MAKE) own-checks VARIANT=base
 	$(MAKE) own-checks VARIANT=narrow
 
 own-checks:
-	$(PYTHON) scripts/check_floorplan.py $(call RESULTS,lpm_slice)/6_final.def flow/lpm_slice/config.mk \
-	  --variant $(VARIANT) --chains $(call RESULTS,lpm_slice)/scan_chains.tsv
+	$(PYTHON) scripts/check_floorplan.py $(SLICE_RESULTS)/6_final.def flow/lpm_slice/config.mk \
+	  --variant base --chains $(SLICE_RESULTS)/scan_chains.tsv
 	$(PYTHON) scripts/check_floorplan.py $(call RESULTS,lpm_top)/6_final.def flow/lpm_top/config.mk \
 	  --variant $(VARIANT) --chains $(call RESULTS,lpm_top)/scan_chains.tsv --set WORK_HOME=$(abspath $(ORFS_WORK))
 	$(MAKE) scan-sim-lpm_slice scan-sim-lpm_top reset-sim-rtl reset-sim-netlist

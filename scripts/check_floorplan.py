@@ -534,13 +534,14 @@ def check_top(design, lef, settings, variant, report):
 
     boxes = {index: component_box(component, lef, units) for index, component in slices.items()}
     channel = round(float(settings["SLICE_CHANNEL"]) * units)
+    row_channel = round(float(settings["ROW_CHANNEL"]) * units)
     for column in range(4):
         north, south = boxes[2 * column], boxes[2 * column + 1]
         report.check(north[0] == south[0], f"column {column}: slices {2 * column} and {2 * column + 1} "
                                           "are not aligned")
         gap = north[1] - south[3]
-        report.check(0 < gap <= channel, f"column {column}: row channel {gap / units:g} um, wanted up to "
-                                         f"{channel / units:g}")
+        report.check(0 < gap <= row_channel, f"column {column}: row channel {gap / units:g} um, wanted up to "
+                                             f"{row_channel / units:g}")
         if column < 3:
             for index in (2 * column, 2 * column + 1):
                 gap = boxes[index + 2][0] - boxes[index][2]
@@ -774,7 +775,7 @@ def main():
         platform = make_settings(args.config, args.variant, ["PLATFORM"], args.set)["PLATFORM"]
         platform_dir = Path(flow_home) / "platforms" / platform
         names = ["DESIGN_NAME", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "ADDITIONAL_LEFS",
-                 "DIE_AREA", "CORE_AREA", "KEEPOUT_AREA", "SLICE_CHANNEL", "BASE_DIE_WIDTH", "SCAN_CHAINS",
+                 "DIE_AREA", "CORE_AREA", "KEEPOUT_AREA", "SLICE_CHANNEL", "ROW_CHANNEL", "BASE_DIE_WIDTH", "SCAN_CHAINS",
                  "MACRO_PLACE_HALO", "SLICE_RUN_DIR"]
         settings = make_settings(args.config, args.variant, names, [f"PLATFORM_DIR={platform_dir}", *args.set])
         lef_dir = platform_dir / "lef"

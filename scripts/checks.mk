@@ -24,7 +24,7 @@ FLAT_CORNERS   ?= slow fast
 FLAT_MODES     ?= func shift
 
 SIGNOFF_OUT_lpm_top   ?= build/signoff/lpm_top-$(VARIANT)
-SIGNOFF_OUT_lpm_slice ?= build/signoff/lpm_slice-$(VARIANT)
+SIGNOFF_OUT_lpm_slice ?= build/signoff/lpm_slice
 FLAT_NETLISTS   ?= $(SIGNOFF_OUT_lpm_top)/layout/final.v $(SIGNOFF_OUT_lpm_slice)/layout/final.v
 FLAT_SPEF       ?= $(SIGNOFF_OUT_lpm_top)/parasitics/CORNER.spef
 FLAT_BLOCK_SPEF ?= $(SIGNOFF_OUT_lpm_slice)/parasitics/CORNER.spef

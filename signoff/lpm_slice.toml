@@ -1,14 +1,11 @@
 include = "signoff/lpm_slice.limits.toml"
-name = "lpm_slice-$variant"
+name = "lpm_slice"
 design = "designs/lpm_slice.json"
-
-[vars]
-variant = "base"
 
 [files]
 synth = "build/lpm_slice/synth/lpm_slice.v"
-def = "build/orfs/results/asap7/lpm_slice/$variant/6_final.def"
-gds = "build/orfs/results/asap7/lpm_slice/$variant/6_final.gds"
+def = "build/orfs/results/asap7/lpm_slice/base/6_final.def"
+gds = "build/orfs/results/asap7/lpm_slice/base/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"

@@ -18,10 +18,10 @@ name = "fakeram_256x128"
 
 [[macro]]
 name = "lpm_slice"
-lef = "build/orfs/results/asap7/lpm_slice/$variant/views/lpm_slice.lef"
-gds = "build/orfs/results/asap7/lpm_slice/$variant/6_final.gds"
-lib = { slow = "build/orfs/results/asap7/lpm_slice/$variant/views/lpm_slice_ss.lib", typical = "build/orfs/results/asap7/lpm_slice/$variant/views/lpm_slice_tt.lib", fast = "build/orfs/results/asap7/lpm_slice/$variant/views/lpm_slice_ff.lib" }
-report = "build/signoff/lpm_slice-$variant/report.json"
+lef = "build/orfs/results/asap7/lpm_slice/base/views/lpm_slice.lef"
+gds = "build/orfs/results/asap7/lpm_slice/base/6_final.gds"
+lib = { slow = "build/orfs/results/asap7/lpm_slice/base/views/lpm_slice_ss.lib", typical = "build/orfs/results/asap7/lpm_slice/base/views/lpm_slice_tt.lib", fast = "build/orfs/results/asap7/lpm_slice/base/views/lpm_slice_ff.lib" }
+report = "build/signoff/lpm_slice/report.json"
 
 [[mode]]
 name = "func"
