@@ -5,8 +5,8 @@ export PLATFORM        = asap7
 SLICE_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_DIR    := $(abspath $(SLICE_FLOW_DIR)/../..)
 
-# REVISION
-# base or narrow; the narrow slice gives up 6 um of width to the neighbour in the east
+# BUILD FOLDER
+# One hardened slice serves both revisions of the top; it is built under the name base.
 export VARIANT      ?= base
 export FLOW_VARIANT  = $(VARIANT)
 
@@ -33,21 +33,20 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB)
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 # FLOORPLAN
-# The die is 3612 and 3500 sites of 0.054 um by 389 rows of 0.27 um. The core stands one row (five
-# sites) inside it on every side, so that the rails and their vias end inside the outline, and the
-# top's wires, which pass just outside it, keep their spacing to the slice's obstructions.
-ifeq ($(VARIANT),narrow)
-  export SLICE_WIDTH = 189.000
-  export CORE_X1     = 188.730
-else ifeq ($(VARIANT),base)
-  export SLICE_WIDTH = 195.048
-  export CORE_X1     = 194.778
-else
-  $(error VARIANT must be base or narrow)
-endif
-export SLICE_HEIGHT = 105.030
-export DIE_AREA     = 0 0 $(SLICE_WIDTH) $(SLICE_HEIGHT)
-export CORE_AREA    = 0.270 0.270 $(CORE_X1) 104.760
+# Nine SRAMs in one row stand one halo below the core's north edge and one halo east of its west edge.
+# Pair channels are measured between facing SRAM edges, the east channel from RES to the core's east
+# edge, and the south band from the core's south edge to the SRAMs' bottom edge (a multiple of 2.16 um).
+# The core stands one row inside the die on every side, so that the rails and their vias end inside
+# the outline, and the top's wires, which pass just outside it, keep their spacing to the slice.
+export SLICE_CHANNEL      ?= 7.0
+export SLICE_EAST_CHANNEL ?= 8.3
+export SRAM_Y             ?= 6.48
+export SLICE_WIDTH        ?= 188.352
+export SLICE_HEIGHT       ?= 91.800
+export SLICE_CORE_X1      ?= 188.082
+export SLICE_CORE_Y1      ?= 91.530
+export DIE_AREA  = 0 0 $(SLICE_WIDTH) $(SLICE_HEIGHT)
+export CORE_AREA = 0.270 0.270 $(SLICE_CORE_X1) $(SLICE_CORE_Y1)
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
@@ -78,11 +77,7 @@ export SCAN_ENABLE = scan_en
 # Cells take about a quarter of the room beside the SRAMs. A low target spreads them out of the south band
 # and the channel mouths, which the write data and the result pins crowd. Each value is the one of three
 # tried (0.30, 0.35, 0.40) that left global routing without overflow.
-ifeq ($(VARIANT),narrow)
-  export PLACE_DENSITY        = 0.30
-else
-  export PLACE_DENSITY        = 0.35
-endif
+export PLACE_DENSITY          ?= 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
@@ -94,7 +89,9 @@ export TNS_END_PERCENT        = 100
 # The port budgets follow the built tree, so repair waits for POST_CTS_TCL to read the constraints again.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/common/post_cts.tcl
-export HOLD_SLACK_MARGIN      = 10
+export CTS_ARGS = -max_skew 20 \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+export HOLD_SLACK_MARGIN      = 6
 export SETUP_SLACK_MARGIN     = 0
 
 # ROUTING

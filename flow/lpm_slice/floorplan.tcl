@@ -11,7 +11,7 @@ lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
 # RES is mirrored so that its pins face the last channel at the east edge.
 set sram_order {s1a s1b s2a s2b s3a s3b bma bmb res}
 set sram_orient {s1a MY s1b R0 s2a MY s2b R0 s3a MY s3b R0 bma MY bmb R0 res MY}
-set channel 8.0
+set channel $::env(SLICE_CHANNEL)
 
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeram_256x128"} {
@@ -32,12 +32,21 @@ foreach tag $sram_order {
 }
 
 # The bottom edge sits on a multiple of 2.16 um, which is both a row boundary and an M4 track step,
-# so the macro pins line up with the M4 tracks.
+# so the macro pins line up with the M4 tracks. The row stands one halo inside the core's west and
+# north edges.
 set sram_master [$sram(s1a) getMaster]
 set sram_width [expr {double([$sram_master getWidth]) / $dbu}]
-set sram_y 10.8
+set sram_height [expr {double([$sram_master getHeight]) / $dbu}]
+set sram_y $::env(SRAM_Y)
+if {abs($sram_y / 2.16 - round($sram_y / 2.16)) > 1e-6} {
+  utl::error FLW 7 "SRAM row at y = $sram_y um is off the 2.16 um grid"
+}
+set core_y1 [expr {double([$core yMax]) / $dbu}]
+if {$sram_y + $sram_height + $halo_y > $core_y1 + 1e-6} {
+  utl::error FLW 8 "SRAM row at y = $sram_y um leaves no halo below the core's north edge"
+}
 
-set x $core_x0
+set x [expr {$core_x0 + $halo_x}]
 foreach tag $sram_order {
   if {[dict get $sram_orient $tag] eq "R0"} {
     set x [expr {$x + $channel}]
@@ -47,7 +56,8 @@ foreach tag $sram_order {
   set x [expr {$x + $sram_width}]
 }
 set last_channel [expr {$core_x1 - $x}]
-puts [format "SRAM row ends at %.3f um, last channel %.3f um" $x $last_channel]
+puts [format "SRAM row ends at %.3f um, last channel %.3f um, south band %.3f um" $x $last_channel \
+  [expr {$sram_y - double([$core yMin]) / $dbu}]]
 if {$last_channel < 2 * $halo_x + 2.0} {
   utl::error FLW 4 "last channel of $last_channel um is too narrow"
 }
@@ -92,8 +102,7 @@ puts "row pieces without a tap, blocked: $blocked"
 
 # PINS
 # North and south pins sit on M5 tracks (offset 0.012, pitch 0.048) and skip the tracks next to
-# the M5 supply straps. Both revisions keep the same coordinates, so every pin lies west of the
-# narrow slice's east edge.
+# the M5 supply straps.
 proc place_pin_row {names y x pitch} {
   set strap_center [expr {$::env(STRAP_OFFSET) + 0.06}]
   foreach name $names {
@@ -138,8 +147,8 @@ set error_pins [concat err_valid [bus_bits err_target 3 0] [bus_bits err_row 7 0
 place_pin_row $error_pins 0.096 160.0 0.192
 set result_pins [concat res_valid res_hit [bus_bits res_nexthop 19 0] [bus_bits res_tag 15 0]]
 set pins_end [place_pin_row $result_pins 0.096 166.0 0.192]
-if {$pins_end > 189.0 - 2.0} {
-  utl::error FLW 5 "south pins run to $pins_end um, past the narrow slice"
+if {$pins_end > $core_x1 - 2.0} {
+  utl::error FLW 5 "south pins run to $pins_end um, past the core's east edge"
 }
 
 foreach bterm [$block getBTerms] {
