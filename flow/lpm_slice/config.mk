@@ -74,9 +74,8 @@ export SCAN_CHAINS = 0:clk 1:clk
 export SCAN_ENABLE = scan_en
 
 # PLACEMENT
-# Cells take about a quarter of the room beside the SRAMs. A low target spreads them out of the south band
-# and the channel mouths, which the write data and the result pins crowd. Each value is the one of three
-# tried (0.30, 0.35, 0.40) that left global routing without overflow.
+# Cells take half of the room beside the SRAMs, and most of them belong next to the read data in the
+# pair channels or in the south band; 0.60 spreads them over both without overflow at global route.
 export PLACE_DENSITY          ?= 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
@@ -89,6 +88,9 @@ export TNS_END_PERCENT        = 100
 # The port budgets follow the built tree, so repair waits for POST_CTS_TCL to read the constraints again.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/common/post_cts.tcl
+# The tree builder spends skew on timing unless it is bounded: without a bound the gated and free branches
+# ended 72.6 ps apart at SS and drew hold buffers onto flip-flops. A 6 ps hold margin on top of the 8 ps
+# uncertainty leaves room for the flat timing at the top, which reads hold inside a slice a few ps worse.
 export CTS_ARGS = -max_skew 20 \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 export HOLD_SLACK_MARGIN      = 6
