@@ -9,6 +9,7 @@ export VARIANT
 
 include tools/tools.mk
 -include scripts/checks.mk
+include scripts/handoff.mk
 
 ORFS_WORK := build/orfs
 RESULTS = build/orfs/results/asap7/$(1)/$(VARIANT)
@@ -70,27 +71,17 @@ top: slice synth-lpm_top
 	$(MAKE) orfs-def-lpm_top ORFS_STAGE=6_final
 
 # HAND-OFF VIEWS
-# GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in both revisions, under build/handoff.
-HANDOFF = build/handoff/$(VARIANT)
-
+# GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in both revisions, under build/handoff. handoff
+# lays out what is not yet laid out and then derives the views; handoff-views (scripts/handoff.mk) only
+# derives them from the results there are.
 handoff:
-	$(MAKE) handoff-revision VARIANT=base
-	$(MAKE) handoff-revision VARIANT=narrow
-	$(PYTHON) scripts/compare_pins.py build/handoff/base/lpm_top.def build/handoff/narrow/lpm_top.def
+	$(MAKE) top VARIANT=base
+	$(MAKE) top VARIANT=narrow
+	$(MAKE) handoff-views
 
 handoff-revision: top
-	mkdir -p $(HANDOFF)
-	cp $(call RESULTS,lpm_slice)/6_final.gds $(HANDOFF)/lpm_slice.gds
-	cp $(call RESULTS,lpm_slice)/6_final.v $(HANDOFF)/lpm_slice.v
-	cp $(call RESULTS,lpm_slice)/6_final.spef $(HANDOFF)/lpm_slice.spef
-	cp $(call RESULTS,lpm_slice)/6_final.def $(HANDOFF)/lpm_slice.def
-	cp $(call RESULTS,lpm_slice)/views/lpm_slice.lef $(call RESULTS,lpm_slice)/views/lpm_slice_*.lib $(HANDOFF)/
-	cp constraints/lpm_slice.func.sdc constraints/lpm_slice.shift.sdc $(HANDOFF)/
-	cp $(call RESULTS,lpm_top)/6_final.gds $(HANDOFF)/lpm_top.gds
-	cp $(call RESULTS,lpm_top)/6_final.v $(HANDOFF)/lpm_top.v
-	cp $(call RESULTS,lpm_top)/6_final.spef $(HANDOFF)/lpm_top.spef
-	cp $(call RESULTS,lpm_top)/6_final.def $(HANDOFF)/lpm_top.def
-	cp constraints/lpm_top.func.sdc constraints/lpm_top.shift.sdc $(HANDOFF)/
+	$(MAKE) handoff-slice
+	$(MAKE) handoff-views-revision
 
 # SIGN-OFF
 # One whole run at a time: the slice of a revision first, since the top's levels check reads its verdict.
