@@ -50,13 +50,35 @@ def describe(shapes):
                      for layer, box in shapes)
 
 
+def centre(shapes):
+    left = min(box[0] for _, box in shapes)
+    bottom = min(box[1] for _, box in shapes)
+    right = max(box[2] for _, box in shapes)
+    top = max(box[3] for _, box in shapes)
+    return (left + right) / 2000, (bottom + top) / 2000
+
+
+def microns(value):
+    return f"{value / 1000:g}"
+
+
+def rst_table(header, rows):
+    lines = [".. list-table::", "   :header-rows: 1", ""]
+    for row in [header] + rows:
+        lines.append(f"   * - {row[0]}")
+        lines.extend(f"     - {cell}" for cell in row[1:])
+    return lines + [""]
+
+
 def main():
     parser = argparse.ArgumentParser(
         description="Compares the pins of the base and narrow revisions, both DEF or both LEF. North, south and "
-                    "west pins must keep their layer and coordinates, east pins their edge, and no pin may be "
-                    "missing. Exits 1 on any difference or unreadable file.")
+                    "west pins must keep their layer and coordinates, east pins their edge, the die its west, "
+                    "south and north edges, and no pin may be missing. Exits 1 on any difference or unreadable "
+                    "file.")
     parser.add_argument("base")
     parser.add_argument("narrow")
+    parser.add_argument("--report", help="reStructuredText report to write, pass or fail")
     args = parser.parse_args()
     base_path, narrow_path = args.base, args.narrow
     try:
@@ -70,11 +92,15 @@ def main():
         return 1
 
     failures = []
+    if (narrow_die[0], narrow_die[1], narrow_die[3]) != (base_die[0], base_die[1], base_die[3]):
+        failures.append(f"the narrow die {narrow_die} does not keep the base's west, south and north edges {base_die}")
     for name in sorted(set(base) - set(narrow)):
         failures.append(f"{name} is missing in the narrow revision")
     for name in sorted(set(narrow) - set(base)):
         failures.append(f"{name} is missing in the base revision")
     counts = {side: 0 for side in ("north", "south", "west", "east")}
+    same = {side: 0 for side in counts}
+    east_moves = []
     for name in sorted(set(base) & set(narrow)):
         side, shapes = base[name]
         narrow_side, narrow_shapes = narrow[name]
@@ -82,20 +108,55 @@ def main():
         if side in FIXED_SIDES or narrow_side in FIXED_SIDES:
             if shapes != narrow_shapes:
                 failures.append(f"{name} ({side}) moved: base {describe(shapes)}, narrow {describe(narrow_shapes)}")
+            else:
+                same[side] += 1
         elif narrow_side != side:
             failures.append(f"{name} moved from the {side} to the {narrow_side} edge")
+        else:
+            same[side] += shapes == narrow_shapes
+            east_moves.append((name, centre(shapes), centre(narrow_shapes), shapes[0][0], narrow_shapes[0][0]))
 
-    print(f"base {base_path}: die {base_die[2] / 1000:g} x {base_die[3] / 1000:g} um, {len(base)} pins")
-    print(f"narrow {narrow_path}: die {narrow_die[2] / 1000:g} x {narrow_die[3] / 1000:g} um, {len(narrow)} pins")
-    print("| side | pins | rule |")
-    print("|---|---|---|")
+    lines = [f"base {base_path}: die ({microns(base_die[0])} {microns(base_die[1])}) to "
+             f"({microns(base_die[2])} {microns(base_die[3])}) um, {len(base)} pins",
+             f"narrow {narrow_path}: die ({microns(narrow_die[0])} {microns(narrow_die[1])}) to "
+             f"({microns(narrow_die[2])} {microns(narrow_die[3])}) um, {len(narrow)} pins"]
     for side, count in counts.items():
-        print(f"| {side} | {count} | {'same layer and coordinates' if side in FIXED_SIDES else 'same edge'} |")
+        rule = "same layer and coordinates" if side in FIXED_SIDES else "same edge"
+        lines.append(f"{side}: {count} pins, {same[side]} with the same layer and coordinates ({rule})")
+    for name, (x, y), (narrow_x, narrow_y), layer, narrow_layer in east_moves:
+        lines.append(f"east {name}: ({x:.3f} {y:.3f}) {layer} to ({narrow_x:.3f} {narrow_y:.3f}) {narrow_layer}, "
+                     f"moved {narrow_x - x:+.3f} {narrow_y - y:+.3f} um")
     for failure in failures[:50]:
-        print(f"FAIL {failure}")
+        lines.append(f"FAIL {failure}")
     if len(failures) > 50:
-        print(f"FAIL and {len(failures) - 50} more")
-    print(f"{'FAIL' if failures else 'PASS'} {len(failures)} differences")
+        lines.append(f"FAIL and {len(failures) - 50} more")
+    verdict = f"{'FAIL' if failures else 'PASS'} {len(failures)} differences"
+    lines.append(verdict)
+    print("\n".join(lines))
+
+    if args.report:
+        text = ["Pin comparison of lpm_top", "=========================", "",
+                f"``{base_path}`` (base) against ``{narrow_path}`` (narrow), written by compare_pins.py.", "",
+                f"Result: {verdict}.", ""]
+        text += rst_table(["revision", "die (um)", "pins"],
+                          [["base", f"({microns(base_die[0])} {microns(base_die[1])}) to "
+                            f"({microns(base_die[2])} {microns(base_die[3])})", str(len(base))],
+                           ["narrow", f"({microns(narrow_die[0])} {microns(narrow_die[1])}) to "
+                            f"({microns(narrow_die[2])} {microns(narrow_die[3])})", str(len(narrow))]])
+        text += rst_table(["edge", "pins", "same layer and coordinates", "rule"],
+                          [[side, str(count), str(same[side]),
+                            "unchanged" if side in FIXED_SIDES else "on the east edge"]
+                           for side, count in counts.items()])
+        if east_moves:
+            text += ["East pins, centre in um:", ""]
+            text += rst_table(["pin", "base", "narrow", "moved"],
+                              [[f"``{name}``", f"{x:.3f} {y:.3f} ({layer})", f"{nx:.3f} {ny:.3f} ({nlayer})",
+                                f"{nx - x:+.3f} {ny - y:+.3f}"]
+                               for name, (x, y), (nx, ny), layer, nlayer in east_moves])
+        if failures:
+            text += ["Differences:", ""] + [f"- {failure}" for failure in failures] + [""]
+        Path(args.report).parent.mkdir(parents=True, exist_ok=True)
+        Path(args.report).write_text("\n".join(text))
     return 1 if failures else 0
 
 
