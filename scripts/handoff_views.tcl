@@ -104,3 +104,91 @@ if {"lef" in $views} {
   write_abstract_lef -bloat_occupied_layers $out/$level.lef
   puts "handoff: wrote $out/$level.lef"
 }
+
+# KEEP-OUT IN THE ABSTRACT
+# The abstract blocks every layer in use over the whole outline, which would also close the keep-out
+# that the parent must keep free for its own cells. Each full-outline obstruction is cut around the
+# design's obstructions on that layer, and on layers without routing around its hard placement
+# blockages.
+proc subtract_box {rects box} {
+  lassign $box x0 y0 x1 y1
+  set result {}
+  foreach rect $rects {
+    lassign $rect left bottom right top
+    if {$x1 <= $left || $x0 >= $right || $y1 <= $bottom || $y0 >= $top} {
+      lappend result $rect
+      continue
+    }
+    if {$y0 > $bottom} {lappend result [list $left $bottom $right $y0]}
+    if {$y1 < $top} {lappend result [list $left $y1 $right $top]}
+    set low [expr {max($y0, $bottom)}]
+    set high [expr {min($y1, $top)}]
+    if {$x0 > $left} {lappend result [list $left $low $x0 $high]}
+    if {$x1 < $right} {lappend result [list $x1 $low $right $high]}
+  }
+  return $result
+}
+
+if {"lef" in $views} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set die_rect [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {$value / double($dbu)}}]
+  set holes {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    dict lappend holes [[$box getTechLayer] getName] [lmap value [list [$box xMin] [$box yMin] [$box xMax] \
+      [$box yMax]] {expr {$value / double($dbu)}}]
+  }
+  set placement {}
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      set box [$blockage getBBox]
+      lappend placement [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \
+        {expr {$value / double($dbu)}}]
+    }
+  }
+
+  set file [open $out/$level.lef]
+  set lines [split [read $file] "\n"]
+  close $file
+  set written {}
+  set layer ""
+  set in_obs 0
+  set cut 0
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obs 1
+    } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
+      set in_obs 0
+    } elseif {$in_obs && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+    } elseif {$in_obs && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x0 y0 x1 y1]
+              && [lmap value [list $x0 $y0 $x1 $y1] {expr {double($value)}}] eq $die_rect} {
+      set tech_layer [[ord::get_db_tech] findLayer $layer]
+      if {$tech_layer ne "NULL" && [$tech_layer getType] eq "ROUTING"} {
+        set boxes [expr {[dict exists $holes $layer] ? [dict get $holes $layer] : {}}]
+      } else {
+        set boxes $placement
+      }
+      if {[llength $boxes] > 0} {
+        set rects [list $die_rect]
+        foreach box $boxes {
+          set rects [subtract_box $rects $box]
+        }
+        foreach rect $rects {
+          lappend written [format "%sRECT  %.3f %.3f %.3f %.3f ;" $indent {*}$rect]
+        }
+        incr cut
+        continue
+      }
+    }
+    lappend written $line
+  }
+  set file [open $out/$level.lef w]
+  puts -nonewline $file [join $written "\n"]
+  close $file
+  if {[llength $placement] > 0 && $cut == 0} {
+    error "$level.lef: the design has [llength $placement] keep-out areas, and no full-outline obstruction was found to open"
+  }
+  puts "handoff: $level.lef: $cut layers opened over [llength $placement] keep-out areas"
+}
