@@ -40,6 +40,12 @@ SPEF files of the three corners hold the same extraction (the kit has one
 rules model). Repeated extractions differ in about 50 values of two nets,
 because of the extractor's threads.
 
+The top's LEF abstract blocks every layer in use over the outline, except
+M1 to M5 and the cell layers over the keep-out, which the view step opens
+(``lpm_top.lef: 11 layers opened over 1 keep-out areas``). This was added
+after the run above, and the top's SS session and the read-back were run
+again with it in both revisions.
+
 Placed as blocks, both levels showed the same signal pins in LEF, Liberty and
 netlist (447 for the slice, 1,110 for the top). KLayout read each GDS with one
 top cell that fills its LEF outline.
