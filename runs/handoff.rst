@@ -3,8 +3,12 @@ Hand-off views
 
 ``make handoff-views`` derives every view of both levels in both revisions
 from the final layouts and reads each one back. We ran it on copies of the
-layouts that were current at commit b87275a. It took 3.5 minutes on 4
-threads and wrote 24 views for each revision.
+layouts that were current at commit b87275a, with the scripts of this
+commit. It took 2.5 minutes on 4 threads and wrote 24 views for each
+revision. Every read-back of the base revision passed. The narrow revision
+failed on its GDS only (below), so the target stopped before the pin
+comparison, which we then ran by hand on the same DEFs
+(runs/pin_comparison.rst).
 
 Read-back
 ---------
@@ -42,9 +46,7 @@ because of the extractor's threads.
 
 The top's LEF abstract blocks every layer in use over the outline, except
 M1 to M5 and the cell layers over the keep-out, which the view step opens
-(``lpm_top.lef: 11 layers opened over 1 keep-out areas``). This was added
-after the run above, and the top's SS session and the read-back were run
-again with it in both revisions.
+(``lpm_top.lef: 11 layers opened over 1 keep-out areas``).
 
 Placed as blocks, both levels showed the same signal pins in LEF, Liberty and
 netlist (447 for the slice, 1,110 for the top). KLayout read each GDS with one
