@@ -3,8 +3,8 @@ Hand-off views
 
 ``make handoff-views`` derives every view of both levels in both revisions
 from the final layouts and reads each one back. We ran it on copies of the
-layouts that were current at commit b87275a, with the scripts of this
-commit. It took 2.5 minutes on 4 threads and wrote 24 views for each
+layouts that were current at commit b87275a, with the scripts of commit
+732767a. It took 2.5 minutes on 4 threads and wrote 24 views for each
 revision. Every read-back of the base revision passed. The narrow revision
 failed on its GDS only (below), so the target stopped before the pin
 comparison, which we then ran by hand on the same DEFs

@@ -115,7 +115,8 @@ Verilator and the synthesis, layout, simulation and equivalence tools named in
 | `make synth-all` | synthesis of both levels |
 | `make place-slice` | slice from the netlist through detailed placement |
 | `make slice`, `make top` | one revision (`VARIANT=base` or `narrow`) of a level to GDS, the slice with its views; a level is laid out again only where the content of its inputs changed |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in both revisions, under `build/handoff` |
+| `make handoff` | lays out what is not yet laid out, then `make handoff-views` |
+| `make handoff-views` | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF for each corner and plain SDC for each mode, of both levels in both revisions, under `build/handoff`, from the existing layouts; each view read back once, then the pin comparison (`build/handoff/pins.rst`) |
 | `make signoff` | everything from a clean checkout to GDS, the sign-off command on both levels and revisions, and the own checks |
 | `make own-checks`, `make flat-timing`, `make clock-skew`, `make vt-share` | the project's own checks on the last whole sign-off runs |
 
