@@ -54,10 +54,10 @@ Top level
      - clk
      - the eight result registers next to the result pins
 
-The top has about 8,200 cells of its own at synthesis (first planned at
-13,000), with about 1,400 ``clk``
-flip-flops (768 counter bits, 277 bits of the mid-span bus stage and the
-result registers) and about 450 ``aclk`` flip-flops. SRAMs and clock gates sit
+The top has 8,973 cells of its own at synthesis (first planned at 13,000),
+with about 2,360 ``clk`` flip-flops (768 counter bits, 277 bits of the
+mid-span bus stage, the result registers and the counter snapshot) and 394
+``aclk`` flip-flops. SRAMs and clock gates sit
 behind the wrappers ``lpm_sram_256x128`` and ``lpm_clock_gate``.
 
 The update bus runs from the engine's output register at the west end of the
@@ -184,71 +184,174 @@ Floorplan
 Slice
 ~~~~~
 
-The SRAMs lie in one row in data-flow order from west to east. Each pair faces
-a shared channel (a in MY, b in R0), the backs of neighbouring pairs abut, and
-RES faces a last channel at the east edge. The key pipeline and the hashes
-run along a north band above the SRAM address pins, the compare logic sits in
-the lower part of each channel next to the read data, and the write data rises
-from a south band. Keys enter at the north edge near the west end. Results,
-the bus, readback, errors, clock, reset and scan use the south edge. Signals
-cross the SRAMs on M5 and M6.
+The first slice floorplan (195 x 105 um, 8 um pair channels, a north band for
+the key pipeline and a south band for the write data) held the routed cells at
+29.7% of its free area. The requirement is 50% at RTL freeze, and the RTL came
+to far fewer cells than the first plan assumed (see Outline at 50%
+utilisation), so the slice was planned again around its SRAMs. At 50% only
+about 3,260 um2 lie beside the SRAMs and their halos, so the SRAMs fill most
+of the slice and the cells go where their pins are.
 
-The first plan sized the slice for about 22,000 cells and 3,300 um2 placed.
-The first synthesis of the full RTL gave far less: 6,907 cells with ``WAYS`` =
-4 (2,011 flip-flops, 1,134 um2 of cells), and ``WAYS`` moves that by only 6%
-(6,497 cells with 2 ways), because only the way compares and selects scale
-with it. We keep ``WAYS`` = 4, the largest value, and correct the planned size
-to about 7,000 cells at synthesis and about 9,000 to 10,000 after the clock
-tree, hold fixing and repair (9,182 cells after the clock tree in the first
-placed run). The table below keeps the planned 3,300 um2 for reference; the
-trial layout uses this outline, at about 21% utilisation. The outline that
-gives 50% is derived from the placed area when the RTL is frozen.
+* The nine SRAMs keep one row in data-flow order (S1a, S1b, S2a, S2b, S3a,
+  S3b, BMa, BMb, RES) and the pair orientation (a in MY, b in R0, RES in MY),
+  because their pins lie on one vertical edge on M4 and a second row would
+  need more channels than it saves.
+* There is no north band. The row stands one halo (1 um) below the core's
+  north edge and one halo east of its west edge. Keys enter at the north edge
+  over S1a and cross the SRAMs on M5 to the key register in the south band.
+* Each stage's compare and way select sit in the lower part of its pair
+  channel, next to the read data, which leave the bottom 37 um of each pin
+  edge. The hashes, key pipeline, trie stage and write-data registers sit in
+  one south band below the row.
+
+The outline is set by three sizes: the pair channel c (between facing SRAM
+edges), the east channel e (from RES to the core's east edge) and the south
+band b (from the core's south edge to the SRAMs' bottom edge, which lies on a
+multiple of 2.16 um so that the SRAM pins meet the M4 tracks).
 
 .. list-table::
    :header-rows: 1
-   :widths: 48 26 26
+   :widths: 44 56
 
    * - item
-     - base
-     - narrow
-   * - outline
-     - 195 x 105 um
-     - 189 x 105 um
-   * - west margin to the back of S1a
-     - 4.52 um
-     - 3.52 um
-   * - nine SRAMs, backs abutting
-     - 9 x 16.72 = 150.48 um
-     - 150.48 um
-   * - four pair channels and the east channel
-     - 5 x 8 um
-     - 5 x 7 um
-   * - south band, SRAM, north band (height)
-     - 10 + 84 + 11 um
-     - 10 + 84 + 11 um
-   * - macros with 1 um halos (abutting backs share theirs)
-     - (9 x 18.72 - 4 x 2) x 86 = 13,801 um2
-     - 13,801 um2
-   * - area left for cells
-     - 20,475 - 13,801 = 6,674 um2
-     - 19,845 - 13,801 = 6,044 um2
-   * - utilisation for 3,300 um2
-     - 49.4%
-     - 54.6%
+     - size
+   * - core width
+     - 1 + 9 x 16.72 + 4c + e = 151.48 + 4c + e um
+   * - core height
+     - b + 84 + 1 um
+   * - SRAMs and halos, abutting backs sharing theirs
+     - (9 x 16.72 + 2 + 4 x 2) x 86 = 160.48 x 86 = 13,801 um2
+   * - free area
+     - core less SRAMs and halos
+   * - die
+     - core and one row (0.27 um) on every side
 
-The requirement is 50% at RTL freeze, and at most 56% in the narrow
-revision. Coordinates snap to the 0.27 um row and the 0.054 um site when the
-outline is fixed.
+Channel width against band height is the trade. Two pin edges of 267 pins
+face each pair channel. A table write puts a 256-bit row on a pair (bits
+127:0 on SRAM a, 255:128 on SRAM b), so 256 write-data nets reach each pair
+channel at the middle of its edges, and about 20 address and control nets
+reach the top of the edges, about 80 um above the band. The 256 read-data nets
+leave the bottom 37 um of the edges for the compare cells in the same
+channel. A channel of c um offers c / 0.048 M5 tracks, and the slice's M5
+supply straps (0.12 um every 2.7 um, alternating) take about 7% of them, so 5
+um gives about 96 tracks and 7 um about 135: neither carries the write data
+up the channel. The write data therefore rise on M5 over the SRAM bodies
+(348 tracks over each, less the SRAM grid's straps, and less the 82 key wires
+over S1a) and turn into the channel on M4 and M6 beside their pins, and the
+channel's own M5 and M3 tracks serve the addresses and the read data. What
+the channel width buys is room for the compare cells next to the read data:
+its placeable width is c less the two halos, 3 um at c = 5. A wider channel
+leaves less for the band, which then holds the key pipeline, hashes and trie
+stage at a higher density. We bracketed the trade with three trials, each
+judged at global route:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - trial
+     - A
+     - C
+     - B
+   * - pair channel, east channel
+     - 5.4, 5.4 um
+     - 6.5, 5.2 um
+     - 7.0, 7.5 um
+   * - south band (SRAMs at y)
+     - 10.53 um (10.80)
+     - 8.37 um (8.64)
+     - 6.21 um (6.48)
+   * - die
+     - 179.06 x 96.12 um
+     - 183.22 x 93.96 um
+     - 187.54 x 91.80 um
+   * - die area
+     - 17,212 um2
+     - 17,216 um2
+     - 17,216 um2
+   * - global route overflow
+     - none
+     - none
+     - none
+   * - gcell edges over the router's derated capacity
+     - 16
+     - 42
+     - 22
+   * - setup slack at global route (SS)
+     - +30.7 ps
+     - +25.5 ps
+     - +22.5 ps
+   * - hold buffers (tree step and global route)
+     - 3,022
+     - 2,728
+     - 2,390
+   * - cell area at global route (taps included)
+     - 1,803 um2
+     - 1,772 um2
+     - 1,736 um2
+
+All three route without overflow and meet setup. We take trial B: it needs
+the fewest hold buffers, it puts the room beside the read data as planned, and
+in trial A the east channel stayed almost empty while the band filled. The
+band of trial B is the one place that came near its capacity: at the
+readback pins (106 to 114 um on the south edge) 22 gcell edges took one or two
+tracks more than the router's derated capacity, with free tracks left on
+every one of them, so the router reported no overflow.
+
+Trial B, taken on to detailed routing with a 10 ps hold margin, routed with
+no violation but four M4 spacing faults where the SRAM backs had been placed
+on the site grid 0.02 um apart (the backs now abut exactly), and its routed
+cells (no fill, no taps) covered 1,639 um2, 50.3% of its free area, against
+the 1,628 um2 that sized the outline. We widen the east channel from 7.5 to
+8.3 um, which puts the die at the goal's edge, and repair hold with a margin
+of 6 ps instead of 10, which the trial's hold slack histogram shows to be the
+main source of hold buffers on flip-flop SI and D pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - item
+     - slice
+   * - outline (die)
+     - 188.352 x 91.800 um = 17,291 um2 (goal at most 17,300)
+   * - core
+     - 0.27 to 188.082 um by 0.27 to 91.53 um
+   * - pair channels, east channel
+     - 7.0 um (5.0 um placeable), 8.3 um
+   * - south band
+     - 6.21 um, SRAMs at y = 6.48 um
+   * - free area
+     - 17,140 - 13,801 = 3,338 um2
+   * - utilisation for 1,628 um2 (first floorplan) and 1,639 um2 (trial B)
+     - 48.8% and 49.1%
+
+The floorplan lengthens four kinds of path, and these are the paths to read
+first at placement:
+
+* Keys cross the SRAMs, about 85 um of M5 from the north pins to the key
+  register, inside the key input's own budget.
+* The next stage's address rises about 80 um in the pair channel from the
+  hash logic.
+* Write data fan out from the band to nine SRAMs across 180 um. Setup has a
+  whole cycle, and hold delay is added once per bus bit ahead of the fan-out.
+* SRAM hold at FF needs 63 ps from the clock at every input (see Timing
+  budget).
+
+Keys enter at the north edge near the west end. Results, the bus, readback,
+errors, clock, reset and scan use the south edge, at the same places as in the
+first floorplan. The narrow revision uses this slice unchanged (see The
+narrow revision).
 
 Top
 ~~~
 
-The slices stand in two rows of four, all R0, with 12 um channels between the
-columns and between the rows. Column c holds slice 2c in the north row and
-slice 2c+1 in the south row. A south strip holds the top's units and the
-monitor keep-out. The AXI slave, registers, update engine, readback and error
-log sit at its west end, and the counters and result registers of each column
-sit under it.
+The slices stand in two rows of four, all R0. Column c holds slice 2c in the
+north row and slice 2c+1 in the south row. A south strip holds the top's units
+and the monitor keep-out. The AXI slave, registers, update engine, readback
+and error log sit at its west end, and the counters and result registers of
+each column sit under it. Column origins lie on a 0.432 um grid (the site and
+the M5 track pitch), so a channel comes out slightly under its nominal width.
 
 .. list-table::
    :header-rows: 1
@@ -257,27 +360,36 @@ sit under it.
    * - item
      - derivation
    * - width
-     - 5 + 4 x 195 + 3 x 12 + 5 = 826 um
+     - 5.184 (west margin and core inset) + 3 x 200.016 + 188.352 + 5.552
+       (east margin) + 0.864 (core inset) = 800 um
+   * - column channels
+     - 200.016 - 188.352 = 11.66 um
    * - height
-     - 45 (strip) + 105 + 12 + 105 + 5 (north margin) = 272 um
-   * - aspect ratio
-     - 826 / 272 = 3.04
+     - 45.09 (strip and core inset) + 91.8 + 11.88 + 91.8 + 4.59 (north
+       margin) + 1.08 (core inset) = 246.24 um
+   * - outline
+     - 800 x 246.24 um = 196,992 um2 (goal at most 200,000), aspect 3.25
    * - column origins (x)
-     - 5, 212, 419, 626 um
+     - 5.184, 205.200, 405.216, 605.232 um
    * - row origins (y)
-     - south row 45 um, north row 162 um
+     - south row 45.09 um, north row 148.77 um
    * - keep-out
-     - 150 x 30 um, x 435 to 585, y 5 to 35 (centred 510 um from the west
-       edge), 4,500 um2 = 2.0% of 224,672 um2
+     - 130 x 30 um, x 440 to 570, y 5 to 35 (centred 505 um from the west
+       edge, 105 um east of the centre), 3,900 um2 = 1.98% of the outline
 
-The strip was first planned at 40 um. The trial global route of that
-floorplan overflowed by 11,835 tracks at the keep-out, where a 40 um strip
-leaves only 5 um above it for the strip's east-west wires, so the strip is 45
-um and the north margin 5 um (248 tracks over in the same trial).
+The strip is 45 um. It holds about 3,600 um2 of top cells (about 10% of its
+area), so its height is set by routing, not by cells: a 40 um strip left only
+5 um above a 30 um keep-out for the strip's east-west wires (the bus,
+readback and result wires of the columns beyond it), and the global route of
+that first floorplan overflowed there by 11,835 tracks; at 45 um it had none.
 
 No cells and no M1 to M5 wires, power included, lie in the keep-out. It
 falls under column 2 inside the strip, so only slices 4 and 5 have their strip
-space cut, and the bus and their result wires pass over it on M6 and M7. The
+space cut. About 500 east-west wires pass it: the 277-bit bus to columns 2 and
+3, and the readback, error and counter words coming back from them. M7 runs
+north-south, so over the keep-out only M6 carries them (30 / 0.064 = 468
+tracks less the strip's M6 straps), and beside it M2, M4 and M6 in the 10 um
+above it (about 640 tracks); together about twice what is needed. The
 north row's keys come straight from the north edge. The south row's keys cross
 the north row on M7, and the north row's results and bus cross the south row
 on M7. Buffers sit only in the strip, the channels and the edge margins.
@@ -297,13 +409,15 @@ Pins
      - ``key0`` to ``key7`` (656 pins)
      - M7
      - slices 2c and 2c+1 over column c, within the x span that the column
-       keeps in both revisions (5 to 194, 212 to 395, 419 to 596 and 626 to 797 um)
+       keeps in both revisions (5.2 to 190.1, 205.2 to 384.9, 405.2 to 579.7
+       and 605.2 to 774.6 um)
    * - south
      - ``res0`` to ``res7`` (304), ``clk``, ``rst_n``
      - M7
-     - In slice order. ``clk`` and ``rst_n`` sit at x = 413 um in the
-       channel between columns 1 and 2. ``res4`` lies from 416 to 434 um and
-       ``res5`` from 587 to 625 um, so that no pin lies under the keep-out.
+     - In slice order, at the east end of each column's span. ``clk`` and
+       ``rst_n`` sit at x = 400 um, the centre of the base outline (in the
+       base, in the channel between columns 1 and 2; in the narrow revision,
+       under column 2).
    * - west
      - ``aclk``, ``aresetn``, ``s_axi_*`` (108)
      - M6
@@ -313,8 +427,8 @@ Pins
      - M6
      - free along the edge
 
-Every north and south pin lies west of 797 um, so the narrow revision keeps
-them. Slice pins are on M5 at the north and south edges, with the key group
+Every north and south pin lies west of 774.6 um, inside the narrow outline's
+776 um, so the narrow revision keeps them. Slice pins are on M5 at the north and south edges, with the key group
 near the west end of the north edge and about 365 pins along the south edge.
 
 Layers
@@ -339,20 +453,44 @@ bumps at a 50 um pitch for each rail on M9.
 Clocking
 --------
 
-``clk`` enters at the south centre. Its top tree runs through the strip and
-the channels to the eight slice clock pins and the top's ``clk`` registers,
-and it is balanced against each slice's own insertion delay taken from the
-slice's timing views. The tree builder balances on estimated wires, and
-after routing the slices' clock pins arrived up to 36 ps apart at SS, so the
-ECO on the routed top trims the tree at the port registers: it moves each
-slice's clock-pin buffer and the result registers' leaf buffers between the
-SLVT, LVT and RVT flavours of the same cell (same footprint and wires) until
-the spread of insertion delay across the slices' key capture and result
-launch registers and the top's result registers stops narrowing, with the
-slice's own insertion delay to those registers taken from its views. The same
-step mends the hold misses that detailed routing leaves, by slower flavours
-on the data path or, for a path with no such cell, by a leaf buffer of its
-clocks. ``aclk`` enters on the west edge and drives only the
+``clk`` enters at the south edge at the centre of the base outline. The top's
+distribution is designed in two parts: a trunk to the eight slice clock pins,
+and a tree to the top's own ``clk`` registers that the tree builder makes.
+
+* The slice clock pins are taken off the clock net before the tree builder
+  runs, so that it builds the register tree alone, with leaves of at most 20
+  sinks within 40 um and a slew aim of 50 ps at SS at the register pins (at
+  most 60 ps at TT at every clock pin, the specification's limit, with room for
+  routing).
+* The trunk is built of LVT buffers, one H-tree for each row of slices along
+  the channel below its clock pins: the strip's top rows for the south row
+  (above the keep-out) and the row channel for the north row. A row root in the
+  column channel between columns 1 and 2 drives two branch buffers halfway
+  between the pins of columns 0 and 1 and of columns 2 and 3 (about 200 um
+  away), each branch two column buffers under the pins (about 100 um
+  further), and each column buffer one buffer beside its slice's clock pin.
+  The root stands in the same column channel halfway between the two row
+  roots, about 51 um from each. Every slice pin is five buffers from the root
+  over the same length of trunk, in both rows and both revisions. A first
+  version that fed both rows from one column buffer in the strip put the north
+  row's pins 15.7 ps after the south row's at SS (104 um of M7 across the south
+  slices ahead of their pin buffers), which the spread budget can't carry.
+* The slices' insertion delay (their timing views' clock tree path) is taken
+  as the pins' latency: after both parts are built, buffers at the root of the
+  register tree bring the mean arrival at the top's port registers (the result
+  registers) to the mean arrival at the slices' port registers (key capture
+  and result launch), within one buffer's delay, so the spread of insertion
+  delay across all port registers is set by the trunk's match, the leaves'
+  skew and the slices' own skew, not by flavour swaps.
+
+The routed-database ECO on the top then trims only what remains: it moves a
+slice's pin buffer or a result register leaf buffer between the SLVT, LVT and
+RVT flavours of the same cell (same footprint and wires) while the spread of
+insertion delay across the slices' key capture and result launch registers and
+the top's result registers narrows, with the slice's own insertion delay to
+those registers taken from its views. The same step mends the hold misses that
+detailed routing leaves, by slower flavours on the data path or, for a path
+with no such cell, by a leaf buffer of its clocks. ``aclk`` enters on the west edge and drives only the
 west end of the strip. Its tree is balanced against ``clk`` at the registers
 where the two clocks meet. We time ``aclk`` as ``clk`` divided by two and
 name the pair as related for the crossing check.
@@ -368,8 +506,12 @@ register-to-register path.
 
 Pipeline registers sit behind clock gates enabled by the stage's valid, as do
 the bus register and the readback row register. Every gate's test enable is
-``scan_en``. The tree builder runs with a bounded skew so that it does not
-spend skew on timing. The targets are 25 ps of skew inside a slice and 40 ps
+``scan_en``. Inside a slice the tree builder runs with a skew bound of 20 ps,
+so that it balances the branches through the clock gates against the free
+branches and spends no skew on timing; without a bound it had left the gated
+and free branches 72.6 ps apart at SS, which drew hold buffers onto flip-flop
+D and SI pins. Hold repair is then left mostly with the SRAM inputs and the
+slice's input ports. The targets are 25 ps of skew inside a slice and 40 ps
 between any two registers that talk across the slice boundary (a slice's
 result launch registers and the top's result registers for it). Our skew
 script times both levels as one design and checks the 40 ps, and also bounds
@@ -520,30 +662,42 @@ the slice pins and to its own rows.
 Outline at 50% utilisation
 --------------------------
 
-The requirement asks for 50% partition utilisation at RTL freeze. Measured on
-the routed slice of the frozen RTL (whole sign-off runs of the slice at d88ac1d,
-with the inset core), the cells (no fill or taps) cover 1,628 um2 in
-the base revision and 1,654 um2 in the narrow one. At 50% of the area beside
-the SRAMs and their halos (13,801 um2), a slice is 13,801 + 2 x 1,628 = 17,057
-um2, against the 20,486 um2 (195.05 x 105.03 um) that it has now. The top with
-eight such slices, the same channels, strip and margins, and slices of the
-present width would be 826 x 236.8 um = 195,600 um2, against 224,672 um2 now.
+The requirement asks for 50% partition utilisation at RTL freeze. Partition
+utilisation is the routed standard-cell area (no fill, no taps) over the free
+area, which is the core less the union of the SRAMs' boxes grown by their 1 um
+halos, clipped to the core. Where two SRAM backs abut, their halos overlap
+and count once. Our floorplan check computes the same ratio on the placed
+design in CI (where it reads lower than routed) and on the routed design, and
+holds both to the same ceiling.
 
-No outline of the present slice floorplan reaches that area. Its one row of
-nine SRAMs with 8 um pair channels is 195 um wide, so 17,057 um2 leaves a
-height of 87.5 um, and the SRAMs alone are 84 um tall, which leaves no bands
-for the key pipeline and the write data. A 50% slice needs the SRAMs in two
-rows or much narrower channels, which changes the floorplan that the review
-accepted. We keep the present outline for both revisions, at 29.7% (base)
-and 33.8% (narrow) of the free area over the inset core, and list the target
-as open.
+Measured on the routed slice of the frozen RTL (whole sign-off runs of the
+first slice floorplan at d88ac1d), the cells cover 1,628 um2. At 50% the free
+area is 3,256 um2, and with the 13,801 um2 of SRAMs and halos and the one-row
+ring between die and core (about 150 um2) a slice is about 17,200 um2. The
+specification's goal is a die of at most 17,300 um2 for the slice (site and
+row rounding) and 200,000 um2 for the top. The second slice floorplan meets it
+at 17,216 um2 (see Floorplan). The outline is fixed from this figure: later
+area recovery, such as fewer hold buffers from the balanced clock tree, lowers
+the utilisation, and no cell is added to raise it.
+
+The first synthesis sized the plan: the first plan assumed about 22,000 cells
+a slice and 13,000 for the top. With ``WAYS`` = 4, the largest value and the
+one nearest the planned size, a slice synthesizes to 6,985 cells and the top
+to 8,973 of its own, and a routed slice holds about 10,800 cells. The function
+is complete, so the planned sizes are about 7,000 cells a slice and 9,000 for
+the top, and the specification's cell limits are twice those (14,000 and
+18,000). No logic is added to reach a size and none is removed.
 
 
 The narrow revision
 -------------------
 
 The packet-buffer block east of us may take the east 3% of the top's width,
-so a second revision is built from the same frozen RTL and netlists.
+so a second revision is built from the same frozen RTL and netlists. It uses
+the base slice unchanged: one slice is hardened for both revisions, since the
+slice's pair channels have no width to give (they are sized from their pin
+escapes) and 56% is a ceiling, not a target. The 3% comes from the top's
+column channels and edge margins.
 
 .. list-table::
    :header-rows: 1
@@ -553,31 +707,34 @@ so a second revision is built from the same frozen RTL and netlists.
      - base
      - narrow
    * - top outline
-     - 826 x 272 um
-     - 801.2 x 272 um (826 x 0.97)
-   * - slice, planned utilisation
-     - 195 x 105 um, 49.4%
-     - 189 x 105 um, 54.6%
-   * - slice, measured utilisation
-     - 195.05 x 105.03 um, 27.7%
-     - 189.0 x 105.03 um, 30.5%
+     - 800 x 246.24 um
+     - 776 x 246.24 um (800 x 0.97)
+   * - slice
+     - 188.352 x 91.8 um
+     - the same slice
    * - column origins (x)
-     - 5, 212, 419, 626 um
-     - 5, 206, 407, 608 um
-   * - east margin
-     - 5 um
-     - 4.2 um
-   * - channels
-     - 12 um
-     - 12 um
+     - 5.184, 205.200, 405.216, 605.232 um
+     - 1.728, 196.560, 391.392, 586.224 um
+   * - column channels
+     - 11.66 um
+     - 6.48 um
+   * - west and east margins (inside the core inset)
+     - 4.32 and 5.55 um
+     - 0.86 and 0.56 um
+   * - row channel, strip, north margin
+     - 11.88, 45.09, 4.59 um
+     - the same
 
-North, south and west pins keep their exact coordinates, which the base
-allows by placing every such pin inside the x span that its column keeps in
-both revisions. East pins slide to the new edge. The keep-out stays at the
-same die location and still lies under column 2 (407 to 596 um). The slice is
-laid out again with 7 um channels, and both revisions deliver the slice and
-the top with their own views. A script compares the north, south and west
-pins of the two revisions.
+A column channel carries no clock or key pin (those lie on the slices' north
+and south edges, in the strip, the row channel and the north margin), only
+the supply grid and a few buffers of the reset and scan-enable trees, so 6 um
+serves it. North, south and west pins keep their exact coordinates, which the
+base allows by placing every such pin inside the x span that its column keeps
+in both revisions. The key wires of the north row jog by up to 19 um in the
+north margin in the narrow revision. East pins slide to the new edge. The
+keep-out stays at the same die location and still lies under column 2 (391.4
+to 579.7 um). A script compares the north, south and west pins of the two
+revisions.
 
 
 Sign-off

@@ -31,8 +31,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_LIB_FAST)
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 # SLICE VIEWS
-# the routed slice of the same revision from the same work tree, one timing view a corner
-SLICE_RUN_DIR  ?= $(WORK_HOME)/results/asap7/lpm_slice/$(VARIANT)
+# the routed slice from the same work tree, one timing view a corner; both revisions use the same slice
+SLICE_RUN_DIR  ?= $(WORK_HOME)/results/asap7/lpm_slice/base
 SLICE_LEF      ?= $(SLICE_RUN_DIR)/views/lpm_slice.lef
 SLICE_LIB_SLOW ?= $(SLICE_RUN_DIR)/views/lpm_slice_ss.lib
 SLICE_LIB_FAST ?= $(SLICE_RUN_DIR)/views/lpm_slice_ff.lib
@@ -44,26 +44,31 @@ export ADDITIONAL_LIBS = $(SLICE_LIB_SLOW)
 export ADDITIONAL_GDS  = $(SLICE_GDS)
 
 # FLOORPLAN
-# 826 x 272 um; the narrow die ends 25 um further west, at 97% of the base width
+# 800 x 246.24 um; the narrow die ends at 97% of the base width and takes the 3% from the column
+# channels and the edge margins, with the same slice. The core stands 0.864 um (a column grid step of
+# 0.432 um twice) and 1.08 um (four rows) inside the die.
 ifeq ($(VARIANT),narrow)
-  export DIE_AREA  = 0 0 801 272
-  export CORE_AREA = 0.864 1.08 800.136 270.92
+  export DIE_AREA      = 0 0 776 246.24
+  export CORE_AREA     = 0.864 1.08 775.136 245.16
+  export SLICE_CHANNEL = 6.5
+  export WEST_MARGIN   = 1.5
 else
-  export DIE_AREA  = 0 0 826 272
-  export CORE_AREA = 0.864 1.08 825.136 270.92
+  export DIE_AREA      = 0 0 800 246.24
+  export CORE_AREA     = 0.864 1.08 799.136 245.16
+  export SLICE_CHANNEL = 12
+  export WEST_MARGIN   = 5
 endif
 
-# Both revisions place their north, south and west pins from the base width and the
-# two slice widths, so the narrow die keeps the base's pin coordinates.
-export BASE_DIE_WIDTH   = 826
-export PIN_SLICE_WIDTHS = 195.048 189.0
+# Both revisions place their north, south and west pins inside the span that each column keeps in both
+# (west margin and column channel of each revision), so the narrow die keeps the base's pin coordinates.
+export BASE_DIE_WIDTH = 800
+export PIN_COLUMNS    = 5 12 1.5 6.5
 
 # The strip is 45 um, not 40, because a 40 um strip left too few horizontal tracks past
 # the 30 um keep-out for the bus and readback, and global routing overflowed there.
-export SLICE_CHANNEL       = 12
-export WEST_MARGIN         = 5
+export ROW_CHANNEL         = 12
 export STRIP_HEIGHT        = 45
-export KEEPOUT_AREA        = 435 5 585 35
+export KEEPOUT_AREA        = 440 5 570 35
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
 export MACRO_ROWS_HALO_X   = 2
 export MACRO_ROWS_HALO_Y   = 2
@@ -97,8 +102,9 @@ export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/global_place.tcl
 # padding every branch, which put 130 ps more latency on both clocks and lost about 13 ps of that
 # to the 5% derates on every port path to a slice. The tree takes LVT buffers only, which ended it
 # 65 ps earlier than the mix that the builder picks by itself.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 0 \
+export CTS_ARGS = -max_skew 20 -sink_clustering_size 20 -sink_clustering_max_diameter 40 -max_sink_slew 50 \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+export PRE_CTS_TCL    = $(FLOW_DIR)/pre_cts.tcl
 
 # Port budgets follow the built tree, so repair waits for POST_CTS_TCL to read the constraints again.
 export SKIP_CTS_REPAIR_TIMING = 1

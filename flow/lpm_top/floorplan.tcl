@@ -44,10 +44,10 @@ proc snap_up {value pitch origin} {
 }
 
 # Columns start at the west margin and step by the slice width plus at most one channel.
-proc column_origins {width} {
+proc column_origins {width margin channel} {
   global column_grid core
-  set west [snap_up [um $::env(WEST_MARGIN)] $column_grid 0]
-  set pitch [expr {(($width + [um $::env(SLICE_CHANNEL)]) / $column_grid) * $column_grid}]
+  set west [snap_up [um $margin] $column_grid 0]
+  set pitch [expr {(($width + [um $channel]) / $column_grid) * $column_grid}]
   set origins {}
   for {set c 0} {$c < 4} {incr c} {
     lappend origins [expr {$west + $c * $pitch}]
@@ -70,9 +70,9 @@ if {[llength $slices] != 8} {
 set master [[lindex $slices 0 1] getMaster]
 set slice_width [$master getWidth]
 set slice_height [$master getHeight]
-set origins [column_origins $slice_width]
+set origins [column_origins $slice_width $::env(WEST_MARGIN) $::env(SLICE_CHANNEL)]
 set south_y [snap_up [um $::env(STRIP_HEIGHT)] $row_height [$core yMin]]
-set row_pitch [expr {(($slice_height + [um $::env(SLICE_CHANNEL)]) / $row_height) * $row_height}]
+set row_pitch [expr {(($slice_height + [um $::env(ROW_CHANNEL)]) / $row_height) * $row_height}]
 set north_y [expr {$south_y + $row_pitch}]
 
 if {[lindex $origins end] + $slice_width > [$core xMax]} {
@@ -134,15 +134,15 @@ foreach row [$block getRows] {
 
 # PIN FRAME
 # Each column's pin window is the part of it that both revisions share, computed from
-# the two slice widths, so both revisions place the same pins on the same tracks.
+# the two revisions' margins and channels, so both revisions place the same pins on the same tracks.
 set pin_windows {}
 for {set c 0} {$c < 4} {incr c} {
   set low 0
   set high [um 100000]
-  foreach width $::env(PIN_SLICE_WIDTHS) {
-    set x [lindex [column_origins [um $width]] $c]
+  foreach {margin channel} $::env(PIN_COLUMNS) {
+    set x [lindex [column_origins $slice_width $margin $channel] $c]
     set low [expr {max($low, $x)}]
-    set high [expr {min($high, $x + [um $width])}]
+    set high [expr {min($high, $x + $slice_width)}]
   }
   set x [lindex $origins $c]
   if {$low < $x || $high > $x + $slice_width} {
