@@ -97,9 +97,16 @@ foreach inst $scan_flops {
   lassign [inst_center $inst] x y
   dict lappend flops_by_clock $clock [list $x $y $inst]
 }
+# A chain names one clock, or several joined by + in shift order (18:clk+aclk). Where a chain
+# passes to the next clock it gets a lockup latch.
+set chain_indexes {}
 foreach chain $::env(SCAN_CHAINS) {
-  lassign [split $chain :] index clock
-  dict lappend chains_by_clock $clock $index
+  lassign [split $chain :] index clocks
+  lappend chain_indexes $index
+  dict set chain_clocks $index [split $clocks +]
+  foreach clock [split $clocks +] {
+    dict lappend chains_by_clock $clock $index
+  }
 }
 foreach clock [dict keys $flops_by_clock] {
   if {![dict exists $chains_by_clock $clock]} {
@@ -107,10 +114,43 @@ foreach clock [dict keys $flops_by_clock] {
   }
 }
 
+# LENGTHS
+# Chain k in the order of SCAN_CHAINS gets floor((k+1)T/C) - floor(kT/C) of the T flip-flops. A clock
+# with fewer chains is dealt first, and a shared clock fills what its chains have left, in proportion.
+set total 0
+dict for {clock items} $flops_by_clock {
+  incr total [llength $items]
+}
+set count [llength $chain_indexes]
+for {set k 0} {$k < $count} {incr k} {
+  dict set room [lindex $chain_indexes $k] [expr {($k + 1) * $total / $count - $k * $total / $count}]
+}
+set clock_order [lsort -integer -index 0 [lmap {clock indexes} $chains_by_clock {list [llength $indexes] $clock}]]
+foreach clock [lmap item $clock_order {lindex $item 1}] {
+  if {![dict exists $flops_by_clock $clock]} {
+    utl::error FLW 23 "chains [join [dict get $chains_by_clock $clock] {, }] have no flip-flops on clock $clock"
+  }
+  set indexes [dict get $chains_by_clock $clock]
+  set flops [llength [dict get $flops_by_clock $clock]]
+  set space 0
+  foreach index $indexes {
+    incr space [expr {max(0, [dict get $room $index])}]
+  }
+  set given 0
+  set cumulative 0
+  foreach index $indexes {
+    incr cumulative [expr {max(0, [dict get $room $index])}]
+    set upto [expr {$space > 0 ? $cumulative * $flops / $space : ([lsearch $indexes $index] + 1) * $flops / [llength $indexes]}]
+    dict set share $index $clock [expr {$upto - $given}]
+    dict set room $index [expr {[dict get $room $index] - ($upto - $given)}]
+    set given $upto
+  }
+}
+
 # ORDER
-# The flip-flops of a clock are cut by x into one run for each of its chains. A chain leaves
-# from the end of its run nearer the scan pins, snakes through 8 um strips of the lower half,
-# and comes back through the upper half.
+# The flip-flops of a clock are cut by x into one run for each of its chains, west to east in the order
+# of SCAN_CHAINS. Each run leaves from its end nearer the scan pins, snakes through 8 um strips of the
+# lower half, and comes back through the upper half.
 set strip [expr {round(8.0 * $dbu)}]
 set core [$block getCoreArea]
 set y_middle [expr {([$core yMin] + [$core yMax]) / 2}]
@@ -138,23 +178,26 @@ proc snake {items strip reverse} {
 }
 
 dict for {clock indexes} $chains_by_clock {
-  if {![dict exists $flops_by_clock $clock]} {
-    utl::error FLW 23 "chains [join $indexes {, }] have no flip-flops on clock $clock"
-  }
   set sorted [lsort -integer -index 0 [dict get $flops_by_clock $clock]]
-  set count [llength $indexes]
-  set total [llength $sorted]
-  for {set part 0} {$part < $count} {incr part} {
-    set first [expr {$part * $total / $count}]
-    set last [expr {($part + 1) * $total / $count - 1}]
-    set run [lrange $sorted $first $last]
+  set first 0
+  foreach index $indexes {
+    set last [expr {$first + [dict get $share $index $clock] - 1}]
+    dict set runs $index $clock [lrange $sorted $first $last]
+    set first [expr {$last + 1}]
+  }
+}
 
-    set index [lindex $indexes $part]
-    set port_box [[$block findBTerm "scan_in\[$index\]"] getBBox]
-    set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+dict for {index clocks} $chain_clocks {
+  set port_box [[$block findBTerm "scan_in\[$index\]"] getBBox]
+  set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+  set segments {}
+  foreach clock $clocks {
+    set run [dict get $runs $index $clock]
+    if {[llength $run] == 0} {
+      utl::error FLW 25 "chain $index gets no flip-flops on clock $clock"
+    }
     set run_x [expr {([lindex $run 0 0] + [lindex $run end 0]) / 2}]
     set outward [expr {$port_x > $run_x}]
-
     set lower {}
     set upper {}
     foreach item $run {
@@ -164,13 +207,14 @@ dict for {clock indexes} $chains_by_clock {
         lappend upper $item
       }
     }
-    dict set chain_order $index [concat [snake $lower $strip $outward] [snake $upper $strip [expr {!$outward}]]]
-    dict set chain_clock $index $clock
+    lappend segments [concat [snake $lower $strip $outward] [snake $upper $strip [expr {!$outward}]]]
   }
+  dict set chain_order $index $segments
 }
 
 # STITCH
-# SDFH has only QN, so each flip-flop stores the complement of the one before it.
+# SDFH has only QN, so each flip-flop stores the complement of the one before it. A lockup latch
+# stands in the map as a row of its own, with the inversion of the flip-flop after it.
 set buffer_master [$db findMaster "BUFx4_ASAP7_75t_L"]
 set map_file "$::env(RESULTS_DIR)/scan_chains.tsv"
 set map [open $map_file w]
@@ -191,19 +235,48 @@ foreach index [lsort -integer [dict keys $chain_order]] {
     $in_port connect $previous
   }
 
+  # LOCKUP LATCHES
+  # Where a chain passes to the next clock, a DLL latch on the launching flip-flop's clock net holds
+  # its bit while that clock is high. The next flip-flop then sees a new bit only from the falling
+  # edge, half a period after the launch, whatever the skew between the two trees.
   set position 0
-  foreach item [dict get $chain_order $index] {
-    set inst [lindex $item 2]
-    set scan_input [$inst findITerm SI]
-    $scan_input disconnect
-    $scan_input connect $previous
-    set output [$inst findITerm QN]
-    set previous [$output getNet]
-    if {$previous eq "NULL"} {
-      set previous [odb::dbNet_create $block "scan_chain_${index}_$position"]
-      $output connect $previous
+  set flops 0
+  set latches 0
+  set segment_number 0
+  foreach segment [dict get $chain_order $index] {
+    if {$segment_number > 0} {
+      set launch [lindex $last_item 2]
+      regexp {_ASAP7_75t_(L|R|SL)$} [[$launch getMaster] getName] -> vt
+      set latch_master [$db findMaster "DLLx1_ASAP7_75t_$vt"]
+      if {$latch_master eq "NULL"} {
+        utl::error FLW 26 "no lockup latch DLLx1_ASAP7_75t_$vt in the libraries"
+      }
+      set latch [odb::dbInst_create $block $latch_master "scan_lockup_${index}_$segment_number"]
+      [$latch findITerm D] connect $previous
+      [$latch findITerm CLK] connect [[$launch findITerm CLK] getNet]
+      set previous [odb::dbNet_create $block "scan_chain_${index}_lockup_$segment_number"]
+      [$latch findITerm Q] connect $previous
+      $latch setLocation {*}[lrange $last_item 0 1]
+      $latch setPlacementStatus PLACED
+      puts $map "$index\t[incr position]\t[$latch getName]\t[expr {$flops % 2}]"
+      incr latches
     }
-    puts $map "$index\t[incr position]\t[$inst getName]\t[expr {($position - 1) % 2}]"
+    foreach item $segment {
+      set inst [lindex $item 2]
+      set scan_input [$inst findITerm SI]
+      $scan_input disconnect
+      $scan_input connect $previous
+      set output [$inst findITerm QN]
+      set previous [$output getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "scan_chain_${index}_$position"]
+        $output connect $previous
+      }
+      puts $map "$index\t[incr position]\t[$inst getName]\t[expr {$flops % 2}]"
+      incr flops
+      set last_item $item
+    }
+    incr segment_number
   }
 
   # The RTL ties scan_out low. Its drivers go, and a buffer from the last QN drives the port.
@@ -217,14 +290,13 @@ foreach index [lsort -integer [dict keys $chain_order]] {
   set out_buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
   [$out_buffer findITerm A] connect $previous
   [$out_buffer findITerm Y] connect $out_net
-  lassign [lindex [dict get $chain_order $index] end] x y
-  $out_buffer setLocation $x $y
+  $out_buffer setLocation {*}[lrange $last_item 0 1]
   $out_buffer setPlacementStatus PLACED
   set_dont_touch [$out_buffer getName]
 
-  puts [format "scan chain %d: %s to %s, clock %s, %d flip-flops, output %s" $index \
-    [$in_port getName] [$out_port getName] [dict get $chain_clock $index] $position \
-    [expr {$position % 2 ? "inverted" : "true"}]]
+  puts [format "scan chain %d: %s to %s, clock %s, %d flip-flops, %d lockup latches, output %s" $index \
+    [$in_port getName] [$out_port getName] [join [dict get $chain_clocks $index] " then "] $flops $latches \
+    [expr {$flops % 2 ? "inverted" : "true"}]]
 }
 close $map
 puts "scan chain map: $map_file"

@@ -71,8 +71,11 @@ export IO_PLACER_H         = M6
 export IO_PLACER_V         = M5
 
 # SCAN
-# chain index and its clock; chains 0 to 15 belong to the slices
-export SCAN_CHAINS        = 16:clk 17:clk 18:aclk
+# Chain index and its clocks in shift order; chains 0 to 15 belong to the slices. The three chains share
+# the top's flip-flops equally, so chain 18 takes the aclk flip-flops after the westmost clk run, with a
+# lockup latch on clk between them. With clk first, the latch opens on a clk falling edge, half a clk
+# period clear of every aclk edge in both modes.
+export SCAN_CHAINS        = 18:clk+aclk 16:clk 17:clk
 export SCAN_ENABLE        = scan_en
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/scan_swap.tcl
 
