@@ -10,6 +10,8 @@ from vt_share import ParseError, statements, strip_comments
 MARGIN = 64  # edges beyond the longest chain, so that every flip-flop holds a pattern bit
 SNAPSHOTS = 16  # last edges of the first pass after which every flip-flop is read
 IDENTIFIER = re.compile(r"^[A-Za-z_][A-Za-z0-9_$]*$")
+FLOP = re.compile(r"^SDF")
+LATCH = re.compile(r"^DLL")  # lockup latch, transparent while its clock is low
 
 
 def verilog_name(name):
@@ -84,7 +86,7 @@ def read_map(path):
 
 
 def read_chain_clocks(path):
-    """Reads SCAN_CHAINS (index:clock pairs) from a flow configuration."""
+    """Reads SCAN_CHAINS from a flow configuration: {index: [clock, ...]}, the clocks in shift order."""
     if not path.is_file():
         raise ParseError(f"{path}: no such flow configuration")
     for line in path.read_text().splitlines():
@@ -92,12 +94,43 @@ def read_chain_clocks(path):
         if match:
             clocks = {}
             for word in match.group(1).split():
-                index, _, clock = word.partition(":")
-                if not index.isdigit() or not clock:
-                    raise ParseError(f"{path}: SCAN_CHAINS entry {word!r} is not INDEX:CLOCK")
-                clocks[int(index)] = clock
+                index, _, names = word.partition(":")
+                if not index.isdigit() or not all(names.split("+")):
+                    raise ParseError(f"{path}: SCAN_CHAINS entry {word!r} is not INDEX:CLOCK[+CLOCK]")
+                clocks[int(index)] = names.split("+")
             return clocks
     raise ParseError(f"{path}: no SCAN_CHAINS setting")
+
+
+def split_chain(index, rows, clocks, instances, source, module):
+    """Parts a chain's map rows into flip-flops [(instance, inverted)] and lockup latches
+    [(flip-flops before it, instance, inverted)], one latch at each change of clock."""
+    flops = []
+    latches = []
+    for instance, inverted in rows:
+        master = instances.get(instance)
+        if master is None:
+            raise ParseError(f"{source}: {instance} (chain {index}) is not in the netlist of {module}")
+        if LATCH.match(master):
+            if not flops or (latches and latches[-1][0] == len(flops)):
+                raise ParseError(f"{source}: lockup latch {instance} of chain {index} does not follow a flip-flop")
+            if inverted != 1 - flops[-1][1]:
+                raise ParseError(f"{source}: lockup latch {instance} of chain {index} is marked inverted = {inverted}, "
+                                 f"the flip-flop before it {flops[-1][1]}")
+            latches.append((len(flops), instance, inverted))
+        elif FLOP.match(master):
+            flops.append((instance, inverted))
+        else:
+            raise ParseError(f"{source}: {instance} (chain {index}) is a {master}, neither a scan flip-flop nor a latch")
+    if not flops or (latches and latches[-1][0] == len(flops)):
+        raise ParseError(f"{source}: chain {index} does not end on a flip-flop")
+    if len(latches) != len(clocks) - 1:
+        raise ParseError(f"{source}: chain {index} has {len(latches)} lockup latches and the clocks {'+'.join(clocks)}")
+    return {"clocks": clocks, "flops": flops, "latches": latches, "source": source}
+
+
+def label(chain, instance):
+    return (chain["path"].strip().lstrip("\\") + instance).replace("\\", "\\\\").replace('"', '\\"')
 
 
 def main():
@@ -126,11 +159,9 @@ def main():
             raise ParseError(f"{args.map} has chains {sorted(own_chains)}, "
                              f"{args.config} sets SCAN_CHAINS for {sorted(clocks_by_chain)}")
         chains = {}
-        for index, flops in own_chains.items():
-            chains[index] = {"clock": clocks_by_chain[index], "path": "", "flops": flops, "source": args.map}
-            for instance, _ in flops:
-                if instance not in level["instances"]:
-                    raise ParseError(f"{args.map}: {instance} (chain {index}) is not in the netlist of {args.level}")
+        for index, rows in own_chains.items():
+            chains[index] = split_chain(index, rows, clocks_by_chain[index], level["instances"], args.map, args.level)
+            chains[index]["path"] = ""
 
         # CHAINS OF HARDENED BLOCKS
         for block in args.block:
@@ -143,15 +174,12 @@ def main():
                 raise ParseError(f"no instance {instance} in {args.level}")
             if master not in modules:
                 raise ParseError(f"no netlist given for {master} ({instance})")
-            for block_index, flops in read_map(map_path).items():
+            for block_index, rows in read_map(map_path).items():
                 index = first + block_index
                 if index in chains:
                     raise ParseError(f"chain {index} comes from both {chains[index]['source']} and {map_path}")
-                for flop, _ in flops:
-                    if flop not in modules[master]["instances"]:
-                        raise ParseError(f"{map_path}: {flop} is not in the netlist of {master}")
-                chains[index] = {"clock": clock, "path": verilog_name(instance) + ".", "flops": flops,
-                                 "source": map_path}
+                chains[index] = split_chain(index, rows, [clock], modules[master]["instances"], map_path, master)
+                chains[index]["path"] = verilog_name(instance) + "."
 
         # PORTS
         ports = {name: (direction, width) for direction, name, width in level["ports"]}
@@ -165,7 +193,7 @@ def main():
             missing = sorted(set(range(count)) - set(chains))
             extra = sorted(set(chains) - set(range(count)))
             raise ParseError(f"scan_in has {count} bits; chains missing {missing}, beyond the ports {extra}")
-        clocks = sorted({chain["clock"] for chain in chains.values()})
+        clocks = sorted({clock for chain in chains.values() for clock in chain["clocks"]})
         for clock in clocks:
             if ports.get(clock, ("", 0)) != ("input", 1):
                 raise ParseError(f"chain clock {clock} is not a one-bit input of {args.level}")
@@ -175,9 +203,13 @@ def main():
 
     lengths = [len(chains[index]["flops"]) for index in range(count)]
     out_inverted = [1 - chains[index]["flops"][-1][1] for index in range(count)]
-    clock_of = [clocks.index(chains[index]["clock"]) for index in range(count)]
+    clock_mask = [sum(1 << clocks.index(clock) for clock in chains[index]["clocks"]) for index in range(count)]
+    out_clock = [clocks.index(chains[index]["clocks"][-1]) for index in range(count)]
+    latch_count = [len(chains[index]["latches"]) for index in range(count)]
+    chain_clocks = [" then ".join(chains[index]["clocks"]) for index in range(count)]
     edges = max(lengths) + MARGIN
     clock_names = ", ".join(f'"{clock}"' for clock in clocks)
+    chain_clock_names = ", ".join(f'"{name}"' for name in chain_clocks)
 
     lines = [f"// Generated by scripts/scan_harness.py from {', '.join(sorted({str(c['source']) for c in chains.values()}))}",
              "`timescale 1ns/1ps",
@@ -188,8 +220,11 @@ def main():
              f"  localparam int SNAPSHOTS = {SNAPSHOTS};",
              f"  localparam int LENGTH [CHAINS] = '{{{', '.join(map(str, lengths))}}};",
              f"  localparam bit OUT_INVERTED [CHAINS] = '{{{', '.join(map(str, out_inverted))}}};",
-             f"  localparam int CLOCK_OF [CHAINS] = '{{{', '.join(map(str, clock_of))}}};",
+             f"  localparam int CLOCK_MASK [CHAINS] = '{{{', '.join(map(str, clock_mask))}}};",
+             f"  localparam int OUT_CLOCK [CHAINS] = '{{{', '.join(map(str, out_clock))}}};",
+             f"  localparam int LATCHES [CHAINS] = '{{{', '.join(map(str, latch_count))}}};",
              f"  localparam string CLOCK_NAME [CLOCKS] = '{{{clock_names}}};",
+             f"  localparam string CHAIN_CLOCKS [CHAINS] = '{{{chain_clock_names}}};",
              ""]
     for clock in clocks:
         lines.append(f"  logic {clock} = 1'b0;")
@@ -225,30 +260,39 @@ def main():
               "    return x[7];",
               "  endfunction",
               "",
-              "  // One edge of the running clocks, raised together, with scan_in set half a period ahead",
-              "  task automatic shift(input bit [CLOCKS-1:0] run);",
+              "  // One edge of the running clocks, with scan_in set a quarter period ahead. The clocks in late rise",
+              "  // and fall 1 ns after the others, as a capturing tree later than the launching one would.",
+              "  task automatic shift(input bit [CLOCKS-1:0] run, input bit [CLOCKS-1:0] late);",
               "    #2.5;"]
     for number, clock in enumerate(clocks):
-        lines.append(f"    {clock} = run[{number}];")
-    lines.append("    #5;")
-    for clock in clocks:
-        lines.append(f"    {clock} = 1'b0;")
-    lines += ["    #2.5;",
+        lines.append(f"    if (!late[{number}]) {clock} = run[{number}];")
+    lines.append("    #1;")
+    for number, clock in enumerate(clocks):
+        lines.append(f"    if (late[{number}]) {clock} = run[{number}];")
+    lines.append("    #4;")
+    for number, clock in enumerate(clocks):
+        lines.append(f"    if (!late[{number}]) {clock} = 1'b0;")
+    lines.append("    #1;")
+    for number, clock in enumerate(clocks):
+        lines.append(f"    if (late[{number}]) {clock} = 1'b0;")
+    lines += ["    #1.5;",
               "  endtask",
               "",
-              "  // A chain on a running clock must give scan_in back after exactly LENGTH edges; the others must hold.",
-              "  task automatic shift_pass(input int pass, input bit [CLOCKS-1:0] run, input int count, input string clocks);",
+              "  // A chain whose clocks all run must give scan_in back after exactly LENGTH edges, and one whose last",
+              "  // clock stops must hold. A chain of several clocks with only some running is not judged at scan_out.",
+              "  task automatic shift_pass(input int pass, input bit [CLOCKS-1:0] run, input bit [CLOCKS-1:0] late,",
+              "                            input int count, input string clocks);",
               "    logic [CHAINS-1:0] held;",
               "    logic expected;",
               "    held = scan_out;",
               "    for (int k = 1; k <= count; k++) begin",
               "      for (int i = 0; i < CHAINS; i++)",
               "        scan_in[i] = pattern(pass, i, k - 1);",
-              "      shift(run);",
+              "      shift(run, late);",
               "      if (pass == 0 && k > count - SNAPSHOTS)",
               "        check_contents(k);",
               "      for (int i = 0; i < CHAINS; i++) begin",
-              "        if (run[CLOCK_OF[i]]) begin",
+              "        if ((run & CLOCK_MASK[i]) == CLOCK_MASK[i]) begin",
               "          if (pass == 0 && first_known[i] == 0 && !$isunknown(scan_out[i]))",
               "            first_known[i] = k;",
               "          if (k >= LENGTH[i]) begin",
@@ -260,9 +304,9 @@ def main():
               "              errors[i]++;",
               "            end",
               "          end",
-              "        end else if (scan_out[i] !== held[i]) begin",
+              "        end else if (!run[OUT_CLOCK[i]] && scan_out[i] !== held[i]) begin",
               "          if (errors[i] == 0)",
-              "            $error(\"scan chain %0d (clock %s) moved with %s\", i, CLOCK_NAME[CLOCK_OF[i]], clocks);",
+              "            $error(\"scan chain %0d (clock %s) moved with %s\", i, CHAIN_CLOCKS[i], clocks);",
               "          errors[i]++;",
               "        end",
               "      end",
@@ -283,24 +327,44 @@ def main():
               "    end",
               "  endtask",
               "",
+              "  // A lockup latch after flip-flop p is open while the clocks are low, so it shows that flip-flop's QN.",
+              "  task automatic check_latch(input int k, input int chain, input int position, input bit inverted,",
+              "                             input logic q, input string name);",
+              "    logic expected;",
+              "    expected = pattern(0, chain, k - position) ^ inverted;",
+              "    if (q !== expected) begin",
+              "      if (flop_errors < 20)",
+              "        $error(\"scan chain %0d lockup latch after flip-flop %0d (%s): Q is %b after edge %0d, %b expected\",",
+              "               chain, position, name, q, k, expected);",
+              "      flop_errors++;",
+              "    end",
+              "  endtask",
+              "",
               "  task automatic check_contents(input int k);"]
     for index in range(count):
         chain = chains[index]
         for position, (instance, inverted) in enumerate(chain["flops"], 1):
             reference = f"dut.{chain['path']}{verilog_name(instance)}.QN"
-            label = (chain["path"].strip().lstrip("\\") + instance).replace("\\", "\\\\").replace('"', '\\"')
-            lines.append(f"    check_flop(k, {index}, {position}, {inverted}, {reference}, \"{label}\");")
+            lines.append(f"    check_flop(k, {index}, {position}, {inverted}, {reference}, \"{label(chain, instance)}\");")
+        for after, instance, inverted in chain["latches"]:
+            reference = f"dut.{chain['path']}{verilog_name(instance)}.Q"
+            lines.append(f"    check_latch(k, {index}, {after}, {inverted}, {reference}, \"{label(chain, instance)}\");")
     lines += ["  endtask",
               "",
               "  // SHIFT",
               "  initial begin",
               "    int failed;",
-              f"    shift_pass(0, '1, EDGES, \"{' and '.join(clocks)}\");"]
+              f"    shift_pass(0, '1, '0, EDGES, \"{' and '.join(clocks)}\");"]
     if len(clocks) > 1:
-        lines.append("    // Each clock alone: a chain that mixes clocks stops shifting in one of these")
+        lines.append("    // Each clock alone: a chain that mixes clocks without being set to stops shifting in one of these")
         for number, clock in enumerate(clocks):
             run = "".join("1" if other == clock else "0" for other in reversed(clocks))
-            lines.append(f"    shift_pass({number + 1}, {len(clocks)}'b{run}, EDGES, \"{clock} alone\");")
+            lines.append(f"    shift_pass({number + 1}, {len(clocks)}'b{run}, '0, EDGES, \"{clock} alone\");")
+        lines.append("    // Each clock late: where a chain passes to that clock, only a lockup latch that is shut while the")
+        lines.append("    // launching clock is high keeps the bit of the edge before")
+        for number, clock in enumerate(clocks):
+            late = "".join("1" if other == clock else "0" for other in reversed(clocks))
+            lines.append(f"    shift_pass({len(clocks) + number + 1}, '1, {len(clocks)}'b{late}, EDGES, \"{clock} 1 ns late\");")
     lines += ["    failed = flop_errors;",
               "    for (int i = 0; i < CHAINS; i++) begin",
               "      if (first_known[i] != LENGTH[i]) begin",
@@ -309,23 +373,27 @@ def main():
               "        failed++;",
               "      end",
               "      failed += errors[i];",
-              "      $display(\"scan chain %0d: %0d flip-flops (map %0d), clock %s, scan_out %s, %0d mismatches\",",
-              "               i, first_known[i], LENGTH[i], CLOCK_NAME[CLOCK_OF[i]],",
+              "      $display(\"scan chain %0d: %0d flip-flops (map %0d), %0d lockup latches, clock %s, scan_out %s, %0d mismatches\",",
+              "               i, first_known[i], LENGTH[i], LATCHES[i], CHAIN_CLOCKS[i],",
               "               OUT_INVERTED[i] ? \"inverted\" : \"true\", errors[i]);",
               "    end",
               "    if (flop_errors > 0)",
               "      $display(\"scan flip-flops holding the wrong bit: %0d\", flop_errors);",
               "    if (failed > 0)",
               "      $fatal(1, \"SCAN SHIFT FAIL: %0d mismatches\", failed);",
-              f"    $display(\"SCAN SHIFT PASS: %0d chains, {sum(lengths)} flip-flops, clocks {' '.join(clocks)}\", CHAINS);",
+              "    $display(\"SCAN SHIFT PASS: %0d chains, %0d flip-flops, %0d lockup latches, longest chain %0d, clocks %s\",",
+              f"             CHAINS, {sum(lengths)}, {sum(latch_count)}, {max(lengths)}, \"{' '.join(clocks)}\");",
               "    $finish;",
               "  end",
               "endmodule",
               ""]
     args.out.parent.mkdir(parents=True, exist_ok=True)
     args.out.write_text("\n".join(lines))
-    print(f"scan harness: {args.out}: {count} chains, {sum(lengths)} flip-flops, "
-          f"{edges} edges a pass, clocks {' '.join(clocks)}")
+    for index in range(count):
+        print(f"scan harness: chain {index}: {lengths[index]} flip-flops, {latch_count[index]} lockup latches, "
+              f"clock {chain_clocks[index]}")
+    print(f"scan harness: {args.out}: {count} chains, {sum(lengths)} flip-flops, {sum(latch_count)} lockup latches, "
+          f"longest chain {max(lengths)}, {edges} edges a pass, clocks {' '.join(clocks)}")
     return 0
 
 
