@@ -30,11 +30,15 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set axi [at_mean_arrival aclk]
 
+# Chain 18 starts on clk flip-flops and ends on aclk ones, so scan_in[18] is a clk port and
+# scan_out[18] an aclk port.
 set clk_scan_in {}
 set clk_scan_out {}
-for {set chain 0} {$chain < 18} {incr chain} {
+for {set chain 0} {$chain < 19} {incr chain} {
   lappend clk_scan_in "scan_in\[$chain\]"
-  lappend clk_scan_out "scan_out\[$chain\]"
+  if {$chain < 18} {
+    lappend clk_scan_out "scan_out\[$chain\]"
+  }
 }
 
 # CORE PORTS
@@ -45,14 +49,14 @@ set core_outputs [get_ports [list key*_ready res* {*}$clk_scan_out]]
 set_output_delay {*}$core -max 410 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 
-# AXI4-LITE, INTERRUPT AND ACLK CHAIN
+# AXI4-LITE, INTERRUPT AND ACLK CHAIN END
 set axi_inputs [get_ports -filter "direction == input" {s_axi_*}]
 set_input_delay {*}$axi -max 900 $axi_inputs
 set_input_delay {*}$axi -min 0 $axi_inputs
 set axi_outputs [get_ports -filter "direction == output" {s_axi_*}]
 set_output_delay {*}$axi -max 900 $axi_outputs
 set_output_delay {*}$axi -min 0 $axi_outputs
-set aclk_inputs [get_ports {aresetn scan_in[18]}]
+set aclk_inputs [get_ports aresetn]
 set_input_delay {*}$axi -max 410 $aclk_inputs
 set_input_delay {*}$axi -min 0 $aclk_inputs
 set aclk_outputs [get_ports {irq scan_out[18]}]
@@ -67,7 +71,5 @@ set_multicycle_path -setup 11 -from [get_ports $clk_scan_in]
 set_multicycle_path -hold 10 -from [get_ports $clk_scan_in]
 set_multicycle_path -setup 11 -to [get_ports $clk_scan_out]
 set_multicycle_path -hold 10 -to [get_ports $clk_scan_out]
-set_multicycle_path -setup 6 -from [get_ports {scan_in[18]}]
-set_multicycle_path -hold 5 -from [get_ports {scan_in[18]}]
 set_multicycle_path -setup 6 -to [get_ports {scan_out[18]}]
 set_multicycle_path -hold 5 -to [get_ports {scan_out[18]}]

@@ -30,11 +30,15 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set axi [at_mean_arrival aclk]
 
+# Chain 18 starts on clk flip-flops and ends on aclk ones, so scan_in[18] is a clk port and
+# scan_out[18] an aclk port.
 set clk_scan_in {}
 set clk_scan_out {}
-for {set chain 0} {$chain < 18} {incr chain} {
+for {set chain 0} {$chain < 19} {incr chain} {
   lappend clk_scan_in "scan_in\[$chain\]"
-  lappend clk_scan_out "scan_out\[$chain\]"
+  if {$chain < 18} {
+    lappend clk_scan_out "scan_out\[$chain\]"
+  }
 }
 
 # CORE PORTS
@@ -45,8 +49,8 @@ set core_outputs [get_ports [list key*_ready res* {*}$clk_scan_out]]
 set_output_delay {*}$core -max 3000 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 
-# AXI4-LITE, INTERRUPT AND ACLK CHAIN
-set aclk_inputs [get_ports -filter "direction == input" {s_axi_* aresetn scan_in[18]}]
+# AXI4-LITE, INTERRUPT AND ACLK CHAIN END
+set aclk_inputs [get_ports -filter "direction == input" {s_axi_* aresetn}]
 set_input_delay {*}$axi -max 3000 $aclk_inputs
 set_input_delay {*}$axi -min 0 $aclk_inputs
 set aclk_outputs [get_ports -filter "direction == output" {s_axi_* irq scan_out[18]}]
