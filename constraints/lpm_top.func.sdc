@@ -64,12 +64,14 @@ set_output_delay {*}$axi -max 410 $aclk_outputs
 set_output_delay {*}$axi -min 0 $aclk_outputs
 
 # SCAN CHAINS
-# Chain ports reach only scan data pins, which ignore them while scan_en is low, and cross up to 800 um from the
-# east edge. They keep the shift period (10 ns: 11 clk or 6 aclk cycles) rather than being cut, so they stay bounded
-# and keep their hold check.
+# A scan_in port reaches only scan data pins: SI of a top flip-flop, or a slice's scan_in pin, which reaches
+# only SI inside the slice. With scan_en held at 0, SDFH's next state is !D whatever SI is (next_state in the
+# kit's Liberty), and the equivalence check, which holds scan_en at 0, proves every register and output equal
+# to the synthesized netlist, which has no scan path. The timer still times SI, because the SDFH view keeps
+# one SI check without a when condition, which case analysis leaves on. The ports keep the shift period
+# (10 ns, 11 clk cycles) rather than a false path, so they stay bounded and keep their hold check.
 set_multicycle_path -setup 11 -from [get_ports $clk_scan_in]
 set_multicycle_path -hold 10 -from [get_ports $clk_scan_in]
-set_multicycle_path -setup 11 -to [get_ports $clk_scan_out]
-set_multicycle_path -hold 10 -to [get_ports $clk_scan_out]
-set_multicycle_path -setup 6 -to [get_ports {scan_out[18]}]
-set_multicycle_path -hold 5 -to [get_ports {scan_out[18]}]
+
+# Every scan_out leaves the layout through an AND with scan_en, so in this mode it is held at 0, as the RTL
+# ties it, and needs no exception.

@@ -216,6 +216,23 @@ dict for {index clocks} $chain_clocks {
 # SDFH has only QN, so each flip-flop stores the complement of the one before it. A lockup latch
 # stands in the map as a row of its own, with the inversion of the flip-flop after it.
 set buffer_master [$db findMaster "BUFx4_ASAP7_75t_L"]
+
+# With SCAN_OUT_GATED = 1, every scan_out port is ANDed with the scan enable, so that it stays at 0 in
+# functional mode, as the RTL's tie does. The ports then carry no functional path to time, and their
+# long wires to the scan pins do not toggle with the logic.
+set gate_outputs [expr {[info exists ::env(SCAN_OUT_GATED)] && $::env(SCAN_OUT_GATED)}]
+
+proc gate_output {net index x y} {
+  set block [ord::get_db_block]
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster "AND2x2_ASAP7_75t_L"] "scan_out_gate_$index"]
+  set gated_net [odb::dbNet_create $block "scan_out_gated_$index"]
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect [[$block findBTerm $::env(SCAN_ENABLE)] getNet]
+  [$gate findITerm Y] connect $gated_net
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  return $gated_net
+}
 set map_file "$::env(RESULTS_DIR)/scan_chains.tsv"
 set map [open $map_file w]
 puts $map "# scan chains of $::env(DESIGN_NAME), written by flow/common/scan_stitch.tcl"
@@ -287,6 +304,9 @@ foreach index [lsort -integer [dict keys $chain_order]] {
   }
   set out_net [odb::dbNet_create $block "scan_out_$index"]
   $out_port connect $out_net
+  if {$gate_outputs} {
+    set previous [gate_output $previous $index {*}[lrange $last_item 0 1]]
+  }
   set out_buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
   [$out_buffer findITerm A] connect $previous
   [$out_buffer findITerm Y] connect $out_net
@@ -300,6 +320,30 @@ foreach index [lsort -integer [dict keys $chain_order]] {
 }
 close $map
 puts "scan chain map: $map_file"
+
+# SCAN OUTPUTS OF HARDENED BLOCKS
+if {$gate_outputs} {
+  foreach out_port [$block getBTerms] {
+    if {![regexp {^scan_out\[(\d+)\]$} [$out_port getName] -> index] || [dict exists $chain_order $index]} {
+      continue
+    }
+    set source_net [$out_port getNet]
+    set driver NULL
+    if {$source_net ne "NULL"} {
+      foreach iterm [$source_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+    }
+    if {$driver eq "NULL"} {
+      utl::error FLW 27 "[$out_port getName] has no driver"
+    }
+    set box [$driver getBBox]
+    $out_port disconnect
+    $out_port connect [gate_output $source_net $index [$box xMin] [$box yMin]]
+  }
+}
 
 # SCAN ENABLE TREE
 source [file join [file dirname [info script]] scan_enable_tree.tcl]

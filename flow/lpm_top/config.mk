@@ -77,6 +77,8 @@ export IO_PLACER_V         = M5
 # period clear of every aclk edge in both modes.
 export SCAN_CHAINS        = 18:clk+aclk 16:clk 17:clk
 export SCAN_ENABLE        = scan_en
+# scan_out is held at 0 while scan_en is low, so functional mode times no path to the scan pins
+export SCAN_OUT_GATED     = 1
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/scan_swap.tcl
 
 # POWER GRID
