@@ -54,6 +54,11 @@ names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
 reason = "the slave answers only OKAY (00) and SLVERR (10), so bit 0 of every response is 0"
 
 [[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch that the stitch puts in scan chain 18 where it passes from clk to aclk flip-flops; it is open while clk is low, so the aclk flip-flop after it takes a new bit only half a shift period after the clk edge"
+
+[[allow]]
 what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "the registers are 32-bit words; address bits 1:0 are ignored and the write strobes select the bytes"
