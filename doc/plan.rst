@@ -387,25 +387,50 @@ only QN, so chains invert, and the scan shift simulation expects that.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 50
+   :widths: 20 20 20 40
 
    * - chains
      - ports
-     - length (estimate)
+     - clock
+     - flip-flops
    * - two in each slice
      - ``scan_in[2n+1:2n]``
-     - about 1,000 flip-flops each
-   * - two top ``clk`` chains
+     - ``clk``
+     - 1,012 and 1,013
+   * - 16 and 17
      - ``scan_in[17:16]``
-     - about 700 each
-   * - one top ``aclk`` chain
+     - ``clk``
+     - 920 each
+   * - 18
      - ``scan_in[18]``
-     - about 450
+     - ``clk``, then ``aclk``
+     - 919 (525 ``clk``, a lockup latch, 394 ``aclk``)
 
-No chain mixes clocks. Chains are stitched by location after a first global
-placement and hold at most about 1,000 flip-flops each. In shift mode
-``scan_en`` is held at 1 and both clocks run at 10 ns, and the scan ports have
-3 ns of external delay. ``scan_en`` gets its own buffer tree.
+The lengths are those stitched in the base top's placement, on the routed base
+slice. The top's own 2,759 flip-flops are shared equally over its three chains,
+so the slices' chains set the shift length of 1,013 cycles. Chains are stitched
+by location after a first global placement. The flip-flops of each clock are
+cut by x into one run for each chain, and chain 18 takes the westmost ``clk``
+run, next to the ``aclk`` logic at the west end of the strip.
+
+Chain 18 is the only chain that mixes clocks. Its ``clk`` part comes first,
+and a lockup latch (DLLx1) on the clock net of its last ``clk`` flip-flop
+feeds the first ``aclk`` flip-flop. The latch is open while ``clk`` is low, so
+a new bit reaches the ``aclk`` part only at the ``clk`` falling edge, half a
+period after the launch, whatever the skew between the two clock trees. With
+``clk`` first, the latch opens 454.5 ps away from every ``aclk`` rising edge in
+functional mode too, where the timer still times the scan data pins.
+
+In shift mode ``scan_en`` is held at 1 and both clocks run at 10 ns with their
+edges aligned, and the scan ports have 3 ns of external delay. ``scan_en`` gets
+its own buffer tree. In functional mode ``scan_en`` is held at 0. Every
+``scan_out`` then leaves through an AND with ``scan_en`` and stays at 0, as the
+RTL ties it, and the scan inputs reach only scan data pins, which the
+flip-flops ignore.
+
+The scan shift simulation flushes every chain with both clocks, with each clock
+alone, and with each clock 1 ns late. The last pass fails a chain whose lockup
+latch is missing or sits on the capturing clock.
 
 
 Timing budget
