@@ -222,16 +222,14 @@ set buffer_master [$db findMaster "BUFx4_ASAP7_75t_L"]
 # long wires to the scan pins do not toggle with the logic.
 set gate_outputs [expr {[info exists ::env(SCAN_OUT_GATED)] && $::env(SCAN_OUT_GATED)}]
 
-proc gate_output {net index x y} {
+proc gate_output {net gated_net index x y} {
   set block [ord::get_db_block]
   set gate [odb::dbInst_create $block [[ord::get_db] findMaster "AND2x2_ASAP7_75t_L"] "scan_out_gate_$index"]
-  set gated_net [odb::dbNet_create $block "scan_out_gated_$index"]
   [$gate findITerm A] connect $net
   [$gate findITerm B] connect [[$block findBTerm $::env(SCAN_ENABLE)] getNet]
   [$gate findITerm Y] connect $gated_net
   $gate setLocation $x $y
   $gate setPlacementStatus PLACED
-  return $gated_net
 }
 set map_file "$::env(RESULTS_DIR)/scan_chains.tsv"
 set map [open $map_file w]
@@ -305,7 +303,9 @@ foreach index [lsort -integer [dict keys $chain_order]] {
   set out_net [odb::dbNet_create $block "scan_out_$index"]
   $out_port connect $out_net
   if {$gate_outputs} {
-    set previous [gate_output $previous $index {*}[lrange $last_item 0 1]]
+    set gated_net [odb::dbNet_create $block "scan_out_gated_$index"]
+    gate_output $previous $gated_net $index {*}[lrange $last_item 0 1]
+    set previous $gated_net
   }
   set out_buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
   [$out_buffer findITerm A] connect $previous
@@ -322,6 +322,8 @@ close $map
 puts "scan chain map: $map_file"
 
 # SCAN OUTPUTS OF HARDENED BLOCKS
+# The port keeps its net, which shares its name, and the block's pin moves to a new one. Moved to a
+# new net, the port left the old one named after it, and a reader of the netlist joined the two.
 if {$gate_outputs} {
   foreach out_port [$block getBTerms] {
     if {![regexp {^scan_out\[(\d+)\]$} [$out_port getName] -> index] || [dict exists $chain_order $index]} {
@@ -340,8 +342,19 @@ if {$gate_outputs} {
       utl::error FLW 27 "[$out_port getName] has no driver"
     }
     set box [$driver getBBox]
-    $out_port disconnect
-    $out_port connect [gate_output $source_net $index [$box xMin] [$box yMin]]
+    set block_net [odb::dbNet_create $block "scan_out_block_$index"]
+    $driver disconnect
+    $driver connect $block_net
+    set gated_net [odb::dbNet_create $block "scan_out_gated_$index"]
+    gate_output $block_net $gated_net $index [$box xMin] [$box yMin]
+
+    # Under case analysis the gate's output is constant, and port buffering passes it by.
+    set out_buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
+    [$out_buffer findITerm A] connect $gated_net
+    [$out_buffer findITerm Y] connect $source_net
+    $out_buffer setLocation [$box xMin] [$box yMin]
+    $out_buffer setPlacementStatus PLACED
+    set_dont_touch [$out_buffer getName]
   }
 }
 
