@@ -185,10 +185,12 @@ slice n carry the suffix n (0 to 7).
      - clk, aclk
      - east
      - chains, bits 2n+1:2n in slice n, 16 and 17 in the top's ``clk``
-       logic, 18 in its ``aclk`` logic
+       logic, 18 in its ``clk`` and then its ``aclk`` logic
 
 The AXI4-Lite slave has no ``AxPROT`` ports. In the RTL ``scan_out`` is tied
-to 0, since chains are stitched after placement.
+to 0, since chains are stitched after placement. The layout keeps the top's
+``scan_out`` at 0 while ``scan_en`` is low: each leaves through an AND with
+``scan_en``.
 
 
 Lookups at the ports
