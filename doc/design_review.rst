@@ -304,3 +304,86 @@ check that will cover them, and the figures go in when it is run.
 
 Floorplan review at RTL freeze
 ------------------------------
+
+The second slice floorplan and the new top floorplan and clock distribution
+(the plan's Floorplan, Outline at 50% utilisation, The narrow revision and
+Clocking) were given to one reviewer who had no part in them, with only the
+requirements and the plan. Each finding was checked, and the plan carries the
+fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R18
+     - The outline was sized on 1,628 um2 of cells, but the trials of the
+       same floorplan held 1,736 to 1,803 um2 at global route (taps
+       included), 53% to 55% of the free area, and hold buffers come on top
+       after global route. At 50% with 1,736 um2 the die would be 17,424
+       um2, over the 17,300 um2 goal.
+     - high
+     - Trial B was taken to GDS before the outline was fixed: 1,639 um2 of
+       routed cells without taps (50.3%). The east channel grew to 8.3 um
+       (die 17,291 um2, at the goal's edge) and the hold margin went from
+       10 to 6 ps.
+     - floorplan check on the routed slice of record: 1,667 um2 in 3,338
+       um2, 49.9% (``runs/slice_floorplan.rst``)
+   * - R19
+     - A table write puts different data on the facing pins of a pair (bits
+       127:0 on SRAM a, 255:128 on SRAM b), so 256 write-data nets, not 128,
+       reach each pair channel; with about 20 address nets that is twice the
+       135 M5 tracks of a 7 um channel.
+     - medium
+     - The plan counts 256 nets and routes the write data up over the SRAM
+       bodies on M5 (348 tracks each), turning into the channel beside the
+       pins; the channel's width is set by the compare cells next to the
+       read data.
+     - detailed routing of trial B and of the slice of record with no
+       violation, and the slice sign-off's routing check
+   * - R20
+     - The first trunk fed both rows from one column buffer in the strip, so
+       the north row's pin buffers had about 104 um of M7 more than the
+       south row's, and the spread budget (45.45 ps less the slices' own
+       skew) has no room for a row offset.
+     - medium
+     - One H-tree for each row along its own channel, with the root in the
+       middle column channel halfway between the row roots: every pin is
+       five buffers from the root over the same length. The first version
+       measured 15.7 ps between the rows at SS.
+     - the skew script on the routed tops, per row and per corner, and the
+       port skew of the top sign-off runs
+   * - R21
+     - The width and height formulas counted the core inset twice (796.86
+       and 247.32 um for the stated 796 and 246.24 um).
+     - low
+     - One inset on each axis in the formulas.
+     - the plan's table against the floorplan check's die figure
+   * - R22
+     - Trial B was reported with no overflow while the text spoke of tracks
+       over capacity at the readback pins.
+     - low
+     - The plan gives both figures: no overflow, and 22 gcell edges one or
+       two tracks over the router's derated capacity with free tracks left.
+     - ``runs/slice_floorplan.rst``
+   * - R23
+     - M7 runs north-south, so no east-west wire crosses the keep-out on M7;
+       the bus and the columns' return words (about 500 wires) have only M6
+       over it.
+     - low
+     - The plan counts the crossing on M6 over the keep-out and M2, M4 and
+       M6 above it, about twice what is needed.
+     - global and detailed routing of both tops with no overflow, and the
+       floorplan check's keep-out wire test
+   * - R24
+     - In the narrow revision ``clk`` and ``rst_n`` (x = 400 um) lie under
+       column 2, outside the span that the pin rule cites; the plan gave two
+       different top cell counts.
+     - low
+     - The pin table states where ``clk`` and ``rst_n`` lie in each
+       revision, and the plan uses the synthesis count (8,973).
+     - the pin comparison of the two revisions
