@@ -1,32 +1,18 @@
 name,figure,value
-lpm_slice-base,bench_latency_cycles,11
-lpm_slice-base,bench_lost_slots,0
-lpm_slice-base,cell_area_um2,1627.58
-lpm_slice-base,core_area_um2,20324.1
-lpm_slice-base,die_area_um2,20485.9
-lpm_slice-base,excepted_endpoints,0
-lpm_slice-base,exceptions,2
-lpm_slice-base,hold_slack_ns,0.009267
-lpm_slice-base,period_ns,0.909
-lpm_slice-base,power_mw,66.0283
-lpm_slice-base,setup_slack_ns,0.040473
-lpm_slice-base,synth_cells,6985
-lpm_slice-base,timed_endpoints,10790
-lpm_slice-base,wire_length_um,203878
-lpm_slice-narrow,bench_latency_cycles,11
-lpm_slice-narrow,bench_lost_slots,0
-lpm_slice-narrow,cell_area_um2,1654.04
-lpm_slice-narrow,core_area_um2,19692.2
-lpm_slice-narrow,die_area_um2,19850.7
-lpm_slice-narrow,excepted_endpoints,0
-lpm_slice-narrow,exceptions,2
-lpm_slice-narrow,hold_slack_ns,0.007343
-lpm_slice-narrow,period_ns,0.909
-lpm_slice-narrow,power_mw,66.0193
-lpm_slice-narrow,setup_slack_ns,0.052314
-lpm_slice-narrow,synth_cells,6985
-lpm_slice-narrow,timed_endpoints,10790
-lpm_slice-narrow,wire_length_um,217291
+lpm_slice,bench_latency_cycles,11
+lpm_slice,bench_lost_slots,0
+lpm_slice,cell_area_um2,1666.84
+lpm_slice,core_area_um2,17139.7
+lpm_slice,die_area_um2,17290.7
+lpm_slice,excepted_endpoints,0
+lpm_slice,exceptions,2
+lpm_slice,hold_slack_ns,0.004562
+lpm_slice,period_ns,0.909
+lpm_slice,power_mw,66.3432
+lpm_slice,setup_slack_ns,0.025951
+lpm_slice,synth_cells,6985
+lpm_slice,timed_endpoints,10790
+lpm_slice,wire_length_um,216167
 lpm_top-base,bench_latency_cycles,11
 lpm_top-base,bench_lost_slots,0
 lpm_top-base,cell_area_um2,3576.47
