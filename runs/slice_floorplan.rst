@@ -85,7 +85,10 @@ and hold is repaired with a 6 ps margin instead of 10.
 The slice of record
 -------------------
 
-Built at 23041bd (``make slice``):
+Laid out with the slice flow of d45984a; the flow after the scan-stitch merge
+(0542fd1), whose stitch leaves a slice's chains as they were, rebuilt it in a
+separate work folder to the same netlist, DEF, SPEF, chain map and views, byte
+for byte (the GDS differs only in its date).
 
 .. list-table::
    :header-rows: 1
@@ -129,3 +132,54 @@ the tree builder that we tried moved the FF spread (smaller leaves of 16 sinks
 within 25 um, no inverters, only large buffers, LVT, SLVT or RVT clock gates:
 52.2 to 57.1 ps). Ordering the scan chains by clock leaf after the tree is
 built, which would remove most SI buffers, is not done.
+
+Sign-off
+--------
+
+One whole run of the sign-off command on this slice, with ``--record``
+(``runs/signoff.csv``, rows ``lpm_slice``), ended in SIGNOFF PASS; a first whole
+run without ``--record`` had passed every check but ``record``, which had no
+row for the new name. From the recorded run::
+
+    PASS  slack        36 of 36 items passed, 197 s
+    PASS  clocks       10 of 10 items passed, 579 s
+    PASS  ir           2 of 2 items passed, 676 s
+    PASS  drc          3 of 3 items passed, 1151 s
+    PASS  gatesim      24 of 24 items passed, 1242 s
+    PASS  mutants      2 of 2 items passed, 1462 s
+    PASS  goals        1 of 1 items passed, 0 s
+    figures: ... die_area_um2=17291 core_area_um2=17140 cell_area_um2=1666.8 ...
+      setup_slack_ns=0.025951 hold_slack_ns=0.004562 ...
+    SIGNOFF PASS lpm_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first floorplan, base (slice sign-off 3)
+     - second floorplan
+   * - setup at SS
+     - +40.5 ps
+     - +26.0 ps
+   * - hold at FF
+     - +9.3 ps
+     - +4.6 ps (an SRAM write-data pin)
+   * - clock skew (sign-off figure)
+     - 30.7 ps
+     - 23.0 ps
+   * - port skew at SS
+     - 
+     - 11.9 ps
+   * - clock-pin slew at TT
+     - 30.0 ps
+     - 28.3 ps
+   * - static IR drop
+     - 0.46%
+     - 0.67% (VDD), 0.57% (VSS)
+   * - power (sign-off's estimate)
+     - 
+     - 66.3 mW
+
+The hold margin is thinner than before (6 ps of repair margin against 10).
+Flat timing at the top reads hold inside a slice a few ps worse than the slice
+alone; the project's flat-timing check on the tops is the one that judges it.
