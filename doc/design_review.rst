@@ -352,11 +352,11 @@ fix.
        skew) has no room for a row offset.
      - medium
      - One H-tree for each row along its own channel, with the root in the
-       middle column channel halfway between the row roots: every pin is
-       five buffers from the root over the same length. The first version
-       measured 15.7 ps between the rows at SS.
-     - the skew script on the routed tops, per row and per corner, and the
-       port skew of the top sign-off runs
+       middle column channel halfway between the row roots. The first version
+       measured 15.7 ps between the rows at SS; the per-row trunk still left
+       the south row 24 to 32 ps late from the strip's wires, and the
+       designed trunk is not in the layouts of record (open, with its figure).
+     - six routed builds of the trunk (``runs/top_clock.rst``)
    * - R21
      - The width and height formulas counted the core inset twice (796.86
        and 247.32 um for the stated 796 and 246.24 um).

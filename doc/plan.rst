@@ -453,35 +453,24 @@ bumps at a 50 um pitch for each rail on M9.
 Clocking
 --------
 
-``clk`` enters at the south edge at the centre of the base outline. The top's
-distribution is designed in two parts: a trunk to the eight slice clock pins,
-and a tree to the top's own ``clk`` registers that the tree builder makes.
+``clk`` enters at the south edge at the centre of the base outline. Its top
+tree runs through the strip and the channels to the eight slice clock pins
+and the top's ``clk`` registers, and it is balanced against each slice's own
+insertion delay taken from the slice's timing views. The tree builder works
+with no skew bound on purpose, LVT buffers only, and leaves of at most 16
+sinks within 30 um with a slew aim of 40 ps at SS at the register pins (the
+specification's limit is 60 ps at TT at every clock pin).
 
-* The slice clock pins are taken off the clock net before the tree builder
-  runs, so that it builds the register tree alone, with leaves of at most 20
-  sinks within 40 um and a slew aim of 50 ps at SS at the register pins (at
-  most 60 ps at TT at every clock pin, the specification's limit, with room for
-  routing).
-* The trunk is built of LVT buffers, one H-tree for each row of slices along
-  the channel below its clock pins: the strip's top rows for the south row
-  (above the keep-out) and the row channel for the north row. A row root in the
-  column channel between columns 1 and 2 drives two branch buffers halfway
-  between the pins of columns 0 and 1 and of columns 2 and 3 (about 200 um
-  away), each branch two column buffers under the pins (about 100 um
-  further), and each column buffer one buffer beside its slice's clock pin.
-  The root stands in the same column channel halfway between the two row
-  roots, about 51 um from each. Every slice pin is five buffers from the root
-  over the same length of trunk, in both rows and both revisions. A first
-  version that fed both rows from one column buffer in the strip put the north
-  row's pins 15.7 ps after the south row's at SS (104 um of M7 across the south
-  slices ahead of their pin buffers), which the spread budget can't carry.
-* The slices' insertion delay (their timing views' clock tree path) is taken
-  as the pins' latency: after both parts are built, buffers at the root of the
-  register tree bring the mean arrival at the top's port registers (the result
-  registers) to the mean arrival at the slices' port registers (key capture
-  and result launch), within one buffer's delay, so the spread of insertion
-  delay across all port registers is set by the trunk's match, the leaves'
-  skew and the slices' own skew, not by flavour swaps.
+The plan at RTL freeze asks for a designed distribution instead: a trunk to
+the eight slice pins with matched stages and length, the slices' insertion
+delay as the pins' latency, and the spread of insertion delay at the port
+registers within 45.5 ps by construction. Six builds of such a trunk (one
+H-tree for each row of slices along the channel below its pins, repeaters at
+most 50 um apart, buffers at a root to match the means) did not reach it: the
+south row's trunk, among the strip's bus wires, came out 24 to 32 ps later than
+the north row's, and the result registers either spread on a tree of their
+own or failed hold against the counters (``runs/top_clock.rst``). That item
+is open, with its best figure.
 
 The routed-database ECO on the top then trims only what remains: it moves a
 slice's pin buffer or a result register leaf buffer between the SLVT, LVT and
@@ -490,8 +479,9 @@ insertion delay across the slices' key capture and result launch registers and
 the top's result registers narrows, with the slice's own insertion delay to
 those registers taken from its views. The same step mends the hold misses that
 detailed routing leaves, by slower flavours on the data path or, for a path
-with no such cell, by a leaf buffer of its clocks. ``aclk`` enters on the west edge and drives only the
-west end of the strip. Its tree is balanced against ``clk`` at the registers
+with no such cell, by a leaf buffer of its clocks.
+
+``aclk`` enters on the west edge and drives only the west end of the strip. Its tree is balanced against ``clk`` at the registers
 where the two clocks meet. We time ``aclk`` as ``clk`` divided by two and
 name the pair as related for the crossing check.
 
@@ -509,9 +499,10 @@ the bus register and the readback row register. Every gate's test enable is
 ``scan_en``. Inside a slice the tree builder runs with a skew bound of 20 ps,
 so that it balances the branches through the clock gates against the free
 branches and spends no skew on timing; without a bound it had left the gated
-and free branches 72.6 ps apart at SS, which drew hold buffers onto flip-flop
-D and SI pins. Hold repair is then left mostly with the SRAM inputs and the
-slice's input ports. The targets are 25 ps of skew inside a slice and 40 ps
+and free branches 72.6 ps apart at SS. The bound brought them within 12.4 ps
+at SS, but it did not cut the hold buffers: the tree is balanced at SS, and at
+FF its registers spread by about 52 ps, so scan links and input ports still
+take most of them (``runs/slice_floorplan.rst``). The targets are 25 ps of skew inside a slice and 40 ps
 between any two registers that talk across the slice boundary (a slice's
 result launch registers and the top's result registers for it). Our skew
 script times both levels as one design and checks the 40 ps, and also bounds

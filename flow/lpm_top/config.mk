@@ -106,10 +106,11 @@ export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/global_place.tcl
 # skew on purpose, so that repair keeps the tree as built. A bound of 40 ps left the tree builder
 # padding every branch, which put 130 ps more latency on both clocks and lost about 13 ps of that
 # to the 5% derates on every port path to a slice. The tree takes LVT buffers only, which ended it
-# 65 ps earlier than the mix that the builder picks by itself.
-export CTS_ARGS = -max_skew 20 -sink_clustering_size 20 -sink_clustering_max_diameter 40 -max_sink_slew 50 \
+# 65 ps earlier than the mix that the builder picks by itself. Leaves drive at most 16 sinks within
+# 30 um with a slew aim of 40 ps at SS: a 59-load leaf had put 35 clock pins of the narrow top at 62.8
+# ps at TT, over the 60 ps limit.
+export CTS_ARGS = -max_skew 0 -sink_clustering_size 16 -sink_clustering_max_diameter 30 -max_sink_slew 40 \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-export PRE_CTS_TCL    = $(FLOW_DIR)/pre_cts.tcl
 
 # Port budgets follow the built tree, so repair waits for POST_CTS_TCL to read the constraints again.
 export SKIP_CTS_REPAIR_TIMING = 1
