@@ -112,6 +112,11 @@ export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/global_place.tcl
 export CTS_ARGS = -max_skew 0 -sink_clustering_size 16 -sink_clustering_max_diameter 30 -max_sink_slew 40 \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 
+# Repair leaves 10% below each slew and capacitance limit: the bus net to a slice's update pin that
+# repair had just brought under the slice's 320 ps limit ended 2.4 ps over it after detailed routing.
+export SLEW_MARGIN = 10
+export CAP_MARGIN  = 10
+
 # Port budgets follow the built tree, so repair waits for POST_CTS_TCL to read the constraints again.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
@@ -120,7 +125,14 @@ export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 # Setup repair aims 10 ps past the clock: the routed narrow top missed by 0.5 ps on an aclk-to-clk path
 # into the update engine that met at global route.
 export HOLD_SLACK_MARGIN      = 5
-export SETUP_SLACK_MARGIN     = 10
+# In the base the broadcast bus runs 300 um from the mid-span stage to the outer columns, and detailed
+# routing took 40 ps more from those paths than global routing had (-29 ps at slice 0 with a margin of
+# 10), so the base's repair aims further ahead.
+ifeq ($(VARIANT),base)
+  export SETUP_SLACK_MARGIN   = 40
+else
+  export SETUP_SLACK_MARGIN   = 10
+endif
 
 # ECO ON THE ROUTED DATABASE
 # The fill step's hook moves the logic cells of paths below the margin to SLVT (flow/lpm_top/eco.tcl).

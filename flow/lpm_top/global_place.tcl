@@ -157,3 +157,9 @@ foreach net [lsort -unique $long_nets] {
 }
 close $layer_file
 utl::info FLW 933 "[llength [lsort -unique $long_nets]] long nets to the slices on M4 to M7"
+
+# SCAN OUTPUTS
+# The stitch keeps each scan_out buffer where the chain ends. At the top a chain can end 700 um from its
+# port on the east edge, which one buffer drove at 373 ps of slew against 320, so repair may size the
+# buffer and add repeaters on its net.
+unset_dont_touch [get_cells scan_out_buffer_*]
