@@ -369,7 +369,8 @@ def test_cases_regenerate():
         cases = build_cases.build_all(4)
         for case in cases:
             build_cases.write_case(case, directory, 4)
-        committed = sorted(os.listdir(CASES_DIR))
+        # subfolders hold the cases of other checks (the floorplan check's DEFs)
+        committed = sorted(name for name in os.listdir(CASES_DIR) if os.path.isfile(os.path.join(CASES_DIR, name)))
         assert committed == sorted(os.listdir(directory)), "file lists differ"
         match, mismatch, errors = filecmp.cmpfiles(directory, CASES_DIR, committed, shallow=False)
         assert not mismatch and not errors, "differ: %s" % (mismatch + errors)

@@ -163,3 +163,51 @@ utl::info FLW 933 "[llength [lsort -unique $long_nets]] long nets to the slices 
 # port on the east edge, which one buffer drove at 373 ps of slew against 320, so repair may size the
 # buffer and add repeaters on its net.
 unset_dont_touch [get_cells scan_out_buffer_*]
+
+# Repair alone left that net at 424 ps, so repeaters go along it first, at most 100 um apart on a path
+# along the chain end's row and then up the east edge.
+set repeater_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> index]} {
+    continue
+  }
+  set port_net [$bterm getNet]
+  set driver NULL
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "NULL"} {
+    continue
+  }
+  lassign [[$driver getInst] getLocation] dx dy
+  set port_box [$bterm getBBox]
+  set px [$port_box xMin]
+  set py [$port_box yMin]
+  set run [expr {abs($px - $dx)}]
+  set length [expr {$run + abs($py - $dy)}]
+  set count [expr {int(ceil($length / (100.0 * $dbu))) - 1}]
+  if {$count < 1} {
+    continue
+  }
+  $driver disconnect
+  set previous_net [odb::dbNet_create $block "scan_out_run_${index}_0"]
+  $driver connect $previous_net
+  for {set k 1} {$k <= $count} {incr k} {
+    set along [expr {$length * $k / ($count + 1.0)}]
+    if {$along <= $run} {
+      set x [expr {round($dx + ($px > $dx ? $along : -$along))}]
+      set y $dy
+    } else {
+      set x [expr {round($px - 2.0 * $dbu)}]
+      set y [expr {round($dy + ($py > $dy ? 1 : -1) * ($along - $run))}]
+    }
+    set repeater [odb::dbInst_create $block $repeater_master "scan_out_repeater_${index}_$k"]
+    [$repeater findITerm A] connect $previous_net
+    set previous_net [expr {$k == $count ? $port_net : [odb::dbNet_create $block "scan_out_run_${index}_$k"]}]
+    [$repeater findITerm Y] connect $previous_net
+    $repeater setLocation $x $y
+    $repeater setPlacementStatus PLACED
+  }
+}
