@@ -161,3 +161,39 @@ tree. Figures on an interim slice abstract are estimates.
      - 0
      - 8,973 synthesized
      - top_signoff.rst
+   * - slice trials A, C, B
+     - slice, second floorplan
+     - global route
+     - +30.7, +25.5, +22.5 / 0
+     - 
+     - none past capacity
+     - 
+     - 1,803, 1,772, 1,736 um2 (taps included)
+     - slice_floorplan.rst
+   * - slice trial B to GDS
+     - slice, second floorplan
+     - GDS (flow report)
+     - +31.2 / 0
+     - 
+     - none
+     - 4 (SRAM backs 0.02 um apart)
+     - 1,639 um2, 50.3%
+     - slice_floorplan.rst
+   * - slice sign-off 4
+     - slice (both revisions)
+     - whole run with ``--record``: SIGNOFF PASS
+     - +26.0 / 0
+     - +4.6
+     - none
+     - 0
+     - 11,034 / 1,667 um2, 49.9%
+     - slice_floorplan.rst
+   * - top clock builds 1 to 6
+     - top base and narrow, second floorplan
+     - GDS with the ECO (flow report)
+     - best +20.4 (narrow, build 4)
+     - best -0.6 (narrow, build 5)
+     - none
+     - 0
+     - 
+     - top_clock.rst
