@@ -2,13 +2,18 @@ Hand-off views
 ==============
 
 ``make handoff-views`` derives every view of both levels in both revisions
-from the final layouts and reads each one back. We ran it on copies of the
-layouts that were current at commit b87275a, with the scripts of commit
-732767a. It took 2.5 minutes on 4 threads and wrote 24 views for each
-revision. Every read-back of the base revision passed. The narrow revision
-failed on its GDS only (below), so the target stopped before the pin
-comparison, which we then ran by hand on the same DEFs
-(runs/pin_comparison.rst).
+from the final layouts and reads each one back. We ran it on the final
+layouts, which were built from the flow at commit e544819: the one slice of
+``build/orfs/results/asap7/lpm_slice/base`` (188.352 x 91.8 um) and the tops
+of 800 x 246.24 um (base) and 776 x 246.24 um (narrow). The hand-off scripts
+were those of commit 732767a, unchanged since. The target took 3.6 minutes on
+4 threads. It wrote the slice's views once and 24 views for each revision,
+read every one back, and ended with the pin comparison
+(runs/pin_comparison.rst). Every step passed.
+
+The target lays nothing out. Its dry run (``make -n handoff-views``) lists
+only copies of the layout results, the view and read-back sessions and the
+pin comparison, and the run itself started no layout step.
 
 Read-back
 ---------
@@ -16,59 +21,80 @@ Read-back
 Every netlist linked against the kit's and the slice's LEF and Liberty with
 no cell left without a timing model. With the handed-off SPEF of each corner,
 the handed-off SDC gave exactly the worst slacks that the source constraints,
-read with the port-budget helper, gave on the database.
+read with the port-budget helper, gave on the database:
 
-.. list-table::
+.. code-block:: text
+
+   handoff: lpm_slice func ss setup 25.209 (written from 25.209) hold 22.966 (written from 22.966)
+   handoff: lpm_top func ss setup 11.830 (written from 11.830) hold 5.149 (written from 5.149)
+   handoff: lpm_top func ss setup 36.685 (written from 36.685) hold 24.034 (written from 24.034)
+   handoff: lpm_slice block 188.352 x 91.8 um, 447 signal pins in LEF, Liberty and netlist alike
+   handoff: lpm_top block 800.0 x 246.24 um, 1110 signal pins in LEF, Liberty and netlist alike
+   handoff: lpm_top block 776.0 x 246.24 um, 1110 signal pins in LEF, Liberty and netlist alike
+   handoff: lpm_top.lef: 11 layers opened over 1 keep-out areas
+   handoff: build/handoff/base/lpm_top.gds: top cell lpm_top, 800.000 x 246.240 um, 287 cells below it, holding lpm_slice, fakeram_256x128
+   handoff: build/handoff/narrow/lpm_top.gds: top cell lpm_top, 776.000 x 246.240 um, 281 cells below it, holding lpm_slice, fakeram_256x128
+
+The second and third lines are the base and the narrow top. The worst
+functional slacks, against those of the third layout (b87275a):
+
+.. list-table:: Worst slack in functional mode, ps (SS / TT / FF)
    :header-rows: 1
 
    * - level, revision
-     - mode
-     - setup SS / TT / FF (ps)
-     - hold SS / TT / FF (ps)
+     - setup, b87275a
+     - setup, final
+     - hold, b87275a
+     - hold, final
    * - slice (both)
-     - func
      - 39.0 / 104.5 / 136.7
+     - 25.2 / 89.6 / 114.8
      - 18.5 / 13.0 / 9.6
+     - 23.0 / 14.4 / 5.4
    * - top base
-     - func
      - 22.2 / 164.4 / 235.2
+     - 11.8 / 184.5 / 244.1
      - 7.5 / 8.2 / 7.5
+     - 5.1 / 6.8 / 8.9
    * - top narrow
-     - func
      - 11.0 / 153.4 / 227.2
+     - 36.7 / 189.9 / 249.8
      - 7.0 / 1.1 / 0.6
+     - 24.0 / 15.8 / 8.0
 
-These come from the hand-off's own extraction and the whole-corner SDC, not
-from sign-off, so they are a check of the views and no sign-off figure. The
-SPEF files of the three corners hold the same extraction (the kit has one
-rules model). Repeated extractions differ in about 50 values of two nets,
-because of the extractor's threads.
+In shift mode the hold slacks are the same, except 8.887 ps at FF in the base
+top, and setup has at least 4,762 ps. These come from the hand-off's own
+extraction and the whole-corner SDC, not from sign-off, so they are a check
+of the views and no sign-off figure. The three SPEF files of a level hold the
+same extraction, repeated, because the kit has one rules model. The repeats
+are not bit-identical: of the base top's 4.1 million SPEF lines, the SS file
+differs from the TT file in 5 and from the FF file in 349, in the node
+numbering and values of a few nets.
 
-The top's LEF abstract blocks every layer in use over the outline, except
-M1 to M5 and the cell layers over the keep-out, which the view step opens
-(``lpm_top.lef: 11 layers opened over 1 keep-out areas``).
+KLayout read each GDS with one top cell that fills its LEF outline. The
+narrow top's GDS now holds the same slice as the base, so the failure of the
+previous record (the narrow slice inside the narrow GDS) is gone.
 
-Placed as blocks, both levels showed the same signal pins in LEF, Liberty and
-netlist (447 for the slice, 1,110 for the top). KLayout read each GDS with one
-top cell that fills its LEF outline.
+Bad input
+---------
 
-What failed
------------
+With ``lpm_top_tt.spef`` of the narrow revision moved away,
+``make handoff-check-revision VARIANT=narrow`` stopped before reading
+anything, and the file was put back afterwards:
 
-- The narrow top's GDS failed its read-back. It holds the narrow slice of the
-  third layout (189.000 x 105.030 um) and not the slice that is handed off
-  (195.048 x 105.030 um). This is expected until the narrow top is laid out
-  again around the one base slice.
-- With ``lpm_top_tt.spef`` of the narrow revision moved away,
-  ``make handoff-check-revision VARIANT=narrow`` stopped before reading
-  anything: ``handoff: FAIL missing view build/handoff/narrow/lpm_top_tt.spef``.
+.. code-block:: text
+
+   handoff: FAIL missing view build/handoff/narrow/lpm_top_tt.spef
+   make: *** [scripts/handoff.mk:139: handoff-check-present] Error 1
 
 Not checked
 -----------
 
-- Sign-off was not run on the handed-off views.
+- Sign-off was not run on the handed-off views. The tops' sign-off runs are
+  separate and are not part of this record.
 - The Liberty models are written in functional mode (``scan_en`` at 0). They
-  have no arcs on ``scan_en``, and they leave out the multicycle paths to the
-  top's ``scan_out`` ports (the tool warns of it), so they are tighter there
-  than the SDC.
+  have no arcs on ``scan_en`` or on the top's ``scan_out`` ports, which are
+  held at 0 in that mode. They check the top's ``scan_in`` ports in one
+  cycle (297 ps of setup at SS on ``scan_in[18]``) where the SDC gives 11, so
+  they are tighter there than the SDC.
 - The kit has no layout of the SRAM, so its cell in both GDS files is empty.
