@@ -7,9 +7,9 @@ to the new east edge. ``scripts/compare_pins.py`` compares the two final DEFs
 of the top and fails on any difference. ``make handoff-views`` runs it on the
 handed-off DEFs and writes ``build/handoff/pins.rst``.
 
-This record is of the layouts that were current at commit b87275a (the third
-layout, in which the narrow top still holds the narrow slice). It is to be
-refreshed on the layouts with the new floorplans.
+This record is of the final layouts, built from the flow at commit e544819:
+the base top of 800 x 246.24 um and the narrow top of 776 x 246.24 um, both
+around the same slice (runs/handoff.rst).
 
 Result
 ------
@@ -18,15 +18,15 @@ The comparison passed.
 
 .. code-block:: text
 
-   base build/handoff/base/lpm_top.def: die (0 0) to (826 272) um, 1110 pins
-   narrow build/handoff/narrow/lpm_top.def: die (0 0) to (801 272) um, 1110 pins
+   base build/handoff/base/lpm_top.def: die (0 0) to (800 246.24) um, 1110 pins
+   narrow build/handoff/narrow/lpm_top.def: die (0 0) to (776 246.24) um, 1110 pins
    north: 656 pins, 656 with the same layer and coordinates (same layer and coordinates)
    south: 306 pins, 306 with the same layer and coordinates (same layer and coordinates)
    west: 108 pins, 108 with the same layer and coordinates (same layer and coordinates)
    east: 40 pins, 0 with the same layer and coordinates (same edge)
-   east irq: (825.965 2.000) M6 to (800.965 2.000) M6, moved -25.000 +0.000 um
+   east irq: (799.965 2.000) M6 to (775.965 2.000) M6, moved -24.000 +0.000 um
    ...
-   east scan_out[9]: (825.965 11.600) M6 to (800.965 11.600) M6, moved -25.000 +0.000 um
+   east scan_out[9]: (799.965 11.600) M6 to (775.965 11.600) M6, moved -24.000 +0.000 um
    PASS 0 differences
 
 .. list-table::
@@ -39,22 +39,24 @@ The comparison passed.
    * - north
      - 656
      - 656
-     - unchanged
+     - unchanged (M5 and M7, x = 7.184 to 640.524 um)
    * - south
      - 306
      - 306
-     - unchanged
+     - unchanged (M5, x = 127.692 to 771.756 um)
    * - west
      - 108
      - 108
-     - unchanged
+     - unchanged (M6, y = 2.000 to 36.240 um)
    * - east
      - 40
      - 0
-     - every pin 25 um west, same y and layer (M6)
+     - every pin 24 um west, same y (2.000 to 14.480 um) and layer (M6)
 
-The base die is 826 x 272 um and the narrow one 801 x 272 um, with the same
-west, south and north edges.
+The base die is 800 x 246.24 um and the narrow one 776 x 246.24 um, with the
+same west, south and north edges. The narrow die is 97.0% of the base width.
+The eastmost fixed pin (``res7_tag[0]``, centre x = 771.756 um) lies 4.2 um
+inside the narrow die's east edge.
 
 Bad input
 ---------
@@ -65,11 +67,12 @@ A copy of the narrow DEF with ``key0_prefix[0]`` moved 0.144 um east (its
 .. code-block:: text
 
    north: 656 pins, 655 with the same layer and coordinates (same layer and coordinates)
-   FAIL key0_prefix[0] (north) moved: base M5 (37.392 271.916) (37.416 272.000), narrow M5 (37.536 271.916) (37.560 272.000)
+   FAIL key0_prefix[0] (north) moved: base M5 (37.392 246.156) (37.416 246.240), narrow M5 (37.536 246.156) (37.560 246.240)
    FAIL 1 differences
 
 Not checked
 -----------
 
-The keep-out's location is not compared here. The floorplan check of each
-revision holds it to the configuration.
+The keep-out's location is not compared here. Both DEFs place it at
+(440, 5) to (570, 35) um on M1 to M5 and for placement, and the floorplan
+check of each revision holds it to the configuration.
