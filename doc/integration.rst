@@ -20,62 +20,72 @@ plan. These notes give what the chip must provide and what it receives.
 Outline
 -------
 
-The figures below are taken from the floorplan settings at commit b87275a
-(``flow/lpm_top/config.mk`` and ``flow/lpm_slice/config.mk``). The
-floorplans are being redone, with a slice of about 176 to 187 x 91 to 98 um
-and a top of about 760 x 256 um. The table is refreshed from the settings of
-the final layouts, and every other figure in these notes that depends on the
-outline names the layouts it came from.
+Every figure in these notes that depends on the layout comes from the final
+layouts, built from the flow at commit e544819. The outline is set by
+``flow/lpm_top/config.mk`` and ``flow/lpm_slice/config.mk`` and measured in
+the final DEFs.
 
-.. list-table:: Outline at b87275a (um, block coordinates)
+.. list-table:: Outline of the final layouts (um, block coordinates)
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 30 24 24 22
 
    * - figure
      - base
      - narrow
      - setting
    * - top die
-     - 826 x 272
-     - 801 x 272
+     - 800 x 246.24
+     - 776 x 246.24
      - ``DIE_AREA``
    * - slice die
-     - 195.048 x 105.030
-     - 189.000 x 105.030, to become the base slice
+     - 188.352 x 91.800
+     - the same slice
      - ``SLICE_WIDTH``, ``SLICE_HEIGHT``
    * - slices
      - two rows of four, all R0
      - the same
      - ``flow/lpm_top/floorplan.tcl``
-   * - channels between slices
-     - 12
-     - 12
-     - ``SLICE_CHANNEL``
-   * - south strip
-     - 45 high
-     - 45 high
+   * - slice column c starts at x
+     - 5.184 + 200.016c
+     - 1.728 + 194.832c
+     - ``WEST_MARGIN``, ``SLICE_CHANNEL``
+   * - channels between columns
+     - 11.664
+     - 6.480
+     - ``SLICE_CHANNEL`` (12 and 6.5) on the 0.432 um column grid
+   * - channel between the rows
+     - 11.88
+     - 11.88
+     - ``ROW_CHANNEL``
+   * - south strip (south row at y = 45.09)
+     - 45.09 high
+     - 45.09 high
      - ``STRIP_HEIGHT``
+   * - east margin
+     - 6.416
+     - 1.424
+     -
    * - monitor keep-out
-     - (435, 5) to (585, 35), 2.0% of the outline
-     - the same place, 2.07%
+     - (440, 5) to (570, 35), 1.98% of the outline
+     - the same place, 2.04%
      - ``KEEPOUT_AREA``
 
 The origin is the south-west corner, and the narrow die keeps the base's
-west, south and north edges. The narrow top at b87275a was still laid out
-around a narrow slice. It is being laid out again around the one base slice,
-with narrower channels and margins.
+west, south and north edges. The narrow die is 97.0% of the base width. It
+takes the 24 um from the three column channels (15.6 um) and the edge margins
+(8.4 um), around the same slice.
 
 
 Pins
 ----
 
 Every signal pin is on the block's edge. The map below is from the final
-DEFs at b87275a. The pin comparison (``scripts/compare_pins.py``, run by
+DEFs. The pin comparison (``scripts/compare_pins.py``, run by
 ``make handoff-views``) checks that the narrow revision keeps every north,
 south and west pin at exactly the base's layer and coordinates. It passed on
-those layouts (runs/pin_comparison.rst).
+the final layouts (runs/pin_comparison.rst).
 
-.. list-table:: Pin map at b87275a
+.. list-table:: Pin map of the final layouts
    :header-rows: 1
    :widths: 10 38 10 42
 
@@ -96,7 +106,7 @@ those layouts (runs/pin_comparison.rst).
    * - south
      - ``clk``, ``rst_n``
      - M5
-     - x = 412.236 and 413.772
+     - x = 399.228 and 400.764
    * - west
      - ``aclk``, ``aresetn``, ``s_axi_*``
      - M6
@@ -104,10 +114,10 @@ those layouts (runs/pin_comparison.rst).
    * - east
      - ``irq``, ``scan_en``, ``scan_in[18:0]``, ``scan_out[18:0]``
      - M6
-     - y = 2.000 to 14.480; on the new east edge in the narrow revision
-       (25 um west, same y)
+     - y = 2.000 to 14.480, at x = 799.965 (base) and 775.965 (narrow),
+       24 um west with the same y
 
-.. list-table:: Key and result pins of each slice (x, um, at b87275a)
+.. list-table:: Key and result pins of each slice (x, um, the same in both revisions)
    :header-rows: 1
 
    * - n
@@ -115,45 +125,48 @@ those layouts (runs/pin_comparison.rst).
      - ``res<n>_*`` (38 pins)
    * - 0
      - 24.924 to 40.476
-     - 131.820 to 160.236
+     - 127.692 to 156.108
    * - 1
      - 7.184 to 22.736
-     - 162.972 to 191.388
+     - 158.844 to 187.260
    * - 2
-     - 231.852 to 247.404
-     - 332.700 to 361.116
+     - 224.940 to 240.492
+     - 322.524 to 350.940
    * - 3
-     - 214.096 to 229.648
-     - 363.852 to 392.268
+     - 207.184 to 222.736
+     - 353.676 to 382.092
    * - 4
-     - 438.780 to 454.332
-     - 533.580 to 561.996
+     - 424.956 to 440.508
+     - 517.356 to 545.772
    * - 5
-     - 421.072 to 436.624
-     - 564.732 to 593.148
+     - 407.248 to 422.800
+     - 548.508 to 576.924
    * - 6
-     - 645.708 to 661.260
-     - 734.460 to 762.876
+     - 624.972 to 640.524
+     - 712.188 to 740.604
    * - 7
-     - 627.984 to 643.536
-     - 765.612 to 794.028
+     - 607.248 to 622.800
+     - 743.340 to 771.756
 
-There are 1,110 signal pins: 656 north, 306 south, 108 west and 40 east.
+There are 1,110 signal pins: 656 north, 306 south, 108 west and 40 east. The
+eastmost result pin (``res7_tag[0]``) lies 4.2 um inside the narrow die's
+east edge.
 
 
 Keep-out
 --------
 
-The die's process and thermal monitor sits in the keep-out, which is at the
-same die location in both revisions. The block places no cell in it and has
-no shape on M1 to M5 there, its own power grid included. Our signals cross
-it on M6 and M7 and our supplies on M8 and M9. The floorplan check of the
-routed layouts holds this (runs/own_checks.rst).
+The die's process and thermal monitor sits in the keep-out, 130 x 30 um at
+(440, 5) to (570, 35) um, which is at the same die location in both
+revisions. It lies in the south strip under slices 4 and 5. The block places
+no cell in it and has no shape on M1 to M5 there, its own power grid
+included. Our signals cross it on M6 and M7 and our supplies on M8 and M9.
+The floorplan check of the routed layouts holds this (runs/own_checks.rst).
 
 In the LEF abstract of the top, M1 to M5 and the cell layers are open over
 the keep-out, and M6 to M9 are blocked over the whole outline. The result
-pins of slices 4 and 5 stand on the south edge under the keep-out's x span,
-5 um below it.
+pins of slice 4, and those of slice 5 west of x = 570 um, stand on the south
+edge under the keep-out, 5 um below it.
 
 How the monitor's own wires reach it is not settled. On M1 to M5 the block
 surrounds the keep-out on every side (5 um of the block lie between it and
@@ -167,36 +180,36 @@ Power
 The supply pins are ``VDD`` and ``VSS``. The chip feeds them from bumps on
 M9, at a 50 um pitch for each rail with 16 um pads. In block coordinates
 ``VDD`` bumps stand at (25 + 50i, 25 + 50j) um and ``VSS`` bumps at
-(50 + 50i, 50 + 50j) um, wherever the pad lies inside the die: 80 of each in
-the base revision, and 80 ``VDD`` and 75 ``VSS`` in the narrow one. The feed
-points are listed in ``signoff/lpm_top-<revision>.power.toml``. M8 and M9
-carry only the grid.
+(50 + 50i, 50 + 50j) um, wherever the pad lies inside the die: 80 ``VDD``
+and 60 ``VSS`` in the base revision, and 75 ``VDD`` and 60 ``VSS`` in the
+narrow one. The feed points are listed in
+``signoff/lpm_top-<revision>.power.toml``. M8 and M9 carry only the grid.
 
 The static IR limit of 3% per rail is shared between the levels, since their
 drops add: 1% inside a slice and 2% in the top, with each SRAM at 4 mW at
 full read rate. The drop from the package and the chip's bumps to our M9 is
 outside this budget.
 
-.. list-table:: Static IR drop, from the whole sign-off runs of the third layout (a73f7fb)
+.. list-table:: Static IR drop
    :header-rows: 1
 
    * - level
      - share
      - base
      - narrow
-   * - slice
+   * - slice, VDD / VSS
      - 1%
-     - 0.46%
-     - 0.75% (narrow slice, to be replaced by the base slice)
+     - 0.67% / 0.57%
+     - the same slice
    * - top, VDD / VSS
      - 2%
-     - 1.68% / 1.49%
-     - 1.70% / 0.76%
+     - not yet run on the final layouts
+     - not yet run on the final layouts
 
-Each slice draws 66.0 mW in its own sign-off run (runs/signoff_slice.rst),
-and the base top 532.9 mW in all, 528.2 mW of it in the slices (report of the
-base top's last whole sign-off run, of the third layout). The SRAMs' share
-comes from their typical-only model, so these power figures are estimates.
+The slice's figures and its power of 66.3 mW come from its sign-off run
+(runs/slice_floorplan.rst). The tops' figures will come from their sign-off
+runs on the final layouts. The SRAMs' share of the power comes from their
+typical-only model, so every power figure here is an estimate.
 
 
 Clocks
@@ -211,12 +224,19 @@ pins. Any skew that the chip leaves between the two pins comes out of the
 
 Inside the top, the tree from ``clk`` reaches the top's registers and the
 eight slice clock pins, and each slice has its own tree behind its pin. The
-top's tree was balanced against the slices' insertion delay from their
-views. The insertion delays below are from the final trees at b87275a,
-timed with the hand-off's extraction and ideal edges at the pins
-(runs/handoff.rst).
+top's tree is the tree builder's, balanced against the slices' insertion
+delay from their views, and a routed-database ECO trims what remains
+(Emblica-LPM plan, Clocking). The trim narrowed the spread of arrival over
+the port registers at SS from 61.8 to 39.2 ps in the base and from 47.8 to
+31.0 ps in the narrow revision (log of each layout's fill step).
 
-.. list-table:: Insertion delay from the pin, ps (base / narrow, layouts at b87275a)
+The insertion delays below were timed in OpenSTA on the final netlists
+(``6_final.v``) with each layout's own extraction (``6_final.spef``), one
+corner per session, with the functional constraints, propagated clocks and
+an ideal edge at the pins. They agree within 0.1 ps with the hand-off's own
+records (``build/handoff/work/<revision>/lpm_top_<corner>.clock``).
+
+.. list-table:: Insertion delay from the pin, ps (base / narrow, final layouts)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -225,27 +245,34 @@ timed with the hand-off's extraction and ideal edges at the pins
      - TT
      - FF
    * - ``clk`` to the slice clock pins, mean of 8
-     - 220.0 / 209.0
-     - 171.7 / 164.8
-     - 144.4 / 139.6
+     - 220.1 / 223.4
+     - 171.3 / 172.0
+     - 144.4 / 143.3
    * - ``clk`` to the slice clock pins, range
-     - 213.5 to 223.6 / 201.0 to 214.4
-     - 164.9 to 177.0 / 155.7 to 174.4
-     - 136.9 to 151.5 / 129.9 to 151.7
-   * - slice ``clk`` pin to the slice's port registers, mean
-     - 263.0
-     - 189.2
-     - 147.3
-   * - ``clk`` to the top's registers, mean (2,365 registers)
-     - 491.8 / 458.6
-     - 369.7 / 347.4
-     - 300.6 / 284.3
-   * - ``aclk`` to the top's registers, mean (394 registers)
-     - 569.0 / 491.5
-     - 417.1 / 361.0
-     - 328.7 / 284.6
+     - 207.1 to 230.1 / 216.1 to 230.1
+     - 156.7 to 183.2 / 163.4 to 180.7
+     - 129.0 to 157.5 / 134.2 to 153.0
+   * - slice ``clk`` pin to the slice's 127 port registers, mean
+     - 242.8
+     - 182.0
+     - 147.5
+   * - ``clk`` to the top's registers, mean (2,365 flip-flops)
+     - 476.1 / 469.0
+     - 355.6 / 351.1
+     - 287.9 / 284.4
+   * - ``aclk`` to the top's registers, mean (394 flip-flops)
+     - 557.3 / 479.3
+     - 410.0 / 349.3
+     - 324.1 / 273.2
 
-The slice's figure is at an ideal edge on its pin. It grows by about 6 ps at
+At SS the slices' port registers are reached at 462.9 ps (base) and 466.2 ps
+(narrow) on average, against 476.1 and 469.0 ps at the top's ``clk``
+registers. In the base, the ``aclk`` registers are reached 81 ps after the
+``clk`` registers on average (10 ps in the narrow revision). The crossings
+between the two are timed with these arrivals and meet setup and hold at
+every corner (runs/handoff.rst).
+
+The slice's figure is at an ideal edge on its pin. It grows by about 5 ps at
 SS for a 20 ps slew there (``lpm_slice_<corner>.port_latency`` beside the
 slice's views). The top's timing models carry these delays as their clock
 paths, and the chip's tree treats our ``clk`` and ``aclk`` pins as it treats
@@ -309,22 +336,30 @@ taken as driven by ``BUFx4_ASAP7_75t_R`` and outputs as loaded with 10 fF.
      - aclk
      - 410 ps
      - 410 ps
-   * - ``scan_in[17:0]``, ``scan_out[17:0]``
+   * - ``scan_in[18:0]``
      - clk
      - 410 ps, over 11 cycles
-     - 410 ps, over 11 cycles
-   * - ``scan_in[18]``, ``scan_out[18]``
+     -
+   * - ``scan_out[17:0]``
+     - clk
+     -
+     - 410 ps, held at 0
+   * - ``scan_out[18]``
      - aclk
-     - 410 ps, over 6 cycles
-     - 410 ps, over 6 cycles
+     -
+     - 410 ps, held at 0
 
-In shift mode (``scan_en`` at 1) both clocks run at 10 ns with aligned edges,
+Every ``scan_out`` leaves through a gate on ``scan_en``, so it is held at 0
+in functional mode and has no path to time there. In shift mode (``scan_en`` at 1) both clocks run at 10 ns with aligned edges,
 and every port has 3 ns of the cycle outside, in and out.
 
 To refer a budget to the pin, add the mean arrival below. The arrival of the
-chip's own clock at its registers must be counted against it.
+chip's own clock at its registers must be counted against it. The figures
+are those that the hand-off's constraints were written from
+(``build/handoff/work/<revision>/lpm_top.func.slack``), with the handed-off
+SPEF and all three corners in one session.
 
-.. list-table:: Mean clock arrival at the block's registers, ps (base / narrow, b87275a)
+.. list-table:: Mean clock arrival at the block's registers, ps (base / narrow, final layouts)
    :header-rows: 1
 
    * - clock
@@ -332,13 +367,13 @@ chip's own clock at its registers must be counted against it.
      - TT
      - FF
    * - ``clk``
-     - 486.8 / 455.5
-     - 362.2 / 341.0
-     - 292.4 / 276.8
+     - 465.4 / 448.9
+     - 345.3 / 335.2
+     - 278.2 / 271.2
    * - ``aclk``
-     - 553.6 / 481.0
-     - 403.4 / 350.8
-     - 316.6 / 275.3
+     - 543.7 / 470.7
+     - 397.4 / 340.5
+     - 312.7 / 265.2
 
 
 Scan
@@ -353,13 +388,14 @@ Each slice has two ``clk`` chains of 1,012 and 1,013 flip-flops, on
 ``scan_in[2n+1:2n]`` and ``scan_out[2n+1:2n]``. They set the shift length
 (1,013 cycles).
 
-The top's own chains are being rebalanced. At b87275a it had two ``clk``
-chains of 1,182 and 1,183 flip-flops and one ``aclk`` chain of 394, with no
-chain mixing clocks. The plan is three chains of about 920 over the top's
-about 2,760 flip-flops, with a lockup latch wherever a chain changes clock.
-The figures marked below are to be filled from the final layouts.
+The top has three chains over its 2,759 flip-flops, stitched by location
+after global placement. Chain 18 shifts the top's ``clk`` flip-flops first
+and then its ``aclk`` ones, through one lockup latch (``DLLx1``, on ``clk``)
+where the clock changes, so the latch adds no shift cycle. The figures below
+are from ``scan_chains.tsv`` of the final layouts and are the same in both
+revisions.
 
-.. list-table:: Top chains (plan)
+.. list-table:: Top chains of the final layouts
    :header-rows: 1
 
    * - ports
@@ -367,17 +403,19 @@ The figures marked below are to be filled from the final layouts.
      - clocks, in shift order
      - lockup latches
    * - ``scan_in[16]``, ``scan_out[16]``
-     - about 920 (to be filled)
-     - to be filled
-     - to be filled
+     - 920
+     - ``clk``
+     - none
    * - ``scan_in[17]``, ``scan_out[17]``
-     - about 920 (to be filled)
-     - to be filled
-     - to be filled
+     - 920
+     - ``clk``
+     - none
    * - ``scan_in[18]``, ``scan_out[18]``
-     - about 920 (to be filled)
-     - to be filled
-     - to be filled
+     - 919 (525 then 394)
+     - ``clk``, then ``aclk``
+     - one, after flip-flop 525 (``scan_lockup_18_1``)
+
+The longest chain is a slice's, so a scan load takes 1,013 shift cycles.
 
 
 Views
@@ -425,13 +463,14 @@ insertion, with no uncertainty. Note the following:
 - Every figure inside a slice that passes an SRAM (its read, address and
   write paths) rests on the typical-only SRAM model, and is an estimate. The
   slices' port arcs start and end at flip-flops, but the margins behind them
-  (a worst setup slack of 39.0 ps at SS inside the slice, runs/handoff.rst)
+  (a worst setup slack of 25.2 ps at SS inside the slice, runs/handoff.rst)
   are estimates.
-- The models hold ``scan_en`` at 0, so they have no arc on ``scan_en``, and
-  they leave out the multicycle paths to the top's ``scan_out`` ports, so
-  they are tighter there than the SDC.
+- The models hold ``scan_en`` at 0, so they have no arc on ``scan_en`` or
+  on the top's ``scan_out`` ports, which are held at 0 then. They check the
+  top's ``scan_in`` ports in one cycle where the SDC gives 11, so they are
+  tighter there than the SDC.
 - The kit has one extraction rules file with a single model. The three SPEF
-  files hold the same parasitics, which are therefore not corner
+  files hold the same extraction, repeated, and are therefore not corner
   parasitics.
 - The kit has no layout of the SRAM (``fakeram_256x128``), so its cell in
   both GDS files is empty. A real memory's layout replaces it at the chip's
@@ -473,27 +512,12 @@ snapshot.
 Open items
 ----------
 
-The sign-off command's pending list (``signoff/pending``) holds these at
-b87275a:
-
-- The slice's utilisation is 29.7% of its free area against the 50% planned,
-  which the new slice floorplan addresses.
-- The top's two ``clk`` chains hold 1,182 and 1,183 flip-flops against about
-  1,000, which the rebalanced chains address (Scan).
-- The slice's clock skew is 30.7 ps against the 25 ps planned inside a slice.
-- The narrow top's clock-pin slew at TT is over 60 ps behind one leaf buffer,
-  in both modes, so that revision is not signed off.
+The sign-off command's pending list (``signoff/pending``) is empty. The
+tops' sign-off runs on the final layouts have not yet been recorded, so the
+top's IR drop and power (Power) are still to come from them.
 
 For integration, these are open as well:
 
-- The narrow top is to be laid out again around the one base slice. Until
-  then its GDS holds the narrow slice, and the hand-off's read-back fails on
-  it (runs/handoff.rst).
 - The route of the monitor's own wires into the keep-out (Keep-out).
 - The skew allowed between the chip's ``clk`` and ``aclk`` at our pins
   (Clocks).
-- Every figure from b87275a in these notes is refreshed from the final
-  layouts: the outline from the settings, the pin map from
-  ``build/handoff/pins.rst``, and the clock and budget tables from the
-  hand-off's records (``build/handoff/work/<revision>/*.clock`` and
-  ``*.slack``).
