@@ -177,10 +177,8 @@ Review of the routed design and the revised plan
 The first routed design of the frozen RTL was read against its targets (F1 to
 F6), and the revised plan was then reviewed against the requirements by a
 reviewer who had no part in it (R14 to R17). Each case was checked, and the
-plan's revision at RTL freeze carries each fix. The runs that cover the new
-slice floorplan, the balanced slice clock tree, the designed top clock tree
-and the rebalanced top chains have not been made. Their rows name the run or
-check that will cover them, and the figures go in when it is run.
+plan's revision at RTL freeze carries each fix. Each row names the run or
+check that covers it, with its figures.
 
 .. list-table::
    :header-rows: 1
@@ -200,8 +198,9 @@ check that will cover them, and the figures go in when it is run.
      - A second slice floorplan. The north band goes, the SRAMs stand
        against the north core edge, and the pair channels are sized from
        the pin escapes, at the die-area goal of 17,300 um2.
-     - slice trials judged at global route, then the slice sign-off run and
-       the floorplan check: not yet run
+     - three trials at global route and the slice of record: 188.35 x 91.8
+       um (17,291 um2), 1,667 um2 of cells in 3,338 um2, 49.9%, slice
+       sign-off SIGNOFF PASS (``runs/slice_floorplan.rst``)
    * - F2
      - The slice's gated and free clock branches differ by about 70 ps. Hold
        repair put about 2,650 buffers on flip-flop D and SI pins, a quarter
@@ -210,8 +209,11 @@ check that will cover them, and the figures go in when it is run.
      - high
      - The slice's tree balances the branches through the clock gates to
        within 25 ps, so hold repair is left mostly with the SRAM inputs.
-     - slice sign-off run, with skew, hold-buffer count and cell area
-       before and after in ``runs/``: not yet run
+     - the slice of record: skew 72.6 to 12.4 ps at SS in the tree builder,
+       sign-off clock skew 30.7 to 23.0 ps; hold buffers 2,248 to 2,480 and
+       cell area 1,628 to 1,667 um2, because at FF the tree still spreads by
+       about 52 ps and scan links and input ports take most of the buffers.
+       The skew is met; the hold-buffer cut is not (``runs/slice_floorplan.rst``)
    * - F3
      - The top's insertion delay at the slice clock pins and port registers
        is evened out after routing by clock-buffer flavour swaps, which stop
@@ -224,8 +226,12 @@ check that will cover them, and the figures go in when it is run.
        taken as the pins' latency, and leaf loads bounded so that no clock
        pin exceeds 60 ps at TT. The routed-database ECO only trims what
        remains.
-     - top sign-off runs of both revisions (clock-pin slew at TT) and the
-       port-register skew check at SS and FF: not yet run
+     - six routed builds of a designed trunk missed the spread by
+       construction (best 64.1 ps before the trim); the layouts of record use
+       the tree builder's tree with leaves of at most 16 sinks, whose
+       clock-pin slew passes at TT in both revisions, and the ECO trims the
+       spread from 61.8 and 47.8 ps to 39.2 and 31.0 ps at SS. The designed
+       distribution is open (``runs/top_clock.rst``)
    * - F4
      - The top's two ``clk`` chains hold 1,182 and 1,183 flip-flops, more
        than any slice chain (1,013), so the top sets the shift length.
@@ -233,9 +239,9 @@ check that will cover them, and the figures go in when it is run.
      - Lockup latches where a chain changes clock, so the top's about 2,760
        flip-flops fill its three scan ports with chains of about 920. The
        floorplan check holds the top's chains to the slice's longest chain.
-     - scan shift simulation through all 19 chains and the floorplan check
-       on the routed top (today it fails at 1,182 and 1,183 against 1,013):
-       not yet run on the rebalanced chains
+     - routed tops of both revisions: chains of 920, 920 and 919 flip-flops
+       with one DLLx1 latch on chain 18; scan shift through all 19 chains
+       passes, and the floorplan check passes against 1,013
    * - F5
      - An integrator places and times the top as a block, the way the top
        uses the slice, but the hand-off has no LEF or Liberty of the top, and
@@ -243,7 +249,7 @@ check that will cover them, and the figures go in when it is run.
      - medium
      - A LEF abstract and Liberty models at the three corners for the top
        of each revision, and plain SDC written from the constraints.
-     - the hand-off target reading each view back: not yet run
+     - the hand-off target reading each view back (``runs/handoff.rst``)
    * - F6
      - In func mode the top's scan ports carry multicycles of 11 (``clk``)
        and 6 (``aclk``) cycles with a reason but no proof or testbench
@@ -252,7 +258,11 @@ check that will cover them, and the figures go in when it is run.
      - The constraint names its proof (``scan_en`` held at 0 by case
        analysis in func mode, so the scan data pins are not used) or a
        testbench assertion checks it.
-     - the func constraints in the top sign-off run: not yet done
+     - the ``scan_in`` multicycles name their proof (``scan_en`` held at 0,
+       the SDFH ignores SI then, and the equivalence check holds ``scan_en``
+       at 0); every top ``scan_out`` leaves through an AND with ``scan_en``,
+       so its multicycles are gone; the top sign-off's exception and
+       equivalence checks pass
    * - R14
      - The outline was sized as the SRAMs with their halos (13,801 um2)
        plus twice 1,628 um2, taking the die as the core and each halo once.
@@ -268,7 +278,7 @@ check that will cover them, and the figures go in when it is run.
        pass at 34.6% where the old count read 85.3%, and cells over the
        bound fail at 52.7%. On the routed slices of slice sign-off 3 the
        check reads 24.6% (base) and 27.7% (narrow), where it read 29.7%
-       and 33.8%. The new slice's outline: not yet run
+       and 33.8%. The new slice: 49.9%
    * - R15
      - At 176 x 97 um with 5 um channels, a south band of 176 x 11 um
        holding the key pipeline, hashes, compare, trie stage and write data
@@ -278,8 +288,8 @@ check that will cover them, and the figures go in when it is run.
      - The room goes beside the read-data pins, with each stage's compare
        and select in the lower part of its pair channel. The second trial
        takes channels of about 7 um with a band of about 6 um.
-     - both slice trials judged at global route (overflow and the band's
-       density), then the slice sign-off run: not yet run
+     - three trials at global route (A, C and B), trial B taken on
+       (``runs/slice_floorplan.rst``)
    * - R16
      - The outline is sized on a cell area that includes about 2,050 hold
        buffers (about 164 um2) that the balanced slice tree of F2 removes.
@@ -288,8 +298,8 @@ check that will cover them, and the figures go in when it is run.
        may fall below 50% after area recovery, and no cell is added to
        raise it. The definition and the stage at which it is measured are
        stated once.
-     - slice sign-off run with the balanced tree, with cell area and
-       utilisation before and after in ``runs/``: not yet run
+     - the slice of record: 1,667 um2 with the balanced tree, 49.9% of the
+       outline fixed at the goal's edge (``runs/slice_floorplan.rst``)
    * - R17
      - With 160.48 um of SRAMs and halos and five channels of about 5 um,
        a narrow slice 3.6 um narrower cuts every channel 14% below its
@@ -298,8 +308,8 @@ check that will cover them, and the figures go in when it is run.
      - The narrow revision uses the base slice unchanged and takes its 3%
        from the top's column channels (at least about 6 um) and edge
        margins.
-     - narrow top sign-off run on the base slice, with its channels from
-       the floorplan check and the pin comparison: not yet run
+     - the narrow top on the base slice: channels of 6.48 um by the
+       floorplan check, and the pin comparison of the two revisions
 
 
 Floorplan review at RTL freeze
