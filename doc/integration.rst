@@ -512,9 +512,13 @@ snapshot.
 Open items
 ----------
 
-The sign-off command's pending list (``signoff/pending``) is empty. The
-tops' sign-off runs on the final layouts have not yet been recorded, so the
-top's IR drop and power (Power) are still to come from them.
+``signoff/pending`` lists two items of the project's own, both about the
+top's clock: the spread of insertion delay at the port registers of the base
+top at FF (45.7 ps against 45.5 ps; the narrow top has 30.3 ps), and the
+designed clock distribution that the plan asks for, which the layouts do not
+use (the tree is the tree builder's, with the routed-database ECO's trim).
+The sign-off verdicts and the top's IR drop and power are in the README's
+table, from the whole runs of the tops on these layouts.
 
 For integration, these are open as well:
 
