@@ -197,3 +197,12 @@ tree. Figures on an interim slice abstract are estimates.
      - 0
      - 
      - top_clock.rst
+   * - slice sign-off 4 and top sign-off 4
+     - slice; top base and narrow
+     - whole runs with ``--record``: slice SIGNOFF PASS; top narrow SIGNOFF PASS; top base SIGNOFF FAIL (10 slew pins, listed)
+     - +26.0; +13.4 and +42.3 / 0
+     - +4.6; +9.8 and +8.0
+     - none
+     - 0
+     - 11,034; 23,668 and 24,490 / 1,667; 3,289 and 3,136 um2
+     - slice_floorplan.rst, top_second_floorplan.rst

@@ -15,31 +15,31 @@ lpm_slice,timed_endpoints,10790
 lpm_slice,wire_length_um,216167
 lpm_top-base,bench_latency_cycles,11
 lpm_top-base,bench_lost_slots,0
-lpm_top-base,cell_area_um2,3576.47
-lpm_top-base,core_area_um2,222327
-lpm_top-base,die_area_um2,224672
-lpm_top-base,excepted_endpoints,76
-lpm_top-base,exceptions,12
-lpm_top-base,hold_slack_ns,0.007167
-lpm_top-base,multicycles,32
+lpm_top-base,cell_area_um2,3288.64
+lpm_top-base,core_area_um2,194831
+lpm_top-base,die_area_um2,196992
+lpm_top-base,excepted_endpoints,38
+lpm_top-base,exceptions,6
+lpm_top-base,hold_slack_ns,0.009842
+lpm_top-base,multicycles,21
 lpm_top-base,period_ns,0.909
-lpm_top-base,power_mw,532.899
-lpm_top-base,setup_slack_ns,0.024507
-lpm_top-base,synth_cells,8973
-lpm_top-base,timed_endpoints,17586
-lpm_top-base,wire_length_um,1.17316e+06
+lpm_top-base,power_mw,535.482
+lpm_top-base,setup_slack_ns,0.013447
+lpm_top-base,synth_cells,8935
+lpm_top-base,timed_endpoints,17569
+lpm_top-base,wire_length_um,1.12018e+06
 lpm_top-narrow,bench_latency_cycles,11
 lpm_top-narrow,bench_lost_slots,0
-lpm_top-narrow,cell_area_um2,3204.82
-lpm_top-narrow,core_area_um2,215583
-lpm_top-narrow,die_area_um2,217872
-lpm_top-narrow,excepted_endpoints,76
-lpm_top-narrow,exceptions,12
-lpm_top-narrow,hold_slack_ns,0.005871
-lpm_top-narrow,multicycles,32
+lpm_top-narrow,cell_area_um2,3136
+lpm_top-narrow,core_area_um2,188979
+lpm_top-narrow,die_area_um2,191082
+lpm_top-narrow,excepted_endpoints,38
+lpm_top-narrow,exceptions,6
+lpm_top-narrow,hold_slack_ns,0.007984
+lpm_top-narrow,multicycles,21
 lpm_top-narrow,period_ns,0.909
-lpm_top-narrow,power_mw,532.634
-lpm_top-narrow,setup_slack_ns,0.041542
-lpm_top-narrow,synth_cells,8973
-lpm_top-narrow,timed_endpoints,17586
-lpm_top-narrow,wire_length_um,1.12515e+06
+lpm_top-narrow,power_mw,535.479
+lpm_top-narrow,setup_slack_ns,0.042287
+lpm_top-narrow,synth_cells,8935
+lpm_top-narrow,timed_endpoints,17569
+lpm_top-narrow,wire_length_um,1.08389e+06

@@ -60,3 +60,72 @@ Both routed with no violation. The floorplan check passes on both (channels
 11.66 and 6.48 um, row channel 11.88 um, keep-out 1.98% and 2.04%, chains of
 920, 920 and 919 flip-flops with one latch against the slices' longest
 1,013).
+
+Sign-off
+--------
+
+Whole runs of the sign-off command on both revisions with ``--record`` at
+commit a8c1dfa, on the layouts above and the slice of sign-off 4
+(``runs/signoff.csv``, rows ``lpm_top-base`` and ``lpm_top-narrow``). A first
+whole run of the narrow top on the previous build was stopped after its
+electrical check failed (the table above).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base
+     - narrow
+   * - verdict
+     - SIGNOFF FAIL, 29 passed, electrical failed
+     - SIGNOFF PASS, 30 passed
+   * - setup at SS / hold at FF
+     - +13.4 / +9.8 ps
+     - +42.3 / +8.0 ps
+   * - clock-pin slew at TT
+     - 31.3 ps
+     - 34.9 ps
+   * - port skew at the top's port registers at SS, clk / aclk (sign-off,
+       at most 45.5 / 90.9 ps)
+     - 28.8 / 63.3 ps
+     - 11.3 / 42.0 ps
+   * - static IR drop, VDD / VSS (share 2%)
+     - 1.74% / 0.97%
+     - 1.72% / 1.71%
+   * - power (workload, TT)
+     - 535.5 mW
+     - 535.5 mW
+   * - placed cells, cell area
+     - 23,668, 3,289 um2
+     - 24,490, 3,136 um2
+   * - die area (goal at most 200,000 um2)
+     - 196,992 um2
+     - 191,082 um2
+   * - DRC, router violations
+     - 0, 0
+     - 0, 0
+
+The base run's failure::
+
+    FAIL  electrical   11 of 13 items passed, 356 s
+            fail slew/func/SS: 10 pins over; worst u_slice4/upd_data[166] 0.3511 ns (at most 0.3197),
+              u_slice2/upd_data[84] 0.3358 ns (at most 0.3112)
+    SIGNOFF FAIL lpm_top-base (not signed off): 29 passed; failed: electrical; not applicable: frozen,
+      antenna, faults, record
+
+The pins are slices' update inputs at the ends of the broadcast bus, which
+runs 300 um from the mid-span stage to the outer columns of the 800 um base.
+Repair left 10% below each slew limit at global route, and in the base its
+40 ps setup margin resized the same nets; after detailed routing ten of them
+ended 5 to 10% over. The narrow top, 24 um narrower with 6.48 um channels,
+passes the same check. The slew is listed in ``signoff/pending``; the next
+step is a repeater tree for the bus designed like the scan_out repeaters, or
+the bus on M4 to M7 in the placement hook's layer list, and an ECO round that
+sizes those drivers on the routed database.
+
+The narrow run, end of the report::
+
+    PASS  drc          3 of 3 items passed, 4431 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF PASS lpm_top-narrow: 30 passed; not applicable: frozen, antenna, faults, record
