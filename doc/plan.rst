@@ -54,7 +54,8 @@ Top level
      - clk
      - the eight result registers next to the result pins
 
-The top has 8,973 cells of its own at synthesis (first planned at 13,000),
+The top has about 8,950 cells of its own at synthesis (8,973 at RTL freeze,
+8,935 with the present constraints; first planned at 13,000),
 with about 2,360 ``clk`` flip-flops (768 counter bits, 277 bits of the
 mid-span bus stage, the result registers and the counter snapshot) and 394
 ``aclk`` flip-flops. SRAMs and clock gates sit
