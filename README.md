@@ -65,6 +65,8 @@ a typical-only model and are estimates.
 | spread of insertion delay at the port registers, SS / FF | 5% of the clock (45.5 ps) | 37.5 / 45.7 ps (base, listed), 29.3 / 30.3 ps (narrow) | own skew check |
 | skew across a slice's edge (result launch, slice and top), SS / FF | 40 ps (plan) | at most 36.9 / 30.6 ps (base), 29.4 / 24.0 ps (narrow) | own skew check |
 | skew inside a slice | 25 ps (plan) | 23.0 ps | slice sign-off 4 |
+| data slew and capacitance against the Liberty limits | met | slice and narrow top pass; base top: 10 slice update pins over at SS, worst 351.1 ps against 319.7 ps (listed) | slice and top sign-off 4 |
+| key, result and AXI4-Lite port budgets | 410 ps, 900 ps | met in both revisions (the slack check of the whole runs) | top sign-off 4 |
 | clock-pin slew at TT | 60 ps | slice 28.3 ps; top 31.3 ps (base), 34.9 ps (narrow) | slice and top sign-off 4 |
 | latency, key accepted to result | <= 13 cycles | 11 | testbench workload |
 | throughput, lost slots beyond one per table write | 0 | 0 | testbench workload |
