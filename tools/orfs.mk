@@ -20,6 +20,10 @@ FLOW_HOME    ?= /opt/orfs/flow
 LAYPNR       ?= /usr/local/bin/laypnr
 OPENROAD     ?= openroad
 ORFS_THREADS ?= 4
+# Placement and routing give the same layout again only at the same thread count, so each level's
+# count is fixed: the layouts of record were made at these.
+ORFS_THREADS_lpm_slice := 6
+ORFS_THREADS_lpm_top   := 7
 ORFS_WORK    ?= build/orfs
 ORFS_LEVELS  ?= lpm_slice lpm_top
 ORFS_TO      ?= place
@@ -39,7 +43,7 @@ orfs_slice_results = $(abspath $(ORFS_WORK))/results/asap7/lpm_slice/base
 
 orfs_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) WORK_HOME=$(abspath $(ORFS_WORK)) \
-  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(ORFS_THREADS) VARIANT=$(VARIANT) \
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(or $(ORFS_THREADS_$(1)),$(ORFS_THREADS)) VARIANT=$(VARIANT) \
   FUNC_SDC=$(abspath $(ORFS_SDC_$(1))) \
   -o $(call orfs_results,$(1))/1_2_yosys.v -o $(call orfs_results,$(1))/1_2_yosys.sdc
 
@@ -50,7 +54,7 @@ ORFS_NETLIST_lpm_top ?= $(SYNTH_NETLIST_lpm_top)
 ORFS_SDC_lpm_top     ?= constraints/lpm_top.func.sdc
 ORFS_SLICE_LEF       ?= $(orfs_slice_results)/views/lpm_slice.lef
 ORFS_EXTRA_INPUTS_lpm_top = $(sort $(wildcard $(orfs_slice_results)/views/*)) \
-  $(orfs_slice_results)/6_final.gds
+  $(orfs_slice_results)/6_final.gds tools/hooks/routed_repair.tcl
 ORFS_SMALL_WIDTH     ?= 1000
 
 orfs-image-lpm_top: ORFS_LEFS += $(ORFS_SLICE_LEF)
@@ -89,6 +93,10 @@ orfs-layers-lpm_top:
 	echo 'close $$file' >> $(ORFS_LAYERS_lpm_top)
 
 orfs-lpm_top: export PRE_RESIZE_TCL = $(ORFS_LAYERS_lpm_top)
+
+# After detailed routing, laypnr's routed repair mends the limits that routing broke
+# (tools/hooks/routed_repair.tcl).
+orfs-lpm_top: export POST_DETAIL_ROUTE_TCL = $(abspath tools/hooks/routed_repair.tcl)
 
 .PHONY: orfs-small-image-lpm_top
 orfs-small-image-lpm_top: orfs-def-lpm_top
