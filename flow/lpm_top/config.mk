@@ -112,9 +112,12 @@ export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/global_place.tcl
 export CTS_ARGS = -max_skew 0 -sink_clustering_size 16 -sink_clustering_max_diameter 30 -max_sink_slew 40 \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 
-# Repair leaves 10% below each slew and capacitance limit: the bus net to a slice's update pin that
-# repair had just brought under the slice's 320 ps limit ended 2.4 ps over it after detailed routing.
-export SLEW_MARGIN = 10
+# Repair leaves 25% below each slew limit and 10% below each capacitance limit. The update bus to
+# the slices is routed on M4 to M7 through the strip and the channels, and the detailed router's
+# layer changes (up to 150 vias on a 160 um net) raise its resistance well above the global route's
+# estimate: with a 10% margin, ten update pins of the base ended up to 31 ps over the slices' 320 ps
+# limit at SS, and the narrow's worst one 15 ps under it.
+export SLEW_MARGIN = 25
 export CAP_MARGIN  = 10
 
 # Port budgets follow the built tree, so repair waits for POST_CTS_TCL to read the constraints again.

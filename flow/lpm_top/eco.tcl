@@ -1,5 +1,5 @@
 # The flow sources this file inside a procedure, so what the procedures below share is global.
-global block db elements latency_table setup_limit clock_slew_limit
+global block db elements latency_table setup_limit clock_slew_limit derate_ratio
 
 # ROUTED-DATABASE ECO
 # Runs after the fill step has copied the routed database, with that database loaded. The last setup
@@ -30,9 +30,9 @@ set hold_before [sta::worst_slack_cmd min]
 # registers' leaves come out up to 40 ps before the slices' registers. Each slice's clock pin has a
 # buffer of its own, and the result registers a few leaf buffers. The step moves these (or, once one
 # has no flavour left, the tree buffer that drives it) between the SLVT, LVT and RVT flavours of the
-# same cell, which keeps footprint, pins and wires, one at a time, while that narrows the spread at
-# the slow corner and keeps the worst hold slack at or above the floor and the worst setup slack at
-# or above zero (each, or where it stood before the step, if that was lower). The insertion delay
+# same cell, which keeps footprint, pins and wires, one at a time, while that narrows the larger of
+# the spreads at SS and FF and keeps the worst hold slack at or above the floor and the worst setup
+# slack at or above zero (each, or where it stood before the step, if that was lower). The insertion delay
 # inside a slice comes from its views, by the slew at its clock pin (flow/lpm_slice/views.tcl).
 proc read_port_latency {file} {
   set table {}
@@ -101,18 +101,28 @@ proc trim_elements {} {
   return $elements
 }
 
-# Spread at the port registers: {spread latest earliest spread_of_centres ranges}, where ranges holds
-# {late early element} for each element.
-proc trim_spread {elements table} {
+# Spread at the port registers at one corner: {spread latest earliest spread_of_centres ranges},
+# where ranges holds {late early element} for each element. Both corners are loaded, and a pin's
+# arrival and slew properties give the slow corner's as their maximum and the fast corner's as their
+# minimum. The fast corner's late arrival is its early one scaled by the ratio of the late and early
+# derates of the constraints, which apply to every cell and net of the tree.
+proc corner_spread {elements table corner} {
+  global derate_ratio
   set ranges {}
   foreach element $elements {
     lassign $element kind name inst pins
     set element_late -1e9
     set element_early 1e9
     foreach pin $pins {
-      set arrival [expr {[get_property $pin arrival_max_rise]}]
+      if {$corner eq "slow"} {
+        set arrival [expr {[get_property $pin arrival_max_rise]}]
+        set slew [get_property $pin slew_max_rise]
+      } else {
+        set arrival [expr {[get_property $pin arrival_min_rise] * $derate_ratio}]
+        set slew [get_property $pin slew_min_rise]
+      }
       if {$kind eq "slice"} {
-        lassign [slice_latency $table [get_property $pin slew_max_rise]] min max
+        lassign [slice_latency $table $slew] min max
         set early [expr {$arrival + $min}]
         set late [expr {$arrival + $max}]
       } else {
@@ -134,6 +144,19 @@ proc trim_spread {elements table} {
     set squares [expr {$squares + ($centre - $mean) ** 2}]
   }
   return [list [expr {$latest - $earliest}] $latest $earliest $squares $ranges]
+}
+
+# The spread that the trim narrows is the larger of the two corners', with the extremes and the
+# ranges of that corner; the skew bound holds at SS and at FF alike.
+proc trim_spread {elements tables} {
+  set slow [corner_spread $elements [dict get $tables slow] slow]
+  set fast [corner_spread $elements [dict get $tables fast] fast]
+  return [expr {[lindex $fast 0] > [lindex $slow 0] ? $fast : $slow}]
+}
+
+proc corner_spreads {elements tables} {
+  return [list [lindex [corner_spread $elements [dict get $tables slow] slow] 0] \
+    [lindex [corner_spread $elements [dict get $tables fast] fast] 0]]
 }
 
 # The same cell one flavour faster (-1) or slower (+1), or "" where there is none.
@@ -178,12 +201,43 @@ proc clock_load_slew {inst {depth 0}} {
   return $worst
 }
 
-set latency_table [read_port_latency $::env(SLICE_PORT_LATENCY)]
+# The slices' tables at FF stand beside those at SS.
+set fast_latency [regsub {_ss\.port_latency$} $::env(SLICE_PORT_LATENCY) {_ff.port_latency}]
+if {$fast_latency eq $::env(SLICE_PORT_LATENCY)} {
+  utl::error FLW 966 "clock trim: no FF table beside $::env(SLICE_PORT_LATENCY)"
+}
+set latency_table [dict create slow [read_port_latency $::env(SLICE_PORT_LATENCY)] \
+  fast [read_port_latency $fast_latency]]
+
+# late and early derates of every cell and net, from the constraints
+set derates {}
+set sdc [open $::env(FUNC_SDC)]
+foreach line [split [read $sdc] "\n"] {
+  if {[regexp {^\s*set_timing_derate\s+-(early|late)\s+([0-9.]+)\s+-(cell_delay|net_delay)\s*$} $line -> \
+      kind value type]} {
+    dict set derates $kind $type $value
+  }
+}
+close $sdc
+foreach kind {early late} {
+  foreach type {cell_delay net_delay} {
+    if {![dict exists $derates $kind $type]} {
+      utl::error FLW 967 "clock trim: no $kind $type derate for all cells and nets in $::env(FUNC_SDC)"
+    }
+  }
+  if {[dict get $derates $kind cell_delay] != [dict get $derates $kind net_delay]} {
+    utl::error FLW 968 "clock trim: the $kind cell and net derates differ in $::env(FUNC_SDC)"
+  }
+}
+set derate_ratio [expr {double([dict get $derates late cell_delay]) / [dict get $derates early cell_delay]}]
+
 set elements [trim_elements]
 lassign [trim_spread $elements $latency_table] spread
 set spread_before $spread
-utl::info FLW 954 [format "clock trim: %d slices and %d leaves of result registers, spread %.1f ps at SS" \
-  [llength [lsearch -all -index 0 $elements slice]] [llength [lsearch -all -index 0 $elements result]] $spread]
+lassign [corner_spreads $elements $latency_table] slow_before fast_before
+utl::info FLW 954 [format "clock trim: %d slices and %d leaves of result registers, spread %.1f ps at SS and %.1f ps at FF" \
+  [llength [lsearch -all -index 0 $elements slice]] [llength [lsearch -all -index 0 $elements result]] \
+  $slow_before $fast_before]
 set setup_limit [expr {min([sta::worst_slack_cmd max], 0.0)}]
 set hold_limit [expr {min([sta::worst_slack_cmd min], $hold_floor * 1e-12)}]
 # Each move tries the three latest elements one flavour faster and the three earliest one slower, and
@@ -253,8 +307,9 @@ for {set move 1} {$move <= 40} {incr move} {
     [$next getName] $spread $trial]
 }
 lassign [trim_spread $elements $latency_table] spread latest earliest
-utl::info FLW 956 [format "clock trim: spread %.1f ps at SS (from %.1f), latest %.1f, earliest %.1f" \
-  $spread $spread_before $latest $earliest]
+lassign [corner_spreads $elements $latency_table] slow_after fast_after
+utl::info FLW 956 [format "clock trim: spread %.1f ps at SS (from %.1f) and %.1f ps at FF (from %.1f), latest %.1f, earliest %.1f" \
+  $slow_after $slow_before $fast_after $fast_before $latest $earliest]
 
 # CLOCK SLEW
 # A leaf that the tree builder sized for many loads can leave its clock pins over the bound by itself:
