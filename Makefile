@@ -18,8 +18,8 @@ RESULTS = build/orfs/results/asap7/$(1)/$(VARIANT)
 SLICE_RESULTS = build/orfs/results/asap7/lpm_slice/base
 
 .PHONY: all ci model-test bench bench-slice bench-top synth-all place-slice early early-slice early-top \
-  check-placed-slice check-floorplan-slice equiv-placed-slice slice top handoff handoff-revision signoff \
-  own-checks clean
+  check-placed-slice check-floorplan-slice equiv-placed-slice slice top top-layout handoff handoff-revision \
+  signoff own-checks clean
 
 all: handoff
 
@@ -70,16 +70,23 @@ slice: synth-lpm_slice
 	$(MAKE) orfs-views-lpm_slice VARIANT=base
 
 top: slice synth-lpm_top
+	$(MAKE) top-layout
+
+# the top of one revision once its slice and netlist stand, so that both revisions can run side by side
+top-layout:
 	$(MAKE) orfs-lpm_top ORFS_TO=finish
 	$(MAKE) orfs-def-lpm_top ORFS_STAGE=6_final
+
+top-layout-%:
+	$(MAKE) top-layout VARIANT=$*
 
 # HAND-OFF VIEWS
 # GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in both revisions, under build/handoff. handoff
 # lays out what is not yet laid out and then derives the views; handoff-views (scripts/handoff.mk) only
 # derives them from the results there are.
 handoff:
-	$(MAKE) top VARIANT=base
-	$(MAKE) top VARIANT=narrow
+	$(MAKE) slice synth-lpm_top
+	$(MAKE) -j 2 top-layout-base top-layout-narrow
 	$(MAKE) handoff-views
 
 handoff-revision: top
@@ -87,13 +94,18 @@ handoff-revision: top
 	$(MAKE) handoff-views-revision
 
 # SIGN-OFF
-# One whole run at a time: the slice first, since the top's levels check reads its verdict.
+# The slice first, since the top's levels check reads its verdict, then both revisions of the top side
+# by side. SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff: handoff
-	$(SIGNOFF) run signoff/lpm_slice.toml -j $(THREADS)
-	$(SIGNOFF) run signoff/lpm_top.toml -D variant=base -j $(THREADS)
-	$(SIGNOFF) run signoff/lpm_top.toml -D variant=narrow -j $(THREADS)
+	$(SIGNOFF) run signoff/lpm_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	$(MAKE) -j 2 signoff-top-base signoff-top-narrow
 	$(MAKE) own-checks VARIANT=base
 	$(MAKE) own-checks VARIANT=narrow
+
+signoff-top-%:
+	$(SIGNOFF) run signoff/lpm_top.toml -D variant=$* -j $(THREADS) $(SIGNOFF_FLAGS)
 
 own-checks:
 	$(PYTHON) scripts/check_floorplan.py $(SLICE_RESULTS)/6_final.def flow/lpm_slice/config.mk \
