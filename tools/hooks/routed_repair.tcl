@@ -2,6 +2,12 @@
 # Detailed routing detours some long nets of the top's update bus through the strip, so a few inputs end
 # over their slew limit at SS although repair at global route left 25% below it. laypnr's own repair
 # extracts the routed wires, buffers and resizes where a limit, setup or hold is broken, routes the
-# changed nets again and keeps a round only if it gains. The project's ECO follows in the fill step.
+# changed nets again and keeps a round only if it gains.
+#
+# The repair prices most nets quickly, and sign-off's extraction put a narrow top's update pin 4.3 ps
+# over the slice's 318.3 ps limit where the repair had seen none over. For the repair's rounds every
+# pin is therefore held to 288 ps, 10% under the kit's 320 ps. The step writes no constraints, so the
+# later steps read the flow's own again. The project's ECO follows in the fill step.
+set_max_transition 288 [current_design]
 repair_routed_timing -extract_args "-ext_model_file $::env(RCX_RULES)" -design_args "-slew_margin 10"
 report_check_types -max_slew -max_capacitance -violators
