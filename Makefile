@@ -77,8 +77,10 @@ top-layout:
 	$(MAKE) orfs-lpm_top ORFS_TO=finish
 	$(MAKE) orfs-def-lpm_top ORFS_STAGE=6_final
 
+# The layout flow's make rules leave some files as side effects of others, so each revision runs its
+# steps one at a time: a shared job server stopped a clean build at the floorplan's constraints.
 top-layout-%:
-	$(MAKE) top-layout VARIANT=$*
+	$(MAKE) -j 1 top-layout VARIANT=$*
 
 # HAND-OFF VIEWS
 # GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in both revisions, under build/handoff. handoff
