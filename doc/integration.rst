@@ -21,7 +21,8 @@ Outline
 -------
 
 Every figure in these notes that depends on the layout comes from the final
-layouts, built from the flow at commit e544819. The outline is set by
+layouts, built in the clean ``make signoff`` of commit d9c254b
+(runs/clean_signoff.rst). The outline is set by
 ``flow/lpm_top/config.mk`` and ``flow/lpm_slice/config.mk`` and measured in
 the final DEFs.
 
@@ -226,15 +227,16 @@ Inside the top, the tree from ``clk`` reaches the top's registers and the
 eight slice clock pins, and each slice has its own tree behind its pin. The
 top's tree is the tree builder's, balanced against the slices' insertion
 delay from their views, and a routed-database ECO trims what remains
-(Emblica-LPM plan, Clocking). The trim narrowed the spread of arrival over
-the port registers at SS from 61.8 to 39.2 ps in the base and from 47.8 to
-31.0 ps in the narrow revision (log of each layout's fill step).
+(Emblica-LPM plan, Clocking). The trim narrows the larger of the spreads
+at SS and FF over the port registers. In the base it found 33.9 and 34.0 ps
+and made no move; in the narrow revision it took them from 49.6 and 46.7 ps
+to 30.9 and 33.8 ps (log of each layout's fill step).
 
-The insertion delays below were timed in OpenSTA on the final netlists
-(``6_final.v``) with each layout's own extraction (``6_final.spef``), one
-corner per session, with the functional constraints, propagated clocks and
-an ideal edge at the pins. They agree within 0.1 ps with the hand-off's own
-records (``build/handoff/work/<revision>/lpm_top_<corner>.clock``).
+The insertion delays below are the hand-off's own records
+(``build/handoff/work/<revision>/lpm_top_<corner>.clock``), timed on the
+final netlists with the hand-off's extraction of each corner, one corner
+per session, with the functional constraints, propagated clocks and an
+ideal edge at the pins.
 
 .. list-table:: Insertion delay from the pin, ps (base / narrow, final layouts)
    :header-rows: 1
@@ -245,30 +247,30 @@ records (``build/handoff/work/<revision>/lpm_top_<corner>.clock``).
      - TT
      - FF
    * - ``clk`` to the slice clock pins, mean of 8
-     - 220.1 / 223.4
-     - 171.3 / 172.0
-     - 144.4 / 143.3
+     - 218.3 / 207.6
+     - 167.8 / 160.7
+     - 139.5 / 134.4
    * - ``clk`` to the slice clock pins, range
-     - 207.1 to 230.1 / 216.1 to 230.1
-     - 156.7 to 183.2 / 163.4 to 180.7
-     - 129.0 to 157.5 / 134.2 to 153.0
+     - 210.4 to 222.9 / 199.2 to 212.2
+     - 158.2 to 173.0 / 153.1 to 167.6
+     - 128.5 to 146.0 / 125.5 to 143.7
    * - slice ``clk`` pin to the slice's 127 port registers, mean
      - 242.8
      - 182.0
      - 147.5
    * - ``clk`` to the top's registers, mean (2,365 flip-flops)
-     - 476.1 / 469.0
-     - 355.6 / 351.1
-     - 287.9 / 284.4
+     - 465.7 / 457.3
+     - 347.1 / 341.9
+     - 280.1 / 276.7
    * - ``aclk`` to the top's registers, mean (394 flip-flops)
-     - 557.3 / 479.3
-     - 410.0 / 349.3
-     - 324.1 / 273.2
+     - 489.7 / 494.8
+     - 358.1 / 360.2
+     - 281.4 / 281.7
 
-At SS the slices' port registers are reached at 462.9 ps (base) and 466.2 ps
-(narrow) on average, against 476.1 and 469.0 ps at the top's ``clk``
-registers. In the base, the ``aclk`` registers are reached 81 ps after the
-``clk`` registers on average (10 ps in the narrow revision). The crossings
+At SS the slices' port registers are reached at 461.1 ps (base) and 450.4 ps
+(narrow) on average, against 465.7 and 457.3 ps at the top's ``clk``
+registers. The ``aclk`` registers are reached 24.0 ps (base) and 37.5 ps
+(narrow) after the ``clk`` registers on average. The crossings
 between the two are timed with these arrivals and meet setup and hold at
 every corner (runs/handoff.rst).
 
@@ -512,13 +514,14 @@ snapshot.
 Open items
 ----------
 
-``signoff/pending`` lists two items of the project's own, both about the
-top's clock: the spread of insertion delay at the port registers of the base
-top at FF (45.7 ps against 45.5 ps; the narrow top has 30.3 ps), and the
-designed clock distribution that the plan asks for, which the layouts do not
-use (the tree is the tree builder's, with the routed-database ECO's trim).
-The sign-off verdicts and the top's IR drop and power are in the README's
-table, from the whole runs of the tops on these layouts.
+Both levels in both revisions have SIGNOFF PASS in the clean sign-off of
+the release (runs/clean_signoff.rst). ``signoff/pending`` lists one item of
+the project's own: the designed clock distribution that the plan asks for,
+which the layouts do not use (the tree is the tree builder's, with the
+routed-database ECO's trim). The spread of insertion delay at the port
+registers is within its 45.5 ps at SS and FF in both revisions (32.0 and
+32.5 ps in the base, 26.8 and 36.6 ps in the narrow revision). The top's IR
+drop and power are in the README's table.
 
 For integration, these are open as well:
 

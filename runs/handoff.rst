@@ -2,11 +2,12 @@ Hand-off views
 ==============
 
 ``make handoff-views`` derives every view of both levels in both revisions
-from the final layouts and reads each one back. We ran it on the final
-layouts, which were built from the flow at commit e544819: the one slice of
+from the final layouts and reads each one back. The figures below are from
+its run inside the clean ``make signoff`` of commit d9c254b
+(runs/clean_signoff.rst), on the layouts of the release: the one slice of
 ``build/orfs/results/asap7/lpm_slice/base`` (188.352 x 91.8 um) and the tops
 of 800 x 246.24 um (base) and 776 x 246.24 um (narrow). The hand-off scripts
-were those of commit 732767a, unchanged since. The target took 3.6 minutes on
+were those of commit 732767a, unchanged since. The target took 3 minutes on
 4 threads. It wrote the slice's views once and 24 views for each revision,
 read every one back, and ended with the pin comparison
 (runs/pin_comparison.rst). Every step passed.
@@ -26,14 +27,14 @@ read with the port-budget helper, gave on the database:
 .. code-block:: text
 
    handoff: lpm_slice func ss setup 25.209 (written from 25.209) hold 22.966 (written from 22.966)
-   handoff: lpm_top func ss setup 11.830 (written from 11.830) hold 5.149 (written from 5.149)
-   handoff: lpm_top func ss setup 36.685 (written from 36.685) hold 24.034 (written from 24.034)
+   handoff: lpm_top func ss setup 16.866 (written from 16.866) hold 9.777 (written from 9.777)
+   handoff: lpm_top func ss setup 7.109 (written from 7.109) hold 19.156 (written from 19.156)
    handoff: lpm_slice block 188.352 x 91.8 um, 447 signal pins in LEF, Liberty and netlist alike
    handoff: lpm_top block 800.0 x 246.24 um, 1110 signal pins in LEF, Liberty and netlist alike
    handoff: lpm_top block 776.0 x 246.24 um, 1110 signal pins in LEF, Liberty and netlist alike
    handoff: lpm_top.lef: 11 layers opened over 1 keep-out areas
-   handoff: build/handoff/base/lpm_top.gds: top cell lpm_top, 800.000 x 246.240 um, 287 cells below it, holding lpm_slice, fakeram_256x128
-   handoff: build/handoff/narrow/lpm_top.gds: top cell lpm_top, 776.000 x 246.240 um, 281 cells below it, holding lpm_slice, fakeram_256x128
+   handoff: build/handoff/base/lpm_top.gds: top cell lpm_top, 800.000 x 246.240 um, 290 cells below it, holding lpm_slice, fakeram_256x128
+   handoff: build/handoff/narrow/lpm_top.gds: top cell lpm_top, 776.000 x 246.240 um, 282 cells below it, holding lpm_slice, fakeram_256x128
 
 The second and third lines are the base and the narrow top. The worst
 functional slacks, against those of the third layout (b87275a):
@@ -53,23 +54,23 @@ functional slacks, against those of the third layout (b87275a):
      - 23.0 / 14.4 / 5.4
    * - top base
      - 22.2 / 164.4 / 235.2
-     - 11.8 / 184.5 / 244.1
+     - 16.9 / 148.0 / 219.3
      - 7.5 / 8.2 / 7.5
-     - 5.1 / 6.8 / 8.9
+     - 9.8 / 10.8 / 6.3
    * - top narrow
      - 11.0 / 153.4 / 227.2
-     - 36.7 / 189.9 / 249.8
+     - 7.1 / 182.4 / 261.3
      - 7.0 / 1.1 / 0.6
-     - 24.0 / 15.8 / 8.0
+     - 19.2 / 14.4 / 8.1
 
-In shift mode the hold slacks are the same, except 8.887 ps at FF in the base
-top, and setup has at least 4,762 ps. These come from the hand-off's own
-extraction and the whole-corner SDC, not from sign-off, so they are a check
-of the views and no sign-off figure. The three SPEF files of a level hold the
-same extraction, repeated, because the kit has one rules model. The repeats
-are not bit-identical: of the base top's 4.1 million SPEF lines, the SS file
-differs from the TT file in 5 and from the FF file in 349, in the node
-numbering and values of a few nets.
+In shift mode the hold slacks are the same, and setup has at least 4,783
+ps. These come from the hand-off's own extraction and the whole-corner SDC,
+not from sign-off, so they are a check of the views and no sign-off figure.
+The three SPEF files of a level hold the same extraction, repeated, because
+the kit has one rules model. The repeats are not bit-identical: of the base
+top's 4.0 million SPEF lines, 252 lines of the SS file differ from the TT
+file and 706 from the FF file, in the node numbering and values of a few
+nets.
 
 KLayout read each GDS with one top cell that fills its LEF outline. The
 narrow top's GDS now holds the same slice as the base, so the failure of the

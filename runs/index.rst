@@ -206,3 +206,21 @@ tree. Figures on an interim slice abstract are estimates.
      - 0
      - 11,034; 23,668 and 24,490 / 1,667; 3,289 and 3,136 um2
      - slice_floorplan.rst, top_second_floorplan.rst
+   * - top bus builds 1 to 3
+     - top base and narrow, second floorplan
+     - GDS with the routed repair and the ECO; partial sign-off (parasitics, slack, clocks, electrical) on builds 2 and 3
+     - build 3: +26.4 and +13.2 / 0
+     - build 3: +8.0 and +8.2
+     - none
+     - 0
+     - 
+     - top_bus_slew.rst
+   * - clean sign-off (release 1.0)
+     - slice; top base and narrow
+     - clean ``make signoff`` of d9c254b, whole runs with ``--record``: SIGNOFF PASS at every level, own checks pass
+     - +26.0; +26.4 and +13.2 / 0
+     - +4.6; +8.0 and +8.2
+     - none
+     - 0
+     - 11,034; 23,794 and 23,626 / 1,667; 3,308 and 3,231 um2
+     - clean_signoff.rst

@@ -33,16 +33,16 @@ scripts do, and each was seen to fail on a bad input that was made for it.
        simulator; a missing netlist
    * - Vt share (``scripts/vt_share.py``)
      - the layouts of the last whole sign-off runs
-     - SLVT 5.58% of the slice's cells, 24.94% of the base top's and
-       25.01% of the narrow top's, under 32%
+     - SLVT 5.58% of the slice's cells, 25.02% of the base top's and
+       17.30% of the narrow top's, under 32%
      - 70% SLVT, an unknown cell, an unparsed line, a DEF without
        components, a missing file
    * - flat timing (``scripts/flat_timing.tcl``)
      - routed top and slice netlists of the whole runs, each slice with the
        slice's own parasitics, func and shift at SS and FF
-     - both revisions pass all four: func at SS setup +13.98 ps (base) and
-       +39.15 ps (narrow), hold at FF +8.60 ps and +8.00 ps, hold at SS
-       +12.11 and +21.96 ps
+     - both revisions pass all four: func at SS setup +27.47 ps (base) and
+       +16.35 ps (narrow), hold at FF +7.84 ps and +8.19 ps, hold at SS
+       +21.17 and +21.96 ps
      - a block SPEF with three nets, a truncated SPEF, a missing netlist, a
        killed run, and (this session) parasitics under names that sign-off
        does not write
@@ -50,12 +50,11 @@ scripts do, and each was seen to fail on a bad input that was made for it.
      - routed top and slices, insertion delay at every port register, and
        between each slice's result launch registers and the top's result
        registers for it
-     - narrow passes at SS and FF (spread 29.3 and 30.3 ps against 45.5 ps,
-       across a slice's edge at most 29.4 and 24.0 ps against 40 ps); base
-       passes at SS (37.5 ps, edge at most 36.9 ps) and fails at FF by 0.2
-       ps (spread 45.7 ps from a res2 result leaf at 278.0 ps to key6
-       capture in slice 6 at 323.6 ps; edge at most 30.6 ps), listed: the
-       routed-database ECO trims at SS only
+     - both revisions pass at SS and FF: base spread 32.0 and 32.5 ps
+       against 45.5 ps (across a slice's edge at most 35.4 and 26.1 ps
+       against 40 ps), narrow 26.8 and 36.6 ps (edge at most 25.2 and 25.1
+       ps). The earlier base layout missed at FF by 0.2 ps (45.7 ps), when
+       the routed-database ECO trimmed at SS only (runs/top_bus_slew.rst)
      - a spread over the bound, a missing input, the edge bound at 30 ps
        (narrow: res2 32.7 ps)
    * - floorplan and scan targets (``scripts/check_floorplan.py``)
@@ -79,11 +78,11 @@ scripts do, and each was seen to fail on a bad input that was made for it.
      - an SDC naming ``key_vaild``, a flip-flop's VDD disconnected, an SRAM
        turned R90
 
-These figures come from the layouts of the second floorplans (slice flow
-d45984a, reproduced by e544819; top flow e544819) with the RTL of the freeze,
-run on the whole sign-off runs of both levels; the pin comparison read the two
-tops' routed DEFs. The four-state reset simulation ran on the RTL and the
-synthesized netlists, which did not change. The placed-design check was not
-run again on them. The floorplan check's utilisation now counts the free area
+These figures come from the clean ``make signoff`` of commit d9c254b
+(runs/clean_signoff.rst), which ran every check in this table on the release
+layouts and on the whole sign-off runs of both levels, except the
+placed-design check, which runs in CI on the placed slice. The pin
+comparison read the two tops' routed DEFs. The four-state reset simulation
+ran on the RTL and the synthesized netlists. The floorplan check's utilisation now counts the free area
 as the core less the union of the SRAM halos; it was seen to fail on
 ``tests/cases/floorplan``.

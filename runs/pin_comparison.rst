@@ -7,9 +7,10 @@ to the new east edge. ``scripts/compare_pins.py`` compares the two final DEFs
 of the top and fails on any difference. ``make handoff-views`` runs it on the
 handed-off DEFs and writes ``build/handoff/pins.rst``.
 
-This record is of the final layouts, built from the flow at commit e544819:
-the base top of 800 x 246.24 um and the narrow top of 776 x 246.24 um, both
-around the same slice (runs/handoff.rst).
+This record is of the release layouts, from the clean ``make signoff`` of
+commit d9c254b (runs/clean_signoff.rst): the base top of 800 x 246.24 um and
+the narrow top of 776 x 246.24 um, both around the same slice
+(runs/handoff.rst).
 
 Result
 ------

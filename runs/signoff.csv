@@ -15,31 +15,31 @@ lpm_slice,timed_endpoints,10790
 lpm_slice,wire_length_um,216167
 lpm_top-base,bench_latency_cycles,11
 lpm_top-base,bench_lost_slots,0
-lpm_top-base,cell_area_um2,3288.64
+lpm_top-base,cell_area_um2,3307.84
 lpm_top-base,core_area_um2,194831
 lpm_top-base,die_area_um2,196992
 lpm_top-base,excepted_endpoints,38
 lpm_top-base,exceptions,6
-lpm_top-base,hold_slack_ns,0.009842
+lpm_top-base,hold_slack_ns,0.007982
 lpm_top-base,multicycles,21
 lpm_top-base,period_ns,0.909
-lpm_top-base,power_mw,535.482
-lpm_top-base,setup_slack_ns,0.013447
+lpm_top-base,power_mw,535.573
+lpm_top-base,setup_slack_ns,0.026381
 lpm_top-base,synth_cells,8935
 lpm_top-base,timed_endpoints,17569
-lpm_top-base,wire_length_um,1.12018e+06
+lpm_top-base,wire_length_um,1.11637e+06
 lpm_top-narrow,bench_latency_cycles,11
 lpm_top-narrow,bench_lost_slots,0
-lpm_top-narrow,cell_area_um2,3136
+lpm_top-narrow,cell_area_um2,3230.56
 lpm_top-narrow,core_area_um2,188979
 lpm_top-narrow,die_area_um2,191082
 lpm_top-narrow,excepted_endpoints,38
 lpm_top-narrow,exceptions,6
-lpm_top-narrow,hold_slack_ns,0.007984
+lpm_top-narrow,hold_slack_ns,0.00818
 lpm_top-narrow,multicycles,21
 lpm_top-narrow,period_ns,0.909
-lpm_top-narrow,power_mw,535.479
-lpm_top-narrow,setup_slack_ns,0.042287
+lpm_top-narrow,power_mw,535.478
+lpm_top-narrow,setup_slack_ns,0.01318
 lpm_top-narrow,synth_cells,8935
 lpm_top-narrow,timed_endpoints,17569
-lpm_top-narrow,wire_length_um,1.08389e+06
+lpm_top-narrow,wire_length_um,1.081e+06

@@ -123,6 +123,11 @@ step is a repeater tree for the bus designed like the scan_out repeaters, or
 the bus on M4 to M7 in the placement hook's layer list, and an ECO round that
 sizes those drivers on the routed database.
 
+The failure was closed in later builds, with a wider slew margin at repair
+and a repair on the routed database after detailed routing
+(runs/top_bus_slew.rst); the release's whole runs pass
+(runs/clean_signoff.rst).
+
 The narrow run, end of the report::
 
     PASS  drc          3 of 3 items passed, 4431 s
