@@ -10,6 +10,7 @@ export VARIANT
 include tools/tools.mk
 -include scripts/checks.mk
 include scripts/handoff.mk
+include scripts/eco.mk
 
 ORFS_WORK := build/orfs
 RESULTS = build/orfs/results/asap7/$(1)/$(VARIANT)

@@ -718,8 +718,8 @@ are ignored. Bits not listed read 0 and are ignored on write.
    * - 0x000
      - ``ID``
      - RO
-     - 0x4C504D01
-     - block identifier
+     - 0x4C504D02
+     - block identifier (0x4C504D01 in release 1.0)
    * - 0x004
      - ``CONFIG``
      - RO
@@ -776,7 +776,8 @@ are ignored. Bits not listed read 0 and are ignored on write.
      - ``CNT_SELECT``
      - WO, action
      - 
-     - [2:0] slice. A write takes a snapshot. Reads 0.
+     - [2:0] slice, [8] clear (release 1.1). A write takes a snapshot, and
+       with bit 8 set it also restarts the slice's counters. Reads 0.
    * - 0x084
      - ``CNT_HIT_LO``
      - RO
@@ -859,6 +860,31 @@ slice at one ``clk`` edge, after the write's acceptance and before its B
 response, and the counters keep counting. The snapshot holds the counts from
 before that edge's increment, that is, every result on the ports in a cycle
 that ended at or before the snapshot edge.
+
+Clearing snapshot
+~~~~~~~~~~~~~~~~~
+
+Release 1.1 adds a clear to the snapshot, so that software can read the
+counters as rates. A write of ``CNT_SELECT`` with bit 8 set takes the snapshot
+of the selected slice exactly as above, and at the same snapshot edge both
+counters of that slice restart: after that edge each holds the edge's own
+increment alone, 1 if a result of its kind is registered at the edge and 0
+otherwise. The counters of the other slices are untouched. With bit 8 clear a
+write acts as in release 1.0. ``ID`` reads 0x4C504D02 in release 1.1, so
+software can tell that the clear is there.
+
+The snapshot and the restart happen at the same edge or not at all, so no
+result is lost or counted twice. For each slice and kind, the values of all
+clearing snapshots since ``rst_n`` plus the value of one later snapshot (with
+or without the clear) add up to exactly the results registered at the ports
+from ``rst_n`` up to that later snapshot's edge, that edge's increment aside.
+
+``CNT_SELECT`` still reads 0, bit 8 is not kept anywhere that software can
+read, and the B response keeps its bound of 16 ``clk`` cycles. Like any other
+transfer, a ``CNT_SELECT`` write is not accepted while ``rst_n`` or
+``aresetn`` acts. A clearing write whose B response is dropped by ``aresetn``
+may or may not have been taken, and if it was, the snapshot and the restart
+were both made.
 
 Interrupt
 ~~~~~~~~~
@@ -1143,6 +1169,9 @@ Where requests meet
      - The read returns the value before the write.
    * - snapshot and counter increment at the same edge
      - The snapshot holds the count before that edge's increment.
+   * - clearing snapshot and counter increment at the same edge
+     - The snapshot holds the count before that edge's increment, and the
+       counter holds that increment alone after the edge (release 1.1).
    * - AXI transfer and ``rst_n``
      - No transfer is accepted while the core reset acts, and owed responses
        are given. A ``CMD`` accepted before it has been taken by the core, and

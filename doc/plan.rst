@@ -825,3 +825,87 @@ does not measure:
 
 Nothing has been run yet. Misses are listed with their figures until a full
 run passes at every level.
+
+
+ECO 1: counter clear (release 1.1)
+----------------------------------
+
+Release 1.1 adds the clearing snapshot of the interface specification
+(Emblica-LPM interface, Counters). It is made as a functional ECO on the
+routed databases of release 1.0, in both revisions, so that the slices, the
+pins, the outline and every placed cell of the top stay where they are. The
+RTL and testbench of release 1.0 stay as they are, and the change is a patch
+under ``eco/eco1/`` that make applies to copies in ``build/eco1/``.
+
+The RTL change is small:
+
+* ``lpm_regs`` keeps bit 8 of a ``CNT_SELECT`` write in a new ``aclk``
+  register, ``snap_clear``, which changes with ``snap_select`` and the toggle
+  and holds until the B response. ``ID`` reads 0x4C504D02.
+* ``lpm_counters`` registers it on ``clk`` every edge (``clear_q``), as it
+  does the select bits. At the edge at which the pick loads (``snap_load``
+  high), a set ``clear_q`` restarts both counters of the selected slice with
+  that edge's increment. The pick takes the counters before that edge, so the
+  snapshot is the one of release 1.0.
+
+The crossing of ``snap_clear`` is the one of ``snap_select``: the two clocks
+have a fixed phase, the value is stable from the toggle to the B response,
+and it is read only when the toggle has been seen.
+
+In the routed netlist the counters' synchronous clear is folded into the
+carry logic, and every gate input that the counter reset (``u_counters.rst_q``
+through its buffers) reaches feeds the counters of exactly one slice. The ECO
+therefore gives each slice its own reset, ``rst_q`` and not restart, and moves
+that slice's reset inputs onto it. Bit 0 of each counter takes an AO32 in
+front of its D pin that loads the increment when the slice restarts. The
+logic that the change needs, counted on the release 1.0 netlist:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 15 35
+
+   * - logic
+     - cells
+     - where
+   * - ``clear_q`` and ``snap_clear`` with their D logic
+     - 7
+     - beside ``snap_select`` and the select registers
+   * - select decode and restart of each slice
+     - 19
+     - beside the select registers
+   * - slice reset (and its complement) and bit-0 load, 8 slices
+     - 48
+     - beside each slice's counters
+   * - ``ID`` bits 1:0
+     - 6
+     - beside the read data registers
+   * - total
+     - 80
+     -
+
+Repair may buffer the new slice resets, which reach about 34 gate inputs
+each. The ECO's ceiling is 150 cells added, fill aside, and no start cell
+moved or removed.
+
+The ECO script (``flow/lpm_top/eco1.tcl``) runs on the routed database of
+release 1.0 of each revision, which make rebuilds from the frozen RTL and
+scripts:
+
+1. New cells go into free rows next to the cells they connect to: fill cells
+   give up their sites there, every start cell stays fixed, and the placer
+   legalizes only the new cells.
+2. The two new flip-flops take the nearest existing leaf of their clock and
+   the nearest branch of the scan enable tree, and join the scan chain of
+   their clock next to their nearest neighbour in it, so no chain changes
+   clock at a new flip-flop and no lockup latch is needed.
+3. Only the new and changed nets lose their wires and are routed again, by
+   global and then detailed routing in ECO mode. Repair touches only those
+   nets and the new cells: every start cell is marked as not to be touched.
+4. The clock trim of release 1.0 (the routed-database ECO stage) then runs on
+   the result, and the fill steps and final outputs follow as in release 1.0.
+
+Sign-off of the ECO (``signoff/lpm_top_eco1.toml``, one file for both
+revisions) reads the patched copies and the resynthesized netlist, and its
+frozen table compares the final layout with the release 1.0 database of the
+same revision: ports, pins, pin order, outline and placement are kept, with
+the fill cells excepted since they give up their sites.
