@@ -876,15 +876,26 @@ software can tell that the clear is there.
 The snapshot and the restart happen at the same edge or not at all, so no
 result is lost or counted twice. For each slice and kind, the values of all
 clearing snapshots since ``rst_n`` plus the value of one later snapshot (with
-or without the clear) add up to exactly the results registered at the ports
-from ``rst_n`` up to that later snapshot's edge, that edge's increment aside.
+or without the clear) add up, modulo 2^48, to exactly the results registered
+at the ports from ``rst_n`` up to that later snapshot's edge, that edge's
+increment aside. At one result in every cycle a counter wraps after about 71
+hours, so software that wants exact rates clears at least that often.
+
+Bit 8 is taken whatever the write strobes, as the slice bits are. Software of
+release 1.0 that wrote ones into bit 8 will now clear, so drivers for release
+1.1 write bit 8 explicitly.
 
 ``CNT_SELECT`` still reads 0, bit 8 is not kept anywhere that software can
 read, and the B response keeps its bound of 16 ``clk`` cycles. Like any other
 transfer, a ``CNT_SELECT`` write is not accepted while ``rst_n`` or
-``aresetn`` acts. A clearing write whose B response is dropped by ``aresetn``
-may or may not have been taken, and if it was, the snapshot and the restart
-were both made.
+``aresetn`` acts. A write accepted just before ``rst_n`` whose snapshot edge
+falls while the core reset acts takes nothing, since the reset clears the
+counters and the snapshot. ``aresetn`` alone never takes a snapshot or
+restarts a counter. A clearing write whose B response is dropped by
+``aresetn`` may or may not have been taken, and if it was, the snapshot and
+the restart were both made. Software cannot tell the two apart from the
+counters, so it treats the interval that such a write would have closed as
+lost.
 
 Interrupt
 ~~~~~~~~~

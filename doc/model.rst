@@ -5,7 +5,8 @@ The reference model (``model/lpm_model.py``) holds the lookup table of one
 slice as the nine SRAM images and the ``root`` register, and looks keys up by
 reading those images as the slice does. A table builder turns a list of
 routes into the images, and turns a change of the route list into an ordered
-list of row writes. The model is Python 3.11 with the standard library only.
+list of row writes. Beside these sits a cycle model of the top's hit and miss
+counters. The model is Python 3.11 with the standard library only.
 It is the source of every expected result in ``tests/cases/``.
 
 The formats, hashes and stage keys are those of the interface specification
@@ -195,6 +196,41 @@ after it. Every case in ``tests/cases/`` passes this check before it is
 written.
 
 
+Hit and miss counters
+---------------------
+
+``Counters`` holds the 48-bit hit and miss counters of the eight slices and
+the snapshot register, and is stepped one ``clk`` edge at a time (Emblica-LPM
+interface, Counters). ``BLOCK_ID`` is the ``ID`` value of release 1.1
+(0x4C504D02), the first release with the clearing snapshot.
+
+``Counters.edge(results, select, clear)`` takes the results registered at the
+top at that edge, as a dictionary from slice number to hit, and the slice of a
+``CNT_SELECT`` write when the edge is its snapshot edge, with ``clear`` for
+bit 8. It returns the snapshot as (hits, misses). Within one edge the model
+works in this order:
+
+#. the snapshot copies both counters of the selected slice, so it holds the
+   counts before the edge's increment;
+#. with ``clear`` set, both counters of that slice go to 0;
+#. every slice with a result adds 1 to its hit or miss counter, modulo
+   2**48.
+
+A clearing snapshot at an edge where its slice registers a result therefore
+leaves that counter at 1, and the other slices count on as usual.
+
+``Counters.reset()`` stands for an edge at which ``rst_n`` acts. It clears
+the counters and the snapshot. No result is registered at such an edge, so
+none is passed. The model does not choose the snapshot edge between the
+write's acceptance and its B response, and it does not split the snapshot
+into the ``CNT_HIT_LO`` to ``CNT_MISS_HI`` registers. A snapshot edge that
+falls while the core reset acts takes nothing, since the reset clears the
+counters and the snapshot, so the model needs no case for it.
+
+The hardware has no preset, and 2**48 results cannot be simulated, so the
+wrap test sets ``hits`` and ``misses`` of one slice near the top directly.
+
+
 Checks
 ------
 
@@ -217,6 +253,14 @@ installed. The checks cover:
 * a single flipped bit in every row a key reads gives that error, a later
   second error does not hide it, the unchecked half of a WAYS = 3 b row gives
   none, and lookup enable 0 reads nothing;
+* every counter snapshot, with and without the clear, on a random stream of
+  results, snapshots and ``rst_n`` edges against a count taken from the
+  stream;
+* a clear keeps its edge's own result and leaves the other slices alone, and
+  the clearing snapshots plus one later snapshot add up to the results
+  registered before that snapshot's edge;
+* the counters wrap at 2**48 from a preset, and ``rst_n`` clears them and the
+  snapshot;
 * the committed case files replayed on the model give every expected result,
   and ``model/build_cases.py`` regenerates them byte for byte.
 

@@ -884,8 +884,18 @@ logic that the change needs, counted on the release 1.0 netlist:
      -
 
 Repair may buffer the new slice resets, which reach about 34 gate inputs
-each. The ECO's ceiling is 150 cells added, fill aside, and no start cell
-moved or removed.
+each, put repeaters on the restart nets from the select registers to the
+counters, and pad the new short paths for hold. We allow 70 cells for that,
+so the ECO's ceiling is 150 cells added, fill aside, and no start cell moved
+or removed. The restart path is a register-to-register path of one ``clk``
+cycle through three gates (take, restart, slice reset) and the counter's own
+carry gate, which the repair times at SS like any other.
+
+The script finds each reset input by the flip-flops that it reaches: an input
+whose cone holds the counters of one slice alone moves to that slice's reset,
+inputs that reach no counter (the pick, the snapshot and its control) stay on
+``rst_q``, and an input that reaches two slices or a counter and anything
+else stops the script.
 
 The ECO script (``flow/lpm_top/eco1.tcl``) runs on the routed database of
 release 1.0 of each revision, which make rebuilds from the frozen RTL and
@@ -894,15 +904,25 @@ scripts:
 1. New cells go into free rows next to the cells they connect to: fill cells
    give up their sites there, every start cell stays fixed, and the placer
    legalizes only the new cells.
-2. The two new flip-flops take the nearest existing leaf of their clock and
-   the nearest branch of the scan enable tree, and join the scan chain of
-   their clock next to their nearest neighbour in it, so no chain changes
-   clock at a new flip-flop and no lockup latch is needed.
+2. Each new flip-flop joins a top chain just before the nearest flip-flop
+   that is clocked, through buffers alone, by a leaf of the same clock and
+   follows a flip-flop of that clock. It takes that flip-flop's clock leaf
+   (never a gated one), scan enable branch and scan input, so no chain
+   changes clock at a new flip-flop and no lockup latch is needed. The
+   chains grow to 921 flip-flops (the slices' longest is 1,013), and the
+   chain map records the polarity change behind each new flip-flop.
 3. Only the new and changed nets lose their wires and are routed again, by
    global and then detailed routing in ECO mode. Repair touches only those
    nets and the new cells: every start cell is marked as not to be touched.
-4. The clock trim of release 1.0 (the routed-database ECO stage) then runs on
-   the result, and the fill steps and final outputs follow as in release 1.0.
+4. The marks of step 1 and 3 are lifted, and the clock trim of release 1.0
+   (the routed-database ECO stage) then runs on the result. It swaps start
+   cells (clock buffers and logic cells) between Vt flavours of the same
+   footprint, which moves nothing. The final outputs follow as in release
+   1.0.
+
+The ECO'd netlist of each revision, not only the RTL, is proved: sign-off's
+equivalence check compares the final routed netlist with the synthesized
+patched RTL register by register, and the testbench runs on it.
 
 Sign-off of the ECO (``signoff/lpm_top_eco1.toml``, one file for both
 revisions) reads the patched copies and the resynthesized netlist, and its

@@ -764,3 +764,35 @@ def check_writes(tables, writes, prefixes):
         if result != after[prefix]:
             violations.append((None, prefix, result))
     return before, after, violations
+
+
+# HIT AND MISS COUNTERS
+
+BLOCK_ID = 0x4C504D02  # release 1.1, with the clearing snapshot
+SLICES = 8
+COUNTER_MASK = (1 << 48) - 1
+
+
+class Counters:
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.hits = [0] * SLICES
+        self.misses = [0] * SLICES
+        self.snapshot = (0, 0)
+
+    def edge(self, results=None, select=None, clear=False):
+        # the snapshot and the restart come before the increment, so a clear keeps this edge's result
+        if select is not None:
+            self.snapshot = (self.hits[select], self.misses[select])
+            if clear:
+                self.hits[select] = 0
+                self.misses[select] = 0
+
+        for number, hit in (results or {}).items():
+            if hit:
+                self.hits[number] = (self.hits[number] + 1) & COUNTER_MASK
+            else:
+                self.misses[number] = (self.misses[number] + 1) & COUNTER_MASK
+        return self.snapshot

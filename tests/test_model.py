@@ -11,9 +11,10 @@ sys.path.insert(0, os.path.join(ROOT_DIR, "model"))
 
 import build_cases  # noqa: E402
 from lpm_model import (  # noqa: E402
-    BM, MASK64, RES, ROOT, ROOT_ENABLE, S1A, S1B, S2A, S2B, S3A, S3B, WRITE, Refused, Result, Stage,
-    Tables, Write, best_match_payload, brute_force_lookup, build, check_writes, encode_slot, encode_way,
-    hash_a, hash_b, lookup, normalize, parity, prefix_mask, stage_fill, stage_rows, trie_payload,
+    BLOCK_ID, BM, COUNTER_MASK, MASK64, RES, ROOT, ROOT_ENABLE, S1A, S1B, S2A, S2B, S3A, S3B, SLICES, WRITE,
+    Counters, Refused, Result, Stage, Tables, Write, best_match_payload, brute_force_lookup, build, check_writes,
+    encode_slot, encode_way, hash_a, hash_b, lookup, normalize, parity, prefix_mask, stage_fill, stage_rows,
+    trie_payload,
 )
 
 CASES_DIR = os.path.join(ROOT_DIR, "tests", "cases")
@@ -307,6 +308,172 @@ def test_lookup_enable():
         trace = []
         assert lookup(tables, key, trace) == MISS and not trace
     assert lookup(Tables(4), 0x20010DB800000001) == MISS
+
+
+# HIT AND MISS COUNTERS
+
+def counter_stream(rng, edges=4000, resets=(1500, 2900)):
+    # None stands for an edge at which rst_n acts
+    stream = []
+    for edge in range(edges):
+        if edge in resets:
+            stream.append(None)
+            continue
+        results = {number: rng.random() < 0.5 for number in range(SLICES) if rng.random() < 0.7}
+        select = rng.randrange(SLICES) if rng.random() < 0.2 else None
+        stream.append((results, select, select is not None and rng.random() < 0.5))
+    return stream
+
+
+def counted_since_restart(stream, edge, number):
+    counts = [0, 0]
+    for index in range(edge - 1, -1, -1):
+        if stream[index] is None:
+            break
+        results, select, clear = stream[index]
+        if number in results:
+            counts[0 if results[number] else 1] += 1
+        if clear and select == number:
+            break
+    return tuple(counts)
+
+
+def run_counters(stream, check):
+    counters = Counters()
+    for edge, event in enumerate(stream):
+        if event is None:
+            counters.reset()
+            continue
+        results, select, clear = event
+        before = (list(counters.hits), list(counters.misses))
+        snapshot = counters.edge(results, select, clear)
+        check(edge, results, select, clear, snapshot, before, counters)
+
+
+def increment(results, number):
+    if number not in results:
+        return 0, 0
+    return (1, 0) if results[number] else (0, 1)
+
+
+def test_counter_snapshots():
+    stream = counter_stream(random.Random(41))
+    checked = {False: 0, True: 0}
+
+    def check(edge, results, select, clear, snapshot, before, counters):
+        if select is not None:
+            assert snapshot == counted_since_restart(stream, edge, select), (edge, select, clear, snapshot)
+            checked[clear] += 1
+
+    run_counters(stream, check)
+    assert checked[False] > 300 and checked[True] > 300, checked
+
+
+def test_counter_clear_keeps_increment():
+    assert BLOCK_ID == 0x4C504D02
+
+    # hit and miss at the clearing edge
+    counters = Counters()
+    for hit in (True, True, True, False):
+        counters.edge({2: hit})
+    assert counters.edge({2: True, 3: False}, 2, True) == (3, 1)
+    assert (counters.hits[2], counters.misses[2]) == (1, 0)
+    assert counters.edge({2: False}, 2, True) == (1, 0)
+    assert counters.edge(None, 2, True) == (0, 1)
+    assert counters.edge(None, 2) == (0, 0)
+    assert (counters.hits[3], counters.misses[3]) == (0, 1)
+
+    # every clear of a random stream
+    stream = counter_stream(random.Random(42))
+    cleared = {"with result": 0, "without": 0}
+
+    def check(edge, results, select, clear, snapshot, before, counters):
+        if clear:
+            assert (counters.hits[select], counters.misses[select]) == increment(results, select), edge
+            cleared["with result" if select in results else "without"] += 1
+
+    run_counters(stream, check)
+    assert min(cleared.values()) > 50, cleared
+
+
+def test_counter_other_slices_untouched():
+    stream = counter_stream(random.Random(43))
+    checked = [0]
+
+    def check(edge, results, select, clear, snapshot, before, counters):
+        for number in range(SLICES):
+            if number == select and clear:
+                continue
+            hits, misses = increment(results, number)
+            assert counters.hits[number] == before[0][number] + hits, (edge, number)
+            assert counters.misses[number] == before[1][number] + misses, (edge, number)
+            if clear:
+                checked[0] += 1
+
+    run_counters(stream, check)
+    assert checked[0] > 2000
+
+
+def test_counter_wrap():
+    # 2**48 results cannot be simulated, so the counters are preset through their lists
+    counters = Counters()
+    counters.hits[5] = COUNTER_MASK - 1
+    counters.misses[5] = COUNTER_MASK
+    counters.hits[4] = 7
+    assert counters.edge({5: True, 4: True}, 5) == (COUNTER_MASK - 1, COUNTER_MASK)
+    assert counters.edge({5: False}, 5) == (COUNTER_MASK, COUNTER_MASK)
+    assert counters.edge({5: True}, 5) == (COUNTER_MASK, 0)
+    assert counters.edge({5: True}, 5) == (0, 0)
+    assert counters.edge(None, 5) == (1, 0)
+    assert (counters.hits[4], counters.misses[4]) == (8, 0)
+
+    # clearing snapshot at the top
+    counters.hits[1] = COUNTER_MASK
+    assert counters.edge({1: True}, 1, True) == (COUNTER_MASK, 0)
+    assert counters.edge(None, 1) == (1, 0)
+    assert COUNTER_MASK >> 32 == 0xFFFF
+
+
+def test_counter_sum_property():
+    stream = counter_stream(random.Random(44))
+    registered = [[0, 0] for _ in range(SLICES)]
+    cleared = [[0, 0] for _ in range(SLICES)]
+    checked = [0]
+    counters = Counters()
+    for event in stream:
+        if event is None:
+            counters.reset()
+            registered = [[0, 0] for _ in range(SLICES)]
+            cleared = [[0, 0] for _ in range(SLICES)]
+            continue
+        results, select, clear = event
+        snapshot = counters.edge(results, select, clear)
+        if select is not None:
+            for kind in (0, 1):
+                assert cleared[select][kind] + snapshot[kind] == registered[select][kind], (select, kind)
+                if clear:
+                    cleared[select][kind] += snapshot[kind]
+            checked[0] += 1
+        for number, hit in results.items():
+            registered[number][0 if hit else 1] += 1
+    assert checked[0] > 600
+
+
+def test_counter_reset():
+    counters = Counters()
+    run = counter_stream(random.Random(45), edges=200, resets=())
+    for results, select, clear in run:
+        counters.edge(results, select, clear)
+    counters.edge(None, 0)
+    assert counters.snapshot != (0, 0)
+    counters.reset()
+    assert counters.snapshot == (0, 0)
+    assert counters.hits == [0] * SLICES and counters.misses == [0] * SLICES
+
+    # first edge after the reset counts
+    assert counters.edge({0: True, 7: False}, 0) == (0, 0)
+    assert counters.edge(None, 0) == (1, 0)
+    assert counters.edge(None, 7) == (0, 1)
 
 
 # CASE FILES
