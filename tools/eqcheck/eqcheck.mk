@@ -3,8 +3,11 @@
 # at 0. EQCHECK_NETLIST_LEVEL picks the netlist to prove; the synthesized one is the default.
 
 EQCHECK ?= eqcheck
-EQCHECK_NETLIST_lpm_slice ?= $(SYNTH_NETLIST_lpm_slice)
-EQCHECK_NETLIST_lpm_top   ?= $(SYNTH_NETLIST_lpm_top)
+# EQUIV_NETLIST_LEVEL is the name that the rest of the build uses for it.
+EQUIV_NETLIST_lpm_slice   ?= $(SYNTH_NETLIST_lpm_slice)
+EQUIV_NETLIST_lpm_top     ?= $(SYNTH_NETLIST_lpm_top)
+EQCHECK_NETLIST_lpm_slice ?= $(EQUIV_NETLIST_lpm_slice)
+EQCHECK_NETLIST_lpm_top   ?= $(EQUIV_NETLIST_lpm_top)
 EQCHECK_BOXES_lpm_top     := --blackbox lpm_slice
 
 EQCHECK_DIR_lpm_slice     ?= build/lpm_slice/eqcheck
