@@ -53,7 +53,7 @@ check-floorplan-slice:
 
 equiv-placed-slice:
 	$(MAKE) orfs-verilog-lpm_slice ORFS_STAGE=3_place VARIANT=base
-	$(MAKE) equiv-lpm_slice EQCHECK_NETLIST_lpm_slice=$(SLICE_RESULTS)/3_place.v
+	$(MAKE) equiv-lpm_slice EQUIV_NETLIST_lpm_slice=$(SLICE_RESULTS)/3_place.v
 
 # EARLY SIGN-OFF
 early: early-slice early-top
