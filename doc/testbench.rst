@@ -41,7 +41,16 @@ the run, so every table is filled before lookups are enabled.
   ``ERR_SLICE``, ``IRQ_STATUS`` and ``irq`` once the reports have settled.
 * Counter snapshots are taken under traffic. The bench keeps the counts of
   every recent edge and requires the snapshot to match one edge between the
-  write's acceptance and its B response.
+  write's acceptance and its B response. Since release 1.1 a write with
+  ``CNT_SELECT`` bit 8 set also restarts that slice's counters, and the
+  existing tests set the bit at random. The bench then subtracts the
+  snapshot from its counts at the edge that the snapshot matched and from
+  every later edge, so the result registered at that edge counts after the
+  restart. Where several edges match, there was no result between them, and
+  each gives the same counts. The bench also keeps the results of each slice
+  since ``rst_n`` and the sum of its clearing snapshots, and every snapshot
+  plus that sum must equal the results at the ports at one edge of its
+  window.
 * Keys of a case file also carry the model's results. Before the first slot
   of the case the reference must give the model's result before the writes,
   after the last slot the result after them, and in between either one.
@@ -77,11 +86,20 @@ set copies of the inputs and one module process moves them to the pins.
 Runs
 ----
 
-Every run starts with both resets and reads ``ID`` and ``CONFIG``. All runs
+Every run starts with both resets and reads ``ID`` and ``CONFIG``. All tests
 except ``axi_protocol``, ``root_swap`` and ``stage_load`` then load the
 ``base`` case (a zero fill of the eight SRAM targets, the rows, then ``root``
 with lookup enable 1), look up its keys before, and look up every key in every
 slice after.
+
+The sign-off allows twelve runs, so two runs carry a second test, named by
+``+then=NAME``. The first test runs exactly as it does alone. If it passes,
+the bench drains the keys, applies both resets together as at power-up,
+reseeds its random choices from ``+seed`` and runs the second test, and the
+run passes only if both pass. The tables survive the resets, so the second
+test starts with lookups disabled and loads ``base`` again. ``counter_clear``
+follows ``readback_wait``, and ``readback_select`` follows ``axi_protocol``.
+Each test also runs alone with ``+test=NAME``.
 
 .. list-table::
    :header-rows: 1
@@ -203,6 +221,32 @@ slice after.
        late shows. Last, in every slice and for every target, a readback
        waits while its row is written, and its gap comes in the cycle right
        after the write's slot, so it must return the row just written.
+   * - ``+then=counter_clear``
+       (after ``readback_wait``)
+     - Release 1.1. With keys in every cycle in every slice, each slice gets
+       a clearing snapshot, a plain one and a second clearing one, and
+       ``CNT_SELECT`` must read 0. Clearing snapshots follow while a fill of
+       ``RES`` and the rewrite of its rows take slots. A clearing write
+       accepted at A0 of ``rst_n`` is answered, and its snapshot reads 0
+       after the reset. One offered while the core reset acts is accepted
+       at r1+2, and one offered while ``aresetn`` acts in the first
+       ``aclk`` cycle after it. Twice a clearing write loses its B response
+       to ``aresetn``, and the snapshot registers must then show either the
+       old snapshot or the counts of one edge, with the restart made. The test
+       fails unless every slice had a clearing snapshot at an edge with a
+       result and one came during a table write. Last, a plain snapshot of
+       each slice checks the sum of all clearing snapshots since ``rst_n``.
+   * - ``+then=readback_select``
+       (after ``axi_protocol``)
+     - Every slice has keys in every cycle. Ten times for each slice, a
+       readback of another slice completes in a gap given to that slice,
+       and then the slice's own readback of a row with other content is
+       sent. The slice gets one gap 0 to 9 cycles after the ``CMD`` write
+       starts and a second one 30 cycles later, so the first gap comes
+       before, while or after the command reaches the slice. A slice must
+       ignore a readback addressed to another slice, and one that kept the
+       earlier readback would use the first gap for it and return the other
+       row.
 
 ``+seed=N`` sets the bench's random choices (default 1), and ``+period_ns``
 sets the ``clk`` period (default 0.909), with ``aclk`` at twice that. A
@@ -214,6 +258,11 @@ What is not checked
 
 * A ``CMD`` write whose B response ``aresetn`` drops. Its outcome is left
   open by the specification, and the bench avoids it.
+* The edge of a counter snapshot, which the ports do not show. The bench
+  finds it from the value, which names one edge only where the slice
+  registers a result at every edge of the window. For a clearing write whose
+  B response ``aresetn`` drops, the specification gives no window, and the
+  bench takes the 16-cycle bound of the B response.
 * ``IRQ_STATUS`` across ``aresetn``, where the specification allows events to
   be lost. It is checked only for events after the reset.
 * The exact edge at which an error report, an ``IRQ_STATUS`` bit or a
@@ -282,6 +331,34 @@ early, and a write reported complete before it reached its row. The last
 parts of readback_wait and reset_core were added for them and catch both. The
 slice's draw was caught in full as well (30 of 30, and 20 of 20 in control
 logic), with the slice bench below counted in it.
+
+On the release 1.1 copy of the RTL, the twelve runs, with ``counter_clear``
+and ``readback_select`` as second tests, took about 23 s together in the
+sign-off's bench check. Coverage stayed at every line and branch (615 lines
+and 253 branches), and the top's draw was caught in full (30 of 30, and 20 of
+20 in control logic). Run on the release 1.0 RTL, ``counter_clear`` fails at
+``ID`` and at the first plain snapshot after a clearing one.
+
+The draw with seed 2 left two survivors in the slice's table port:
+
+* The readback select of slice 2 held at 1, so that the slice also takes
+  readbacks addressed to other slices. ``readback_select`` was added for it,
+  and the slice then returns the other slice's row in its own readback.
+* The readback phase counter of slice 7 running on from 10 to 15 before it
+  returns to 0. It still survives (19 of 20 control mutants caught), and the
+  equivalence proof does not finish within its time limit.
+
+We found no sequence at the ports that shows the second one. The
+specification ends a readback's work in the slice with the capture at the
+target's stage, RES being the last, and the ``rb_done`` pulse in the next
+cycle. If the counter follows the slot through the stages, as its wrap at 10
+suggests, the extra states come after that. A later readback of the same slice
+cannot reach it within them, because the top copies the row one ``rb_data``
+word per edge and sends a readback only when none is waiting or being copied,
+and software must see ``STATUS`` bit 3 clear before it writes the next
+``CMD``. Writes do not wait for a readback. Trials that we did not keep, with
+write slots 1 to 25 cycles after a readback's slot in every slice and with
+pairs of readbacks sent as soon as ``STATUS`` allowed, did not catch it.
 
 Slice bench
 -----------
