@@ -198,3 +198,37 @@ orfs-views-lpm_slice:
 	    cp $$file $(call orfs_results,lpm_slice)/views/ || exit 1; \
 	done
 	rm -rf $(call orfs_results,lpm_slice)/views.new
+
+# ECO 1 ON THE ROUTED TOP
+# The ECO starts from the routed database of release 1.0 of the revision, in a work tree of its own,
+# and ends with the fill step (whose hook is the release's clock trim), the final report and the GDS
+# merge of the layout flow. It is redone only when the content of an input changes.
+ECO1_WORK    ?= build/eco1/orfs
+eco1_results  = $(abspath $(ECO1_WORK))/results/asap7/lpm_top/$(VARIANT)
+eco1_make     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/lpm_top/config.mk) WORK_HOME=$(abspath $(ECO1_WORK)) \
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(ORFS_THREADS_lpm_top) VARIANT=$(VARIANT) \
+  FUNC_SDC=$(abspath $(ORFS_SDC_lpm_top)) SLICE_RUN_DIR=$(orfs_slice_results)
+ECO1_INPUTS   = $(call orfs_results,lpm_top)/6_final.odb $(call orfs_results,lpm_top)/6_final.sdc \
+  $(call orfs_results,lpm_top)/scan_chains.tsv flow/lpm_top/eco1.tcl flow/lpm_top/eco.tcl \
+  flow/lpm_top/config.mk tools/hooks/eco_edits.tcl tools/orfs.mk $(ORFS_EXTRA_INPUTS_lpm_top)
+
+.PHONY: orfs-eco1-lpm_top
+orfs-eco1-lpm_top:
+	@mkdir -p $(eco1_results)
+	sha256sum $(ECO1_INPUTS) > $(eco1_results)/inputs.sha256.new
+	if cmp -s $(eco1_results)/inputs.sha256.new $(eco1_results)/inputs.sha256 && \
+	    [ -f $(eco1_results)/6_final.gds ]; then \
+	  echo "ECO 1 of lpm_top ($(VARIANT)): inputs unchanged"; rm $(eco1_results)/inputs.sha256.new; exit 0; \
+	fi; \
+	rm -f $(eco1_results)/inputs.sha256 $(eco1_results)/5_route.odb $(eco1_results)/6_*; \
+	cp $(call orfs_results,lpm_top)/6_final.odb $(eco1_results)/release_1.0.odb && \
+	cp $(call orfs_results,lpm_top)/6_final.sdc $(eco1_results)/release_1.0.sdc && \
+	cp $(call orfs_results,lpm_top)/6_final.sdc $(eco1_results)/5_route.sdc && \
+	cp $(call orfs_results,lpm_top)/scan_chains.tsv $(call orfs_results,lpm_top)/power_sources.toml $(eco1_results)/ && \
+	ECO_START=release_1.0.odb ECO_START_SDC=release_1.0.sdc ECO_EDITS_TCL=$(abspath tools/hooks/eco_edits.tcl) \
+	  $(eco1_make) run RUN_SCRIPT=$(abspath flow/lpm_top/eco1.tcl) RUN_LOG_NAME_STEM=5_4_eco1 && \
+	test -f $(eco1_results)/5_route.odb && \
+	$(eco1_make) do-finish && \
+	$(eco1_make) do-gds && \
+	mv $(eco1_results)/inputs.sha256.new $(eco1_results)/inputs.sha256
