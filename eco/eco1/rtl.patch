@@ -15,7 +15,7 @@ diff -ru a/rtl/lpm_counters.sv b/rtl/lpm_counters.sv
    logic             snap_clk;
 +  logic             clear_q;      // clk copy of snap_clear
 +  logic             clear_take;
-+  logic [7:0]       restart;
++  logic [7:0]       restart;      // the pick loads in this cycle, and clears
  
    always_ff @(posedge clk) begin
      rst_q <= rst_n;
@@ -48,12 +48,17 @@ diff -ru a/rtl/lpm_counters.sv b/rtl/lpm_counters.sv
          end
        end
      end
-@@ -77,12 +88,18 @@
+@@ -77,12 +88,23 @@
  
      assign column_hit[c] = select_low ? hit_count[2 * c + 1] : hit_count[2 * c];
      assign column_miss[c] = select_low ? miss_count[2 * c + 1] : miss_count[2 * c];
-+    assign restart[2 * c] = clear_take && select_high == 2'(c) && !select_low;
-+    assign restart[2 * c + 1] = clear_take && select_high == 2'(c) && select_low;
++
++    // The restart is registered with snap_load, which it follows exactly, so that it reaches the
++    // counters of the slice straight from a register.
++    always_ff @(posedge clk) begin
++      restart[2 * c] <= clear_take && select_high == 2'(c) && !select_low;
++      restart[2 * c + 1] <= clear_take && select_high == 2'(c) && select_low;
++    end
    end
  
 +  // snap_clear changes with the toggle and holds until the B response, as snap_select does
@@ -62,7 +67,7 @@ diff -ru a/rtl/lpm_counters.sv b/rtl/lpm_counters.sv
 +    clear_q <= snap_clear;
    end
  
-+  assign clear_take = snap_load && clear_q;
++  assign clear_take = rst_q && snap_take && clear_q;
 +
    // The counters lag the result registers by one edge, so the pick loads one edge after the
    // request is seen and then holds every result registered before the request edge. The snapshot
