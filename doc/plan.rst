@@ -843,10 +843,19 @@ The RTL change is small:
   register, ``snap_clear``, which changes with ``snap_select`` and the toggle
   and holds until the B response. ``ID`` reads 0x4C504D02.
 * ``lpm_counters`` registers it on ``clk`` every edge (``clear_q``), as it
-  does the select bits. At the edge at which the pick loads (``snap_load``
-  high), a set ``clear_q`` restarts both counters of the selected slice with
-  that edge's increment. The pick takes the counters before that edge, so the
-  snapshot is the one of release 1.0.
+  does the select bits. A register for each slice, ``restart``, is set at the
+  edge that sets ``snap_load`` when ``clear_q`` is set and the select names
+  the slice, so it follows ``snap_load`` exactly. At the next edge, at which
+  the pick loads, it restarts both counters of the slice with that edge's
+  increment. The pick takes the counters before that edge, so the snapshot
+  is the one of release 1.0. The restart comes straight from a register
+  because the reset reaches deep into the counters' carry logic: a trial
+  placement of the edit with the restart decoded from ``snap_load`` missed
+  setup by 150 ps on the counters. The request and select registers stand
+  at the west end of the strip and the counters up to 730 um east of them,
+  so the take (the toggle against ``snap_seen``, ``up_q`` and ``clear_q``)
+  and the select are decoded at the west, and ``rst_q`` joins at each
+  restart register from its slice's own branch of the reset tree.
 
 The crossing of ``snap_clear`` is the one of ``snap_select``: the two clocks
 have a fixed phase, the value is stable from the toggle to the B response,
@@ -855,10 +864,13 @@ and it is read only when the toggle has been seen.
 In the routed netlist the counters' synchronous clear is folded into the
 carry logic, and every gate input that the counter reset (``u_counters.rst_q``
 through its buffers) reaches feeds the counters of exactly one slice. The ECO
-therefore gives each slice its own reset, ``rst_q`` and not restart, and moves
-that slice's reset inputs onto it. Bit 0 of each counter takes an AO32 in
-front of its D pin that loads the increment when the slice restarts. The
-logic that the change needs, counted on the release 1.0 netlist:
+therefore gives each slice its own reset, ``rst_q`` and not restart, taken
+from the branch of the reset tree that reached most of that slice's inputs,
+and moves the slice's reset inputs onto it. Bit 0 of each counter takes an
+AO32 in front of its D pin that loads the increment when the slice restarts.
+``ID`` bits 1:0 are forced (0 and 1) in front of the read data registers'
+D pins where the read address is word 0. The logic that the change needs,
+counted on the release 1.0 netlist:
 
 .. list-table::
    :header-rows: 1
@@ -867,29 +879,35 @@ logic that the change needs, counted on the release 1.0 netlist:
    * - logic
      - cells
      - where
-   * - ``clear_q`` and ``snap_clear`` with their D logic
+   * - ``snap_clear`` and ``clear_q`` with their D logic
      - 7
      - beside ``snap_select`` and the select registers
-   * - select decode and restart of each slice
-     - 19
-     - beside the select registers
-   * - slice reset (and its complement) and bit-0 load, 8 slices
-     - 48
+   * - select decode and take
+     - 12
+     - beside the select and request registers
+   * - ``restart`` register of each slice with its select gate (west) and
+       reset gate, 8 slices
+     - 24
+     - beside each slice's counters
+   * - slice reset (and its complement where needed), restart gated by
+       ``rst_q`` and bit-0 load, 8 slices
+     - 55
      - beside each slice's counters
    * - ``ID`` bits 1:0
-     - 6
+     - 7
      - beside the read data registers
    * - total
-     - 80
+     - 105
      -
 
 Repair may buffer the new slice resets, which reach about 34 gate inputs
-each, put repeaters on the restart nets from the select registers to the
-counters, and pad the new short paths for hold. We allow 70 cells for that,
-so the ECO's ceiling is 150 cells added, fill aside, and no start cell moved
-or removed. The restart path is a register-to-register path of one ``clk``
-cycle through three gates (take, restart, slice reset) and the counter's own
-carry gate, which the repair times at SS like any other.
+each, put repeaters on the nets from the select registers to the restart
+registers, and pad the new short paths for hold. The first trial placement
+put 52 buffers on the slice resets, and we allowed 85 cells for buffers and
+hold pads on top of the 95 cells counted then, so the ECO's ceiling is 180
+cells added, and no start cell moved or removed. A new gate that reads a
+register of the start stands beside it, restart registers stand among their
+slice's counters, and the rest at the centre of what they connect to.
 
 The script finds each reset input by the flip-flops that it reaches: an input
 whose cone holds the counters of one slice alone moves to that slice's reset,
@@ -902,8 +920,8 @@ release 1.0 of each revision, which make rebuilds from the frozen RTL and
 scripts:
 
 1. New cells go into free rows next to the cells they connect to: fill cells
-   give up their sites there, every start cell stays fixed, and the placer
-   legalizes only the new cells.
+   give up their sites, every start cell stays fixed, and only the new cells
+   are legalized. Fill then goes back into the sites left free.
 2. Each new flip-flop joins a top chain just before the nearest flip-flop
    that is clocked, through buffers alone, by a leaf of the same clock and
    follows a flip-flop of that clock. It takes that flip-flop's clock leaf
@@ -913,7 +931,10 @@ scripts:
    chain map records the polarity change behind each new flip-flop.
 3. Only the new and changed nets lose their wires and are routed again, by
    global and then detailed routing in ECO mode. Repair touches only those
-   nets and the new cells: every start cell is marked as not to be touched.
+   nets and the new cells: every start cell and every unchanged net is marked
+   as not to be touched, and setup repair aims at the routed-database ECO's
+   margin of 10 ps. The detailed router may still move wires of unchanged
+   nets next to the new ones to make way (``runs/eco1.rst`` counts them).
 4. The marks of step 1 and 3 are lifted, and the clock trim of release 1.0
    (the routed-database ECO stage) then runs on the result. It swaps start
    cells (clock buffers and logic cells) between Vt flavours of the same
@@ -927,5 +948,4 @@ patched RTL register by register, and the testbench runs on it.
 Sign-off of the ECO (``signoff/lpm_top_eco1.toml``, one file for both
 revisions) reads the patched copies and the resynthesized netlist, and its
 frozen table compares the final layout with the release 1.0 database of the
-same revision: ports, pins, pin order, outline and placement are kept, with
-the fill cells excepted since they give up their sites.
+same revision: ports, pins, pin order, outline and placement are kept.

@@ -79,7 +79,12 @@ def main():
     parser.add_argument("base")
     parser.add_argument("narrow")
     parser.add_argument("--report", help="reStructuredText report to write, pass or fail")
+    parser.add_argument("--releases", nargs=2, metavar=("OLD", "NEW"),
+                        help="compare two releases of one revision instead: every pin keeps its layer and "
+                             "coordinates and the die is the same")
     args = parser.parse_args()
+    fixed_sides = ("north", "south", "west", "east") if args.releases else FIXED_SIDES
+    first, second = args.releases or ("base", "narrow")
     base_path, narrow_path = args.base, args.narrow
     try:
         base_die, base = signal_pins(base_path)
@@ -92,12 +97,15 @@ def main():
         return 1
 
     failures = []
+    if args.releases and narrow_die != base_die:
+        failures.append(f"the die {narrow_die} of {second} differs from {base_die} of {first}")
     if (narrow_die[0], narrow_die[1], narrow_die[3]) != (base_die[0], base_die[1], base_die[3]):
-        failures.append(f"the narrow die {narrow_die} does not keep the base's west, south and north edges {base_die}")
+        failures.append(f"the {second} die {narrow_die} does not keep the west, south and north edges {base_die} "
+                        f"of {first}")
     for name in sorted(set(base) - set(narrow)):
-        failures.append(f"{name} is missing in the narrow revision")
+        failures.append(f"{name} is missing in {second}")
     for name in sorted(set(narrow) - set(base)):
-        failures.append(f"{name} is missing in the base revision")
+        failures.append(f"{name} is missing in {first}")
     counts = {side: 0 for side in ("north", "south", "west", "east")}
     same = {side: 0 for side in counts}
     east_moves = []
@@ -105,9 +113,9 @@ def main():
         side, shapes = base[name]
         narrow_side, narrow_shapes = narrow[name]
         counts[side] += 1
-        if side in FIXED_SIDES or narrow_side in FIXED_SIDES:
+        if side in fixed_sides or narrow_side in fixed_sides:
             if shapes != narrow_shapes:
-                failures.append(f"{name} ({side}) moved: base {describe(shapes)}, narrow {describe(narrow_shapes)}")
+                failures.append(f"{name} ({side}) moved: {first} {describe(shapes)}, {second} {describe(narrow_shapes)}")
             else:
                 same[side] += 1
         elif narrow_side != side:
@@ -116,12 +124,12 @@ def main():
             same[side] += shapes == narrow_shapes
             east_moves.append((name, centre(shapes), centre(narrow_shapes), shapes[0][0], narrow_shapes[0][0]))
 
-    lines = [f"base {base_path}: die ({microns(base_die[0])} {microns(base_die[1])}) to "
+    lines = [f"{first} {base_path}: die ({microns(base_die[0])} {microns(base_die[1])}) to "
              f"({microns(base_die[2])} {microns(base_die[3])}) um, {len(base)} pins",
-             f"narrow {narrow_path}: die ({microns(narrow_die[0])} {microns(narrow_die[1])}) to "
+             f"{second} {narrow_path}: die ({microns(narrow_die[0])} {microns(narrow_die[1])}) to "
              f"({microns(narrow_die[2])} {microns(narrow_die[3])}) um, {len(narrow)} pins"]
     for side, count in counts.items():
-        rule = "same layer and coordinates" if side in FIXED_SIDES else "same edge"
+        rule = "same layer and coordinates" if side in fixed_sides else "same edge"
         lines.append(f"{side}: {count} pins, {same[side]} with the same layer and coordinates ({rule})")
     for name, (x, y), (narrow_x, narrow_y), layer, narrow_layer in east_moves:
         lines.append(f"east {name}: ({x:.3f} {y:.3f}) {layer} to ({narrow_x:.3f} {narrow_y:.3f}) {narrow_layer}, "
@@ -135,21 +143,22 @@ def main():
     print("\n".join(lines))
 
     if args.report:
-        text = ["Pin comparison of lpm_top", "=========================", "",
-                f"``{base_path}`` (base) against ``{narrow_path}`` (narrow), written by compare_pins.py.", "",
+        title = f"Pin comparison of lpm_top, {first} and {second}"
+        text = [title, "=" * len(title), "",
+                f"``{base_path}`` ({first}) against ``{narrow_path}`` ({second}), written by compare_pins.py.", "",
                 f"Result: {verdict}.", ""]
-        text += rst_table(["revision", "die (um)", "pins"],
-                          [["base", f"({microns(base_die[0])} {microns(base_die[1])}) to "
+        text += rst_table(["layout", "die (um)", "pins"],
+                          [[first, f"({microns(base_die[0])} {microns(base_die[1])}) to "
                             f"({microns(base_die[2])} {microns(base_die[3])})", str(len(base))],
-                           ["narrow", f"({microns(narrow_die[0])} {microns(narrow_die[1])}) to "
+                           [second, f"({microns(narrow_die[0])} {microns(narrow_die[1])}) to "
                             f"({microns(narrow_die[2])} {microns(narrow_die[3])})", str(len(narrow))]])
         text += rst_table(["edge", "pins", "same layer and coordinates", "rule"],
                           [[side, str(count), str(same[side]),
-                            "unchanged" if side in FIXED_SIDES else "on the east edge"]
+                            "unchanged" if side in fixed_sides else "on the east edge"]
                            for side, count in counts.items()])
         if east_moves:
             text += ["East pins, centre in um:", ""]
-            text += rst_table(["pin", "base", "narrow", "moved"],
+            text += rst_table(["pin", first, second, "moved"],
                               [[f"``{name}``", f"{x:.3f} {y:.3f} ({layer})", f"{nx:.3f} {ny:.3f} ({nlayer})",
                                 f"{nx - x:+.3f} {ny - y:+.3f}"]
                                for name, (x, y), (nx, ny), layer, nlayer in east_moves])

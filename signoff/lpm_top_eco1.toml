@@ -10,8 +10,8 @@ variant = "base"
 
 [files]
 synth = "build/eco1/synth/lpm_top.v"
-def = "build/eco1/$variant/6_final.def"
-gds = "build/eco1/$variant/6_final.gds"
+def = "build/eco1/orfs/results/asap7/lpm_top/$variant/6_final.def"
+gds = "build/eco1/orfs/results/asap7/lpm_top/$variant/6_final.gds"
 
 # FROZEN
 # The start is the routed database of release 1.0 of the same revision, which make rebuilds from the
@@ -19,15 +19,14 @@ gds = "build/eco1/$variant/6_final.gds"
 [frozen]
 start = "build/orfs/results/asap7/lpm_top/$variant/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "fill and decap cells give up their sites to the new cells, and the fill step fills what the new cells leave"
 
 # ECO TARGETS
-# From the count of the logic that the change needs (Emblica-LPM plan, ECO 1): about 80 cells, with
-# room for repair's buffers on the eight new slice resets.
+# From the count of the logic that the change needs (Emblica-LPM plan, ECO 1), 95 cells when the
+# ceiling was set and 105 at the end, with room for repair's buffers on the eight new slice resets and
+# for hold pads.
 [[goal]]
 figure = "cells_added"
-max = 150
+max = 180
 
 [[goal]]
 figure = "cells_removed"
@@ -88,4 +87,4 @@ reason = "the registers are 32-bit words; address bits 1:0 are ignored and the w
 
 [[rebuilt]]
 committed = "signoff/lpm_top-$variant.power.toml"
-built = "build/eco1/$variant/power_sources.toml"
+built = "build/eco1/orfs/results/asap7/lpm_top/$variant/power_sources.toml"
