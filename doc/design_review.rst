@@ -397,3 +397,149 @@ fix.
      - The pin table states where ``clk`` and ``rst_n`` lie in each
        revision, and the plan uses the synthesis count (8,973).
      - the pin comparison of the two revisions
+
+
+Release review of release 1.0
+-----------------------------
+
+The landed release 1.0 and a clean ``make signoff`` of it were read against
+their targets. No fault of function or sign-off was found, and the findings
+below are weaknesses that later releases carry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - F7
+     - Hold buffers are about a fifth of each level's cells: 2,480 of 11,034
+       in the slice, 4,786 (base) and 5,277 (narrow) in the top. The slice
+       tree is balanced at SS but its registers lie 52 ps apart at FF, and
+       the chains are not reordered after the tree.
+     - medium
+     - Open, for a later release: a tree whose branches track across
+       corners, scan reorder after the tree, and port hold budgets from the
+       top's earliest launch.
+     - hold-buffer count, skew at SS and FF, sign-off hold (not run for this)
+   * - F8
+     - The slice's reported worst setup path at SS is a scan path (+26.0 ps,
+       ``scan_in[1]`` through three hold buffers to an SI pin), not the worst
+       functional one (+34.1 ps).
+     - low
+     - Open, with F7.
+     - the sign-off setup report of the slice
+   * - F9
+     - ``equiv-placed-slice`` passed a variable named after the equivalence
+       tool.
+     - low
+     - The Makefile passes ``EQUIV_NETLIST_lpm_slice``, a neutral name, and
+       the tool's variable stays in ``tools/``.
+     - ``grep`` of the Makefile for the tool's name: none
+   * - F10
+     - The README named release 1.0 only by its tag, which a clone of the
+       branch need not carry.
+     - low
+     - Each release section of the README names its release commit, in the
+       commit after it.
+     - the README's release sections
+
+
+Review of ECO 1 (release 1.1)
+-----------------------------
+
+The specification of the clearing snapshot (Emblica-LPM interface, Clearing
+snapshot) and the plan of the ECO (Emblica-LPM plan, ECO 1) were given to one
+reviewer who had no part in them, with only the requirements, the interface
+and the change request. Each finding was checked against the design, and the
+specification, the plan or the testbench carries the fix. E9 came up while
+the reference model of the counters was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The sign-off of the ECO reads the resynthesized patched RTL, so a
+       reset input left on another slice's reset by the script would pass the
+       bench on RTL while the routed netlist clears a bit of the wrong
+       slice.
+     - high
+     - No change: sign-off's equivalence check proves the final routed
+       netlist of each revision against the resynthesized patched RTL
+       register by register, and the bench runs on that netlist too. The
+       plan says so.
+     - sign-off equiv and gatesim of ``lpm_top_eco1-base`` and
+       ``lpm_top_eco1-narrow``
+   * - E2
+     - ``rst_q`` also clears the pick, the snapshot and their control. Moved
+       onto a slice's reset, a snapshot bit would clear at the edge at which
+       it loads.
+     - medium
+     - The script sorts each reset input by the flip-flops that it reaches:
+       only inputs that reach the counters of one slice alone move, and a
+       mixed cone stops the script.
+     - the ECO log (272 reset inputs, each of one slice) and sign-off equiv
+   * - E3
+     - ``aresetn`` alone returns the toggle to 0 after an odd number of
+       writes, which the core could take for a new clearing write.
+     - medium
+     - No change to the design: since release 1.0 the core drops a toggle
+       change made by ``aresetn`` while ``aclk_up`` is low. The
+       specification now says that ``aresetn`` alone never takes a snapshot
+       or restarts a counter.
+     - counter_clear (writes around ``aresetn``) and reset_axi
+   * - E4
+     - The nearest leaf may be behind a clock gate, and the trim may be
+       blocked by the marks that keep start cells untouched.
+     - medium
+     - A new flip-flop takes only a leaf that buffers alone connect to the
+       clock port, and the marks are lifted before the trim, which swaps
+       flavours and moves nothing.
+     - the ECO log, sign-off clock slew, the own clock skew check
+   * - E5
+     - A release 1.0 driver that writes ones into bit 8, or a master that
+       copies a byte store to every lane, now clears.
+     - medium
+     - No design change: bit 8 is taken whatever the strobes, as the slice
+       bits are. The specification says so, and that drivers of release 1.1
+       write bit 8 explicitly.
+     - counter_clear and the release 1.0 snapshot checks with random upper
+       bits, whose bookkeeping follows the clear
+   * - E6
+     - "Add up to exactly" fails once a counter wraps between clears, after
+       about 71 hours at one result each cycle.
+     - low
+     - The sum rule holds modulo 2^48, and the specification gives the wrap
+       time.
+     - the model's wrap test
+   * - E7
+     - An inserted SDFH flip-flop shifts its chain by one and flips the
+       polarity of what follows.
+     - low
+     - Each new flip-flop joins between two flip-flops of its clock, the
+       chain map records the new order and polarity, and the scan shift
+       simulation reads that map.
+     - scan shift simulation of the ECO'd top, both revisions
+   * - E8
+     - After a clearing write whose B response ``aresetn`` drops, software
+       cannot tell whether it was taken.
+     - low
+     - The specification states the limit: such an interval is counted as
+       lost.
+     - counter_clear (either outcome accepted, then the sums)
+   * - E9
+     - A write accepted just before ``rst_n`` can have its snapshot edge
+       while the core reset acts, which the specification did not cover.
+     - low
+     - The specification says that such a write takes nothing, since the
+       reset clears the counters and the snapshot.
+     - counter_clear (a clearing write at the first edge of ``rst_n``)
