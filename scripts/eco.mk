@@ -54,12 +54,17 @@ own-checks-eco1:
 	  SIGNOFF_OUT_lpm_top=build/signoff/lpm_top_eco1-$(VARIANT)
 
 # PICTURES
-# The whole ECO'd top, and the part of it that spans the new cells, which are highlighted.
+# The whole ECO'd top, and two windows of 60 um with the new cells in red: the west end of the strip,
+# where the request and select registers stand, and slice 7's counters. The windows are drawn by
+# KLayout's Python module.
+PYTHON_EXE ?= python3
+ECO1_PICTURE = $(PYTHON_EXE) scripts/eco_picture.py $(ECO1_RESULTS)/6_final.def $(ECO1_RESULTS)/eco1_cells.tsv \
+  --lef $(ORFS_LEFS) $(ORFS_SLICE_LEF) --window 60
+
 .PHONY: eco1-images
 eco1-images:
 	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(ORFS_LEFS) $(ORFS_SLICE_LEF)" IMAGE_WIDTH=$(ORFS_SMALL_WIDTH) \
 	  IMAGE_DEF=$(ECO1_RESULTS)/6_final.def IMAGE_PNG=$(ECO1_RESULTS)/6_final_small.png \
 	  $(OPENROAD) -exit flow/lpm_top/image.tcl
-	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(ORFS_LEFS) $(ORFS_SLICE_LEF)" IMAGE_WIDTH=1600 \
-	  IMAGE_DEF=$(ECO1_RESULTS)/6_final.def IMAGE_CELLS=$(ECO1_RESULTS)/eco1_cells.tsv \
-	  IMAGE_PNG=$(ECO1_RESULTS)/eco1_cells.png $(OPENROAD) -exit flow/lpm_top/eco1_image.tcl
+	$(ECO1_PICTURE) $(ECO1_RESULTS)/eco1_west.png --centre 'u_counters.clear_q$$_DFF_P_'
+	$(ECO1_PICTURE) $(ECO1_RESULTS)/eco1_slice7.png --centre 'u_counters.restart\[7\]$$_SDFF_PP0_'
