@@ -202,7 +202,9 @@ orfs-views-lpm_slice:
 # ECO 1 ON THE ROUTED TOP
 # The ECO starts from the routed database of release 1.0 of the revision, in a work tree of its own,
 # and ends with the fill step (whose hook is the release's clock trim), the final report and the GDS
-# merge of the layout flow. It is redone only when the content of an input changes.
+# merge of the layout flow. It is redone only when the content of an input changes. The final
+# report's DEF leaves out the routing blockages over the keep-out, so the DEF is written again from
+# the final database, as orfs-def-lpm_top does for release 1.0.
 ECO1_WORK    ?= build/eco1/orfs
 eco1_results  = $(abspath $(ECO1_WORK))/results/asap7/lpm_top/$(VARIANT)
 eco1_make     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -231,4 +233,7 @@ orfs-eco1-lpm_top:
 	test -f $(eco1_results)/5_route.odb && \
 	$(eco1_make) do-finish && \
 	$(eco1_make) do-gds && \
+	echo 'read_db $(eco1_results)/6_final.odb' > $(eco1_results)/write_def.tcl && \
+	echo 'write_def $(eco1_results)/6_final.def' >> $(eco1_results)/write_def.tcl && \
+	$(LAYPNR) -exit $(eco1_results)/write_def.tcl > $(eco1_results)/write_def.log 2>&1 && \
 	mv $(eco1_results)/inputs.sha256.new $(eco1_results)/inputs.sha256
