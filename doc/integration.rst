@@ -17,6 +17,32 @@ interface. The floorplan, clocking and budgets are derived in Emblica-LPM
 plan. These notes give what the chip must provide and what it receives.
 
 
+Release 1.1
+-----------
+
+Release 1.1 adds the clearing snapshot of the hit and miss counters (Emblica-LPM
+interface, Clearing snapshot) as a functional ECO on the routed top of release
+1.0, in both revisions (Emblica-LPM plan, ECO 1). For the integrator:
+
+- The outline, every pin (layer, coordinates, order) and the slice are those
+  of release 1.0. The hand-off's pin comparison checks every pin of each
+  revision against release 1.0 (``build/handoff/pins_base.rst`` and
+  ``pins_narrow.rst``), as well as north, south and west pins across the two
+  revisions.
+- ``ID`` reads 0x4C504D02. ``CNT_SELECT`` bit 8 is the clear; drivers that
+  wrote ones into bit 8 under release 1.0 must write it explicitly now.
+- The top's netlist, GDS, LEF, timing views and SPEF are new files. The top
+  gained the ECO's cells in free sites of the strip, and every cell of
+  release 1.0 kept its place. The timing views must be taken from the 1.1
+  hand-off, since the clock trim and the routing around the new cells moved
+  the top's insertion delays by a few ps (Clocks). The slice's views are
+  unchanged.
+
+The figures in the sections below were measured on the layouts of release
+1.0. Where release 1.1 differs (insertion delays, cell counts, slack, IR
+drop), ``runs/eco1.rst`` gives its figures from the clean sign-off of 1.1.
+
+
 Outline
 -------
 
@@ -522,6 +548,11 @@ routed-database ECO's trim). The spread of insertion delay at the port
 registers is within its 45.5 ps at SS and FF in both revisions (32.0 and
 32.5 ps in the base, 26.8 and 36.6 ps in the narrow revision). The top's IR
 drop and power are in the README's table.
+
+In release 1.1 the ECO'd base top misses the ECO's own ceiling on cells
+added (191 against 180), and in both revisions the router moved wires of
+nets that the ECO did not change; both are in ``signoff/pending`` and
+``runs/eco1.rst``. Neither changes a pin, the outline or a timing target.
 
 For integration, these are open as well:
 

@@ -99,3 +99,27 @@ Not checked
   cycle (297 ps of setup at SS on ``scan_in[18]``) where the SDC gives 11, so
   they are tighter there than the SDC.
 - The kit has no layout of the SRAM, so its cell in both GDS files is empty.
+
+
+Release 1.1
+-----------
+
+Since release 1.1 the hand-off takes the tops after ECO 1
+(``build/eco1/orfs/results/asap7/lpm_top/<revision>``); the slice's views are
+unchanged. In the clean ``make signoff`` of commit 510afb9
+(runs/clean_signoff_1_1.rst) the target wrote the slice's views once and 24
+views for each revision, read every one back, and ended with the three pin
+comparisons (runs/pin_comparison.rst). Every step passed:
+
+.. code-block:: text
+
+   handoff: lpm_top func ss setup 14.317 (written from 14.317) hold 9.898 (written from 9.898)
+   handoff: lpm_top block 800.0 x 246.24 um, 1110 signal pins in LEF, Liberty and netlist alike
+   handoff: build/handoff/base/lpm_top.gds: top cell lpm_top, 800.000 x 246.240 um, 302 cells below it, holding lpm_slice, fakeram_256x128
+   handoff: lpm_top func ss setup 6.108 (written from 6.108) hold 15.863 (written from 15.863)
+   handoff: lpm_top block 776.0 x 246.24 um, 1110 signal pins in LEF, Liberty and netlist alike
+   handoff: build/handoff/narrow/lpm_top.gds: top cell lpm_top, 776.000 x 246.240 um, 293 cells below it, holding lpm_slice, fakeram_256x128
+
+The first three lines are the base top and the last three the narrow one;
+release 1.0 read back +16.866 / +9.777 ps and +7.109 / +19.156 ps in the
+hand-off's own timing.

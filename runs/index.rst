@@ -224,3 +224,30 @@ tree. Figures on an interim slice abstract are estimates.
      - 0
      - 11,034; 23,794 and 23,626 / 1,667; 3,308 and 3,231 um2
      - clean_signoff.rst
+   * - ECO 1 trials 1 to 8
+     - top base and narrow, from release 1.0
+     - ECO to routing (router's timing), one frozen check and one partial sign-off (narrow); see the trial table
+     - last trial before the final script: base -31 ps on a restart D after repair; others met
+     - met
+     - none after routing
+     - 0
+     - 196 to 211 (base), 144 to 188 (narrow) cells added
+     - eco1.rst
+   * - ECO 1 final, working tree
+     - top base and narrow
+     - whole sign-off runs: every check passed but levels and record (stale slice report, no recorded row) and, in the base, the cell ceiling
+     - +24.3 and +12.9 / 0
+     - +7.8 and +8.2
+     - none
+     - 0
+     - 191 and 179 added; 23,985 and 23,805 placed
+     - eco1.rst
+   * - clean sign-off (release 1.1)
+     - slice; ECO'd top base and narrow
+     - clean ``make signoff`` of 510afb9, whole runs with ``--record``: slice PASS, narrow PASS, base OPEN (cell ceiling listed), own checks pass
+     - +26.0; +24.3 and +12.9 / 0
+     - +4.6; +7.8 and +8.2
+     - none
+     - 0
+     - 11,034; 23,985 and 23,805 / 1,667; 3,330 and 3,251 um2
+     - clean_signoff_1_1.rst

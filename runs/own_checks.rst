@@ -86,3 +86,18 @@ comparison read the two tops' routed DEFs. The four-state reset simulation
 ran on the RTL and the synthesized netlists. The floorplan check's utilisation now counts the free area
 as the core less the union of the SRAM halos; it was seen to fail on
 ``tests/cases/floorplan``.
+
+
+Release 1.1
+-----------
+
+``make own-checks-eco1`` runs the same checks on the tops after ECO 1: the
+floorplan and chain check on the ECO'd DEF and its chain map, the scan shift
+through all 19 chains of the ECO'd netlist, the four-state reset on the
+patched RTL and on the ECO'd top and slice netlists, flat timing, clock skew
+and spread, and the Vt share. In the clean ``make signoff`` of commit 510afb9
+every one passed in both revisions; the figures are in
+runs/clean_signoff_1_1.rst. Before that run, the floorplan check of the
+working tree's ECO'd base top failed on the missing routing blockages over
+the keep-out (the final report's DEF leaves them out), which the ECO now
+writes again from the final database.

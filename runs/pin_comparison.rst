@@ -77,3 +77,22 @@ Not checked
 The keep-out's location is not compared here. Both DEFs place it at
 (440, 5) to (570, 35) um on M1 to M5 and for placement, and the floorplan
 check of each revision holds it to the configuration.
+
+
+Release 1.1
+-----------
+
+Release 1.1 (ECO 1) must keep every pin of each revision exactly as release
+1.0 has it. ``make handoff-views`` now also runs
+``compare_pins.py --releases`` on the release 1.0 DEF of each revision against
+the handed-off DEF of release 1.1, writing ``build/handoff/pins_base.rst`` and
+``pins_narrow.rst``; the option was seen to fail on a bad input (the base DEF
+against the narrow one: 41 differences). In the clean ``make signoff`` of
+commit 510afb9 (runs/clean_signoff_1_1.rst) all three comparisons passed:
+
+.. code-block:: text
+
+   pins.rst (base against narrow, release 1.1):  PASS 0 differences
+   pins_base.rst (release 1.0 against 1.1):       PASS 0 differences, 1110 pins, die (0 0) to (800 246.24)
+   pins_narrow.rst (release 1.0 against 1.1):     PASS 0 differences, 1110 pins, die (0 0) to (776 246.24)
+   north 656, south 306, west 108 and east 40 pins, all with the same layer and coordinates in each revision

@@ -43,3 +43,33 @@ lpm_top-narrow,setup_slack_ns,0.01318
 lpm_top-narrow,synth_cells,8935
 lpm_top-narrow,timed_endpoints,17569
 lpm_top-narrow,wire_length_um,1.081e+06
+lpm_top_eco1-base,bench_latency_cycles,11
+lpm_top_eco1-base,bench_lost_slots,0
+lpm_top_eco1-base,cell_area_um2,3329.96
+lpm_top_eco1-base,core_area_um2,194831
+lpm_top_eco1-base,die_area_um2,196992
+lpm_top_eco1-base,excepted_endpoints,38
+lpm_top_eco1-base,exceptions,6
+lpm_top_eco1-base,hold_slack_ns,0.007818
+lpm_top_eco1-base,multicycles,21
+lpm_top_eco1-base,period_ns,0.909
+lpm_top_eco1-base,power_mw,535.614
+lpm_top_eco1-base,setup_slack_ns,0.02425
+lpm_top_eco1-base,synth_cells,9069
+lpm_top_eco1-base,timed_endpoints,17609
+lpm_top_eco1-base,wire_length_um,1.12369e+06
+lpm_top_eco1-narrow,bench_latency_cycles,11
+lpm_top_eco1-narrow,bench_lost_slots,0
+lpm_top_eco1-narrow,cell_area_um2,3250.95
+lpm_top_eco1-narrow,core_area_um2,188979
+lpm_top_eco1-narrow,die_area_um2,191082
+lpm_top_eco1-narrow,excepted_endpoints,38
+lpm_top_eco1-narrow,exceptions,6
+lpm_top_eco1-narrow,hold_slack_ns,0.008158
+lpm_top_eco1-narrow,multicycles,21
+lpm_top_eco1-narrow,period_ns,0.909
+lpm_top_eco1-narrow,power_mw,535.51
+lpm_top_eco1-narrow,setup_slack_ns,0.01289
+lpm_top_eco1-narrow,synth_cells,9069
+lpm_top_eco1-narrow,timed_endpoints,17609
+lpm_top_eco1-narrow,wire_length_um,1.08714e+06
