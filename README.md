@@ -22,7 +22,8 @@ Release 1.0's tops: [base](runs/images/lpm_top_base_route.png),
 
 ## Status
 
-Release 1.1 (tag `v1.1`). The clean `make signoff` of commit 510afb9, from a
+Release 1.1 (tag `v1.1`, release commit e27dc44). The clean `make signoff`
+of commit 510afb9, from a
 fresh clone with an empty build folder, rebuilt the slice and both tops of
 release 1.0 at full size (their DEFs equal to release 1.0's by checksum), made
 ECO 1 on both tops, and gave SIGNOFF PASS for `lpm_slice` and for
@@ -118,8 +119,8 @@ and +45 ps of hold at FF (`runs/eco1.rst`). The clean `make signoff` of commit
 510afb9 took 2 h 4 min and exited 0: SIGNOFF PASS for `lpm_slice` and
 `lpm_top_eco1-narrow`, SIGNOFF OPEN for `lpm_top_eco1-base` (the ECO's cell
 ceiling), and every own check passing (`runs/clean_signoff_1_1.rst`).
-Release 1.1 is the tag `v1.1`; its release commit adds the records of that
-run.
+Release 1.1 is the tag `v1.1`, release commit e27dc44, which adds the
+records of that run to 510afb9.
 
 ## Release 1.0
 
