@@ -168,4 +168,5 @@ CI
 --
 
 ``.ci/run`` with an empty ``HOME`` in a clean work tree of commit 2942c08
-passed in 9 min 57 s, with the bench of release 1.1 on the patched copies.
+passed in 9 min 57 s, with the bench of release 1.1 on the patched copies,
+and again on commit d346afa (after the release commit) in 9 min 36 s.

@@ -247,3 +247,11 @@ Not met
   new cell and none farther than 44 um. No option of the router keeps sound
   wires in place without stalling it (FIXED wires). It stays in
   ``signoff/pending`` as the project's own row.
+
+Also noted, not checked by any bar: the ECO loads the flow's libraries
+without its list of cells not to use, so repair sized some new gates to the
+small ``xp`` drive strengths and two restart registers to stronger scan
+flip-flops, as the release's own routed repair does with its cells. The
+second draw of mutants (seed 2) on the patched RTL leaves one survivor in the
+slice's table port (``read_phase`` held at its wrap), which no test through
+the top's ports was found to reach (doc/testbench.rst).
