@@ -10,7 +10,6 @@ export VARIANT
 include tools/tools.mk
 -include scripts/checks.mk
 include scripts/handoff.mk
-include scripts/eco.mk
 
 ORFS_WORK := build/orfs
 RESULTS = build/orfs/results/asap7/$(1)/$(VARIANT)
@@ -18,9 +17,9 @@ RESULTS = build/orfs/results/asap7/$(1)/$(VARIANT)
 # One hardened slice serves both revisions of the top; it is laid out under the name base.
 SLICE_RESULTS = build/orfs/results/asap7/lpm_slice/base
 
-.PHONY: all ci model-test bench bench-slice bench-top bench-eco1 synth-all place-slice early early-slice early-top \
-  check-placed-slice check-floorplan-slice equiv-placed-slice slice top top-layout eco1 handoff handoff-revision \
-  signoff signoff-1.0 own-checks clean
+.PHONY: all ci model-test bench bench-slice bench-top synth-all place-slice early early-slice early-top \
+  check-placed-slice check-floorplan-slice equiv-placed-slice slice top top-layout handoff handoff-revision \
+  signoff own-checks clean
 
 all: handoff
 
@@ -35,10 +34,6 @@ bench-top:
 
 bench-slice:
 	$(SIGNOFF) run signoff/lpm_slice.toml --only lock,design,bench,coverage -j $(THREADS) --out build/signoff/bench-lpm_slice
-
-# the testbench of release 1.1 on the patched copies of ECO 1; coverage and mutants run in make signoff
-bench-eco1: eco1-sources
-	$(SIGNOFF) run signoff/lpm_top_eco1.toml --only lock,design,bench -j $(THREADS) --out build/signoff/bench-lpm_top_eco1
 
 # SYNTHESIS AND PLACEMENT
 synth-all: synth-lpm_slice synth-lpm_top
@@ -87,41 +82,25 @@ top-layout:
 top-layout-%:
 	$(MAKE) -j 1 top-layout VARIANT=$*
 
-# RELEASE 1.1
-# ECO 1 on the routed top of release 1.0 of both revisions (scripts/eco.mk). Release 1.0's layouts stay
-# buildable by top-layout-base and top-layout-narrow, since they are the ECO's start.
-eco1: slice synth-lpm_top
-	$(MAKE) -j 2 top-layout-base top-layout-narrow
-	$(MAKE) eco1-synth
-	$(MAKE) -j 2 eco1-top-base eco1-top-narrow
-
 # HAND-OFF VIEWS
-# GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in both revisions of release 1.1, under
-# build/handoff. handoff lays out what is not yet laid out and then derives the views; handoff-views
-# (scripts/handoff.mk) only derives them from the results there are.
-handoff: eco1
+# GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in both revisions, under build/handoff. handoff
+# lays out what is not yet laid out and then derives the views; handoff-views (scripts/handoff.mk) only
+# derives them from the results there are.
+handoff:
+	$(MAKE) slice synth-lpm_top
+	$(MAKE) -j 2 top-layout-base top-layout-narrow
 	$(MAKE) handoff-views
 
 handoff-revision: top
-	$(MAKE) eco1-synth
-	$(MAKE) eco1-top
 	$(MAKE) handoff-slice
 	$(MAKE) handoff-views-revision
 
 # SIGN-OFF
-# The slice first, since the top's levels check reads its verdict, then both revisions of the ECO'd top
-# of release 1.1 side by side, and the own checks on their layouts. SIGNOFF_FLAGS=--record writes the
-# figures to runs/signoff.csv. signoff-1.0 signs off the tops of release 1.0 in the same way.
+# The slice first, since the top's levels check reads its verdict, then both revisions of the top side
+# by side, and the own checks on their layouts. SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
 signoff: handoff
-	$(SIGNOFF) run signoff/lpm_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) -j 2 signoff-eco1-base signoff-eco1-narrow
-	$(MAKE) own-checks-eco1 VARIANT=base
-	$(MAKE) own-checks-eco1 VARIANT=narrow
-
-signoff-1.0: slice synth-lpm_top
-	$(MAKE) -j 2 top-layout-base top-layout-narrow
 	$(SIGNOFF) run signoff/lpm_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) -j 2 signoff-top-base signoff-top-narrow
 	$(MAKE) own-checks VARIANT=base
@@ -139,7 +118,7 @@ own-checks:
 	$(MAKE) flat-timing clock-skew vt-share
 
 # CONTINUOUS INTEGRATION
-ci: model-test bench bench-eco1 place-slice check-placed-slice check-floorplan-slice equiv-placed-slice early
+ci: model-test bench place-slice check-placed-slice check-floorplan-slice equiv-placed-slice early
 
 clean:
 	rm -rf build/*

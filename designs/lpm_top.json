@@ -54,11 +54,11 @@
       "+test=parity",
       "+test=reset_core",
       "+test=reset_axi",
-      "+test=axi_protocol",
+      "+test=axi_protocol +then=readback_select",
       "+test=fill_staging",
       "+test=enable_traffic",
       "+test=reset_transfer",
-      "+test=readback_wait"
+      "+test=readback_wait +then=counter_clear"
     ]
   },
   "spec": "doc/interface.rst",

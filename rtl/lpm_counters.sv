@@ -8,6 +8,7 @@ module lpm_counters (
   input  logic [7:0]  res_hit,
   input  logic        snap_toggle,
   input  logic [2:0]  snap_select,
+  input  logic        snap_clear,
   output logic        snap_seen,
   output logic        snap_known,
   output logic [47:0] snap_hit,
@@ -27,23 +28,33 @@ module lpm_counters (
   logic [47:0]      pick_hit;     // mid-span stage
   logic [47:0]      pick_miss;
   logic             snap_clk;
+  logic             clear_q;      // clk copy of snap_clear
+  logic             clear_take;
+  logic [7:0]       restart;      // the pick loads in this cycle, and clears
 
   always_ff @(posedge clk) begin
     rst_q <= rst_n;
   end
 
   // COUNTERS
+  // A clearing snapshot restarts the selected slice's counters at the edge at which the pick
+  // loads, so each counter takes that edge's increment alone and no result is lost or counted twice.
   always_ff @(posedge clk) begin
     if (!rst_q) begin
       hit_count <= '0;
       miss_count <= '0;
     end else begin
       for (int i = 0; i < 8; i++) begin
-        if (res_valid[i] && res_hit[i]) begin
-          hit_count[i] <= hit_count[i] + 48'd1;
-        end
-        if (res_valid[i] && !res_hit[i]) begin
-          miss_count[i] <= miss_count[i] + 48'd1;
+        if (restart[i]) begin
+          hit_count[i] <= 48'(res_valid[i] && res_hit[i]);
+          miss_count[i] <= 48'(res_valid[i] && !res_hit[i]);
+        end else begin
+          if (res_valid[i] && res_hit[i]) begin
+            hit_count[i] <= hit_count[i] + 48'd1;
+          end
+          if (res_valid[i] && !res_hit[i]) begin
+            miss_count[i] <= miss_count[i] + 48'd1;
+          end
         end
       end
     end
@@ -77,11 +88,22 @@ module lpm_counters (
 
     assign column_hit[c] = select_low ? hit_count[2 * c + 1] : hit_count[2 * c];
     assign column_miss[c] = select_low ? miss_count[2 * c + 1] : miss_count[2 * c];
+
+    // The restart is registered with snap_load, which it follows exactly, so that it reaches the
+    // counters of the slice straight from a register.
+    always_ff @(posedge clk) begin
+      restart[2 * c] <= clear_take && select_high == 2'(c) && !select_low;
+      restart[2 * c + 1] <= clear_take && select_high == 2'(c) && select_low;
+    end
   end
 
+  // snap_clear changes with the toggle and holds until the B response, as snap_select does
   always_ff @(posedge clk) begin
     select_high <= snap_select[2:1];
+    clear_q <= snap_clear;
   end
+
+  assign clear_take = rst_q && snap_take && clear_q;
 
   // The counters lag the result registers by one edge, so the pick loads one edge after the
   // request is seen and then holds every result registered before the request edge. The snapshot

@@ -37,6 +37,7 @@ module lpm_regs (
   input  logic         err_event,
   output logic         snap_toggle,
   output logic [2:0]   snap_select,
+  output logic         snap_clear,
   input  logic         snap_seen,
   input  logic         snap_known,
   input  logic [47:0]  snap_hit,
@@ -44,7 +45,7 @@ module lpm_regs (
   output logic         irq
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h4c50_4d01;
+  localparam logic [31:0] ID_VALUE = 32'h4c50_4d02;
   localparam logic [31:0] CONFIG_VALUE = 32'h0000_0084;
   localparam logic [3:0]  TARGET_LAST = 4'd8;
 
@@ -204,9 +205,11 @@ module lpm_regs (
     if (!areset_q) begin
       snap_toggle <= 1'b0;
       snap_select <= '0;
+      snap_clear <= 1'b0;
     end else if (write_select) begin
       snap_toggle <= !snap_toggle;
       snap_select <= wr_data[2:0];
+      snap_clear <= wr_data[8];
     end
   end
 

@@ -181,6 +181,7 @@ module lpm_top (
   logic             err_event;
   logic             snap_toggle;
   logic [2:0]       snap_select;
+  logic             snap_clear;
   logic             snap_seen;
   logic             snap_known;
   logic [47:0]      snap_hit;
@@ -571,6 +572,7 @@ module lpm_top (
     .res_hit     (res_hit),
     .snap_toggle (snap_toggle),
     .snap_select (snap_select),
+    .snap_clear  (snap_clear),
     .snap_seen   (snap_seen),
     .snap_known  (snap_known),
     .snap_hit    (snap_hit),
@@ -650,6 +652,7 @@ module lpm_top (
     .err_event        (err_event),
     .snap_toggle      (snap_toggle),
     .snap_select      (snap_select),
+    .snap_clear       (snap_clear),
     .snap_seen        (snap_seen),
     .snap_known       (snap_known),
     .snap_hit         (snap_hit),

@@ -21,9 +21,7 @@ HANDOFF_TOOL    ?= $(OPENROAD_SCRIPTS)
 
 HANDOFF_SLICE_VARIANT ?= base
 HANDOFF_SLICE_RESULTS ?= build/orfs/results/asap7/lpm_slice/$(HANDOFF_SLICE_VARIANT)
-# Release 1.1 hands off the top after ECO 1 (scripts/eco.mk); release 1.0's routed top is its start.
-HANDOFF_TOP_RESULTS    = build/eco1/orfs/results/asap7/lpm_top/$(VARIANT)
-HANDOFF_START_RESULTS  = build/orfs/results/asap7/lpm_top/$(1)
+HANDOFF_TOP_RESULTS    = build/orfs/results/asap7/lpm_top/$(VARIANT)
 HANDOFF_SLICE_DIR     ?= $(HANDOFF_ROOT)/lpm_slice
 HANDOFF_SLICE_WORK    ?= $(HANDOFF_ROOT)/work/lpm_slice
 
@@ -70,11 +68,6 @@ handoff-views: handoff-slice
 	$(MAKE) handoff-views-revision VARIANT=narrow
 	$(PYTHON) scripts/compare_pins.py $(HANDOFF_ROOT)/base/lpm_top.def $(HANDOFF_ROOT)/narrow/lpm_top.def \
 	  --report $(HANDOFF_ROOT)/pins.rst
-	for revision in base narrow; do \
-	  $(PYTHON) scripts/compare_pins.py --releases "release 1.0" "release 1.1" \
-	    $(call HANDOFF_START_RESULTS,$$revision)/6_final.def $(HANDOFF_ROOT)/$$revision/lpm_top.def \
-	    --report $(HANDOFF_ROOT)/pins_$$revision.rst || exit 1; \
-	done
 
 # SLICE
 # LEF and Liberty are the slice build's own views, which the top's layout was timed against.

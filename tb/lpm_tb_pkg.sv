@@ -29,7 +29,7 @@ package lpm_tb_pkg;
   localparam logic [11:0] ADDR_CNT_MISS_LO = 12'h08C;
   localparam logic [11:0] ADDR_CNT_MISS_HI = 12'h090;
 
-  localparam logic [31:0] ID_VALUE     = 32'h4C504D01;
+  localparam logic [31:0] ID_VALUE     = 32'h4C504D02;
   localparam logic [31:0] CONFIG_VALUE = 32'h00000084;
 
   localparam logic [1:0] RESP_OKAY   = 2'b00;
