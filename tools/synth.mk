@@ -11,15 +11,9 @@ SYNTH_DIR_lpm_top   ?= build/lpm_top/synth
 SYNTH_NETLIST_lpm_slice := $(SYNTH_DIR_lpm_slice)/lpm_slice.v
 SYNTH_NETLIST_lpm_top   := $(SYNTH_DIR_lpm_top)/lpm_top.v
 
-# ECO 1 synthesizes the top again from its patched copy (scripts/eco.mk), with the same script.
-SYNTH_DIR_lpm_top_eco1     ?= build/eco1/synth
-SYNTH_NETLIST_lpm_top_eco1 := $(SYNTH_DIR_lpm_top_eco1)/lpm_top.v
-SYNTH_LEVEL_lpm_top_eco1   := lpm_top
-
 synth_rtl = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json 2>/dev/null)
 SYNTH_RTL_lpm_slice ?= $(call synth_rtl,lpm_slice)
 SYNTH_RTL_lpm_top   ?= $(call synth_rtl,lpm_top)
-SYNTH_RTL_lpm_top_eco1 ?= $(call synth_rtl,lpm_top_eco1)
 
 # A failed run leaves no netlist, and its log ends the recipe's output.
 define synth_recipe
@@ -35,9 +29,6 @@ $(SYNTH_NETLIST_lpm_slice): tools/synth.tcl constraints/lpm_slice.func.sdc desig
 
 $(SYNTH_NETLIST_lpm_top): tools/synth.tcl constraints/lpm_top.func.sdc designs/lpm_top.json $(SYNTH_RTL_lpm_top)
 	$(call synth_recipe,lpm_top)
-
-$(SYNTH_NETLIST_lpm_top_eco1): tools/synth.tcl constraints/lpm_top.func.sdc designs/lpm_top_eco1.json $(SYNTH_RTL_lpm_top_eco1)
-	$(call synth_recipe,lpm_top_eco1)
 
 .PHONY: synth $(addprefix synth-,$(SYNTH_LEVELS))
 synth: $(addprefix synth-,$(SYNTH_LEVELS))
