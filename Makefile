@@ -9,6 +9,7 @@ export VARIANT
 
 include tools/tools.mk
 -include scripts/checks.mk
+include scripts/recovery.mk
 include scripts/handoff.mk
 
 ORFS_WORK := build/orfs
@@ -116,9 +117,10 @@ own-checks:
 	  --variant $(VARIANT) --chains $(call RESULTS,lpm_top)/scan_chains.tsv --set WORK_HOME=$(abspath $(ORFS_WORK))
 	$(MAKE) scan-sim-lpm_slice scan-sim-lpm_top reset-sim-rtl reset-sim-netlist
 	$(MAKE) flat-timing clock-skew vt-share
+	$(MAKE) -k slice-skew hold-buffers dont-use-final
 
 # CONTINUOUS INTEGRATION
-ci: model-test bench place-slice check-placed-slice check-floorplan-slice equiv-placed-slice early
+ci: model-test bench place-slice check-placed-slice check-floorplan-slice equiv-placed-slice dont-use-placed-slice early
 
 clean:
 	rm -rf build/*

@@ -101,3 +101,57 @@ runs/clean_signoff_1_1.rst. Before that run, the floorplan check of the
 working tree's ECO'd base top failed on the missing routing blockages over
 the keep-out (the final report's DEF leaves them out), which the ECO now
 writes again from the final database.
+
+
+Release 1.2
+-----------
+
+Release 1.2 adds three checks of the recovery: the count of hold repair
+cells, the flow's list of cells not to use, and the clock skew inside the
+slice. We ran each on the release 1.1 layouts of the clean ``make signoff``
+of commit 510afb9 (runs/clean_signoff_1_1.rst), on which each must fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run on
+     - result on release 1.1
+     - bad inputs it failed on
+   * - hold repair cells (``scripts/hold_buffers.py``, ``make
+       hold-buffers``), instances named ``hold<N>``
+     - final netlists of the slice and of both ECO'd tops (the top's own
+       cells, the slices counted once in the slice)
+     - FAIL on all three: slice 2,480 against 1,240, base top 4,797
+       against 2,393, narrow top 5,294 against 2,638
+     - a missing, empty, truncated and non-Verilog file, a module without
+       instances
+   * - cells not to use (``scripts/dont_use_check.py``, ``make
+       dont-use-final`` and ``make dont-use-placed-slice``)
+     - placed and final slice against the synthesized slice, both ECO'd
+       tops against the synthesized top, with the list of each level's
+       ``config.mk``
+     - the slice passes at placement and at the end: 17 ICGx1 and 2,025
+       SDFH are allowed by name (4 SDFHx2 and 1 SDFHx3 from the swap of
+       DFFHQNx2 and DFFHQNx3), and the placed netlist's 3,301 tap cells
+       are listed apart. Both tops FAIL: base 3,675 instances of 23
+       listed masters (1,228 INVxp33, 123 NAND2xp67, 2,169 SDFHx1 at RVT
+       and 1 at SLVT, the SDFH that ECO 1 added, 35 HB1xp67 to HB4xp67),
+       narrow 3,746 of 20
+     - a slice netlist with an SDFH resized in drive and another in Vt, an
+       ICG resized, a hold cell turned HB1xp67 and an INVxp33; a filler
+       cell in a final netlist; settings without the list, a list built
+       from make variables, a missing synthesized netlist
+   * - slice clock skew (``scripts/slice_skew.tcl``, ``make slice-skew``),
+       spread of the late rising clock arrival over flip-flops, latches
+       and SRAMs, bound 25 ps
+     - netlist and SPEF of the slice's sign-off run, func constraints, SS
+       and FF
+     - SS FAIL: 26.4 ps over 2,025 flip-flops and 9 SRAMs (SRAMs alone
+       12.6 ps, early arrival 21.2 ps), from 257.0 ps at a free flip-flop
+       to 283.4 ps behind ``u_s2.u_ways_gate``. FF passes at 15.7 ps
+       (SRAMs 9.2 ps, early 13.2 ps)
+     - a missing SPEF, a truncated SPEF, one clock net taken out of the
+       SPEF, constraints without ``clk``, a clock gate held off
+
+The slice has no lockup latch, so the skew check reports none.

@@ -5,6 +5,11 @@
 #   make clock-skew               insertion delay at the top's port registers across the hierarchy, every corner
 #   make clock-skew-fast          one corner
 #   make vt-share                 SLVT share of the cells of both levels
+#   make slice-skew               clock skew among the slice's registers and SRAMs, SS and FF
+#   make slice-skew-fast          one corner
+#   make hold-buffers             cells of hold repair in the final slice and top netlists
+#   make dont-use-final           cells of the flow's list of cells not to use in the final netlists
+#   make dont-use-placed-slice    the same in the placed slice
 #
 # Flat timing and skew read the final netlists and extracted parasitics (SS, TT, FF) of the last whole sign-off
 # run of each level. VARIANT=base|narrow picks the revision.
@@ -93,3 +98,77 @@ VT_FILES ?= $(SIGNOFF_OUT_lpm_slice)/layout/final.def $(SIGNOFF_OUT_lpm_top)/lay
 .PHONY: vt-share
 vt-share:
 	$(PYTHON) scripts/vt_share.py $(VT_FILES)
+
+# SLICE SKEW
+# Spread of the late clock arrival over the flip-flops, latches and SRAMs of the slice alone, from its last whole
+# sign-off run, against SLICE_SKEW_PS.
+SLICE_SKEW_PS      ?= 25
+SLICE_SKEW_STA     ?= sta
+SLICE_SKEW_NETLIST ?= $(SIGNOFF_OUT_lpm_slice)/layout/final.v
+SLICE_SKEW_SPEF    ?= $(SIGNOFF_OUT_lpm_slice)/parasitics/CORNER.spef
+SLICE_SKEW_SDC     ?= constraints/lpm_slice.func.sdc
+SLICE_SKEW_TARGETS := $(foreach corner,$(FLAT_CORNERS),slice-skew-$(corner))
+
+.PHONY: slice-skew $(SLICE_SKEW_TARGETS)
+slice-skew: $(SLICE_SKEW_TARGETS)
+
+# A report left by an earlier run is removed first, so that only this run's verdict is read.
+$(SLICE_SKEW_TARGETS): slice-skew-%:
+	@mkdir -p $(CHECKS_WORK)/slice_skew
+	@rm -f $(CHECKS_WORK)/slice_skew/$*.rpt
+	SLICE_SKEW_BLOCK=lpm_slice SLICE_SKEW_CORNER=$* SLICE_SKEW_LIBERTY="$(strip $(call FLAT_LIBERTY,$*))" \
+	  SLICE_SKEW_NETLIST=$(SLICE_SKEW_NETLIST) SLICE_SKEW_SDC=$(SLICE_SKEW_SDC) \
+	  SLICE_SKEW_SPEF=$(subst CORNER,$(call kit_process,$*),$(SLICE_SKEW_SPEF)) \
+	  SLICE_SKEW_PS=$(SLICE_SKEW_PS) SLICE_SKEW_REPORT=$(CHECKS_WORK)/slice_skew/$*.rpt \
+	  timeout $(CHECKS_TIMEOUT) $(SLICE_SKEW_STA) -no_init -threads $(CHECKS_THREADS) -exit scripts/slice_skew.tcl \
+	  > $(CHECKS_WORK)/slice_skew/$*.log 2>&1; status=$$?; \
+	  grep "^slice skew:" $(CHECKS_WORK)/slice_skew/$*.log; \
+	  if [ $$status -eq 124 ]; then echo "slice_skew.tcl: FAIL: time-out after $(CHECKS_TIMEOUT) s"; exit 1; fi; \
+	  if [ $$status -ne 0 ]; then tail -20 $(CHECKS_WORK)/slice_skew/$*.log; echo "slice_skew.tcl: FAIL: exit $$status"; exit 1; fi; \
+	  grep -q "^SLICE SKEW PASS" $(CHECKS_WORK)/slice_skew/$*.rpt || \
+	    { echo "slice_skew.tcl: FAIL: no 'SLICE SKEW PASS' line in $(CHECKS_WORK)/slice_skew/$*.rpt"; exit 1; }
+
+# FINAL AND PLACED NETLISTS
+# One slice, laid out as base, serves both revisions of the top.
+CHECKS_RESULTS           ?= $(ORFS_WORK)/results/asap7
+FINAL_NETLIST_lpm_slice  ?= $(CHECKS_RESULTS)/lpm_slice/base/6_final.v
+FINAL_NETLIST_lpm_top    ?= $(CHECKS_RESULTS)/lpm_top/$(VARIANT)/6_final.v
+PLACED_NETLIST_lpm_slice ?= $(CHECKS_RESULTS)/lpm_slice/base/3_place.v
+
+# HOLD BUFFERS
+# Largest count of cells named hold<N> for each level and revision.
+HOLD_BUFFERS_MAX_lpm_slice      ?= 1240
+HOLD_BUFFERS_MAX_lpm_top_base   ?= 2393
+HOLD_BUFFERS_MAX_lpm_top_narrow ?= 2638
+
+.PHONY: hold-buffers hold-buffers-lpm_slice hold-buffers-lpm_top
+hold-buffers: hold-buffers-lpm_slice hold-buffers-lpm_top
+
+hold-buffers-lpm_slice:
+	$(PYTHON) scripts/hold_buffers.py $(FINAL_NETLIST_lpm_slice) --max $(HOLD_BUFFERS_MAX_lpm_slice) --label lpm_slice
+
+hold-buffers-lpm_top:
+	$(if $(HOLD_BUFFERS_MAX_lpm_top_$(VARIANT)),,$(error no HOLD_BUFFERS_MAX_lpm_top_$(VARIANT) for VARIANT=$(VARIANT)))
+	$(PYTHON) scripts/hold_buffers.py $(FINAL_NETLIST_lpm_top) --max $(HOLD_BUFFERS_MAX_lpm_top_$(VARIANT)) \
+	  --label "lpm_top $(VARIANT)"
+
+# CELLS NOT TO USE
+# Each netlist is read against its level's list in the flow settings and its synthesized netlist, which names
+# the flip-flops of the scan swap and the clock gates that the flow places on purpose.
+DONT_USE_SYNTH_lpm_slice ?= $(or $(SYNTH_NETLIST_lpm_slice),build/lpm_slice/synth/lpm_slice.v)
+DONT_USE_SYNTH_lpm_top   ?= $(or $(SYNTH_NETLIST_lpm_top),build/lpm_top/synth/lpm_top.v)
+dont_use = $(PYTHON) scripts/dont_use_check.py $(2) --config flow/$(1)/config.mk --synth $(DONT_USE_SYNTH_$(1))
+
+.PHONY: dont-use-final dont-use-final-lpm_slice dont-use-final-lpm_top dont-use-placed-slice
+dont-use-final: dont-use-final-lpm_slice dont-use-final-lpm_top
+
+dont-use-final-lpm_slice:
+	$(call dont_use,lpm_slice,$(FINAL_NETLIST_lpm_slice)) --label "lpm_slice final"
+
+dont-use-final-lpm_top:
+	$(call dont_use,lpm_top,$(FINAL_NETLIST_lpm_top)) --label "lpm_top $(VARIANT) final"
+
+# The netlist of a saved step keeps the tap cells.
+dont-use-placed-slice:
+	$(MAKE) orfs-verilog-lpm_slice ORFS_STAGE=3_place VARIANT=base
+	$(call dont_use,lpm_slice,$(PLACED_NETLIST_lpm_slice)) --label "lpm_slice placed" --allow-physical
