@@ -68,6 +68,20 @@ handoff-views: handoff-slice
 	$(MAKE) handoff-views-revision VARIANT=narrow
 	$(PYTHON) scripts/compare_pins.py $(HANDOFF_ROOT)/base/lpm_top.def $(HANDOFF_ROOT)/narrow/lpm_top.def \
 	  --report $(HANDOFF_ROOT)/pins.rst
+# Release 1.2 must keep the pins, dies and keep-out of release 1.1. Every comparison runs and writes
+# its report before the step fails.
+	status=0; \
+	for view in def lef; do \
+	  $(PYTHON) scripts/compare_pins.py --list tests/cases/pins_release_1.1/lpm_slice.tsv \
+	    --releases "release 1.1" "release 1.2" $(HANDOFF_SLICE_DIR)/lpm_slice.$$view \
+	    --report $(HANDOFF_ROOT)/pins_release_1.1_lpm_slice-$$view.rst || status=1; \
+	done; \
+	for revision in base narrow; do \
+	  $(PYTHON) scripts/compare_pins.py --list tests/cases/pins_release_1.1/lpm_top-$$revision.tsv \
+	    --releases "release 1.1" "release 1.2" $(HANDOFF_ROOT)/$$revision/lpm_top.def \
+	    --report $(HANDOFF_ROOT)/pins_release_1.1_lpm_top-$$revision.rst || status=1; \
+	done; \
+	exit $$status
 
 # SLICE
 # LEF and Liberty are the slice build's own views, which the top's layout was timed against.
