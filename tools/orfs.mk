@@ -54,7 +54,7 @@ ORFS_NETLIST_lpm_top ?= $(SYNTH_NETLIST_lpm_top)
 ORFS_SDC_lpm_top     ?= constraints/lpm_top.func.sdc
 ORFS_SLICE_LEF       ?= $(orfs_slice_results)/views/lpm_slice.lef
 ORFS_EXTRA_INPUTS_lpm_top = $(sort $(wildcard $(orfs_slice_results)/views/*)) \
-  $(orfs_slice_results)/6_final.gds tools/hooks/routed_repair.tcl
+  $(orfs_slice_results)/6_final.gds tools/hooks/routed_repair.tcl tools/hooks/hold_repair.tcl
 ORFS_SMALL_WIDTH     ?= 1000
 
 orfs-image-lpm_top: ORFS_LEFS += $(ORFS_SLICE_LEF)
@@ -71,7 +71,8 @@ ORFS_PARTS_lpm_top = $(call orfs_results,lpm_top)/signoff_parts.tcl
 .PHONY: orfs-parts-lpm_top
 orfs-parts-lpm_top:
 	@mkdir -p $(call orfs_results,lpm_top)
-	echo 'set_signoff_parts -noise_cures 0' > $(ORFS_PARTS_lpm_top)
+	echo 'source $(abspath flow/common/dont_use.tcl)' > $(ORFS_PARTS_lpm_top)
+	echo 'set_signoff_parts -noise_cures 0' >> $(ORFS_PARTS_lpm_top)
 	echo 'set_opt_config -close_reachable 1 -area_per_period 10' >> $(ORFS_PARTS_lpm_top)
 
 orfs-lpm_top: export PRE_FLOORPLAN_TCL = $(ORFS_PARTS_lpm_top)
@@ -94,9 +95,13 @@ orfs-layers-lpm_top:
 
 orfs-lpm_top: export PRE_RESIZE_TCL = $(ORFS_LAYERS_lpm_top)
 
-# After detailed routing, laypnr's routed repair mends the limits that routing broke
-# (tools/hooks/routed_repair.tcl).
-orfs-lpm_top: export POST_DETAIL_ROUTE_TCL = $(abspath tools/hooks/routed_repair.tcl)
+# After detailed routing, laypnr's routed repair mends the limits that routing broke and the hold and
+# setup misses on the routed wires (tools/hooks/routed_repair.tcl), at both levels.
+orfs-lpm_top orfs-lpm_slice: export POST_DETAIL_ROUTE_TCL = $(abspath tools/hooks/routed_repair.tcl)
+ORFS_EXTRA_INPUTS_lpm_slice = tools/hooks/routed_repair.tcl tools/hooks/hold_repair.tcl
+
+# The flow's repair steps read the hold repair's policy (tools/hooks/hold_repair.tcl) through REPAIR_POLICY_TCL.
+export REPAIR_POLICY_TCL = $(abspath tools/hooks/hold_repair.tcl)
 
 .PHONY: orfs-small-image-lpm_top
 orfs-small-image-lpm_top: orfs-def-lpm_top

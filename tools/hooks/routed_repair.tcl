@@ -8,6 +8,11 @@
 # over the slice's 318.3 ps limit where the repair had seen none over. For the repair's rounds every
 # pin is therefore held to 288 ps, 10% under the kit's 320 ps. The step writes no constraints, so the
 # later steps read the flow's own again. The project's ECO follows in the fill step.
+#
+# Hold is repaired up to ROUTED_HOLD_MARGIN where a level sets it, and only at the ends under it.
+set_dont_use $::env(DONT_USE_CELLS)
 set_max_transition 288 [current_design]
-repair_routed_timing -extract_args "-ext_model_file $::env(RCX_RULES)" -design_args "-slew_margin 10"
+set hold_margin [expr {[info exists ::env(ROUTED_HOLD_MARGIN)] ? $::env(ROUTED_HOLD_MARGIN) : 0}]
+repair_routed_timing -extract_args "-ext_model_file $::env(RCX_RULES)" -design_args "-slew_margin 10" \
+  -hold_margin $hold_margin -hold_args "-hold_missed_only"
 report_check_types -max_slew -max_capacitance -violators
