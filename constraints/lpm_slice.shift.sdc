@@ -24,7 +24,8 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # PORT BUDGETS
-# Every port gets the 3 ns of the 10 ns shift cycle that the top's scan ports have outside.
+# Every port gets the 3 ns of the 10 ns shift cycle that the top's scan ports have outside. The clocks keep
+# their edges in shift, so the minimum delays are those of functional mode (Emblica-LPM plan, Port budgets).
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set inputs [all_inputs -no_clocks]
@@ -32,3 +33,9 @@ set_input_delay {*}$core -max 3000 $inputs
 set_input_delay {*}$core -min 0 $inputs
 set_output_delay {*}$core -max 3000 [all_outputs]
 set_output_delay {*}$core -min 0 [all_outputs]
+
+set_input_delay {*}$core -min -25 [get_ports {key_valid key_prefix* key_tag*}]
+set_input_delay {*}$core -min 35 [get_ports {upd_*}]
+set_input_delay {*}$core -min 55 [get_ports {rb_word*}]
+set_output_delay {*}$core -min 30 [get_ports key_ready]
+set_output_delay {*}$core -min -15 [get_ports {res_*}]

@@ -157,7 +157,10 @@ hold-buffers-lpm_top:
 # the flip-flops of the scan swap and the clock gates that the flow places on purpose.
 DONT_USE_SYNTH_lpm_slice ?= $(or $(SYNTH_NETLIST_lpm_slice),build/lpm_slice/synth/lpm_slice.v)
 DONT_USE_SYNTH_lpm_top   ?= $(or $(SYNTH_NETLIST_lpm_top),build/lpm_top/synth/lpm_top.v)
-dont_use = $(PYTHON) scripts/dont_use_check.py $(2) --config flow/$(1)/config.mk --synth $(DONT_USE_SYNTH_$(1))
+DONT_USE_SWAP_lpm_slice  ?= $(CHECKS_RESULTS)/lpm_slice/base/scan_swap.tsv
+DONT_USE_SWAP_lpm_top    ?= $(CHECKS_RESULTS)/lpm_top/$(VARIANT)/scan_swap.tsv
+dont_use = $(PYTHON) scripts/dont_use_check.py $(2) --config flow/$(1)/config.mk --synth $(DONT_USE_SYNTH_$(1)) \
+  --swap-record $(DONT_USE_SWAP_$(1))
 
 .PHONY: dont-use-final dont-use-final-lpm_slice dont-use-final-lpm_top dont-use-placed-slice
 dont-use-final: dont-use-final-lpm_slice dont-use-final-lpm_top

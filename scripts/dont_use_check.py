@@ -43,10 +43,30 @@ def synthesized_masters(path):
     return masters
 
 
-def allowed_by_name(master, name, synthesized):
+def swap_record(path):
+    """{instance: scan master} of the scan swap's record."""
+    record = {}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        if not line or line.startswith("#"):
+            continue
+        fields = line.split("\t")
+        if len(fields) != 3 or fields[0] == "instance":
+            if fields[:1] == ["instance"]:
+                continue
+            raise ParseError(f"{path} line {number}: {line!r} is not instance, flip-flop and scan flip-flop")
+        # The layout database escapes the brackets of a bus bit in a name; the netlist does not.
+        record[fields[0].replace("\\[", "[").replace("\\]", "]")] = fields[2]
+    if not record:
+        raise ParseError(f"{path} records no swap")
+    return record
+
+
+def allowed_by_name(master, name, synthesized, swapped=None):
     """The reason a listed cell stands in the netlist on purpose, or None."""
     before = synthesized.get(name, set())
     scan = SCAN_FLOP.match(master)
+    if scan and swapped is not None:
+        return "scan swap, by its record" if swapped.get(name) == master else None
     if scan:
         flop = f"DFFHQNx{scan.group(1)}_ASAP7_75t_{scan.group(2)}"
         if before == {flop}:
@@ -63,6 +83,8 @@ def main():
     parser.add_argument("--config", type=Path, required=True, help="level's flow settings with DONT_USE_CELLS")
     parser.add_argument("--synth", type=Path, required=True, help="synthesized netlist of the same level")
     parser.add_argument("--label", default=None, help="name of the design in the output")
+    parser.add_argument("--swap-record", type=Path, default=None,
+                        help="the scan swap's record of the flip-flops it placed; without it, the synthesized netlist's")
     parser.add_argument("--allow-physical", action="store_true",
                         help="list fill, tap and decap cells apart instead of failing on them")
     args = parser.parse_args()
@@ -74,6 +96,7 @@ def main():
                 raise ParseError(f"{path}: no such file")
         patterns = dont_use_list(args.config)
         synthesized = synthesized_masters(args.synth)
+        swapped = swap_record(args.swap_record) if args.swap_record else None
         leaves = list(leaf_instances(args.netlist, read_instances(args.netlist)))
     except (ParseError, OSError, UnicodeDecodeError) as error:
         print(f"dont use: FAIL: {label}: {error}")
@@ -95,7 +118,7 @@ def main():
             continue
         if not any(fnmatchcase(master, pattern) for pattern in patterns):
             continue
-        reason = allowed_by_name(master, name, synthesized)
+        reason = allowed_by_name(master, name, synthesized, swapped)
         if reason:
             allowed[(master, reason)] += 1
         else:
@@ -105,6 +128,8 @@ def main():
     print(f"cells not to use in {label} ({args.netlist})")
     print(f"  list of {args.config}: {' '.join(patterns)}")
     print(f"  synthesized netlist: {args.synth}")
+    if args.swap_record:
+        print(f"  scan swap record: {args.swap_record}")
     for (master, reason), number in sorted(allowed.items()):
         print(f"  allowed by name {master:24s} {number:7d}  {reason}")
     for master, number in sorted(violations.items()):

@@ -18,6 +18,9 @@ if {$enable_net eq "NULL"} {
 # until the chains are stitched after the first placement.
 set swapped 0
 set left_over {}
+set record [open "$::env(RESULTS_DIR)/scan_swap.tsv" w]
+puts $record "# flip-flops that the scan swap placed, written by flow/common/scan_swap.tcl"
+puts $record "instance\tflip-flop\tscan flip-flop"
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {![regexp {^DFFHQNx([123])_ASAP7_75t_(L|R|SL)$} $master_name -> drive vt]} {
@@ -45,6 +48,7 @@ foreach inst [$block getInsts] {
   odb::dbInst_destroy $inst
 
   set scan_inst [odb::dbInst_create $block $scan_master $name]
+  puts $record "$name\t$master_name\t[$scan_master getName]"
   dict for {pin net} $nets {
     if {$net ne "NULL"} {
       [$scan_inst findITerm $pin] connect $net
@@ -60,6 +64,7 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
+close $record
 if {[llength $left_over] > 0} {
   utl::error FLW 12 "flip-flops without a scan twin: [join [lrange $left_over 0 9] {, }]"
 }

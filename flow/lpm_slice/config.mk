@@ -58,6 +58,7 @@ export MACRO_ROWS_HALO_X   = 1
 export MACRO_ROWS_HALO_Y   = 1
 export MACRO_PLACEMENT_TCL = $(SLICE_FLOW_DIR)/floorplan.tcl
 export PDN_TCL             = $(SLICE_FLOW_DIR)/pdn.tcl
+export PRE_FLOORPLAN_TCL   = $(PROJECT_DIR)/flow/common/dont_use.tcl
 export POST_FLOORPLAN_TCL  = $(PROJECT_DIR)/flow/common/scan_swap.tcl
 
 # M5 supply straps alternate VDD and VSS at this step; the pins keep clear of them. The offset
@@ -87,13 +88,22 @@ export TNS_END_PERCENT        = 100
 # CLOCK TREE AND REPAIR
 # The port budgets follow the built tree, so repair waits for POST_CTS_TCL to read the constraints again.
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/common/pre_cts.tcl
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/common/post_cts.tcl
 # The tree builder spends skew on timing unless it is bounded: without a bound the gated and free branches
-# ended 72.6 ps apart at SS and drew hold buffers onto flip-flops. A 6 ps hold margin on top of the 8 ps
-# uncertainty leaves room for the flat timing at the top, which reads hold inside a slice a few ps worse.
+# ended 72.6 ps apart at SS and drew hold buffers onto flip-flops.
+# BUFx4 is left out: after routing, a gated branch whose leaves were BUFx4 with 14 loads each (52 ps a stage
+# at SS) ended 25.4 ps after the earliest register.
 export CTS_ARGS = -max_skew 20 \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-export HOLD_SLACK_MARGIN      = 6
+  -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+# Hold repair pads only the ends under the margin (tools/hooks/hold_repair.tcl), so the margin is what the
+# slice keeps at the end: sign-off read the SRAM write data 5.4 ps worse than the routed repair had, and the
+# flat timing at the top reads hold inside a slice a few ps worse again.
+export HOLD_SLACK_MARGIN      = 10
+# After detailed routing, hold is repaired to this margin as well: sign-off read an SRAM write bit 3.5 ps worse
+# than the routed repair, which had left it at 4.3 ps, and the flat timing at the top reads hold inside a slice
+# a few ps worse again.
+export ROUTED_HOLD_MARGIN     = 10
 export SETUP_SLACK_MARGIN     = 0
 
 # ROUTING

@@ -122,6 +122,7 @@ export CAP_MARGIN  = 10
 
 # Port budgets follow the built tree, so repair waits for POST_CTS_TCL to read the constraints again.
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/common/pre_cts.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 # The hold margin is the slack that repair leaves on top of the 8 ps uncertainty. At 10 ps the global
 # route's repair spent 1,000 buffers on ends that already met hold.

@@ -13,6 +13,21 @@ set db [ord::get_db]
 set margin $::env(ECO_SETUP_MARGIN)
 set hold_floor $::env(ECO_HOLD_FLOOR)      ;# ps, applies only if the ECO lowers the worst hold slack
 
+# CELLS NOT TO USE
+# The step swaps cells by name, which the list does not steer, so each new master is looked up through
+# usable_master, which refuses the listed ones.
+set_dont_use $::env(DONT_USE_CELLS)
+
+proc usable_master {name} {
+  global db
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $name]} {
+      return NULL
+    }
+  }
+  return [$db findMaster $name]
+}
+
 # PARASITICS
 # Timing reads the extraction back from its SPEF, as the final report does.
 set_propagated_clock [all_clocks]
@@ -174,7 +189,7 @@ proc flavour_step {inst direction} {
   if {$index < 0 || $index >= [llength $order]} {
     return ""
   }
-  set next [$db findMaster "$stem[lindex $order $index]"]
+  set next [usable_master "$stem[lindex $order $index]"]
   return [expr {$next eq "NULL" ? "" : $next}]
 }
 
@@ -361,7 +376,7 @@ proc slvt_master {inst} {
       [regexp {^(SDF|DFF|ICG|DHL|DLL)} $master] || [$inst isDoNotTouch]} {
     return ""
   }
-  return [$db findMaster $flavour]
+  return [usable_master $flavour]
 }
 
 # SLVT RECOVERY
@@ -397,7 +412,7 @@ foreach inst [$block getInsts] {
       set worst $slack
     }
   }
-  set lvt [$db findMaster "${stem}L"]
+  set lvt [usable_master "${stem}L"]
   if {$worst ne "" && $worst >= $recover_slack && $lvt ne "NULL"} {
     lappend candidates [list $worst $inst $lvt]
   }
@@ -475,7 +490,7 @@ proc slower_candidate {pin} {
   if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> stem flavour] || $flavour eq "R"} {
     return ""
   }
-  set next [$db findMaster "$stem[lindex $order [expr {[lsearch $order $flavour] + 1}]]"]
+  set next [usable_master "$stem[lindex $order [expr {[lsearch $order $flavour] + 1}]]"]
   return [expr {$next eq "NULL" ? "" : [list $inst $next]}]
 }
 

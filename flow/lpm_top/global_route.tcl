@@ -8,3 +8,9 @@ set_global_routing_layer_adjustment M4 0.10
 set_global_routing_layer_adjustment M5 0.10
 set_global_routing_layer_adjustment M6 0.10
 set_global_routing_layer_adjustment M7 0.10
+
+# REPAIR POLICY
+# read by the repair that follows the global route
+if {[info exists ::env(REPAIR_POLICY_TCL)]} {
+  source $::env(REPAIR_POLICY_TCL)
+}
