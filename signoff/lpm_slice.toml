@@ -26,33 +26,34 @@ reason = "scan flip-flops are swapped in after the floorplan and chains are stit
 
 # PORT BUDGETS
 # The slice's share of the top's budgets, derived in the plan (Timing budget): the top's port delay, its port
-# buffer and the top wire to each slice edge count as outside.
+# buffer and the top wire to each slice edge count as outside. The least delays are the earliest arrival and
+# the hold requirement that either top gives each port group at FF, less a margin (plan, Recovery, Port budgets).
 [[timing.port]]
 name = "key*"
 modes = ["func"]
-input_ns = [0.0, 0.560]
-output_ns = [0.0, 0.560]
+input_ns = [-0.025, 0.560]
+output_ns = [0.030, 0.560]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "res_*"
 modes = ["func"]
-output_ns = [0.0, 0.250]
+output_ns = [-0.015, 0.250]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "upd_*"
 modes = ["func"]
-input_ns = [0.0, 0.400]
+input_ns = [0.035, 0.400]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "rb_word*"
 modes = ["func"]
-input_ns = [0.0, 0.470]
+input_ns = [0.055, 0.470]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
@@ -75,6 +76,36 @@ name = "*"
 modes = ["func"]
 input_ns = [0.0, 0.650]
 output_ns = [0.0, 0.650]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# The clocks keep their edges in shift, so the least delays are those of func.
+[[timing.port]]
+name = "key*"
+modes = ["shift"]
+input_ns = [-0.025, 3.0]
+output_ns = [0.030, 3.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "res_*"
+modes = ["shift"]
+output_ns = [-0.015, 3.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "upd_*"
+modes = ["shift"]
+input_ns = [0.035, 3.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "rb_word*"
+modes = ["shift"]
+input_ns = [0.055, 3.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 

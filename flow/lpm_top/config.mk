@@ -145,6 +145,10 @@ export POST_DENSITY_FILL_TCL = $(FLOW_DIR)/eco.tcl
 export ECO_SETUP_MARGIN      = 10
 export ECO_HOLD_FLOOR        = 5
 
+# REPAIR ON THE ROUTED DATABASE
+# constraints of the routed repair: the scan enable's nets are timed for slew (flow/lpm_top/routed_repair.tcl)
+export ROUTED_REPAIR_TCL = $(FLOW_DIR)/routed_repair.tcl
+
 # ROUTING
 # signals on M1 to M7; M8 and M9 carry only the grid
 export MIN_ROUTING_LAYER    = M2
