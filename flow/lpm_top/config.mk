@@ -109,8 +109,18 @@ export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/global_place.tcl
 # 65 ps earlier than the mix that the builder picks by itself. Leaves drive at most 16 sinks within
 # 30 um with a slew aim of 40 ps at SS: a 59-load leaf had put 35 clock pins of the narrow top at 62.8
 # ps at TT, over the 60 ps limit.
-export CTS_ARGS = -max_skew 0 -sink_clustering_size 16 -sink_clustering_max_diameter 30 -max_sink_slew 40 \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+#
+# In the narrow top the unbounded tree, built on the M5 wire estimate, put the top's result registers 30 to 45 ps
+# ahead of the slices' port registers, and the routed-database trim left them 60.8 ps apart at SS. A bound of 40 ps
+# brought the trim's start from 76.2 to 27.1 ps at SS, for 900 more hold buffers (2,477 against 1,577), and a bound
+# of 20 ps cost 1,117 more. The base top's unbounded tree ends 25 ps apart after the trim.
+ifeq ($(VARIANT),narrow)
+  CTS_SKEW_BOUND = 40
+else
+  CTS_SKEW_BOUND = 0
+endif
+export CTS_ARGS = -max_skew $(CTS_SKEW_BOUND) -sink_clustering_size 16 -sink_clustering_max_diameter 30 \
+  -max_sink_slew 40 -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 
 # Repair leaves 25% below each slew limit and 10% below each capacitance limit. The update bus to
 # the slices is routed on M4 to M7 through the strip and the channels, and the detailed router's
