@@ -543,3 +543,185 @@ the reference model of the counters was written.
      - The specification says that such a write takes nothing, since the
        reset clears the counters and the snapshot.
      - counter_clear (a clearing write at the first edge of ``rst_n``)
+
+
+Release review of release 1.1
+-----------------------------
+
+The landed release 1.1 and its clean ``make signoff`` were read against their
+targets. F11 to F14 are its findings. F11 is fixed in release 1.2, and the
+others are recorded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - F11
+     - The routed-database repair and ECO 1 loaded their database without
+       the flow's list of cells not to use, so the final netlists held
+       ``xp`` gates and resized scan flip-flops.
+     - medium
+     - Release 1.2: every stage that sizes or inserts cells applies the list
+       after loading its database (the floorplan's repair, the routed
+       repair at both levels, the top's routed-database ECO, which also
+       refuses a listed master for each flavour swap). The check allows a
+       listed cell only where the scan swap's record or the synthesized
+       netlist places that master on that instance by name.
+     - ``make dont-use-final`` on every final netlist (in ``make signoff``)
+       and ``dont-use-placed-slice`` in CI; seen to fail on the release 1.1
+       netlists
+   * - F12
+     - ECO 1 added 191 cells in the base top against its ceiling of 180:
+       setup repeaters bought at the edit's placement on estimated wires.
+     - low
+     - No fix for release 1.1, whose record keeps it. A later ECO repairs
+       setup on routed parasitics.
+     - release 1.1's record (``runs/eco1.rst``)
+   * - F13
+     - The seed-2 mutant in the slice's table port (the readback phase
+       running on from 10 to 15) survives without a finished proof.
+     - low
+     - Open for a release that may change the testbench; release 1.2 keeps
+       the testbench of release 1.1.
+     - listed in Testbench, Running it
+   * - F14
+     - ECO 1's detailed routing moved wires of about 1,500 unchanged nets,
+       each extracted and timed again by the sign-off.
+     - low
+     - Closed with ECO 1's removal from the tree: release 1.2 lays out both
+       levels again.
+     - none needed
+
+
+Review of the recovery plan (release 1.2)
+-----------------------------------------
+
+The recovery plan (Emblica-LPM plan, Recovery) was given, before it was
+final, to one reviewer who had no part in it, with only the requirements,
+the architecture, the plan, the interface and the work order of release 1.2.
+The review hunted faults at the boundaries, corners and modes. Each finding
+was checked against the flow, and the table gives the change or the run that
+covers it. The figures are those of the layouts of release 1.2 (Recovery run
+record).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The 10 ps margin of the slice's minimum port delays is smaller than
+       the 18 ps by which one port group's figure differs between the two
+       tops of release 1.1, and both tops get new trees, a new wire estimate
+       and new repair, so a budget could be passed in a new top.
+     - high
+     - No change to the margin before the tops were laid out. Measured
+       again on both tops of release 1.2, every input group and the
+       ``key_ready`` and result outputs keep their budgets (the update bus
+       by 5.4 ps in the base). The readback and error outputs do not: the
+       new tops need them 6.0 ps (base) and 4.1 ps (narrow) after the
+       slice's clock, where the slice's constraint asks for 0. The pair
+       holds because the slice's outputs come later than its constraint
+       asks; this stays open for the next slice layout (Recovery run
+       record, Open).
+     - flat timing, hold at FF and SS in func and shift, both revisions;
+       the port budgets of release 1.2's tops in the Recovery run record
+   * - R2
+     - The budgets are derived at FF only, and hold must also hold at SS,
+       where the slice's tree is later against keys that come from the top's
+       ports.
+     - high
+     - The budgets count from ``at_mean_arrival clk``, which the timer
+       evaluates at each corner, so one constraint file serves both. Hold at
+       SS is checked across the hierarchy.
+     - flat timing, hold at SS in func and shift, both revisions
+   * - R3
+     - The routed repair left hold at 4 ps in the slice, below the gap
+       between the flow's timing and sign-off's and the flat timing's
+       penalty inside a slice.
+     - high
+     - The slice's routed repair mends hold to 10 ps: the first routed slice
+       of release 1.2 read +0.8 ps at sign-off after a routed repair to
+       4.3 ps, and +6.0 ps after the repair to 10 ps. The top's trim runs
+       after its routed repair with a hold floor of 5 ps.
+     - sign-off hold of the slice and both tops; flat timing, hold at FF
+   * - R4
+     - The diagnosis and the repair read one corner and one mode, so a pad
+       that looks wasted at FF could serve SS or shift, and shift-only ends
+       would go unrepaired.
+     - high
+     - No change: the flow repairs at SS and FF together, and its func
+       constraints time every scan link as well, since the scan flip-flop's
+       view keeps its scan-input check under the case analysis of
+       ``scan_en``. The shift mode's own port delays are checked at sign-off
+       and in the flat timing. The slice's worst setup path at SS in func is
+       a functional one (``key_valid`` to the table port's readback phase).
+     - sign-off slack in func and shift at SS, TT and FF; flat timing in
+       shift
+   * - R5
+     - A tree bounded at one corner does not balance gated against free
+       branches at FF, and leaving out BUFx4 treats one leaf, not the bound
+       behind it.
+     - high
+     - No further change. The own skew check reads both corners on the
+       routed slice: 21.9 ps at SS and 18.6 ps at FF.
+     - ``make slice-skew`` (SS and FF); sign-off clock slew at TT
+   * - R6
+     - M5's 19.3 ohm/um is below the slice's routed 22 ohm/um, so the SRAM
+       leaves end later after routing than the tree was built for.
+     - medium
+     - No change: the routed repair and sign-off time the routed tree, and
+       the SRAMs' spread stays at 6 ps at both corners.
+     - ``make slice-skew``; sign-off setup at SS
+   * - R7
+     - A chain still crosses leaves, and a crossing into a later leaf may
+       need pads; chain 18's lockup latch must follow its new last ``clk``
+       flip-flop; the plan gave 920 flip-flops a top chain.
+     - medium
+     - The scan links' buffers fall from 805 to 45 in the slice and from
+       788 to 59 in the base top. The latch
+       stays the element after its run, which the reorder ends near it, and
+       shift timing checks the link into it. The plan gives the chain
+       lengths of release 1.2.
+     - sign-off slack in shift at SS and FF; the shift simulation of all 19
+       chains on the final netlists; the hold buffer classes
+   * - R8
+     - Cells that scripts place or swap by name are not steered by the
+       list, and an exception matched by instance name alone would pass a
+       scan flip-flop resized to a listed master.
+     - medium
+     - The check allows a listed cell only where the scan swap's record
+       names that master for that instance, or the synthesized netlist has
+       the same clock gate. The top's ECO refuses listed masters for its
+       flavour swaps. The lockup latch, the scan output gates and tie cells
+       are not on the list.
+     - ``make dont-use-final`` on every final netlist, seen to fail on
+       release 1.1's
+   * - R9
+     - The SRAM write data take most of the slice's bound, and the plan
+       projects no count by class.
+     - medium
+     - No change: the class stays with repair. A multicycle hold on the
+       SRAM data pins was not taken, since nothing proves the write data
+       still across the writing edge.
+     - the hold buffers by class (641 on the write data, 1,067 in all
+       against 1,240)
+   * - R10
+     - The shift mode's minimum delays are asserted rather than derived,
+       ``scan_out`` is missing from the budget table, and the change of
+       ``scan_en`` between shift and capture is timed in no mode.
+     - low
+     - The table names the scan outputs. The change of ``scan_en`` is not
+       timed: both modes hold it by case analysis, as in releases 1.0 and
+       1.1, and the scan enable's own tree is left to the tester's timing.
+     - flat timing in shift (both revisions); the scan enable's change is
+       not covered

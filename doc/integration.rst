@@ -17,6 +17,33 @@ interface. The floorplan, clocking and budgets are derived in Emblica-LPM
 plan. These notes give what the chip must provide and what it receives.
 
 
+Release 1.2
+-----------
+
+Release 1.2 is the function of release 1.1 laid out again at both levels and
+in both revisions, to take out most of the hold buffers (Emblica-LPM plan,
+Recovery). It replaces release 1.1 without a floorplan change. For the
+integrator:
+
+- The RTL, the function and ``ID`` (0x4C504D02) are those of release 1.1.
+- The outlines, the keep-out and every pin (layer, coordinates, order) of the
+  slice and of both tops are those of release 1.1. The hand-off compares
+  each of them with a pin list of release 1.1 committed beside the script
+  that wrote it (``tests/cases/pins_release_1.1/``).
+- Every view is new: GDS, LEF, netlist, timing views at SS, TT and FF, SPEF
+  and SDC of both levels in both revisions. The trees, the hold repair and
+  the routing changed at both levels, so insertion delays and timing arcs
+  differ from release 1.1 by some ps (Clocks), and views of the two releases
+  must not be mixed.
+- The slice's constraints now carry least port delays taken from the tops
+  (Emblica-LPM plan, Port budgets). They bind only the slice, which is
+  delivered inside the top.
+
+The insertion delays under Clocks are release 1.2's. The other figures in
+the sections below were measured on the layouts of release 1.0, and the
+Recovery run record gives release 1.2's against release 1.1.
+
+
 Release 1.1
 -----------
 
@@ -253,18 +280,20 @@ Inside the top, the tree from ``clk`` reaches the top's registers and the
 eight slice clock pins, and each slice has its own tree behind its pin. The
 top's tree is the tree builder's, balanced against the slices' insertion
 delay from their views, and a routed-database ECO trims what remains
-(Emblica-LPM plan, Clocking). The trim narrows the larger of the spreads
-at SS and FF over the port registers. In the base it found 33.9 and 34.0 ps
-and made no move; in the narrow revision it took them from 49.6 and 46.7 ps
-to 30.9 and 33.8 ps (log of each layout's fill step).
+(Emblica-LPM plan, Clocking). In release 1.2 the base top's tree is
+unbounded and the narrow top's is bounded to 40 ps of skew (Emblica-LPM
+plan, Recovery). The trim narrows the larger of the spreads at SS and FF
+over the port registers. In release 1.2 it took them from 46.8 and 28.7 ps
+to 24.6 and 24.9 ps in the base, and from 27.1 and 24.0 ps to 20.3 and
+20.9 ps in the narrow revision (log of each layout's fill step).
 
-The insertion delays below are the hand-off's own records
+The insertion delays below are the hand-off's own records of release 1.2
 (``build/handoff/work/<revision>/lpm_top_<corner>.clock``), timed on the
 final netlists with the hand-off's extraction of each corner, one corner
 per session, with the functional constraints, propagated clocks and an
 ideal edge at the pins.
 
-.. list-table:: Insertion delay from the pin, ps (base / narrow, final layouts)
+.. list-table:: Insertion delay from the pin, ps (base / narrow, release 1.2)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -273,32 +302,32 @@ ideal edge at the pins.
      - TT
      - FF
    * - ``clk`` to the slice clock pins, mean of 8
-     - 218.3 / 207.6
-     - 167.8 / 160.7
-     - 139.5 / 134.4
+     - 230.7 / 211.4
+     - 177.8 / 164.7
+     - 147.6 / 138.3
    * - ``clk`` to the slice clock pins, range
-     - 210.4 to 222.9 / 199.2 to 212.2
-     - 158.2 to 173.0 / 153.1 to 167.6
-     - 128.5 to 146.0 / 125.5 to 143.7
+     - 225.5 to 235.5 / 205.7 to 216.3
+     - 174.1 to 183.7 / 159.8 to 167.8
+     - 143.1 to 154.8 / 133.8 to 142.5
    * - slice ``clk`` pin to the slice's 127 port registers, mean
-     - 242.8
-     - 182.0
-     - 147.5
-   * - ``clk`` to the top's registers, mean (2,365 flip-flops)
-     - 465.7 / 457.3
-     - 347.1 / 341.9
-     - 280.1 / 276.7
-   * - ``aclk`` to the top's registers, mean (394 flip-flops)
-     - 489.7 / 494.8
-     - 358.1 / 360.2
-     - 281.4 / 281.7
+     - 233.4
+     - 172.2
+     - 137.7
+   * - ``clk`` to the top's registers, mean (2,374 flip-flops)
+     - 474.1 / 466.4
+     - 357.2 / 349.1
+     - 291.2 / 282.1
+   * - ``aclk`` to the top's registers, mean (395 flip-flops)
+     - 484.7 / 492.9
+     - 358.0 / 362.7
+     - 283.6 / 286.3
 
-At SS the slices' port registers are reached at 461.1 ps (base) and 450.4 ps
-(narrow) on average, against 465.7 and 457.3 ps at the top's ``clk``
-registers. The ``aclk`` registers are reached 24.0 ps (base) and 37.5 ps
+At SS the slices' port registers are reached at 464.1 ps (base) and 444.8 ps
+(narrow) on average, against 474.1 and 466.4 ps at the top's ``clk``
+registers. The ``aclk`` registers are reached 10.6 ps (base) and 26.5 ps
 (narrow) after the ``clk`` registers on average. The crossings
 between the two are timed with these arrivals and meet setup and hold at
-every corner (runs/handoff.rst).
+every corner (Clean sign-off of release 1.2).
 
 The slice's figure is at an ideal edge on its pin. It grows by about 5 ps at
 SS for a 20 ps slew there (``lpm_slice_<corner>.port_latency`` beside the

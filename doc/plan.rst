@@ -534,22 +534,26 @@ only QN, so chains invert, and the scan shift simulation expects that.
    * - 16 and 17
      - ``scan_in[17:16]``
      - ``clk``
-     - 920 each
+     - 923 each
    * - 18
      - ``scan_in[18]``
      - ``clk``, then ``aclk``
-     - 919 (525 ``clk``, a lockup latch, 394 ``aclk``)
+     - 923 (528 ``clk``, a lockup latch, 395 ``aclk``)
 
-The lengths are those stitched in the base top's placement, on the routed base
-slice. The top's own 2,759 flip-flops are shared equally over its three chains,
+The lengths are those stitched in the base top's placement of release 1.2, on
+the routed base slice. The top's own 2,769 flip-flops are shared equally over its three chains,
 so the slices' chains set the shift length of 1,013 cycles. Chains are stitched
 by location after a first global placement. The flip-flops of each clock are
 cut by x into one run for each chain, and chain 18 takes the westmost ``clk``
 run, next to the ``aclk`` logic at the west end of the strip.
 
 Chain 18 is the only chain that mixes clocks. Its ``clk`` part comes first,
-and a lockup latch (DLLx1) on the clock net of its last ``clk`` flip-flop
-feeds the first ``aclk`` flip-flop. The latch is open while ``clk`` is low, so
+and a lockup latch (DLLx1) on the ``clk`` tree feeds the first ``aclk``
+flip-flop. The stitch puts the latch on the clock net of its last ``clk``
+flip-flop, and the tree and the reorder after it may hang the two on
+different leaves (leaves 90 and 33 in the base top of release 1.2), so the
+link into the latch is a hold check between leaves, which shift mode times
+like every other scan link. The latch is open while ``clk`` is low, so
 a new bit reaches the ``aclk`` part only at the ``clk`` falling edge, half a
 period after the launch, whatever the skew between the two clock trees. With
 ``clk`` first, the latch opens 454.5 ps away from every ``aclk`` rising edge in
@@ -831,11 +835,14 @@ ECO 1: counter clear (release 1.1)
 ----------------------------------
 
 Release 1.1 adds the clearing snapshot of the interface specification
-(Emblica-LPM interface, Counters). It is made as a functional ECO on the
+(Emblica-LPM interface, Counters). It was made as a functional ECO on the
 routed databases of release 1.0, in both revisions, so that the slices, the
-pins, the outline and every placed cell of the top stay where they are. The
-RTL and testbench of release 1.0 stay as they are, and the change is a patch
-under ``eco/eco1/`` that make applies to copies in ``build/eco1/``.
+pins, the outline and every placed cell of the top stayed where they were.
+The RTL and testbench of release 1.0 stayed as they were, and the change was
+a patch that make applied to copies of them. Release 1.2 takes the change
+into the RTL and testbench and lays the design out again (Recovery), so the
+ECO's scripts are no longer in the tree; this section and the run record of
+ECO 1 describe release 1.1, which is rebuilt from its release commit.
 
 The RTL change is small:
 
@@ -949,3 +956,184 @@ Sign-off of the ECO (``signoff/lpm_top_eco1.toml``, one file for both
 revisions) reads the patched copies and the resynthesized netlist, and its
 frozen table compares the final layout with the release 1.0 database of the
 same revision: ports, pins, pin order, outline and placement are kept.
+
+
+Recovery (release 1.2)
+----------------------
+
+Release 1.2 is the function of release 1.1 laid out again at both levels, in
+both revisions, with the pins, outlines and keep-out of release 1.1, so that
+it replaces 1.1 in the chip without a floorplan change. Its aim is the hold
+buffers: in release 1.1 they are 2,480 of the slice's 11,043 cells and 4,797
+(base) and 5,294 (narrow) of the top's own. The target is half of release
+1.0's at each level (slice 1,240, tops 2,393 and 2,638), with skew inside the
+slice within 25 ps at SS and FF, and no cell of the flow's list of cells not
+to use in any final netlist.
+
+Diagnosis
+~~~~~~~~~
+
+We timed each hold buffer of release 1.1 at FF on the sign-off netlists and
+parasitics (the slice alone, the top flat with its slices) and sorted it by
+the worst hold path through it (``scripts/hold_classes.tcl``). The class
+counts and the sign-off slack that the buffers leave are in the Recovery run
+record. Four causes stand out.
+
+* Repair pads ends that already meet. The router's hold repair goes on
+  inserting buffers at ends above its margin: at the slice's global route it
+  inserted 759 buffers for 52 ends under the margin, and at the base top's
+  1,122 after the tree and 3,664 at global route for 442 ends. At FF the
+  top's hold buffers leave a median hold slack of 123 ps, the slice's 26 ps.
+* The clock wires are estimated at 51 ohm/um before routing, where the routed
+  clock nets average about 22 ohm/um in the slice and 18.5 in the top (mostly
+  M4 to M7). The tree builder balances, and the first repair times, a tree
+  whose far sinks look later than they are.
+* Scan links cross leaves. The chains are stitched by place before the tree,
+  so neighbours sit on different leaves and often on different gated
+  branches: 805 of the slice's buffers and 788 of the base top's pad scan
+  inputs, with 22 ps (slice) and 48 ps (top) between launch and capture
+  clock at FF on average.
+* The slice's inputs count their minimum delay as 0 from the mean register
+  clock, where the top delivers the update bus at least 48 ps later, so 640
+  buffers pad the slice's inputs, 426 of them on the update bus.
+
+The slice's SRAMs hold write data, address and enables 55 ps at every corner
+(the typical-only model, derated by 10%), and at FF their leaves end 20 to
+30 ps after the bus registers that drive the write data, so 790 buffers pad
+the write data. That class stays with repair: moving the SRAMs' clocks one
+stage earlier overloaded the stage above and put 100 ps on the key
+registers' clock in a trial.
+
+Changes
+~~~~~~~
+
+* Hold repair pads only the ends under its margin, after the tree, at global
+  route and on the routed database. The margin is then what each level keeps:
+  10 ps in the slice (sign-off read an SRAM write bit 5.4 ps worse than the
+  flow, and the flat timing reads hold inside a slice a few ps worse again)
+  and 5 ps in the top. The routed repair mends hold to 10 ps in the slice,
+  where the first routed slice of release 1.2 read an SRAM write bit 3.5 ps
+  worse at sign-off than the routed repair's 4.3 ps, and to 0 in the top.
+* Both levels estimate clock wires with M5's resistance and capacitance before
+  the tree is built (19.3 ohm/um).
+* The scan chains are ordered again after the tree, before repair
+  (``flow/common/scan_reorder.tcl``): each run of a chain between its lockup
+  latches keeps its flip-flops and its length, which are set by the stitch
+  before the tree, and is ordered by clock leaf and then by place within each
+  leaf. The leaves go out along the half of the run nearer the entry and come
+  back along the other half, so that the run ends near the element after it
+  (the lockup latch or the scan output). Chain lengths stay as stitched (1,012
+  and 1,013 in each slice, 923 at the top), and chain 18 keeps its lockup
+  latch where it passes from ``clk`` to ``aclk``.
+* The slice's minimum port delays follow the top (Port budgets).
+* The slice's tree is built without BUFx4. In a trial with it, one gated
+  branch ended in BUFx4 leaves with 14 loads each (52 ps a stage at SS) and,
+  once routed, reached its registers 25.4 ps after the earliest register at
+  SS. The tree keeps its skew bound of 20 ps.
+* The narrow top's tree is bounded to 40 ps of skew. Unbounded, and built on
+  the M5 estimate, it put the top's result registers 30 to 45 ps ahead of
+  the slices' port registers, and the routed-database trim left the port
+  registers 60.8 ps apart at SS, against 45.5 ps. The bound costs about 900
+  hold buffers in the narrow top, so the base top, whose unbounded tree ends
+  25 ps apart after the trim, keeps it unbounded.
+* The top's routed repair times the scan enable's nets for slew. The
+  constraints hold ``scan_en`` at 0, under which the timer gives those nets
+  no transition, so global route's repair had sized a tree buffer down to
+  BUFx2 and sign-off read 362 ps at SS on its loads. For the routed repair
+  ``scan_en`` is a false path instead of a constant, and the scan outputs,
+  which its AND gates held at 0, are false paths too.
+* Every stage that sizes or inserts cells applies the list of cells not to
+  use after loading its database: the floorplan's repair (a hook before it),
+  the routed repair and the top's routed-database ECO, beside the stages that
+  already set it. The scan swap records the flip-flops it places, and the
+  check of the list allows exactly those and the clock-gate wrapper's cells.
+
+Port budgets
+~~~~~~~~~~~~
+
+We timed both levels of release 1.1 as one design at FF, in each revision
+(``scripts/port_budgets.tcl``). For each slice input the figure is the
+earliest data arrival at the slice's pin less the slice's mean register clock
+arrival; for each slice output, the largest minimum output delay that keeps
+the top's hold slack at 0. The budget is the smaller of the two revisions'
+earliest figures, less 10 ps, rounded down to 5 ps. The margin covers the
+rebuilt top trees: between the two revisions, whose trees differ, the same
+figure moves by up to 18 ps (keys), and the flat timing of both new tops
+proves the budgets in func and shift mode at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port group
+     - base, 1.1
+     - narrow, 1.1
+     - least delay (release 1.1)
+     - base, 1.2
+     - narrow, 1.2
+   * - keys in (``key_valid``, ``key_prefix``, ``key_tag``)
+     - -14.4
+     - 3.8
+     - -25 (0)
+     - -16.2
+     - -7.8
+   * - update bus in (``upd_*``)
+     - 52.0
+     - 48.4
+     - 35 (0)
+     - 40.4
+     - 55.7
+   * - readback word in (``rb_word``)
+     - 72.7
+     - 67.7
+     - 55 (0)
+     - 88.2
+     - 84.6
+   * - reset and scan in (``rst_n``, ``scan_en``, ``scan_in``)
+     - 14.8
+     - 27.6
+     - 0 (0)
+     - 11.8
+     - 11.5
+   * - ``key_ready`` out
+     - 40.9
+     - 42.0
+     - 30 (0)
+     - 41.8
+     - 44.1
+   * - results out (``res_*``)
+     - 9.1
+     - -0.7
+     - -15 (0)
+     - -6.3
+     - -7.9
+   * - readback and errors out (``rb_done``, ``rb_data``, ``err_*``)
+     - 13.1
+     - 10.2
+     - 0 (0)
+     - -6.0
+     - -4.1
+   * - scan out (``scan_out``)
+     - no figure
+     - no figure
+     - 0 (0)
+     - not timed
+     - not timed
+
+Figures in ps, from the clean ``make signoff`` of release 1.1 and from the
+layouts of release 1.2 (the clean sign-off's, by DEF checksum). The scan
+outputs are held at 0 by the top's AND gates in func mode and are not timed
+there. The keys come
+straight from the top's ports and reach some slices before their registers'
+clock, so their budget falls below 0 and the slice pads them itself. The
+scan outputs leave through the top's gates, which hold them in func mode, and
+keep 0. Shift mode takes the same minimum delays, since the clocks keep their
+edges there.
+
+On the tops of release 1.2 every input group and the ``key_ready`` and
+result outputs keep their budgets, the update bus by 5.4 ps in the base. The
+readback and error outputs do not: the new tops need them 6.0 ps (base) and
+4.1 ps (narrow) after the slice's mean register clock, where the slice's
+least delay of 0 only keeps them from changing before that clock. The pair meets hold in the
+flat timing because these outputs leave the slice later than its constraint
+asks, and the next slice layout takes -15 ps there (signoff/pending).
+

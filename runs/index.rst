@@ -251,3 +251,24 @@ tree. Figures on an interim slice abstract are estimates.
      - 0
      - 11,034; 23,985 and 23,805 / 1,667; 3,330 and 3,251 um2
      - clean_signoff_1_1.rst
+   * - recovery trials (release 1.2)
+     - slice; top base and narrow
+     - routed layouts of the trials in the Recovery run record, judged by
+       hold buffers, own skew checks and sign-off's slack, clocks and
+       electrical checks
+     - slice +26.2; narrow +2.9 (bounded tree)
+     - slice +6.0
+     - none
+     - 0
+     - hold buffers: slice 1,182, 1,013, 1,067; tops 2,055 (base), 1,577,
+       2,477 and 2,694 (narrow)
+     - recovery.rst
+   * - clean sign-off (release 1.2)
+     - slice; top base and narrow
+     - clean ``make signoff`` of 21a84f7, whole runs with ``--record``: slice, base and narrow PASS, own checks pass
+     - +26.2; +10.5 and +2.9 / 0
+     - +6.0; +3.3 and +4.8
+     - none
+     - 0
+     - 9,536; 17,566 and 17,760 / 1,542; 2,547 and 2,534 um2
+     - clean_signoff_1_2.rst

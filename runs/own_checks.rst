@@ -155,3 +155,8 @@ of commit 510afb9 (runs/clean_signoff_1_1.rst), on which each must fail.
        SPEF, constraints without ``clk``, a clock gate held off
 
 The slice has no lockup latch, so the skew check reports none.
+
+On the layouts of release 1.2 each of the three passes in both revisions
+(runs/clean_signoff_1_2.rst): hold repair cells 1,067 (slice), 2,055 (base
+top) and 2,477 (narrow top); no listed cell outside the exceptions; slice
+skew 21.9 ps at SS and 18.6 ps at FF.

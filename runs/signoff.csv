@@ -1,48 +1,48 @@
 name,figure,value
 lpm_slice,bench_latency_cycles,11
 lpm_slice,bench_lost_slots,0
-lpm_slice,cell_area_um2,1666.84
+lpm_slice,cell_area_um2,1542.27
 lpm_slice,core_area_um2,17139.7
 lpm_slice,die_area_um2,17290.7
 lpm_slice,excepted_endpoints,0
 lpm_slice,exceptions,2
-lpm_slice,hold_slack_ns,0.004562
+lpm_slice,hold_slack_ns,0.005989
 lpm_slice,period_ns,0.909
-lpm_slice,power_mw,66.3432
-lpm_slice,setup_slack_ns,0.025951
+lpm_slice,power_mw,66.2501
+lpm_slice,setup_slack_ns,0.026242
 lpm_slice,synth_cells,6985
 lpm_slice,timed_endpoints,10790
-lpm_slice,wire_length_um,216167
+lpm_slice,wire_length_um,216068
 lpm_top-base,bench_latency_cycles,11
 lpm_top-base,bench_lost_slots,0
-lpm_top-base,cell_area_um2,3307.84
+lpm_top-base,cell_area_um2,2546.95
 lpm_top-base,core_area_um2,194831
 lpm_top-base,die_area_um2,196992
 lpm_top-base,excepted_endpoints,38
 lpm_top-base,exceptions,6
-lpm_top-base,hold_slack_ns,0.007982
+lpm_top-base,hold_slack_ns,0.003266
 lpm_top-base,multicycles,21
 lpm_top-base,period_ns,0.909
-lpm_top-base,power_mw,535.573
-lpm_top-base,setup_slack_ns,0.026381
-lpm_top-base,synth_cells,8935
-lpm_top-base,timed_endpoints,17569
-lpm_top-base,wire_length_um,1.11637e+06
+lpm_top-base,power_mw,534.876
+lpm_top-base,setup_slack_ns,0.010547
+lpm_top-base,synth_cells,9069
+lpm_top-base,timed_endpoints,17609
+lpm_top-base,wire_length_um,782528
 lpm_top-narrow,bench_latency_cycles,11
 lpm_top-narrow,bench_lost_slots,0
-lpm_top-narrow,cell_area_um2,3230.56
+lpm_top-narrow,cell_area_um2,2533.67
 lpm_top-narrow,core_area_um2,188979
 lpm_top-narrow,die_area_um2,191082
 lpm_top-narrow,excepted_endpoints,38
 lpm_top-narrow,exceptions,6
-lpm_top-narrow,hold_slack_ns,0.00818
+lpm_top-narrow,hold_slack_ns,0.004781
 lpm_top-narrow,multicycles,21
 lpm_top-narrow,period_ns,0.909
-lpm_top-narrow,power_mw,535.478
-lpm_top-narrow,setup_slack_ns,0.01318
-lpm_top-narrow,synth_cells,8935
-lpm_top-narrow,timed_endpoints,17569
-lpm_top-narrow,wire_length_um,1.081e+06
+lpm_top-narrow,power_mw,534.889
+lpm_top-narrow,setup_slack_ns,0.002944
+lpm_top-narrow,synth_cells,9069
+lpm_top-narrow,timed_endpoints,17609
+lpm_top-narrow,wire_length_um,776078
 lpm_top_eco1-base,bench_latency_cycles,11
 lpm_top_eco1-base,bench_lost_slots,0
 lpm_top_eco1-base,cell_area_um2,3329.96

@@ -10,130 +10,177 @@ miss counters. The lookup is a binary search on prefix length in three hashed
 stages and a compressed trie with an 8-bit stride. The kit is ASAP7 and the
 core clock is 1.1 GHz (909 ps). Two floorplan revisions are built from the same
 netlists and the same hardened slice: `base` and `narrow`, which cedes the east
-3% of the top's width. Release 1.1 adds a clear to the counter snapshot, made
-as a functional ECO on the routed top of release 1.0.
+3% of the top's width. Release 1.1 added a clear to the counter snapshot.
+Release 1.2 lays the function of release 1.1 out again at both levels, with
+the same pins and outlines, and takes out more than half of the hold buffers.
 
-![lpm_top release 1.1, base revision, routed: eight slices in two rows over the south strip](runs/images/lpm_top_base_eco1_route.png)
+![lpm_top release 1.2, base revision, routed: eight slices in two rows over the south strip](runs/images/lpm_top_base_v1_2_route.png)
 
-The narrow top of release 1.1: [routed](runs/images/lpm_top_narrow_eco1_route.png).
-Release 1.0's tops: [base](runs/images/lpm_top_base_route.png),
-[narrow](runs/images/lpm_top_narrow_route.png). The slice:
+Release 1.2's narrow top: [routed](runs/images/lpm_top_narrow_v1_2_route.png),
+and its slice: [routed](runs/images/lpm_slice_v1_2_route.png). Release 1.1's
+tops: [base](runs/images/lpm_top_base_eco1_route.png),
+[narrow](runs/images/lpm_top_narrow_eco1_route.png); release 1.0's:
+[base](runs/images/lpm_top_base_route.png),
+[narrow](runs/images/lpm_top_narrow_route.png), and their slice
 [routed](runs/images/lpm_slice_route.png).
 
 ## Status
 
-Release 1.1 (tag `v1.1`, release commit e27dc44). The clean `make signoff`
-of commit 510afb9, from a
-fresh clone with an empty build folder, rebuilt the slice and both tops of
-release 1.0 at full size (their DEFs equal to release 1.0's by checksum), made
-ECO 1 on both tops, and gave SIGNOFF PASS for `lpm_slice` and for
-`lpm_top_eco1-narrow`, and SIGNOFF OPEN for `lpm_top_eco1-base`, whose one
-failing item is listed in `signoff/pending`. The own checks pass on both
-ECO'd layouts (`runs/clean_signoff_1_1.rst`).
+Release 1.2 (release commit and tag `v1.2`: see Release 1.2). The clean
+`make signoff` of commit 21a84f7, from a fresh clone with an empty build
+folder, laid out the slice and both tops at full size and gave SIGNOFF PASS
+for `lpm_slice`, `lpm_top-base` and `lpm_top-narrow`; every own check passed
+on both revisions (`runs/clean_signoff_1_2.rst`). Every target of release
+1.2 is met: hold buffers at most half of release 1.0's at each level, no
+cell of the list of cells not to use outside the named exceptions, skew
+among the slice's registers within 25 ps at SS and FF, the slice's least
+port delays proved by the flat timing in both revisions, the chains ordered
+again after the tree, a functional worst setup path in the slice, and every
+pin, outline and keep-out of release 1.1.
 
-Release 1.1 is not signed off against every target. Open, each with its
-figure and cause in `signoff/pending` and `runs/eco1.rst`:
+Open, each with its figure in `signoff/pending` and `runs/recovery.rst`:
 
-- ECO 1's own ceiling of 180 cells added: 191 in the base top (179 in the
-  narrow one), after three placements of the restart registers.
-- Only the changed nets routed again: the detailed router also moved wires of
-  unchanged nets next to the new cells (`nets_rerouted` 1,777 base, 1,785
-  narrow).
-- Carried from release 1.0: the top's clock distribution designed by
-  construction (a matched trunk to the slice clock pins) missed the 45.5 ps
-  spread at the port registers in six routed builds (best 64.1 ps,
-  `runs/top_clock.rst`); the layouts use the tree builder's tree with the
-  routed-database ECO's trim, and the spread is met at SS and FF in both
-  revisions.
+- The readback and error outputs of the slice keep a least output delay of
+  0, above what the tops of release 1.2 allow (they need 6.0 ps in the base
+  and 4.1 ps in the narrow top). The flat timing proves the pair (hold at FF
+  +3.28 and +4.70 ps); the next slice layout must take -15 ps there.
+- Carried from release 1.0: the top's clock distribution by construction (a
+  matched trunk to the slice clock pins) missed the 45.5 ps spread at the
+  port registers (best 64.1 ps, `runs/top_clock.rst`). The layouts use the
+  tree builder's tree with the routed-database trim, and the spread is met
+  at SS and FF in both revisions.
 
-Also open from the release review (`doc/design_review.rst`, F7 and F8): hold
-buffers are about a fifth of each level's cells, and the slice's reported
-worst setup path is a scan path. The sign-off command's own checks are not
-wrapped or repeated here.
+Also open, with no target behind it: 1,445 (base) and 1,972 (narrow) of the
+tops' hold buffers pad the 256-bit write data from the AXI register file to
+the update engine, which keep 78 and 100 ps of hold slack at FF; the repair
+after the tree saw those ends under its margin, and the cause was not found
+(`runs/recovery.rst`). Finding F13 of the design review (a mutant of the
+slice's table port that survives without a finished proof) stays listed in
+`doc/testbench.rst`. The sign-off command's own checks are not wrapped or
+repeated here.
 
 ## Targets and results
 
-The figures are those of release 1.1, from the clean sign-off of commit
-510afb9 (`runs/clean_signoff_1_1.rst`, whole runs with `--record`) and the own
-checks on the same layouts; where release 1.0 differed, its figure from the
-clean sign-off of d9c254b (`runs/clean_signoff.rst`) follows in brackets.
-SRAM paths rest on a typical-only model and are estimates.
+The figures are those of release 1.2, from the clean sign-off of commit
+21a84f7 (`runs/clean_signoff_1_2.rst`, whole runs with `--record`) and the
+own checks on the same layouts; where release 1.1 differed, its figure from
+the clean sign-off of 510afb9 (`runs/clean_signoff_1_1.rst`) follows in
+brackets. SRAM paths rest on a typical-only model and are estimates.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | slice PASS; top OPEN (base, ECO 1's cell ceiling listed), PASS (narrow) [1.0: PASS, PASS] | clean sign-off |
-| ECO 1: cells added / removed / moved | at most 180 / 0 / 0 (the ECO's own goals) | 191 / 0 / 0 (base), 179 / 0 / 0 (narrow); pins, pin order, outline and placement unchanged | clean sign-off, frozen check |
-| ECO 1: only the changed nets routed again | | not held: `nets_rerouted` 1,777 (base), 1,785 (narrow), most within 10 um of a new cell | clean sign-off, frozen check |
-| core clock, setup at SS with 5% OCV, 30 ps uncertainty | 909 ps | slice +26.0 ps; top +24.3 ps (base), +12.9 ps (narrow) [1.0: +26.4, +13.2] | clean sign-off |
-| hold, 8 ps uncertainty, at FF | >= 0 | slice +4.6 ps; top +7.8 ps (base), +8.2 ps (narrow) [1.0: +8.0, +8.2] | clean sign-off |
-| flat timing across the hierarchy, func setup at SS / hold at FF | >= 0 | +28.73 / +7.78 ps (base), +16.68 / +8.17 ps (narrow) [1.0: +27.47 / +7.84, +16.35 / +8.19] | own flat-timing check |
-| spread of insertion delay at the port registers, SS / FF | 5% of the clock (45.5 ps) | 31.7 / 31.7 ps (base), 26.7 / 36.5 ps (narrow) [1.0: 32.0 / 32.5, 26.8 / 36.6] | own skew check |
-| skew across a slice's edge (result launch, slice and top), SS / FF | 40 ps (plan) | at most 33.7 / 25.4 ps (base), 25.3 / 25.1 ps (narrow) [1.0: 35.4 / 26.1, 25.2 / 25.1] | own skew check |
-| skew inside a slice | 25 ps (plan) | 23.0 ps | clean sign-off |
-| data slew and capacitance against the Liberty limits | met | met at every level; worst data slew at SS 285.1 ps against 319.8 ps (base top), 302.3 ps against 311.2 ps (narrow top), both at slice update pins [1.0: 285.1, 302.0] | clean sign-off |
+| sign-off verdict | SIGNOFF PASS | slice PASS; top PASS (base), PASS (narrow) [1.1: PASS; OPEN on ECO 1's cell ceiling, PASS] | clean sign-off |
+| hold buffers, counted in each final netlist | at most half of release 1.0's: slice 1,240, top 2,393 (base), 2,638 (narrow) | slice 1,067; top 2,055 (base), 2,477 (narrow) [2,480; 4,797, 5,294] | own hold buffer check |
+| cells not to use in the final netlists | none but the scan swap's flip-flops and the clock gates | none at either level (release 1.1 failed on both tops) | own check of the list |
+| core clock, setup at SS with 5% OCV, 30 ps uncertainty | 909 ps | slice +26.2 ps; top +10.5 ps (base), +2.9 ps (narrow) [+26.0; +24.3, +12.9] | clean sign-off |
+| slice's worst setup path at SS in func | a functional path | `key_valid` to the table port's readback phase [1.1: a scan path] | clean sign-off |
+| hold, 8 ps uncertainty, at FF | >= 0 | slice +6.0 ps; top +3.3 ps (base), +4.8 ps (narrow) [+4.6; +7.8, +8.2] | clean sign-off |
+| flat timing across the hierarchy, func setup at SS / hold at FF, and hold in shift at FF | >= 0 | +18.25 / +3.28 ps and +3.28 ps (base), +10.65 / +4.70 ps and +4.70 ps (narrow) [+28.73 / +7.78, +16.68 / +8.17] | own flat-timing check |
+| skew among the slice's registers, SS / FF | 25 ps | 21.9 / 18.6 ps [26.4 / 15.7] | own slice skew check |
+| spread of insertion delay at the port registers, SS / FF | 5% of the clock (45.5 ps) | 25.0 / 31.3 ps (base), 23.9 / 23.8 ps (narrow) [31.7 / 31.7, 26.7 / 36.5] | own skew check |
+| skew across a slice's edge (result launch, slice and top), SS / FF | 40 ps (plan) | at most 21.3 / 18.9 ps (base), 13.6 / 8.7 ps (narrow) [33.7 / 25.4, 25.3 / 25.1] | own skew check |
+| data slew and capacitance against the Liberty limits | met | met at every level; worst data slew at SS 298.6 ps against 313.7 ps (base top), 297.9 ps against 319.8 ps (narrow top), both at slice update pins, and 314.1 ps against 320 ps in the slice's scan enable tree | clean sign-off |
 | key, result and AXI4-Lite port budgets | 410 ps, 900 ps | met in both revisions (the slack check) | clean sign-off |
-| clock-pin slew at TT | 60 ps | slice 28.3 ps; top 40.4 ps (base, at the new `snap_clear`), 45.1 ps (narrow) [1.0: 29.4, 43.6] | clean sign-off |
+| clock-pin slew at TT | 60 ps | slice 25.3 ps; top 46.7 ps (base), 55.5 ps (narrow) [28.3; 40.4, 45.1] | clean sign-off |
 | latency, key accepted to result | <= 13 cycles | 11 | testbench workload |
 | throughput, lost slots beyond one per table write | 0 | 0 | testbench workload |
 | testbench coverage, lines / branches | 90% | 100% / 100% | clean sign-off |
 | mutants caught, all / control | 85% / 70% | 100% / 100% | clean sign-off |
 | ways per bucket (`WAYS`, 2 to 4) | planned 4 | 4 | synthesis 1 |
-| slice cells (planned 7,000; at most 14,000 logic cells) | | 6,985 synthesized, 11,034 placed and routed | clean sign-off |
-| top cells of its own (planned 9,000; at most 18,000) | | 9,069 synthesized from the patched RTL (2,769 registers); 23,985 (base) and 23,805 (narrow) placed and routed [1.0: 8,935 synthesized; 23,794 and 23,626] | clean sign-off |
+| slice cells (planned 7,000; at most 14,000 logic cells) | | 6,985 synthesized, 9,536 routed [11,034] | clean sign-off |
+| top cells of its own (planned 9,000; at most 18,000) | | 9,069 synthesized (2,769 registers); 17,566 (base) and 17,760 (narrow) routed [23,985 and 23,805] | clean sign-off |
+| cell area | | slice 1,542.3 um2; top 2,547.0 um2 (base), 2,533.7 um2 (narrow) [1,666.8; 3,330.0, 3,251.0] | clean sign-off |
 | slice die area | at most 17,300 um2 | 188.352 x 91.8 um = 17,291 um2 | clean sign-off |
 | top die area | at most 200,000 um2 | 800 x 246.24 um = 196,992 um2 (narrow 776 x 246.24 um = 191,082 um2) | clean sign-off |
-| partition utilisation at RTL freeze | 50% (narrow at most 56%) | 49.9% (cells over the core less the union of SRAM halos); the narrow revision uses the same slice | own floorplan check |
+| pins, outlines and keep-out | release 1.1's | every pin of the slice and both tops at release 1.1's coordinates, layer and order; outlines and keep-out unchanged | hand-off pin comparison |
 | top outline | about 3:1 | 3.25 (narrow 3.15) | own floorplan check |
 | channels between partitions | <= 12 um | 11.66 um columns, 11.88 um rows (narrow 6.48 um columns) | own floorplan check |
 | monitor keep-out | about 2% of the outline | 130 x 30 um, 1.98% (narrow 2.04%) | own floorplan check |
-| SLVT share of cells | <= 32% | slice 5.58%; top 25.01% (base), 17.50% (narrow) [1.0: 25.02%, 17.30%] | own Vt check |
-| static IR drop, slice share | 1% | 0.67% (VDD), 0.57% (VSS) | clean sign-off |
-| static IR drop, top share | 2% | 1.74% (VDD) and 0.97% (VSS) base, 1.72% and 1.71% narrow, with every SRAM at 4 mW (as in 1.0) | clean sign-off |
+| SLVT share of cells | <= 32% | slice 3.81%; top 18.43% (base), 13.47% (narrow) [5.58%; 25.01%, 17.50%] | own Vt check |
+| static IR drop, slice share | 1% | 0.59% (VDD), 0.54% (VSS) [0.67%, 0.57%] | clean sign-off |
+| static IR drop, top share | 2% | 1.74% (VDD) and 1.19% (VSS) base, 1.72% and 1.71% narrow, with every SRAM at 4 mW [base VSS 0.97%] | clean sign-off |
+| power (workload, TT) | | slice 66.3 mW; top 534.9 mW in both revisions [535.6, 535.5] | clean sign-off |
 | DRC (kit deck) and router violations | 0 | 0 at every level | clean sign-off |
-| scan chains | about 1,000 flip-flops, no top chain longer than a slice's | slice 1,012 and 1,013; top 924, 924 and 921 (chain 18 clk then aclk through one lockup latch; 1.0: 920, 920, 919); shift simulation passes through all 19 | own scan check |
+| scan chains | about 1,000 flip-flops, no top chain longer than a slice's | slice 1,012 and 1,013; top 923, 923 and 923 (chain 18 clk then aclk through one lockup latch) [924, 924, 921]; ordered again after the tree; shift simulation passes through all 19 | own scan check |
+
+## Release 1.2
+
+Release 1.2 is the function of release 1.1 (RTL and testbench unchanged,
+`ID` 0x4C504D02) laid out again at both levels and in both revisions, with
+every pin, the outlines and the keep-out of release 1.1, so that the chip
+can take it in place of 1.1 without a floorplan change (`doc/plan.rst`,
+Recovery; `doc/integration.rst`, Release 1.2). ECO 1's machinery has left
+the tree: the counter clear is in `rtl/` and `tb/`.
+
+The flow changes, each at a cause found on release 1.1's hold buffers
+(`runs/recovery.rst`):
+
+- hold repair pads only the ends under its margin, after the tree, at
+  global route and on the routed database;
+- the clock tree is built and first timed on M5's wire figures, near the
+  routed clock nets, in place of the platform's 51 ohm/um;
+- the scan chains are ordered again after the tree, by clock leaf and then
+  by place, run by run between lockup latches;
+- the slice's least port delays come from the earliest arrival and hold
+  requirement that the tops of release 1.1 give each port group at FF, less
+  10 ps;
+- the slice's tree leaves out BUFx4, and the narrow top's tree is bounded to
+  40 ps of skew;
+- every stage that sizes or inserts cells applies the list of cells not to
+  use, and the top's routed repair times the scan enable's nets for slew.
+
+| hold buffers by class | release 1.1 | release 1.2 |
+|---|---|---|
+| slice: scan links | 805 | 45 |
+| slice: update bus and key inputs | 632 | 289 |
+| slice: SRAM write data, address and enables | 790 | 641 |
+| slice: register to register across branches, other inputs | 253 | 92 |
+| slice, all | 2,480 | 1,067 |
+| base top: across two gated branches | 2,485 | 1,450 |
+| base top: scan links, register to output, slice to top | 1,783 | 202 |
+| base top: inputs and the rest | about 530 | 403 |
+| base top, all | 4,797 | 2,055 |
+| narrow top, all | 5,294 | 2,477 |
+
+Most of what remains in the tops is one class: the 256-bit write data from
+the AXI register file to the update engine, which keeps far more hold slack
+than it needs (see Status).
+
+The clean `make signoff` of commit 21a84f7 took 2 h 10 min and exited 0:
+SIGNOFF PASS for `lpm_slice`, `lpm_top-base` and `lpm_top-narrow`, every own
+check passing, and the hand-off's pin comparisons against release 1.1 with 0
+differences (`runs/clean_signoff_1_2.rst`). The diagnosis, the trials and
+the before-and-after table are in `runs/recovery.rst`, and the review of
+the recovery plan in `doc/design_review.rst` (R1 to R10). Release 1.2 is
+the tag `v1.2` on the release commit that adds the records of that run to
+21a84f7.
 
 ## Release 1.1
 
-Release 1.1 adds the clearing snapshot: `CNT_SELECT` bit 8 restarts both
+Release 1.1 added the clearing snapshot: `CNT_SELECT` bit 8 restarts both
 counters of the selected slice at the snapshot edge, each with that edge's
 increment alone, and `ID` reads 0x4C504D02 (`doc/interface.rst`, Clearing
-snapshot). It is made as ECO 1 on the routed top of release 1.0 in both
-revisions (`doc/plan.rst`, ECO 1): the RTL and testbench of release 1.0 stay
-as they are, patches under `eco/eco1/` apply to copies, and
-`flow/lpm_top/eco1.tcl` writes the logic onto the release 1.0 database,
-which make rebuilds and checks against the release's DEF checksums. The
-slices, every pin, the outline and every placed cell of the top are those of
-release 1.0 (sign-off's frozen check, and the hand-off's pin comparison of
-each revision against release 1.0).
-
-ECO 1 added 191 cells in the base top and 179 in the narrow one (105 of them
-the change's logic, the rest repair's buffers and hold pads), removed and
-moved none, and kept ports, pins, pin order, outline and placement; the
-sign-off's equivalence check proves each ECO'd netlist against the
-resynthesized patched RTL. The new flip-flops (`snap_clear`, `clear_q` and a
-restart register per slice) joined the top chains on leaves of their own
-clock with no new lockup latch. The worst paths of the tops are still the
-update bus (setup at SS +24.3 ps base, +12.9 ps narrow; hold at FF +7.8 and
-+8.2 ps); the worst paths through the new cells have +145 ps of setup at SS
-and +45 ps of hold at FF (`runs/eco1.rst`). The clean `make signoff` of commit
-510afb9 took 2 h 4 min and exited 0: SIGNOFF PASS for `lpm_slice` and
-`lpm_top_eco1-narrow`, SIGNOFF OPEN for `lpm_top_eco1-base` (the ECO's cell
-ceiling), and every own check passing (`runs/clean_signoff_1_1.rst`).
-Release 1.1 is the tag `v1.1`, release commit e27dc44, which adds the
-records of that run to 510afb9.
+snapshot). It was made as ECO 1 on the routed top of release 1.0 in both
+revisions (`doc/plan.rst`, ECO 1), which kept every pin, the outline and
+every placed cell of release 1.0. ECO 1 added 191 cells in the base top and
+179 in the narrow one (its ceiling was 180). Its clean `make signoff` of
+commit 510afb9 gave SIGNOFF PASS for `lpm_slice` and `lpm_top_eco1-narrow`
+and SIGNOFF OPEN for `lpm_top_eco1-base` on the ECO's cell ceiling
+(`runs/eco1.rst`, `runs/clean_signoff_1_1.rst`). Release 1.1 is the tag
+`v1.1`, release commit e27dc44. To rebuild it, check that commit out in a
+checkout of its own, with an empty build folder, and run
+`make signoff THREADS=7`; it lays out release 1.0's slice and tops, checks
+their DEFs against release 1.0's checksums and makes ECO 1 on both tops.
 
 ## Release 1.0
 
 Release 1.0 is the tag `v1.0`, release commit bc74594. Its design, flow and
 constraints are those of commit d9c254b, whose clean `make signoff` is
 recorded in `runs/clean_signoff.rst` (1 h 39 min on 7 threads a level, exit
-0). The release commit adds the records and documents of that run. Every
-level in both revisions was signed off by the sign-off command and the own
-checks passed, and one target of the plan (the top's clock distribution by
-construction) was missed and listed, so release 1.0 is not signed off
-against every target. `make signoff-1.0` signs off its tops again, and
-`make top-layout-base` and `top-layout-narrow` rebuild them, since they are
-ECO 1's start.
+0). Every level in both revisions was signed off by the sign-off command and
+the own checks passed; the top's clock distribution by construction was
+missed and listed. To rebuild release 1.0, check out bc74594 in a checkout of
+its own, with an empty build folder, and run `make signoff THREADS=7`.
 
 ## Building
 
@@ -146,21 +193,18 @@ Verilator and the synthesis, layout, simulation and equivalence tools named in
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: everything below that CI runs |
-| `make ci` | model tests, testbench with coverage and mutants, the bench of release 1.1 on the patched copies, slice through placement with its checks, equivalence, early sign-off of both levels |
+| `make ci` | model tests, testbench with coverage and mutants, slice through placement with its checks (cells not to use included), equivalence, early sign-off of both levels |
 | `make model-test` | reference model against a brute-force match, and the generated cases against their generator |
 | `make bench` | `signoff run --only lock,design,bench,coverage,mutants` on the top, `lock,design,bench,coverage` on the slice |
 | `make synth-all` | synthesis of both levels |
 | `make place-slice` | slice from the netlist through detailed placement |
 | `make slice` | the one slice to GDS, with its views (laid out under the name `base`, used by both revisions) |
-| `make top` | one revision of the release 1.0 top (`VARIANT=base` or `narrow`) to GDS; a level is laid out again only where the content of its inputs changed |
-| `make eco1` | the slice, both release 1.0 tops, the patched copies and their synthesis, and ECO 1 on both tops (`scripts/eco.mk`) |
-| `make bench-eco1` | `signoff run --only lock,design,bench` of release 1.1 on the patched copies |
-| `make eco1-images VARIANT=...` | pictures of an ECO'd top and of the new cells |
-| `make handoff` | lays out what is not yet laid out (ECO 1 included), then `make handoff-views` |
-| `make handoff-views` | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF for each corner and plain SDC for each mode, of both levels in both revisions of release 1.1, under `build/handoff`, from the existing layouts; each view read back once, then the pin comparisons (`build/handoff/pins.rst` across revisions, `pins_base.rst` and `pins_narrow.rst` against release 1.0) |
-| `make signoff THREADS=7` | everything from a clean checkout to GDS, ECO 1 included, the sign-off command on the slice and then on both ECO'd tops side by side, and the own checks on the ECO'd layouts; `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv` |
-| `make signoff-1.0 THREADS=7` | the same for the tops of release 1.0 |
-| `make own-checks-eco1`, `make own-checks`, `make flat-timing`, `make clock-skew`, `make vt-share` | the project's own checks on the last whole sign-off runs (`own-checks-eco1` on release 1.1's tops) |
+| `make top` | one revision of the top (`VARIANT=base` or `narrow`) to GDS; a level is laid out again only where the content of its inputs changed |
+| `make handoff` | lays out what is not yet laid out, then `make handoff-views` |
+| `make handoff-views` | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF for each corner and plain SDC for each mode, of both levels in both revisions, under `build/handoff`, from the existing layouts; each view read back once, then the pin comparisons (`build/handoff/pins.rst` across revisions, and each level and revision against the pin lists of release 1.1) |
+| `make signoff THREADS=7` | everything from a clean checkout to GDS, the sign-off command on the slice and then on both tops side by side, and the own checks; `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv` |
+| `make own-checks VARIANT=...`, `make flat-timing`, `make clock-skew`, `make slice-skew`, `make hold-buffers`, `make dont-use-final`, `make vt-share` | the project's own checks on the last whole sign-off runs (`scripts/checks.mk`) |
+| `make hold-classes VARIANT=...`, `make port-budgets VARIANT=...` | hold buffers by the class of path they pad, and the port budgets that a top gives the slice, at FF (`scripts/recovery.mk`) |
 
 The specification is in `doc/`: the plan (`doc/plan.rst`), the interface
 (`doc/interface.rst`), integration notes, the design review table, the
