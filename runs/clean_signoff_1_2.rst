@@ -169,3 +169,12 @@ Own checks:
    * - four-state reset (RTL, and the synthesized top and slice)
      - pass
      - pass
+
+CI
+--
+
+``.ci/run`` with no ``HOME`` set, in a fresh clone of commit 21a84f7 with an
+empty build folder, passed in 6 min 45 s: the model tests, the benches with
+coverage and mutants, the slice through placement with its checks (the list
+of cells not to use passing on the placed slice), equivalence and the early
+sign-off of both levels.

@@ -26,7 +26,7 @@ tops: [base](runs/images/lpm_top_base_eco1_route.png),
 
 ## Status
 
-Release 1.2 (release commit and tag `v1.2`: see Release 1.2). The clean
+Release 1.2 (tag `v1.2`, release commit e0d684b). The clean
 `make signoff` of commit 21a84f7, from a fresh clone with an empty build
 folder, laid out the slice and both tops at full size and gave SIGNOFF PASS
 for `lpm_slice`, `lpm_top-base` and `lpm_top-narrow`; every own check passed
@@ -152,8 +152,8 @@ check passing, and the hand-off's pin comparisons against release 1.1 with 0
 differences (`runs/clean_signoff_1_2.rst`). The diagnosis, the trials and
 the before-and-after table are in `runs/recovery.rst`, and the review of
 the recovery plan in `doc/design_review.rst` (R1 to R10). Release 1.2 is
-the tag `v1.2` on the release commit that adds the records of that run to
-21a84f7.
+the tag `v1.2`, release commit e0d684b, which adds the records of that run
+to 21a84f7.
 
 ## Release 1.1
 
