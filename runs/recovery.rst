@@ -13,8 +13,9 @@ Diagnosis of release 1.1
 ``scripts/hold_classes.tcl`` times each cell named ``hold<N>`` at FF on the
 sign-off netlists and parasitics, the slice alone and the top flat with its
 slices, and sorts it by the worst hold path through it. The classes of the
-slice below come from the release 1.1 slice rebuilt from e27dc44 (its DEF is
-the one of the clean sign-off of 510afb9), timed by ``make
+slice below come from the release 1.1 slice rebuilt from e27dc44 (its DEF has
+the checksum that release 1.1 recorded for release 1.0's slice, which
+release 1.1 kept), timed by ``make
 hold-classes-slice``. The top's classes come from the same script run on the
 clean sign-off of 510afb9 in an earlier session; its report was not kept, so
 only the classes noted from it are given and the rest is shown as one
