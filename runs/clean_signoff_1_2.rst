@@ -178,3 +178,32 @@ empty build folder, passed in 6 min 45 s: the model tests, the benches with
 coverage and mutants, the slice through placement with its checks (the list
 of cells not to use passing on the placed slice), equivalence and the early
 sign-off of both levels.
+
+Repeat on a new machine
+-----------------------
+
+On 2026-12-21 the machine had been replaced, and ``make signoff THREADS=7
+SIGNOFF_FLAGS=--record`` ran again on a fresh clone of commit b4ad4d7 (the
+release commit's flow and constraints, with record files added since) with
+an empty build folder, from 17:02 to 18:17 UTC, and ended with exit status 0.
+It gave SIGNOFF PASS for ``lpm_slice`` (28 checks), ``lpm_top-base`` and
+``lpm_top-narrow`` (30 checks each), the hand-off's pin comparisons with 0
+differences, and every own check passing. ``--record`` left
+``runs/signoff.csv`` unchanged, so every sign-off figure of the run equals
+release 1.2's, and the own checks printed the figures above (hold buffers
+1,067, 2,055 and 2,477; slice skew 21.9 / 18.6 ps; flat timing +18.25 /
++3.28 ps base and +10.65 / +4.70 ps narrow; SLVT 3.81%, 18.43% and 13.47%;
+scan shift through 19 chains and 18,969 flip-flops). The final DEFs, for
+later comparison (SHA-256):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - DEF checksum
+   * - ``lpm_slice``
+     - ``fcc8e440cf707d3b6c6f6146eb2bbb7a37dbc2a211a1f6698d939940511d2340``
+   * - ``lpm_top`` base
+     - ``83cb7544d442cdbf3ff11b653837b2175f87d70e954cf7a2b15128bff1a4223c``
+   * - ``lpm_top`` narrow
+     - ``25f5071a7521179bc579a8d0317479d3be313baf1e4b14a2a2a0d149fe8cd650``

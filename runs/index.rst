@@ -272,3 +272,21 @@ tree. Figures on an interim slice abstract are estimates.
      - 0
      - 9,536; 17,566 and 17,760 / 1,542; 2,547 and 2,534 um2
      - clean_signoff_1_2.rst
+   * - clean sign-off repeat (release 1.2, new machine)
+     - slice; top base and narrow
+     - clean ``make signoff`` of b4ad4d7 on 2026-12-21, whole runs with ``--record``: slice, base and narrow PASS, own checks pass, figures unchanged
+     - +26.2; +10.5 and +2.9 / 0
+     - +6.0; +3.3 and +4.8
+     - none
+     - 0
+     - 9,536; 17,566 and 17,760 / 1,542; 2,547 and 2,534 um2
+     - clean_signoff_1_2.rst
+   * - trial: hold at global route on the placement estimate (after release 1.2, not released)
+     - top base and narrow
+     - routed layouts with ``flow/trials/grt_hold_placement.tcl``, judged by sign-off's slack, electrical and clocks groups and the own flat timing and skew checks (trial 2)
+     - +55.8 and +0.2
+     - +7.0 and +3.7
+     - none
+     - not checked
+     - hold buffers 808 (base) and 604 (narrow); 16,378 and 15,893 instances
+     - recovery.rst

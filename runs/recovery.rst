@@ -134,17 +134,14 @@ The causes, in the order of their share:
 
 The write data from the AXI register file (``aclk``) to the update engine
 (``clk``) take 1,445 of the base top's 2,055 buffers and 1,972 of the narrow
-top's 2,477, about seven on each of the 256 bits. The narrow top's repair
-after the tree found 256 ends under its margin (``RSZ-0046``), as many as
-these bits. On the routed layouts the bits keep 78 ps (base) and 100 ps
-(narrow) of hold slack at FF on average in the own one-corner timing. For
-bit 0 of the narrow top we also timed the routed layout in a session of the
-router with both corners loaded: its ``aclk`` register is clocked 28 ps
-before its update engine register at FF and 30 ps before at SS, and without
-its seven buffers the bit would still meet hold at FF by 14.6 ps (the
-path's arrival at the buffers' input against the required time). We did not
-find why the repair after the tree saw these ends under the margin, and this
-class is the next step of the recovery.
+top's 2,477, about seven on each of the 256 bits. On the routed layouts the
+bits keep 78 ps (base) and 100 ps (narrow) of hold slack at FF on average in
+the own one-corner timing. The release left the cause open; it was found
+afterwards and is given under "The write data, stage by stage" below: the
+repair at global route timed the ``clk`` tree on the global route's
+estimate, which puts 50 to 63 ps more wire delay on the update engine's
+clock than the routed layout has, and padded the bits against skew that
+routing does not leave.
 
 Trials
 ------
@@ -314,6 +311,184 @@ Report excerpts
     input: earliest data arrival at the slice pin less the reference, the largest minimum input delay the top allows
     output: the largest minimum output delay that keeps the top's hold slack at or above 0
 
+The write data, stage by stage
+------------------------------
+
+``make write-data-stages`` (``scripts/write_data_stages.tcl``) times the 256
+write data bits at FF in three saved stages of a top's layout, each on the
+parasitics that the flow's repair used at that stage: after the tree
+(``4_1_cts``) on the placement estimate with M5's figures for clock wires,
+after global routing (``5_1_grt``) on the global route's estimate, and on
+the routed layout (``6_final``) on the sign-off's FF extraction. It loads
+the fast corner's libraries alone. For each stage it gives the hold buffers
+on the bits, the mean early launch clock at the ``byte_q`` registers and
+the mean late capture clock at the ``upd_data`` registers, with the part of
+each that lies in wires, their difference, and the hold slack; on the two
+estimated stages it also takes the buffers out and times the bits again.
+It ran on the layouts of the clean sign-off of 2026-12-21 (commit b4ad4d7,
+`Clean sign-off of release 1.2`), whose verdicts and figures equal those of
+release 1.2.
+
+.. list-table:: Write data bits at FF, means over the 256 bits (ps)
+   :header-rows: 1
+   :widths: 22 12 14 14 10 14 14
+
+   * - top, stage, parasitics
+     - hold buffers
+     - launch clock (wires)
+     - capture clock (wires)
+     - skew
+     - slack, min / median
+     - without the buffers
+   * - base, tree, placement estimate
+     - 558
+     - 258.4 (36.7)
+     - 304.1 (82.7)
+     - 45.7
+     - 7.3 / 25.9
+     - -16.5 / -6.0
+   * - base, global route, its estimate
+     - 1,445
+     - 274.5 (49.4)
+     - 364.9 (134.7)
+     - 90.4
+     - 23.8 / 31.6
+     - -63.1 / -50.3
+   * - base, routed, FF extraction
+     - 1,445
+     - 257.1 (37.7)
+     - 299.5 (84.7)
+     - 42.5
+     - 70.7 / 77.5
+     - not timed
+   * - narrow, tree, placement estimate
+     - 392
+     - 263.2 (27.9)
+     - 301.0 (72.4)
+     - 37.8
+     - 5.6 / 25.6
+     - -7.1 / 1.7
+   * - narrow, global route, its estimate
+     - 1,972
+     - 270.8 (31.0)
+     - 378.7 (135.2)
+     - 107.9
+     - 26.6 / 33.1
+     - -77.9 / -67.5
+   * - narrow, routed, FF extraction
+     - 1,972
+     - 259.7 (25.1)
+     - 297.9 (72.8)
+     - 38.2
+     - 90.6 / 100.3
+     - not timed
+
+The capture clock comes from the die's ``clk`` port through seven levels of
+the tree's trunk, about 130 um a net on M4 to M7, to the update engine's
+clock gate and its three-level branch of 256 sinks; the launch clock comes
+from the ``aclk`` port through the delay chain and a short tree to 32 byte
+gates of eight sinks each. The placement estimate puts 82.7 ps (base) and
+72.4 ps (narrow) of wire delay on the capture clock and the routed layout
+84.7 and 72.8 ps; the global route's estimate puts 134.7 and 135.2 ps there,
+and only 13 and 3 ps more on the launch clock. The skew that the repair at
+global route saw was therefore 90.4 and 107.9 ps against the 42.5 and 38.2
+ps that the routed layouts have, and it padded the bits with 887 (base) and
+1,580 (narrow) buffers beyond those after the tree, which the routed layouts
+do not need. The tree's own 38 to 46 ps between the two branches is real: it
+is the deeper ``clk`` trunk and the update engine's three-level branch
+against the ``aclk`` delay chain, which balances the mean of all ``aclk``
+registers against the mean of their ``clk`` partners rather than these 256
+pairs.
+
+In a one-off session of the router loaded with both corners, as the flow's
+repair runs (its script is not kept), the tree stage gave the same slack at
+FF as with the fast corner alone (``7.3`` ps minimum and
+``25.9`` median with the buffers, ``-16.5`` and ``-6.0`` without, in the
+base top), so the mixing of corners that the sign-off command's notes warn
+of plays no part here.
+
+Trial after the release: hold at global route on the placement estimate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/trials/grt_hold_placement.tcl``, given to the top's layout in place
+of its ``PRE_GLOBAL_ROUTE_TCL``, repairs setup at global route on the
+global route's estimate as before and hold on the placement estimate with
+M5's clock wire figures. It is not part of the released flow and lies
+outside the top's layout inputs. Both tops were laid out with it from the
+release's netlists and slice, at 7 threads, in a build folder of their own::
+
+    make -j1 top-layout VARIANT=narrow ORFS_WORK=build/trial ORFS_FROM=5_1_grt \
+      PRE_GLOBAL_ROUTE_TCL=$PWD/flow/trials/grt_hold_placement.tcl ROUTED_HOLD_MARGIN=10
+
+The tree stage of these layouts equals the release's (the write data rows
+of the tree stage are the same to the tenth of a ps). Trial 1 left the
+routed repair's hold margin at the top's 0; trial 2 set it to 10 ps, as in
+the slice. Each was judged by the hold buffer check, the sign-off command's
+``slack``, ``electrical`` and ``clocks`` groups, the own flat timing and
+skew checks, and ``make write-data-stages``; no other sign-off group, and
+no hand-off, ran on them.
+
+.. list-table:: Trial layouts against release 1.2 (hold at FF, setup at SS, ps)
+   :header-rows: 1
+   :widths: 26 12 22 14 14 12
+
+   * - top, layout
+     - hold buffers
+     - sign-off setup / hold
+     - flat setup / hold
+     - port register spread SS / FF
+     - write data bits: buffers, min slack
+   * - base, release 1.2
+     - 2,055
+     - +10.5 / +3.3
+     - +18.25 / +3.28
+     - 25.0 / 31.3
+     - 1,445, 70.7
+   * - base, trial 1
+     - 777
+     - +11.6 / -1.6, two repeater inputs over the slew limit
+     - not run
+     - not run
+     - not timed
+   * - base, trial 2
+     - 808
+     - +55.8 / +7.0
+     - +58.95 / +7.00
+     - 27.4 / 32.0
+     - 559, 13.4
+   * - narrow, release 1.2
+     - 2,477
+     - +2.9 / +4.8
+     - +10.65 / +4.70
+     - 23.9 / 23.8
+     - 1,972, 90.6
+   * - narrow, trial 1
+     - 568
+     - +0.2 / +0.1
+     - +6.94 / +0.07
+     - not run
+     - 392, 0.1
+   * - narrow, trial 2
+     - 604
+     - +0.2 / +3.7
+     - +6.95 / +3.65
+     - 30.0 / 23.4
+     - 421, 3.6
+
+Trial 1 of the base missed hold by 1.6 ps on six AXI write data inputs and
+left two repeater inputs 10 to 27 ps over the 320 ps slew limit; trial 2's
+routed repair, held to 10 ps of hold, passed all three groups in both
+revisions. On the trial layouts the write data keep about the tree stage's
+buffers (559 base, 421 narrow), and each top's hold buffers fall to 808 and
+604, about a third and a quarter of release 1.2's. The narrow top's setup
+slack of +0.2 ps is the thinnest figure of trial 2. DEF checksums of trial
+2: base ``b0cda329e373…``, narrow ``5f5bf104f102…`` (SHA-256, first 12
+digits).
+
+These are trials, not a release: no DRC, LVS, equivalence, gate-level
+simulation, scan or power check ran on them, and release 1.2's layouts,
+views and figures stand as recorded.
+
 Not checked or open
 -------------------
 
@@ -325,8 +500,9 @@ Not checked or open
   next slice layout must take -15 ps there.
 * The update bus keeps its budget of 35 ps by 5.4 ps in the base top (40.4
   ps measured), and the keys theirs of -25 ps by 8.8 ps (-16.2 ps).
-* The surplus on the ``aclk`` to ``clk`` write data in both tops (above) is
-  not explained.
+* The surplus on the ``aclk`` to ``clk`` write data in both tops stays in
+  release 1.2; its cause is found (The write data, stage by stage) and no
+  layout has yet been made without it.
 * The change of ``scan_en`` between shift and capture is timed in no mode,
   as in releases 1.0 and 1.1.
 * The top's class counts of release 1.1 are those noted from an earlier

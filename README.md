@@ -30,7 +30,10 @@ Release 1.2 (tag `v1.2`, release commit e0d684b). The clean
 `make signoff` of commit 21a84f7, from a fresh clone with an empty build
 folder, laid out the slice and both tops at full size and gave SIGNOFF PASS
 for `lpm_slice`, `lpm_top-base` and `lpm_top-narrow`; every own check passed
-on both revisions (`runs/clean_signoff_1_2.rst`). Every target of release
+on both revisions (`runs/clean_signoff_1_2.rst`). Repeated on a new
+machine on 2026-12-21 from a fresh clone of b4ad4d7, the same
+`make signoff` gave the same verdicts and every figure again (same record,
+"Repeat on a new machine"). Every target of release
 1.2 is met: hold buffers at most half of release 1.0's at each level, no
 cell of the list of cells not to use outside the named exceptions, skew
 among the slice's registers within 25 ps at SS and FF, the slice's least
@@ -52,9 +55,18 @@ Open, each with its figure in `signoff/pending` and `runs/recovery.rst`:
 
 Also open, with no target behind it: 1,445 (base) and 1,972 (narrow) of the
 tops' hold buffers pad the 256-bit write data from the AXI register file to
-the update engine, which keep 78 and 100 ps of hold slack at FF; the repair
-after the tree saw those ends under its margin, and the cause was not found
-(`runs/recovery.rst`). Finding F13 of the design review (a mutant of the
+the update engine, which keep 78 and 100 ps of hold slack at FF. The cause,
+found after the release: the repair at global route times the `clk` tree
+on the global route's estimate, which puts 50 to 63 ps more wire delay on
+the update engine's clock than the routed layout has, so it pads the bits
+against skew that routing does not leave (`make write-data-stages`,
+`runs/recovery.rst`, "The write data, stage by stage"). A trial that
+repairs hold at global route on the placement estimate
+(`flow/trials/grt_hold_placement.tcl`, not part of the released flow) laid
+both tops out with 808 (base) and 604 (narrow) hold buffers, and passed the
+sign-off command's slack, electrical and clocks groups and the own flat
+timing on them (narrow setup +0.2 ps); it is not released, and no other
+check ran on it. Finding F13 of the design review (a mutant of the
 slice's table port that survives without a finished proof) stays listed in
 `doc/testbench.rst`. The sign-off command's own checks are not wrapped or
 repeated here.
