@@ -207,3 +207,7 @@ later comparison (SHA-256):
      - ``83cb7544d442cdbf3ff11b653837b2175f87d70e954cf7a2b15128bff1a4223c``
    * - ``lpm_top`` narrow
      - ``25f5071a7521179bc579a8d0317479d3be313baf1e4b14a2a2a0d149fe8cd650``
+
+``.ci/run`` with no ``HOME`` set, in a fresh clone of commit eecc52a (the
+records above and the write data diagnosis added to b4ad4d7) with an empty
+build folder, passed in 7 min 45 s on the same machine.

@@ -216,7 +216,7 @@ Verilator and the synthesis, layout, simulation and equivalence tools named in
 | `make handoff-views` | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF for each corner and plain SDC for each mode, of both levels in both revisions, under `build/handoff`, from the existing layouts; each view read back once, then the pin comparisons (`build/handoff/pins.rst` across revisions, and each level and revision against the pin lists of release 1.1) |
 | `make signoff THREADS=7` | everything from a clean checkout to GDS, the sign-off command on the slice and then on both tops side by side, and the own checks; `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv` |
 | `make own-checks VARIANT=...`, `make flat-timing`, `make clock-skew`, `make slice-skew`, `make hold-buffers`, `make dont-use-final`, `make vt-share` | the project's own checks on the last whole sign-off runs (`scripts/checks.mk`) |
-| `make hold-classes VARIANT=...`, `make port-budgets VARIANT=...` | hold buffers by the class of path they pad, and the port budgets that a top gives the slice, at FF (`scripts/recovery.mk`) |
+| `make hold-classes VARIANT=...`, `make port-budgets VARIANT=...`, `make write-data-stages VARIANT=...` | hold buffers by the class of path they pad, the port budgets that a top gives the slice, and the write data's hold and clocks stage by stage, at FF (`scripts/recovery.mk`) |
 
 The specification is in `doc/`: the plan (`doc/plan.rst`), the interface
 (`doc/interface.rst`), integration notes, the design review table, the
