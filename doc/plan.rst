@@ -1137,3 +1137,22 @@ least delay of 0 only keeps them from changing before that clock. The pair meets
 flat timing because these outputs leave the slice later than its constraint
 asks, and the next slice layout takes -15 ps there (signoff/pending).
 
+
+After release 1.2
+~~~~~~~~~~~~~~~~~
+
+Most of the tops' remaining hold buffers pad the 256 write data bits from
+the AXI register file (``aclk``) to the update engine (``clk``): 1,445 of
+the base top's 2,055 and 1,972 of the narrow top's 2,477. The repair at
+global route times the clock nets on the global route's estimate, which
+puts 50 to 63 ps more wire delay on the update engine's clock than the
+routed layout has, and pads the bits against that skew; the placement
+estimate with M5's clock figures comes within 2 ps of the routed clock on
+these paths. The next layout repairs hold at global route on the placement
+estimate and holds the top's routed repair to 10 ps of hold, as the slice's.
+A trial of both on the release's netlists and tree left 808 (base) and 604
+(narrow) hold buffers and passed sign-off's slack, electrical and clock
+checks; the narrow top's setup slack fell to +0.2 ps there, and needs
+margin before that flow is released. The run record "Recovery: hold
+buffers and area (release 1.2)", under "The write data, stage by stage",
+gives the figures and the trial.
