@@ -205,7 +205,12 @@ Each test also runs alone with ``+test=NAME``.
        and ``RDATA`` 0, no done bit, the written row either way), and the
        ``CMD`` offered at r0 accepted at r1+2 and completed. Last, a
        ``rst_n`` pulse of one ``clk`` cycle that no ``aclk`` edge samples,
-       during a fill and streamed transfers, must change nothing.
+       during a fill and streamed transfers, must change nothing. Then a row
+       write, a readback and a fill ``CMD`` are each accepted at A0 of a core
+       reset sampled at one ``aclk`` edge (a row write with two edges first),
+       with a ``STATUS`` read offered from A0 on: the read must be accepted at
+       r1+2 and give 0, and ``STATUS``, ``RDATA`` and the done bit stay 0
+       after it.
    * - ``+test=readback_wait``
      - One slice has keys in every cycle while a readback of an S1A row waits
        on it (``STATUS`` 0x9). A second readback is refused. Two writes of

@@ -1221,7 +1221,7 @@ module lpm_tb;
     endtask
 
     // Queues the rows of a command before its CMD write goes out
-    task automatic start_command(logic [31:0] command, bit in_case = 0);
+    task automatic start_command(logic [31:0] command, bit in_case = 0, bit all_strobes = 0);
       row_write_t write;
       int target;
       bit op;
@@ -1251,7 +1251,7 @@ module lpm_tb;
       end else
         write_busy = 1'b1;
       arm_slot_deadline = !op;
-      reg_write(ADDR_CMD, command, 4'($urandom));
+      reg_write(ADDR_CMD, command, all_strobes ? 4'hF : 4'($urandom));
       cmd_shadow = command & 32'h0007_FFF3;
     endtask
 
@@ -2989,6 +2989,99 @@ module lpm_tb;
       wait_idle();
     endtask
 
+    // A CMD accepted at A0 stands in progress when the core reset acts, so the STATUS read offered from A0 on
+    // must give 0 at r1+2. rst_n falls just after the clk edge before A0. Kinds: 0 row write, 1 fill, 2 readback.
+    task automatic command_at_reset(int kind, int low_edges);
+      string what;
+      int edge_e;
+      int expected_r0;
+      int expected_r1;
+      int resets_before;
+      int slice;
+      int row;
+      logic [31:0] command;
+      logic [31:0] value;
+      wait_idle();
+      reg_write(ADDR_IRQ_STATUS, 32'h3);
+      slice = $urandom_range(SLICES - 1);
+      row = 5;
+      case (kind)
+        0: begin
+          what = "row write";
+          stage_data(TARGET_RES, reference.read(TARGET_RES, row) ^ (256'h3 << 33));
+          command = command_word(0, 0, TARGET_RES, row, 0);
+        end
+        1: begin
+          what = "fill";
+          stage_data(TARGET_RES, reference.read(TARGET_RES, 0) ^ (256'h3 << 65));
+          command = command_word(0, 1, TARGET_RES, 0, 0);
+        end
+        default: begin
+          what = "readback";
+          command = command_word(1, 0, TARGET_RES, row, slice);
+        end
+      endcase
+      core_cycles(20);
+      axi_drive();
+      edge_e = cycle;
+      expected_r0 = edge_e + 4;
+      expected_r1 = edge_e + 2 * low_edges + 4;
+      resets_before = core_resets;
+      fork
+        begin
+          core_drive();
+          rst_n_next = 1'b0;
+          repeat (low_edges)
+            axi_drive();
+          core_drive();
+          rst_n_next = 1'b1;
+        end
+        start_command(command, 0, 1);
+        begin
+          axi_drive();
+          reg_read(ADDR_STATUS, value);
+          if (read_accept_edge != expected_r1 + 2)
+            fail($sformatf("STATUS read offered from A0 %0d accepted at edge %0d, expected r1+2 = %0d",
+                           expected_r0 - 2, read_accept_edge, expected_r1 + 2));
+          if (value !== 32'h0)
+            fail($sformatf("STATUS 0x%08h at r1+2 = edge %0d, %s CMD accepted at A0 = %0d, rst_n low at %0d aclk edges",
+                           value, read_accept_edge, what, expected_r0 - 2, low_edges));
+        end
+      join
+      note($sformatf("reset_transfer: %s CMD at A0 %0d, reset %0d to %0d", what, expected_r0 - 2, core_reset_edge,
+                     core_release_edge));
+
+      if (core_resets != resets_before + 1 || core_reset_edge != expected_r0 || core_release_edge != expected_r1)
+        fail($sformatf("bench saw r0 %0d r1 %0d for a reset expected at %0d to %0d", core_reset_edge,
+                       core_release_edge, expected_r0, expected_r1));
+      if (write_accept_edge != expected_r0 - 2)
+        fail($sformatf("CMD accepted at edge %0d, expected A0 = %0d", write_accept_edge, expected_r0 - 2));
+
+      // no trace of the command once the reset has passed
+      for (int i = 0; i < 32; i++) begin
+        reg_read(ADDR_STATUS, value);
+        if (value !== 32'h0) begin
+          fail($sformatf("STATUS 0x%08h at edge %0d, %0d edges after r1, after a dropped %s", value,
+                         read_accept_edge, read_accept_edge - expected_r1, what));
+          break;
+        end
+      end
+      for (int k = 0; k < 8; k++)
+        reg_check(12'(ADDR_RDATA + 4 * k), 32'h0, '1, {"after a dropped ", what});
+      reg_check(ADDR_IRQ_STATUS, 32'h0, 32'h2, {"after a dropped ", what});
+
+      // A dropped write may leave its row either way, and rows above a fill's first stay unchanged.
+      while (uncertain_rows.size() > 0)
+        table_readback(slice, uncertain_rows[0].target, uncertain_rows[0].row);
+      if (kind == 1) begin
+        table_readback(slice, TARGET_RES, 1);
+        table_readback(slice, TARGET_RES, 255);
+      end
+      restore_target(TARGET_RES);
+      table_write(TARGET_ROOT, 0, 256'(saved_root));
+      wait_idle();
+    endtask
+
     task automatic test_reset_transfer();
       int mode;
       int spacing_max;
@@ -3006,6 +3099,12 @@ module lpm_tb;
         note($sformatf("reset_transfer: mode %0d phase %0d, reset %0d to %0d", mode, round / 4, core_reset_edge,
                        core_release_edge));
       end
+
+      // CMD at A0 of a reset sampled at one aclk edge, after a control of two edges
+      command_at_reset(0, 2);
+      command_at_reset(0, 1);
+      command_at_reset(2, 1);
+      command_at_reset(1, 1);
 
       // a pulse of one clk cycle that no aclk edge samples, during a fill and streamed transfers
       stage_data(TARGET_S3B, '0);
