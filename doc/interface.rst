@@ -51,9 +51,10 @@ samples the other's new values. Inputs are driven away from the rising edges.
 Top ports
 ---------
 
-Key groups lie on the north edge in slice order from west to east, and result
-groups on the south edge in the same order. The ``key`` and ``res`` ports of
-slice n carry the suffix n (0 to 7).
+Key groups lie on the north edge, two over each column of slices with slice
+2c+1's west of slice 2c's, so that from west to east they read 1, 0, 3, 2, 5,
+4, 7, 6. Result groups lie on the south edge in slice order from west to east.
+The ``key`` and ``res`` ports of slice n carry the suffix n (0 to 7).
 
 .. list-table::
    :header-rows: 1
@@ -573,7 +574,7 @@ and takes the next only when the last has reached its target.
      - ``root`` of every slice, the row is ignored
 
 The data comes from ``WDATA0`` to ``WDATA7`` (``WDATA0`` holds bits 31:0), so
-RES slot k is ``WDATAk``. Words above the target's width are ignored.
+RES slot k is ``WDATAk``. Bits above the target's width are ignored.
 
 Write rule
 ~~~~~~~~~~
@@ -601,8 +602,9 @@ Readback
 
 A readback (``CMD.op`` = 1) reads one row of one slice. It never drops
 ``key_ready``. The selected slice keeps the readback's target and row in
-registers of its own and waits for the first edge at which
-``key<n>_valid`` is low and no write takes the slot, and uses that empty slot.
+registers of its own and waits for the first edge at or after edge a+6, for a
+``CMD`` accepted at ``aclk`` edge a, at which ``key<n>_valid`` is low and no
+write takes the slot, and uses that empty slot.
 The row is captured when the slot reaches the target's stage, and the engine
 copies it into ``RDATA0`` to ``RDATA7`` (128-bit targets in ``RDATA0`` to
 ``RDATA3`` with the rest 0, ROOT in ``RDATA0`` bits 18:0). The captured row is
@@ -639,7 +641,7 @@ happens.
      - completion: 32 ``clk`` cycles
    * - the slot of a readback
      - completion with ``RDATA`` valid: 48 ``clk`` cycles
-   * - acceptance of a ``CNT_SELECT`` write
+   * - acceptance of a ``CNT_SELECT``, ``ERR_FIRST`` or ``ERR_SLICE`` write
      - its B response: 16 ``clk`` cycles
    * - an event recorded by the top (error, completion)
      - its ``IRQ_STATUS`` bit set: 4 ``clk`` cycles
@@ -667,7 +669,7 @@ stood at its acceptance edge, the order of the writes is all that matters.
   after its own subtree, then the entries on the miss side down to the
   parent's own result or trie, and then the removals. Writing the later
   stages first is not safe: with 3000::/16 in the table, adding 2001::/20 and
-  2001:db8:85::/40 that way lets 2001:db8:85a3::1234 return the /20's next
+  2001:db8:8500::/40 that way lets 2001:db8:85a3::1234 return the /20's next
   hop for a while, which is neither its old result nor its new one.
 * **Copy on write.** A bitmap row or result word that a live entry or
   ``root`` points to is never rewritten in place. The changed node is built in
@@ -843,7 +845,8 @@ result at edge a+11.
 * ``IRQ_STATUS`` bit 0 is set by every report.
 
 Any write to ``ERR_FIRST`` clears its valid bit and ``ERR_COUNT``. The clear
-takes effect at one ``clk`` edge before the write's B response, and an error
+takes effect at one ``clk`` edge after the write's acceptance and before the
+edge at which BVALID rises, and an error
 recorded at that same edge is kept, as the first error with a count of the
 slices reporting.
 
@@ -856,10 +859,13 @@ results as they are registered at the top (hit: ``res<n>_valid`` and
 ``rst_n`` clears them. Software cannot read them directly.
 
 A write of ``CNT_SELECT`` takes a snapshot of both counters of the selected
-slice at one ``clk`` edge, after the write's acceptance and before its B
-response, and the counters keep counting. The snapshot holds the counts from
-before that edge's increment, that is, every result on the ports in a cycle
-that ended at or before the snapshot edge.
+slice at one ``clk`` edge, after the write's acceptance and before the edge
+at which BVALID rises, and the counters keep counting. The snapshot holds the
+counts from before that edge's increment, that is, every result on the ports
+in a cycle that ended at or before the snapshot edge. The ``CNT_*`` registers
+change to the new snapshot two edges after it, so a ``CNT_*`` read accepted
+between the write's acceptance and its B response returns the old or the new
+snapshot. Every read after the B returns the new one.
 
 Clearing snapshot
 ~~~~~~~~~~~~~~~~~
@@ -1052,11 +1058,18 @@ none is waiting or being copied.
 ``rb_data`` shows the new row from the next edge on. ``rb_data`` after edge t
 is word ``rb_word`` of the row register, both as they stood before edge t.
 
+On the bus, the next command comes at least 12 cycles after a write and at
+least 10 cycles after a readback (4 if ``aresetn`` acts between the two), and
+a readback for a slice comes at least 20 cycles after that slice's
+``rb_done``. ``upd_valid`` is low in cycles r0+1 to
+r1+1 of a core reset (Resets).
+
 The slice registers ``rst_n`` once, at the same edge as the top's own ``clk``
 units (r0 of Resets). The slice result registered at the first edge
 that samples ``rst_n`` low still appears, and the lookups accepted at the nine
 edges before it and at it give neither ``res_valid`` nor ``err_valid``. A
-readback of ROOT returns zeros above bit 18, and ``rb_data`` keeps the last
+readback of ROOT returns zeros above bit 18 and one of a 128-bit target zeros
+in words 4 to 7, and ``rb_data`` keeps the last
 row captured when a readback is addressed to another slice.
 
 

@@ -408,13 +408,13 @@ Pins
      - placement
    * - north
      - ``key0`` to ``key7`` (656 pins)
-     - M7
+     - M5 for even slices, M7 for odd
      - slices 2c and 2c+1 over column c, within the x span that the column
        keeps in both revisions (5.2 to 190.1, 205.2 to 384.9, 405.2 to 579.7
        and 605.2 to 774.6 um)
    * - south
      - ``res0`` to ``res7`` (304), ``clk``, ``rst_n``
-     - M7
+     - M5
      - In slice order, at the east end of each column's span. ``clk`` and
        ``rst_n`` sit at x = 400 um, the centre of the base outline (in the
        base, in the channel between columns 1 and 2; in the narrow revision,
