@@ -168,7 +168,17 @@ Each test also runs alone with ``+test=NAME``.
        dropped, ``irq`` falls, the ``aclk`` registers clear, a read held over
        the reset is accepted in the first cycle after it, and the fill, the
        counters and the error log are untouched. A second ``aresetn`` leaves
-       ``STATUS`` and ``RDATA`` of a finished readback as they were.
+       ``STATUS`` and ``RDATA`` of a finished readback as they were. Then 40
+       ``aresetn`` pulses sampled at one ``aclk`` edge, each followed in the
+       first cycle that accepts again by a row write, fill or readback
+       ``CMD``, a plain or clearing ``CNT_SELECT`` write, or an ``ERR_FIRST``
+       or ``ERR_SLICE`` clear, with both parities of the writes answered OKAY
+       to that register and to all four such registers since the last
+       ``aresetn``. Checks: ``STATUS`` busy in every ``aclk`` cycle up to the
+       last slot (0x9 while the readback waits), a second ``CMD`` refused,
+       the slot, completion and done bit, the snapshot taken between
+       acceptance and B, and the error log cleared when read at the B
+       handshake.
    * - ``+test=axi_protocol``
      - Every register's reset value, read-only and unmapped addresses,
        ignored address bits 1:0, strobes, AW before or after W, back-pressure

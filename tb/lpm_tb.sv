@@ -734,6 +734,18 @@ module lpm_tb;
   logic [1:0] held_bresp;
   logic [1:0] held_rresp;
   logic [31:0] held_rdata;
+  logic [11:0] aw_word;
+  int action_writes[4] = '{0, 0, 0, 0};   // writes to CMD, CNT_SELECT, ERR_FIRST, ERR_SLICE answered OKAY since aresetn
+
+  function automatic int action_index(logic [11:0] address);
+    case ({address[11:2], 2'b00})
+      ADDR_CMD:        return 0;
+      ADDR_CNT_SELECT: return 1;
+      ADDR_ERR_FIRST:  return 2;
+      ADDR_ERR_SLICE:  return 3;
+      default:         return -1;
+    endcase
+  endfunction
 
   function automatic void axi_monitor();
     bit in_reset;
@@ -747,6 +759,8 @@ module lpm_tb;
       aw_taken = 1'b0;
       w_taken = 1'b0;
       ar_taken = 1'b0;
+      foreach (action_writes[i])
+        action_writes[i] = 0;
     end
     if ($isunknown({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid, irq}))
       fail("unknown AXI control output or irq");
@@ -787,11 +801,15 @@ module lpm_tb;
     if (s_axi_bvalid && s_axi_bready) begin
       aw_taken = 1'b0;
       w_taken = 1'b0;
+      if (s_axi_bresp === RESP_OKAY && action_index(aw_word) >= 0)
+        action_writes[action_index(aw_word)]++;
     end
     if (s_axi_rvalid && s_axi_rready)
       ar_taken = 1'b0;
-    if (s_axi_awvalid && s_axi_awready)
+    if (s_axi_awvalid && s_axi_awready) begin
       aw_taken = 1'b1;
+      aw_word = {s_axi_awaddr[11:2], 2'b00};
+    end
     if (s_axi_wvalid && s_axi_wready)
       w_taken = 1'b1;
     if (s_axi_arvalid && s_axi_arready)
@@ -1171,8 +1189,12 @@ module lpm_tb;
       end
       if (status[31:4] !== '0 || status[0] !== (status[2] | status[3]))
         fail($sformatf("STATUS 0x%08h: busy is not bit 2 or bit 3, or bits above 3 are set", status));
-      if (status[2] === 1'b0 && pending_rows.size() > 0)
-        fail("STATUS bit 2 reads 0 with row writes still to come");
+      // STATUS is sampled at the AR edge, so a slot at that edge or later was still to come, even if it has
+      // passed by the time the data returns.
+      if (status[2] === 1'b0 && (pending_rows.size() > 0 || (write_busy && last_slot_edge >= read_accept_edge)))
+        fail($sformatf("STATUS bit 2 reads 0 at edge %0d with row writes still to come (%s)", read_accept_edge,
+                       pending_rows.size() > 0 ? $sformatf("%0d rows pending", pending_rows.size()) :
+                       $sformatf("last slot at edge %0d", last_slot_edge)));
       if (status[2] === 1'b1 && !write_busy)
         fail("STATUS bit 2 reads 1 with no write or fill started");
       if (status[3] === 1'b1 && !readback_busy)
@@ -1181,7 +1203,7 @@ module lpm_tb;
           read_accept_edge > last_slot_edge + 32 + 2)
         fail($sformatf("STATUS bit 2 still 1 at edge %0d, last slot at edge %0d", read_accept_edge, last_slot_edge));
       // A completed write has reached its target, so a later core reset can no longer undo its rows.
-      if (status[2] === 1'b0 && pending_rows.size() == 0) begin
+      if (status[2] === 1'b0 && pending_rows.size() == 0 && last_slot_edge < read_accept_edge) begin
         write_busy = 1'b0;
         recent_slots.delete();
       end
@@ -2387,11 +2409,335 @@ module lpm_tb;
       check_error_log();
     endtask
 
+    // ACTIONS IN THE FIRST CYCLE AFTER A ONE-EDGE ARESETN
+    // aresetn sampled low at exactly one aclk edge, a0. The task returns at the drive point after a0, so that a
+    // transfer offered at once is accepted at a0+4, in the first aclk cycle in which the slave accepts again.
+    task automatic short_axi_reset(output int a0);
+      axi_drive();
+      aresetn_next = 1'b0;
+      axi_drive();
+      aresetn_next = 1'b1;
+      a0 = cycle;
+      for (int k = 0; k < 8; k++)
+        wdata_shadow[k] = '0;
+      irq_enable_shadow = '0;
+      cmd_shadow = '0;
+    endtask
+
+    function automatic int all_action_writes();
+      return action_writes[0] + action_writes[1] + action_writes[2] + action_writes[3];
+    endfunction
+
+    // One more write of the register, or of another action register, so that the writes since aresetn to it and
+    // to all four have the given parities. Both counts are set, since a handshake to the core domain may follow
+    // either.
+    task automatic action_parity(logic [11:0] address, bit own_odd, bit all_odd);
+      if (action_writes[action_index(address)] % 2 != int'(own_odd))
+        case (address)
+          ADDR_CMD: table_write(TARGET_ROOT, 0, 256'(saved_root));
+          ADDR_CNT_SELECT: check_counters($urandom_range(SLICES - 1));
+          ADDR_ERR_FIRST: begin
+            check_error_log();
+            reg_write(ADDR_ERR_FIRST, $urandom, 4'($urandom));
+            err_first_stale = 1'b1;
+            err_first_valid = 1'b0;
+            err_count = 0;
+          end
+          default: reg_write(ADDR_ERR_SLICE, 32'h0);
+        endcase
+      if (all_action_writes() % 2 != int'(all_odd)) begin
+        if (address == ADDR_ERR_SLICE)
+          table_write(TARGET_ROOT, 0, 256'(saved_root));
+        else
+          reg_write(ADDR_ERR_SLICE, 32'h0);
+      end
+      wait_idle();
+      if (action_writes[action_index(address)] % 2 != int'(own_odd) || all_action_writes() % 2 != int'(all_odd))
+        fail($sformatf("bench left %0d writes to 0x%03h and %0d action writes before aresetn",
+                       action_writes[action_index(address)], address, all_action_writes()));
+    endtask
+
+    // Returns at the aclk drive point at which BVALID is first seen, so that a read offered then is accepted at the
+    // edge of the B handshake
+    task automatic await_write_response();
+      for (int i = 0; i < 64; i++) begin
+        axi_drive();
+        if (s_axi_bvalid === 1'b1)
+          return;
+      end
+      fail("no B response after a write in the first cycle after aresetn");
+    endtask
+
+    // A CMD as the first transfer after a one-edge aresetn, with STATUS read back to back and the first read offered
+    // delay aclk cycles after the acceptance. A read takes two aclk cycles, so delays 0 and 1 together sample STATUS
+    // at every aclk edge after it. Kinds: 0 row write, 1 fill, 2 readback of a slice that has keys in every cycle.
+    task automatic command_after_axi_reset(int kind, int delay, bit own_odd, bit all_odd);
+      string what;
+      logic [31:0] command;
+      logic [31:0] status;
+      logic [255:0] old_row;
+      logic [255:0] value;
+      int slice;
+      int row;
+      int other_target;
+      int other_row;
+      int a0;
+      int accept_edge;
+      int response_edge;
+      int first_read_edge;
+      int own_before;
+      int all_before;
+      slice = $urandom_range(SLICES - 1);
+      row = $urandom_range(255);
+      case (kind)
+        0: begin
+          what = "row write";
+          for (int i = 0; i < 64 && reference.read(TARGET_RES, row) == '0; i++)
+            row = $urandom_range(255);
+          old_row = reference.read(TARGET_RES, row);
+          command = command_word(0, 0, TARGET_RES, row, slice);
+        end
+        1: begin
+          what = "fill";
+          command = command_word(0, 1, TARGET_S3B, row, slice);
+        end
+        default: begin
+          what = "readback";
+          differing_row(reference.read(TARGET_RES, row), other_target, other_row);
+          table_readback((slice + 1) % SLICES, other_target, other_row);
+          command = command_word(1, 0, TARGET_RES, row, slice);
+        end
+      endcase
+      action_parity(ADDR_CMD, own_odd, all_odd);
+      own_before = action_writes[0];
+      all_before = all_action_writes();
+      if (kind == 2) begin
+        readback_expected = reference.read(TARGET_RES, row);
+        readback_known = reference.is_known(TARGET_RES, row);
+        readback_slice = slice;
+        readback_target = TARGET_RES;
+        readback_row = row;
+        offer_percent[slice] = 100;
+      end
+      core_cycles(8);
+      note($sformatf("reset_axi: %s CMD after a one-edge aresetn, %0d CMD and %0d action writes before, STATUS from +%0d",
+                     what, own_before, all_before, delay + 1));
+
+      short_axi_reset(a0);
+      fork
+        begin
+          start_command(command);
+          accept_edge = write_accept_edge;
+          response_edge = write_response_edge;
+          if (kind == 1)
+            reg_write(ADDR_CMD, command_word(0, 0, TARGET_RES, $urandom_range(255), 0), 4'($urandom), RESP_SLVERR);
+          if (kind == 2)
+            reg_write(ADDR_CMD, command_word(1, 0, TARGET_BM, $urandom_range(255), slice), 4'($urandom),
+                      RESP_SLVERR);
+        end
+        begin
+          repeat (2 + delay)
+            axi_drive();
+          // read_status judges a write against its slots. The waiting readback can't complete, so its reads
+          // must all give busy, readback under way and no data valid.
+          for (int i = 0; i < (kind == 2 ? 8 : 400); i++) begin
+            if (kind == 2)
+              reg_read(ADDR_STATUS, status);
+            else
+              read_status(status);
+            if (i == 0)
+              first_read_edge = read_accept_edge;
+            if (kind == 2 && status !== 32'h9)
+              fail($sformatf("STATUS 0x%08h at edge %0d, readback CMD accepted at %0d after aresetn at A0 %0d", status,
+                             read_accept_edge, accept_edge, a0));
+            if (kind != 2 && status[2] !== 1'b1 && pending_rows.size() == 0)
+              break;
+          end
+        end
+      join
+      note($sformatf("reset_axi: %s CMD accepted at %0d after aresetn at A0 %0d, B at %0d, STATUS read from %0d",
+                     what, accept_edge, a0, response_edge, first_read_edge));
+      if (accept_edge != a0 + 4)
+        fail($sformatf("%s CMD after aresetn at A0 %0d accepted at edge %0d, not in the first aclk cycle (%0d)",
+                       what, a0, accept_edge, a0 + 4));
+      if (kind != 0)
+        reg_check(ADDR_CMD, cmd_shadow, '1, {"after a CMD refused in a ", what});
+      if (kind == 2) begin
+        gap_request[slice] = 1'b1;
+        readback_finish(value, slice);
+        offer_percent[slice] = 55;
+      end else
+        wait_idle();
+      check_irq(2'b10);
+
+      // the command's rows, then the tables put back
+      if (kind == 0) begin
+        table_readback(slice, TARGET_RES, row);
+        table_write(TARGET_RES, row, old_row);
+      end
+      if (kind == 1)
+        restore_target(TARGET_S3B);
+      wait_idle();
+    endtask
+
+    // A CNT_SELECT write as the first transfer after a one-edge aresetn, with the snapshot read from the edge of its
+    // B handshake on. Keys come in every cycle, so the counts differ at every edge.
+    task automatic snapshot_after_axi_reset(bit clear, bit own_odd, bit all_odd);
+      logic [31:0] select;
+      logic [47:0] hits;
+      logic [47:0] misses;
+      int slice;
+      int a0;
+      int accept_edge;
+      int response_edge;
+      int snapshot_edge;
+      int own_before;
+      int all_before;
+      slice = $urandom_range(SLICES - 1);
+      select = ($urandom & 32'hFFFF_FEF8) | (clear ? 32'h100 : 32'h0) | 32'(slice);
+      action_parity(ADDR_CNT_SELECT, own_odd, all_odd);
+      own_before = action_writes[1];
+      all_before = all_action_writes();
+      core_cycles(8);
+      note($sformatf("reset_axi: CNT_SELECT of slice %0d, clear %0d, after a one-edge aresetn, %0d CNT_SELECT %s", slice,
+                     clear, own_before, $sformatf("and %0d action writes before", all_before)));
+
+      short_axi_reset(a0);
+      fork
+        begin
+          reg_write(ADDR_CNT_SELECT, select, 4'($urandom));
+          accept_edge = write_accept_edge;
+          response_edge = write_response_edge;
+        end
+        begin
+          await_write_response();
+          read_snapshot(hits, misses);
+        end
+      join
+      if (accept_edge != a0 + 4)
+        fail($sformatf("CNT_SELECT after aresetn at A0 %0d accepted at edge %0d, not in the first aclk cycle (%0d)",
+                       a0, accept_edge, a0 + 4));
+      snapshot_edge = judge_snapshot(slice, clear, hits, misses, accept_edge + 1, response_edge + 1);
+      note($sformatf("reset_axi: CNT_SELECT accepted at %0d after aresetn at A0 %0d, B at %0d, snapshot at %0d",
+                     accept_edge, a0, response_edge, snapshot_edge));
+    endtask
+
+    // Parity errors from one corrupted stage row, which is then put back
+    task automatic make_parity_errors();
+      logic [63:0] prefix;
+      logic [255:0] original;
+      int target;
+      int row;
+      prefix = case_prefix[$urandom_range(case_prefix.size() - 1)];
+      void'(reference.lookup(prefix));
+      target = $urandom_range(TARGET_S1A, TARGET_S3B);
+      row = reference.read_row[target];
+      original = reference.read(target, row);
+      table_write(target, row, original ^ (256'd1 << $urandom_range(63)));
+      wait_write_idle();
+      offer_together(prefix, -1, 8'($urandom) | 8'h1);
+      core_cycles(30);
+      table_write(target, row, original);
+      wait_idle();
+      core_cycles(16);
+      check_error_log();
+      if (!err_first_valid || err_slice_bits == '0)
+        fail("bench made no parity error before clearing the log");
+    endtask
+
+    // An ERR_FIRST or ERR_SLICE write as the first transfer after a one-edge aresetn, with errors in the log and none
+    // arriving later. The log is read from the edge of the B handshake on.
+    task automatic error_clear_after_axi_reset(logic [11:0] address, bit own_odd, bit all_odd);
+      logic [31:0] first;
+      logic [31:0] count;
+      logic [31:0] slices;
+      int a0;
+      int accept_edge;
+      int response_edge;
+      int first_read_edge;
+      int own_before;
+      int all_before;
+      if (address == ADDR_ERR_FIRST)
+        action_parity(address, own_odd, all_odd);
+      make_parity_errors();
+      action_parity(address, own_odd, all_odd);
+      own_before = action_writes[action_index(address)];
+      all_before = all_action_writes();
+      core_cycles(8);
+      note($sformatf("reset_axi: clear of 0x%03h after a one-edge aresetn, %0d writes to it and %0d action writes before",
+                     address, own_before, all_before));
+
+      short_axi_reset(a0);
+      fork
+        begin
+          if (address == ADDR_ERR_FIRST)
+            reg_write(ADDR_ERR_FIRST, $urandom, 4'($urandom));
+          else
+            reg_write(ADDR_ERR_SLICE, $urandom | 32'hFF, 4'($urandom) | 4'h1);
+          accept_edge = write_accept_edge;
+          response_edge = write_response_edge;
+        end
+        begin
+          await_write_response();
+          if (address == ADDR_ERR_FIRST) begin
+            reg_read(ADDR_ERR_FIRST, first);
+            first_read_edge = read_accept_edge;
+            reg_read(ADDR_ERR_COUNT, count);
+            if (first[31] !== 1'b0 || count !== 32'h0)
+              fail($sformatf("ERR_FIRST 0x%08h ERR_COUNT %0d read from edge %0d, clear accepted at %0d after A0 %0d",
+                             first, count, first_read_edge, accept_edge, a0));
+          end else begin
+            reg_read(ADDR_ERR_SLICE, slices);
+            if (slices !== 32'h0)
+              fail($sformatf("ERR_SLICE 0x%08h read at edge %0d, clear accepted at %0d after aresetn at A0 %0d", slices,
+                             read_accept_edge, accept_edge, a0));
+          end
+        end
+      join
+      note($sformatf("reset_axi: clear of 0x%03h accepted at %0d after aresetn at A0 %0d, B at %0d", address,
+                     accept_edge, a0, response_edge));
+      if (accept_edge != a0 + 4)
+        fail($sformatf("write of 0x%03h after aresetn at A0 %0d accepted at edge %0d, not in the first aclk cycle (%0d)",
+                       address, a0, accept_edge, a0 + 4));
+      if (address == ADDR_ERR_FIRST) begin
+        err_first_stale = 1'b1;
+        err_first_valid = 1'b0;
+        err_count = 0;
+      end else
+        err_slice_bits = '0;
+      check_error_log();
+    endtask
+
+    // Every kind of command, the snapshot and the two log clears, each with both parities of the writes to its own
+    // register and of all action writes since the aresetn before. Commands also take both STATUS read phases.
+    task automatic writes_after_short_axi_reset();
+      case_checked = 1'b0;
+      set_traffic(55, 1);
+      for (int round = 0; round < 24; round++)
+        command_after_axi_reset(round % 3, round / 3 % 2, 1'(round / 6), 1'(round / 12));
+      for (int round = 0; round < 8; round++)
+        error_clear_after_axi_reset(round % 2 == 0 ? ADDR_ERR_FIRST : ADDR_ERR_SLICE, 1'(round / 2), 1'(round / 4));
+
+      // A clearing snapshot taken at an unknown edge leaves the bench's counts of that slice wrong, so those
+      // come last.
+      set_traffic(100, 1);
+      for (int round = 0; round < 8; round++)
+        snapshot_after_axi_reset(1'(round / 4), 1'(round), 1'(round / 2));
+      set_traffic(55, 1);
+      case_checked = 1'b1;
+      lookup_case_keys(2);
+      core_cycles(300);
+      drain();
+      check_all_counters();
+      check_error_log();
+    endtask
+
     task automatic test_reset_axi();
       load_base();
       save_tables();
       for (int round = 0; round < 2; round++)
         reset_axi_round(round);
+      writes_after_short_axi_reset();
     endtask
 
     task automatic test_axi_protocol();
