@@ -76,6 +76,11 @@ module lpm_regs (
   logic        err_clear_seen_q;
   logic        err_event_q;
   logic        snap_seen_q;
+  logic        seen_valid;
+  logic        cmd_taken;
+  logic        snap_taken;
+  logic        clear_taken;
+  logic        cmd_open;
   logic        write_pending;
   logic        read_pending;
   logic        write_cmd;
@@ -118,10 +123,23 @@ module lpm_regs (
     snap_seen_q <= snap_seen;
   end
 
-  // A command counts as under way from its write until the core has taken it, and a readback's old
-  // data is no longer valid from the same edge.
-  assign write_pending = (cmd_wait & !cmd_op) | write_busy_q;
-  assign read_pending = (cmd_wait & cmd_op) | read_busy_q;
+  // CORE ACKNOWLEDGEMENTS
+  // The core copies each toggle while its own reset or aclk_up is low, and so drops a command that it
+  // has not started. After aresetn the samples above still hold the copies from before the reset for
+  // one aclk edge after aclk_up rises, so a match is not taken until seen_valid is high.
+  always_ff @(posedge aclk) begin
+    seen_valid <= aclk_up;
+  end
+
+  assign cmd_taken = seen_valid && cmd_seen_q == cmd_toggle;
+  assign snap_taken = seen_valid && snap_seen_q == snap_toggle;
+  assign clear_taken = seen_valid && err_clear_seen_q == err_clear_toggle;
+
+  // A command counts as under way from its write until the core has taken or dropped it, and a
+  // readback's old data is no longer valid from the same edge.
+  assign cmd_open = cmd_wait && !cmd_taken;
+  assign write_pending = (cmd_open & !cmd_op) | write_busy_q;
+  assign read_pending = (cmd_open & cmd_op) | read_busy_q;
 
   // WRITE DECODE
   assign write_cmd = wr_request && wr_word == ADDR_CMD;
@@ -223,26 +241,26 @@ module lpm_regs (
     end else begin
       if (write_cmd && !cmd_refused) begin
         cmd_wait <= 1'b1;
-      end else if (cmd_seen_q == cmd_toggle) begin
+      end else if (cmd_taken) begin
         cmd_wait <= 1'b0;
       end
       if (write_select) begin
         snap_wait <= 1'b1;
-      end else if (snap_seen_q == snap_toggle) begin
+      end else if (snap_taken) begin
         snap_wait <= 1'b0;
       end
       if (write_err_first || write_err_slice) begin
         clear_wait <= 1'b1;
-      end else if (err_clear_seen_q == err_clear_toggle) begin
+      end else if (clear_taken) begin
         clear_wait <= 1'b0;
       end
     end
   end
 
   assign wr_done = (wr_request && !waits)
-                 || (cmd_wait && cmd_seen_q == cmd_toggle)
-                 || (snap_wait && snap_seen_q == snap_toggle)
-                 || (clear_wait && err_clear_seen_q == err_clear_toggle);
+                 || (cmd_wait && cmd_taken)
+                 || (snap_wait && snap_taken)
+                 || (clear_wait && clear_taken);
   assign wr_error = wr_request && (!write_mapped || (write_cmd && cmd_refused));
 
   // INTERRUPT
@@ -275,7 +293,7 @@ module lpm_regs (
       ADDR_ID: rd_data = ID_VALUE;
       ADDR_CONFIG: rd_data = CONFIG_VALUE;
       ADDR_CMD: rd_data = cmd_value;
-      ADDR_STATUS: rd_data = {28'd0, read_pending, write_pending, readback_valid_q & !(cmd_wait & cmd_op),
+      ADDR_STATUS: rd_data = {28'd0, read_pending, write_pending, readback_valid_q & !(cmd_open & cmd_op),
                               write_pending | read_pending};
       [ADDR_WDATA:ADDR_WDATA + 10'd7]: rd_data = wdata_word;
       [ADDR_RDATA:ADDR_RDATA + 10'd7]: rd_data = rdata_word;
