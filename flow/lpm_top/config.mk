@@ -158,6 +158,13 @@ export ECO_HOLD_FLOOR        = 5
 # REPAIR ON THE ROUTED DATABASE
 # constraints of the routed repair: the scan enable's nets are timed for slew (flow/lpm_top/routed_repair.tcl)
 export ROUTED_REPAIR_TCL = $(FLOW_DIR)/routed_repair.tcl
+# In the narrow top the bus net into slice 6's upd_data[148] ends in a 31 fF wire, whose RC network
+# sign-off's extraction splits into fewer segments than the flow's: the slew at the slice pin read 191 ps
+# against 167, the slice's setup time 10 ps more and the path 21.7 ps later (-15.1 ps against +6.5). The
+# routed repair therefore aims 25 ps past the clock there.
+ifeq ($(VARIANT),narrow)
+  export ROUTED_SETUP_MARGIN = 25
+endif
 
 # ROUTING
 # signals on M1 to M7; M8 and M9 carry only the grid
