@@ -116,7 +116,7 @@ own-checks:
 	$(PYTHON) scripts/check_floorplan.py $(call RESULTS,lpm_top)/6_final.def flow/lpm_top/config.mk \
 	  --variant $(VARIANT) --chains $(call RESULTS,lpm_top)/scan_chains.tsv --set WORK_HOME=$(abspath $(ORFS_WORK))
 	$(MAKE) scan-sim-lpm_slice scan-sim-lpm_top reset-sim-rtl reset-sim-netlist
-	$(MAKE) flat-timing clock-skew vt-share
+	$(MAKE) flat-timing clock-skew clock-alignment vt-share
 	$(MAKE) -k slice-skew hold-buffers dont-use-final
 
 # CONTINUOUS INTEGRATION

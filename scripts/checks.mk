@@ -4,6 +4,7 @@
 #   make flat-timing-func-slow    one mode and corner
 #   make clock-skew               insertion delay at the top's port registers across the hierarchy, every corner
 #   make clock-skew-fast          one corner
+#   make clock-alignment          how far aclk may lag or lead clk at the pins, from the crossings' slack, SS and FF
 #   make vt-share                 SLVT share of the cells of both levels
 #   make slice-skew               clock skew among the slice's registers and SRAMs, SS and FF
 #   make slice-skew-fast          one corner
@@ -58,7 +59,7 @@ define flat_recipe
 	  FLAT_REPORT=$(4) CLOCK_SKEW_REPORT=$(4) \
 	  timeout $(CHECKS_TIMEOUT) $(FLAT_STA) -no_init -threads $(CHECKS_THREADS) -exit scripts/$(1) \
 	  > $(basename $(4)).log 2>&1; status=$$?; \
-	  grep -E "^(flat timing|clock skew|annotation)" $(basename $(4)).log; \
+	  grep -E "^(flat timing|clock skew|clock alignment|annotation)" $(basename $(4)).log; \
 	  if [ $$status -eq 124 ]; then echo "$(1): FAIL: time-out after $(CHECKS_TIMEOUT) s"; exit 1; fi; \
 	  if [ $$status -ne 0 ]; then tail -20 $(basename $(4)).log; echo "$(1): FAIL: exit $$status"; exit 1; fi; \
 	  grep -q "^$(5)" $(4) || { echo "$(1): FAIL: no '$(5)' line in $(4)"; exit 1; }
@@ -90,6 +91,15 @@ $(SKEW_TARGETS): clock-skew-%:
 	$(call flat_recipe,clock_skew.tcl,func,$*,$(CHECKS_WORK)/clock_skew/$(VARIANT)/$*.rpt,CLOCK SKEW PASS)
 
 export CLOCK_SKEW_PCT CLOCK_SKEW_PS CLOCK_SKEW_PAIR_PS
+
+# CLOCK ALIGNMENT
+ALIGN_TARGETS := $(foreach corner,$(FLAT_CORNERS),clock-alignment-$(corner))
+
+.PHONY: clock-alignment $(ALIGN_TARGETS)
+clock-alignment: $(ALIGN_TARGETS)
+
+$(ALIGN_TARGETS): clock-alignment-%:
+	$(call flat_recipe,clock_alignment.tcl,func,$*,$(CHECKS_WORK)/clock_alignment/$(VARIANT)/$*.rpt,CLOCK ALIGNMENT PASS)
 
 # VT MIX
 # The layouts that sign-off reads. Fill, decap and tap cells and the macros are left out of the count.
