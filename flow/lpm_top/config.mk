@@ -171,6 +171,15 @@ endif
 export MIN_ROUTING_LAYER    = M2
 export MAX_ROUTING_LAYER    = M7
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+# In the base the repair after global route mends hold on the placement estimate, whose clock wires match
+# the routed layout (flow/lpm_top/global_route_hold.tcl). With the global route's estimate the base top of
+# release 1.3 took 3,377 hold buffers, 1,847 of them on the write data into the update engine, against
+# its bound of 2,393. The routed repair then holds 20 ps of hold: with 10 ps, sign-off's extraction put
+# the update engine's clock 10.6 ps later than the flow's and four write data bits missed by up to 1.4 ps.
+ifeq ($(VARIANT),base)
+  export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_hold.tcl
+  export ROUTED_HOLD_MARGIN   = 20
+endif
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl
