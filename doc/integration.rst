@@ -17,6 +17,29 @@ interface. The floorplan, clocking and budgets are derived in Emblica-LPM
 plan. These notes give what the chip must provide and what it receives.
 
 
+Release 1.3
+-----------
+
+Release 1.3 mends the register unit, so that ``STATUS`` and the write
+responses agree with the core after a reset sampled at a single ``aclk``
+edge (Emblica-LPM interface, Resets; Emblica-LPM plan, Release 1.3). It
+replaces release 1.2 without a floorplan change. For the integrator:
+
+- The function, the registers and ``ID`` (0x4C504D02) are as specified.
+  Software sees a difference only in the first cycles after such a reset.
+- The slice is release 1.2's: the same layout (by DEF checksum) and views.
+- Both tops are new layouts of the new netlist, with release 1.2's
+  outlines, keep-out and every pin (layer, coordinates, order), which the
+  hand-off compares with the pin lists of release 1.1. Their GDS, LEF,
+  netlists, timing views, SPEF and SDC are new files, and insertion delays
+  differ from release 1.2 by some ps (Clocks).
+- The chip must hold ``aclk`` within the alignment to ``clk`` given under
+  Clocks.
+
+The insertion delays and the clock alignment under Clocks and the mean clock
+arrivals under Port budgets are release 1.3's.
+
+
 Release 1.2
 -----------
 
@@ -39,9 +62,9 @@ integrator:
   (Emblica-LPM plan, Port budgets). They bind only the slice, which is
   delivered inside the top.
 
-The insertion delays under Clocks are release 1.2's. The other figures in
-the sections below were measured on the layouts of release 1.0, and the
-Recovery run record gives release 1.2's against release 1.1.
+The other figures in the sections below were measured on the layouts of
+release 1.0, and the Recovery run record gives release 1.2's against
+release 1.1.
 
 
 Release 1.1
@@ -273,27 +296,62 @@ Clocks
 (1,818 ps) in the chip's clock divider, with its rising edges on every second
 rising edge of ``clk``. The two are one synchronous family. The block has no
 synchronizers, and its constraints take both edges as exactly aligned at the
-pins. Any skew that the chip leaves between the two pins comes out of the
-``clk`` to ``aclk`` crossings, so it must be agreed with us.
+pins. The handed-off timing models do not carry the paths between the two
+clocks, so the chip must meet the alignment below itself.
+
+.. list-table:: Alignment of ``aclk`` to ``clk`` at the pins, ps (release 1.3)
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - ``aclk`` rising edge at its pin
+     - base, SS
+     - base, FF
+     - narrow, SS
+     - narrow, FF
+   * - after ``clk``'s, at most
+     - 49.6
+     - 28.5
+     - 14.2
+     - 12.7
+   * - before ``clk``'s, at most
+     - 57.7
+     - 8.8
+     - 173.4
+     - 65.7
+
+The chip must therefore deliver ``aclk`` at its pin no more than 8.8 ps
+before and no more than 12.7 ps after ``clk`` at its pin, at every corner,
+to take either revision. A late ``aclk`` takes from the hold slack of the
+``clk`` to ``aclk`` paths (the readback row into the AXI read data
+register), and an early one from the hold slack of the ``aclk`` to ``clk``
+paths (the write data into the update engine). The figures are the worst
+setup and hold slacks of those paths at SS and FF in the signed-off
+layouts, with sign-off's 30 ps (setup) and 8 ps (hold) of uncertainty
+already taken (``make clock-alignment``, Clean sign-off of release 1.3).
+
+This window of 21.5 ps is smaller than a chip can be expected to deliver
+between a divided clock and its source over all corners. The chip must
+balance the two pins as one group, aim ``aclk`` about 2 ps after ``clk``,
+and time the window with its own clock tree. If it cannot, the block must
+be laid out again with more hold slack on these crossings.
 
 Inside the top, the tree from ``clk`` reaches the top's registers and the
 eight slice clock pins, and each slice has its own tree behind its pin. The
 top's tree is the tree builder's, balanced against the slices' insertion
 delay from their views, and a routed-database ECO trims what remains
-(Emblica-LPM plan, Clocking). In release 1.2 the base top's tree is
-unbounded and the narrow top's is bounded to 40 ps of skew (Emblica-LPM
-plan, Recovery). The trim narrows the larger of the spreads at SS and FF
-over the port registers. In release 1.2 it took them from 46.8 and 28.7 ps
-to 24.6 and 24.9 ps in the base, and from 27.1 and 24.0 ps to 20.3 and
-20.9 ps in the narrow revision (log of each layout's fill step).
+(Emblica-LPM plan, Clocking). The base top's tree is unbounded and the
+narrow top's is bounded to 40 ps of skew (Emblica-LPM plan, Recovery). The trim narrows the larger of the spreads at SS and FF
+over the port registers. In release 1.3 it took them from 42.4 and 38.4 ps
+to 34.2 and 34.4 ps in the base, and from 49.6 and 42.0 ps to 29.2 and
+31.2 ps in the narrow revision (log of each layout's fill step).
 
-The insertion delays below are the hand-off's own records of release 1.2
+The insertion delays below are the hand-off's own records of release 1.3
 (``build/handoff/work/<revision>/lpm_top_<corner>.clock``), timed on the
 final netlists with the hand-off's extraction of each corner, one corner
 per session, with the functional constraints, propagated clocks and an
 ideal edge at the pins.
 
-.. list-table:: Insertion delay from the pin, ps (base / narrow, release 1.2)
+.. list-table:: Insertion delay from the pin, ps (base / narrow, release 1.3)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -302,32 +360,35 @@ ideal edge at the pins.
      - TT
      - FF
    * - ``clk`` to the slice clock pins, mean of 8
-     - 230.7 / 211.4
-     - 177.8 / 164.7
-     - 147.6 / 138.3
+     - 223.0 / 208.0
+     - 171.5 / 162.2
+     - 142.3 / 136.4
    * - ``clk`` to the slice clock pins, range
-     - 225.5 to 235.5 / 205.7 to 216.3
-     - 174.1 to 183.7 / 159.8 to 167.8
-     - 143.1 to 154.8 / 133.8 to 142.5
+     - 217.8 to 226.4 / 195.1 to 213.6
+     - 163.1 to 177.1 / 151.5 to 170.3
+     - 132.2 to 148.9 / 127.3 to 145.8
    * - slice ``clk`` pin to the slice's 127 port registers, mean
      - 233.4
      - 172.2
      - 137.7
    * - ``clk`` to the top's registers, mean (2,374 flip-flops)
-     - 474.1 / 466.4
-     - 357.2 / 349.1
-     - 291.2 / 282.1
-   * - ``aclk`` to the top's registers, mean (395 flip-flops)
-     - 484.7 / 492.9
-     - 358.0 / 362.7
-     - 283.6 / 286.3
+     - 465.5 / 441.6
+     - 350.0 / 333.2
+     - 284.4 / 271.7
+   * - ``aclk`` to the top's registers, mean (396 flip-flops)
+     - 540.7 / 465.2
+     - 397.4 / 342.1
+     - 314.3 / 270.0
 
-At SS the slices' port registers are reached at 464.1 ps (base) and 444.8 ps
-(narrow) on average, against 474.1 and 466.4 ps at the top's ``clk``
-registers. The ``aclk`` registers are reached 10.6 ps (base) and 26.5 ps
-(narrow) after the ``clk`` registers on average. The crossings
-between the two are timed with these arrivals and meet setup and hold at
-every corner (Clean sign-off of release 1.2).
+At SS the slices' port registers are reached at 456.4 ps (base) and 441.4 ps
+(narrow) on average, against 465.5 and 441.6 ps at the top's ``clk``
+registers. A chain of buffers at the ``aclk`` port brings the ``aclk``
+registers to the mean arrival of the ``clk`` registers that exchange data
+with them, which lie later than the mean of all ``clk`` registers, so the
+``aclk`` registers are reached 75.2 ps (base) and 23.6 ps (narrow) after the
+``clk`` registers on average. The crossings between the two are timed with
+these arrivals and meet setup and hold at every corner (Clean sign-off of
+release 1.3).
 
 The slice's figure is at an ideal edge on its pin. It grows by about 5 ps at
 SS for a 20 ps slew there (``lpm_slice_<corner>.port_latency`` beside the
@@ -416,7 +477,7 @@ are those that the hand-off's constraints were written from
 (``build/handoff/work/<revision>/lpm_top.func.slack``), with the handed-off
 SPEF and all three corners in one session.
 
-.. list-table:: Mean clock arrival at the block's registers, ps (base / narrow, final layouts)
+.. list-table:: Mean clock arrival at the block's registers, ps (base / narrow, release 1.3)
    :header-rows: 1
 
    * - clock
@@ -424,13 +485,13 @@ SPEF and all three corners in one session.
      - TT
      - FF
    * - ``clk``
-     - 465.4 / 448.9
-     - 345.3 / 335.2
-     - 278.2 / 271.2
+     - 461.6 / 438.7
+     - 343.3 / 327.3
+     - 277.0 / 264.7
    * - ``aclk``
-     - 543.7 / 470.7
-     - 397.4 / 340.5
-     - 312.7 / 265.2
+     - 526.3 / 465.9
+     - 384.6 / 338.4
+     - 303.0 / 264.5
 
 
 Scan
@@ -570,21 +631,19 @@ Open items
 ----------
 
 Both levels in both revisions have SIGNOFF PASS in the clean sign-off of
-the release (runs/clean_signoff.rst). ``signoff/pending`` lists one item of
-the project's own: the designed clock distribution that the plan asks for,
-which the layouts do not use (the tree is the tree builder's, with the
-routed-database ECO's trim). The spread of insertion delay at the port
-registers is within its 45.5 ps at SS and FF in both revisions (32.0 and
-32.5 ps in the base, 26.8 and 36.6 ps in the narrow revision). The top's IR
-drop and power are in the README's table.
+release 1.3 (Clean sign-off of release 1.3). ``signoff/pending`` lists two
+items of the project's own:
 
-In release 1.1 the ECO'd base top misses the ECO's own ceiling on cells
-added (191 against 180), and in both revisions the router moved wires of
-nets that the ECO did not change; both are in ``signoff/pending`` and
-``runs/eco1.rst``. Neither changes a pin, the outline or a timing target.
+- The designed clock distribution that the plan asks for, which the
+  layouts do not use (the tree is the tree builder's, with the
+  routed-database ECO's trim). The spread of insertion delay at the port
+  registers is within its 45.5 ps at SS and FF in both revisions (33.2 and
+  34.1 ps in the base, 32.4 and 33.3 ps in the narrow revision).
+- The slice's least delay on its readback, error and result outputs, which
+  is above what the tops allow by up to 11.9 ps. The flat timing across
+  both levels proves those paths in both revisions, so this binds only a
+  slice laid out again.
 
-For integration, these are open as well:
-
-- The route of the monitor's own wires into the keep-out (Keep-out).
-- The skew allowed between the chip's ``clk`` and ``aclk`` at our pins
-  (Clocks).
+The top's IR drop and power are in the README's table. For integration,
+the route of the monitor's own wires into the keep-out is open as well
+(Keep-out).

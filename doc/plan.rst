@@ -1148,11 +1148,37 @@ global route times the clock nets on the global route's estimate, which
 puts 50 to 63 ps more wire delay on the update engine's clock than the
 routed layout has, and pads the bits against that skew; the placement
 estimate with M5's clock figures comes within 2 ps of the routed clock on
-these paths. The next layout repairs hold at global route on the placement
-estimate and holds the top's routed repair to 10 ps of hold, as the slice's.
-A trial of both on the release's netlists and tree left 808 (base) and 604
-(narrow) hold buffers and passed sign-off's slack, electrical and clock
-checks; the narrow top's setup slack fell to +0.2 ps there, and needs
-margin before that flow is released. The run record "Recovery: hold
+these paths. A layout that repairs hold at global route on the placement
+estimate, with the top's routed repair held to 10 ps of hold as the slice's,
+would take most of them out. A trial of both on the release's netlists and
+tree left 808 (base) and 604 (narrow) hold buffers and passed sign-off's
+slack, electrical and clock checks. The narrow top's setup slack fell to
++0.2 ps there, so release 1.3 uses it in the base alone (Release 1.3). The run record "Recovery: hold
 buffers and area (release 1.2)", under "The write data, stage by stage",
 gives the figures and the trial.
+
+
+Release 1.3
+-----------
+
+In the RTL, release 1.3 changes the register unit alone. ``STATUS`` and the B responses
+of ``CMD``, ``CNT_SELECT``, ``ERR_FIRST`` and ``ERR_SLICE`` follow the core's
+acknowledgement, which is taken into account from the second ``aclk`` edge
+after ``aclk_up`` rises, so that they agree with the core after a reset
+sampled at a single ``aclk`` edge (Emblica-LPM interface, Resets).
+
+The slice is release 1.2's (same RTL, layout and views). Both tops are laid
+out again from the new netlist with release 1.2's pins, outlines and
+keep-out, and with release 1.2's flow except for these settings:
+
+- The base top repairs hold after global route on the placement estimate
+  with M5's clock wire figures (``flow/lpm_top/global_route_hold.tcl``), and
+  its routed repair holds 20 ps of hold. With release 1.2's settings the new
+  base layout took 3,377 hold buffers against its bound of 2,393, and with
+  10 ps at the routed repair sign-off read the update engine's clock 10.6 ps
+  later than the flow had, so four write data bits missed hold by 1.4 ps.
+- The narrow top's routed repair aims 25 ps past the clock, since
+  sign-off's extraction read one bus net into slice 6 21.7 ps later than
+  the flow's in the first layout of this release.
+
+The run record of release 1.3 gives the layouts that decided them.

@@ -290,3 +290,48 @@ tree. Figures on an interim slice abstract are estimates.
      - not checked
      - hold buffers 808 (base) and 604 (narrow); 16,378 and 15,893 instances
      - recovery.rst
+   * - first layouts of release 1.3 (register unit of 92ad1cb, flow of release 1.2)
+     - top base and narrow
+     - sign-off of both tops, stopped after the mutants; narrow fails slack on the bus into slice 6
+     - +31.2 (base, flow) and -15.1 (narrow)
+     - 
+     - none
+     - not checked
+     - 
+     - release_1_3.rst
+   * - clean sign-off of 131215b (narrow routed setup margin 25 ps)
+     - slice; top base and narrow
+     - clean ``make signoff``: slice, base and narrow PASS; the own hold buffer count fails on the base (3,377 against 2,393), and the own checks of the narrow top did not run
+     - +26.2; +31.0 and +23.5
+     - +6.0; +5.3 and +4.0
+     - none
+     - 0
+     - hold buffers 3,377 (base) and 1,828 (narrow)
+     - release_1_3.rst
+   * - release 1.3, base hold after global route on the placement estimate, routed hold 10 ps
+     - top base
+     - sign-off's slack, electrical and clocks groups
+     - +13.2
+     - -1.4 (4 write data bits)
+     - none
+     - not checked
+     - hold buffers 573
+     - release_1_3.rst
+   * - release 1.3, base routed hold 20 ps (2c6c4bc)
+     - top base
+     - sign-off's slack, electrical and clocks groups
+     - +12.7
+     - +8.8
+     - none
+     - not checked
+     - hold buffers 990
+     - release_1_3.rst
+   * - clean sign-off (release 1.3)
+     - slice; top base and narrow
+     - clean ``make signoff`` of 2c6c4bc, whole runs with ``--record``: slice, base and narrow PASS, own checks pass
+     - +26.2; +12.7 and +23.5 / 0
+     - +6.0; +8.8 and +4.0
+     - none
+     - 0
+     - 9,536; 16,463 and 17,222 / 1,542; 2,580 and 2,498 um2; hold buffers 1,067; 990 and 1,828
+     - clean_signoff_1_3.rst

@@ -15,34 +15,34 @@ lpm_slice,timed_endpoints,10790
 lpm_slice,wire_length_um,216068
 lpm_top-base,bench_latency_cycles,11
 lpm_top-base,bench_lost_slots,0
-lpm_top-base,cell_area_um2,2546.95
+lpm_top-base,cell_area_um2,2580.31
 lpm_top-base,core_area_um2,194831
 lpm_top-base,die_area_um2,196992
 lpm_top-base,excepted_endpoints,38
 lpm_top-base,exceptions,6
-lpm_top-base,hold_slack_ns,0.003266
+lpm_top-base,hold_slack_ns,0.008843
 lpm_top-base,multicycles,21
 lpm_top-base,period_ns,0.909
-lpm_top-base,power_mw,534.876
-lpm_top-base,setup_slack_ns,0.010547
-lpm_top-base,synth_cells,9069
-lpm_top-base,timed_endpoints,17609
-lpm_top-base,wire_length_um,782528
+lpm_top-base,power_mw,534.966
+lpm_top-base,setup_slack_ns,0.012744
+lpm_top-base,synth_cells,9098
+lpm_top-base,timed_endpoints,17613
+lpm_top-base,wire_length_um,784827
 lpm_top-narrow,bench_latency_cycles,11
 lpm_top-narrow,bench_lost_slots,0
-lpm_top-narrow,cell_area_um2,2533.67
+lpm_top-narrow,cell_area_um2,2498.01
 lpm_top-narrow,core_area_um2,188979
 lpm_top-narrow,die_area_um2,191082
 lpm_top-narrow,excepted_endpoints,38
 lpm_top-narrow,exceptions,6
-lpm_top-narrow,hold_slack_ns,0.004781
+lpm_top-narrow,hold_slack_ns,0.004041
 lpm_top-narrow,multicycles,21
 lpm_top-narrow,period_ns,0.909
-lpm_top-narrow,power_mw,534.889
-lpm_top-narrow,setup_slack_ns,0.002944
-lpm_top-narrow,synth_cells,9069
-lpm_top-narrow,timed_endpoints,17609
-lpm_top-narrow,wire_length_um,776078
+lpm_top-narrow,power_mw,534.971
+lpm_top-narrow,setup_slack_ns,0.023486
+lpm_top-narrow,synth_cells,9098
+lpm_top-narrow,timed_endpoints,17613
+lpm_top-narrow,wire_length_um,774701
 lpm_top_eco1-base,bench_latency_cycles,11
 lpm_top_eco1-base,bench_lost_slots,0
 lpm_top_eco1-base,cell_area_um2,3329.96

@@ -11,13 +11,18 @@ stages and a compressed trie with an 8-bit stride. The kit is ASAP7 and the
 core clock is 1.1 GHz (909 ps). Two floorplan revisions are built from the same
 netlists and the same hardened slice: `base` and `narrow`, which cedes the east
 3% of the top's width. Release 1.1 added a clear to the counter snapshot.
-Release 1.2 lays the function of release 1.1 out again at both levels, with
-the same pins and outlines, and takes out more than half of the hold buffers.
+Release 1.2 laid the function of release 1.1 out again at both levels, with
+the same pins and outlines, and took out more than half of the hold buffers.
+Release 1.3 mends `STATUS` and the write responses after a reset sampled at
+a single `aclk` edge, and lays both tops out again around release 1.2's
+slice.
 
-![lpm_top release 1.2, base revision, routed: eight slices in two rows over the south strip](runs/images/lpm_top_base_v1_2_route.png)
+![lpm_top release 1.3, base revision, routed: eight slices in two rows over the south strip](runs/images/lpm_top_base_v1_3_route.png)
 
-Release 1.2's narrow top: [routed](runs/images/lpm_top_narrow_v1_2_route.png),
-and its slice: [routed](runs/images/lpm_slice_v1_2_route.png). Release 1.1's
+Release 1.3's narrow top: [routed](runs/images/lpm_top_narrow_v1_3_route.png),
+and its slice, which is release 1.2's: [routed](runs/images/lpm_slice_v1_2_route.png).
+Release 1.2's tops: [base](runs/images/lpm_top_base_v1_2_route.png),
+[narrow](runs/images/lpm_top_narrow_v1_2_route.png). Release 1.1's
 tops: [base](runs/images/lpm_top_base_eco1_route.png),
 [narrow](runs/images/lpm_top_narrow_eco1_route.png); release 1.0's:
 [base](runs/images/lpm_top_base_route.png),
@@ -26,94 +31,116 @@ tops: [base](runs/images/lpm_top_base_eco1_route.png),
 
 ## Status
 
-Release 1.2 (tag `v1.2`, release commit e0d684b). The clean
-`make signoff` of commit 21a84f7, from a fresh clone with an empty build
+Release 1.3 (tag `v1.3`). The clean
+`make signoff` of commit 2c6c4bc, from a fresh clone with an empty build
 folder, laid out the slice and both tops at full size and gave SIGNOFF PASS
 for `lpm_slice`, `lpm_top-base` and `lpm_top-narrow`; every own check passed
-on both revisions (`runs/clean_signoff_1_2.rst`). Repeated on a new
-machine on 2026-12-21 from a fresh clone of b4ad4d7, the same
-`make signoff` gave the same verdicts and every figure again (same record,
-"Repeat on a new machine"). Every target of release
-1.2 is met: hold buffers at most half of release 1.0's at each level, no
-cell of the list of cells not to use outside the named exceptions, skew
-among the slice's registers within 25 ps at SS and FF, the slice's least
-port delays proved by the flat timing in both revisions, the chains ordered
-again after the tree, a functional worst setup path in the slice, and every
-pin, outline and keep-out of release 1.1.
+on both revisions, and every pin, outline and keep-out equals release 1.1's
+(`runs/clean_signoff_1_3.rst`). The slice is release 1.2's, equal by DEF
+checksum. The register unit's mend is covered by two testbench cases that
+fail on release 1.2's RTL (`runs/release_1_3.rst`). Every target of release
+1.2 is still met, the hold buffer bounds included.
 
-Open, each with its figure in `signoff/pending` and `runs/recovery.rst`:
+Open, each with its figure in `signoff/pending` and the run records:
 
 - The readback and error outputs of the slice keep a least output delay of
-  0, above what the tops of release 1.2 allow (they need 6.0 ps in the base
-  and 4.1 ps in the narrow top). The flat timing proves the pair (hold at FF
-  +3.28 and +4.70 ps); the next slice layout must take -15 ps there.
+  0, and its results one of -15 ps, above what the tops of release 1.3
+  allow (the readback and error outputs need 11.9 ps in the base and
+  10.8 ps in the narrow top, the results 0.2 ps in the base). The flat
+  timing proves the pairs (hold at FF +8.79 and +4.06 ps); the next slice
+  layout must take -20 ps there.
 - Carried from release 1.0: the top's clock distribution by construction (a
   matched trunk to the slice clock pins) missed the 45.5 ps spread at the
   port registers (best 64.1 ps, `runs/top_clock.rst`). The layouts use the
   tree builder's tree with the routed-database trim, and the spread is met
-  at SS and FF in both revisions.
+  at SS and FF in both revisions (at most 34.1 ps).
 
-Also open, with no target behind it: 1,445 (base) and 1,972 (narrow) of the
-tops' hold buffers pad the 256-bit write data from the AXI register file to
-the update engine, which keep 78 and 100 ps of hold slack at FF. The cause,
-found after the release: the repair at global route times the `clk` tree
-on the global route's estimate, which puts 50 to 63 ps more wire delay on
-the update engine's clock than the routed layout has, so it pads the bits
-against skew that routing does not leave (`make write-data-stages`,
-`runs/recovery.rst`, "The write data, stage by stage"). A trial that
-repairs hold at global route on the placement estimate
-(`flow/trials/grt_hold_placement.tcl`, not part of the released flow) laid
-both tops out with 808 (base) and 604 (narrow) hold buffers, and passed the
-sign-off command's slack, electrical and clocks groups and the own flat
-timing on them (narrow setup +0.2 ps); it is not released, and no other
-check ran on it. Finding F13 of the design review (a mutant of the
-slice's table port that survives without a finished proof) stays listed in
-`doc/testbench.rst`. The sign-off command's own checks are not wrapped or
-repeated here.
+Also open, with no target behind it:
+
+- The chip must deliver `aclk` at its pin no more than 8.8 ps before and
+  12.7 ps after `clk` (`make clock-alignment`; integration notes, Clocks).
+  That window is smaller than a chip can be expected to hold between a
+  divided clock and its source without balancing the two as one group, and
+  widening it needs a new layout with more hold slack on the crossings.
+- Finding F13 of the design review (a mutant of the slice's table port that
+  survives without a finished proof) stays listed in `doc/testbench.rst`.
+  The sign-off command's own checks are not wrapped or repeated here.
 
 ## Targets and results
 
-The figures are those of release 1.2, from the clean sign-off of commit
-21a84f7 (`runs/clean_signoff_1_2.rst`, whole runs with `--record`) and the
-own checks on the same layouts; where release 1.1 differed, its figure from
-the clean sign-off of 510afb9 (`runs/clean_signoff_1_1.rst`) follows in
-brackets. SRAM paths rest on a typical-only model and are estimates.
+The figures are those of release 1.3, from the clean sign-off of commit
+2c6c4bc (`runs/clean_signoff_1_3.rst`, whole runs with `--record`) and the
+own checks on the same layouts; where release 1.2 differed, its figure from
+the clean sign-off of 21a84f7 (`runs/clean_signoff_1_2.rst`) follows in
+brackets. The slice's figures are release 1.2's. SRAM paths rest on a typical-only model and are estimates.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | slice PASS; top PASS (base), PASS (narrow) [1.1: PASS; OPEN on ECO 1's cell ceiling, PASS] | clean sign-off |
-| hold buffers, counted in each final netlist | at most half of release 1.0's: slice 1,240, top 2,393 (base), 2,638 (narrow) | slice 1,067; top 2,055 (base), 2,477 (narrow) [2,480; 4,797, 5,294] | own hold buffer check |
-| cells not to use in the final netlists | none but the scan swap's flip-flops and the clock gates | none at either level (release 1.1 failed on both tops) | own check of the list |
-| core clock, setup at SS with 5% OCV, 30 ps uncertainty | 909 ps | slice +26.2 ps; top +10.5 ps (base), +2.9 ps (narrow) [+26.0; +24.3, +12.9] | clean sign-off |
-| slice's worst setup path at SS in func | a functional path | `key_valid` to the table port's readback phase [1.1: a scan path] | clean sign-off |
-| hold, 8 ps uncertainty, at FF | >= 0 | slice +6.0 ps; top +3.3 ps (base), +4.8 ps (narrow) [+4.6; +7.8, +8.2] | clean sign-off |
-| flat timing across the hierarchy, func setup at SS / hold at FF, and hold in shift at FF | >= 0 | +18.25 / +3.28 ps and +3.28 ps (base), +10.65 / +4.70 ps and +4.70 ps (narrow) [+28.73 / +7.78, +16.68 / +8.17] | own flat-timing check |
-| skew among the slice's registers, SS / FF | 25 ps | 21.9 / 18.6 ps [26.4 / 15.7] | own slice skew check |
-| spread of insertion delay at the port registers, SS / FF | 5% of the clock (45.5 ps) | 25.0 / 31.3 ps (base), 23.9 / 23.8 ps (narrow) [31.7 / 31.7, 26.7 / 36.5] | own skew check |
-| skew across a slice's edge (result launch, slice and top), SS / FF | 40 ps (plan) | at most 21.3 / 18.9 ps (base), 13.6 / 8.7 ps (narrow) [33.7 / 25.4, 25.3 / 25.1] | own skew check |
-| data slew and capacitance against the Liberty limits | met | met at every level; worst data slew at SS 298.6 ps against 313.7 ps (base top), 297.9 ps against 319.8 ps (narrow top), both at slice update pins, and 314.1 ps against 320 ps in the slice's scan enable tree | clean sign-off |
+| sign-off verdict | SIGNOFF PASS | slice PASS; top PASS (base), PASS (narrow) | clean sign-off |
+| hold buffers, counted in each final netlist | at most half of release 1.0's: slice 1,240, top 2,393 (base), 2,638 (narrow) | slice 1,067; top 990 (base), 1,828 (narrow) [2,055, 2,477] | own hold buffer check |
+| cells not to use in the final netlists | none but the scan swap's flip-flops and the clock gates | none at either level | own check of the list |
+| core clock, setup at SS with 5% OCV, 30 ps uncertainty | 909 ps | slice +26.2 ps; top +12.7 ps (base), +23.5 ps (narrow) [+10.5, +2.9] | clean sign-off |
+| slice's worst setup path at SS in func | a functional path | `key_valid` to the table port's readback phase | clean sign-off |
+| hold, 8 ps uncertainty, at FF | >= 0 | slice +6.0 ps; top +8.8 ps (base), +4.0 ps (narrow) [+3.3, +4.8] | clean sign-off |
+| flat timing across the hierarchy, func setup at SS / hold at FF, and hold in shift at FF | >= 0 | +12.39 / +8.79 ps and +8.79 ps (base), +26.50 / +4.06 ps and +4.06 ps (narrow) [+18.25 / +3.28, +10.65 / +4.70] | own flat-timing check |
+| skew among the slice's registers, SS / FF | 25 ps | 21.9 / 18.6 ps | own slice skew check |
+| spread of insertion delay at the port registers, SS / FF | 5% of the clock (45.5 ps) | 33.2 / 34.1 ps (base), 32.4 / 33.3 ps (narrow) [25.0 / 31.3, 23.9 / 23.8] | own skew check |
+| skew across a slice's edge (result launch, slice and top), SS / FF | 40 ps (plan) | at most 24.2 / 23.9 ps (base), 22.4 / 22.0 ps (narrow) [21.3 / 18.9, 13.6 / 8.7] | own skew check |
+| data slew and capacitance against the Liberty limits | met | met at every level; worst data slew at SS 283.3 ps against 318.6 ps (base top), 294.5 ps against 309.8 ps (narrow top), both at slice update pins, and 314.1 ps against 320 ps in the slice's scan enable tree | clean sign-off |
 | key, result and AXI4-Lite port budgets | 410 ps, 900 ps | met in both revisions (the slack check) | clean sign-off |
-| clock-pin slew at TT | 60 ps | slice 25.3 ps; top 46.7 ps (base), 55.5 ps (narrow) [28.3; 40.4, 45.1] | clean sign-off |
+| clock-pin slew at TT | 60 ps | slice 25.3 ps; top 42.4 ps (base), 56.9 ps (narrow) [46.7, 55.5] | clean sign-off |
 | latency, key accepted to result | <= 13 cycles | 11 | testbench workload |
 | throughput, lost slots beyond one per table write | 0 | 0 | testbench workload |
 | testbench coverage, lines / branches | 90% | 100% / 100% | clean sign-off |
 | mutants caught, all / control | 85% / 70% | 100% / 100% | clean sign-off |
 | ways per bucket (`WAYS`, 2 to 4) | planned 4 | 4 | synthesis 1 |
-| slice cells (planned 7,000; at most 14,000 logic cells) | | 6,985 synthesized, 9,536 routed [11,034] | clean sign-off |
-| top cells of its own (planned 9,000; at most 18,000) | | 9,069 synthesized (2,769 registers); 17,566 (base) and 17,760 (narrow) routed [23,985 and 23,805] | clean sign-off |
-| cell area | | slice 1,542.3 um2; top 2,547.0 um2 (base), 2,533.7 um2 (narrow) [1,666.8; 3,330.0, 3,251.0] | clean sign-off |
+| slice cells (planned 7,000; at most 14,000 logic cells) | | 6,985 synthesized, 9,536 routed | clean sign-off |
+| top cells of its own (planned 9,000; at most 18,000) | | 9,098 synthesized (2,770 registers); 16,463 (base) and 17,222 (narrow) routed [9,069; 17,566 and 17,760] | clean sign-off |
+| cell area | | slice 1,542.3 um2; top 2,580.3 um2 (base), 2,498.0 um2 (narrow) [2,547.0, 2,533.7] | clean sign-off |
 | slice die area | at most 17,300 um2 | 188.352 x 91.8 um = 17,291 um2 | clean sign-off |
 | top die area | at most 200,000 um2 | 800 x 246.24 um = 196,992 um2 (narrow 776 x 246.24 um = 191,082 um2) | clean sign-off |
 | pins, outlines and keep-out | release 1.1's | every pin of the slice and both tops at release 1.1's coordinates, layer and order; outlines and keep-out unchanged | hand-off pin comparison |
 | top outline | about 3:1 | 3.25 (narrow 3.15) | own floorplan check |
 | channels between partitions | <= 12 um | 11.66 um columns, 11.88 um rows (narrow 6.48 um columns) | own floorplan check |
 | monitor keep-out | about 2% of the outline | 130 x 30 um, 1.98% (narrow 2.04%) | own floorplan check |
-| SLVT share of cells | <= 32% | slice 3.81%; top 18.43% (base), 13.47% (narrow) [5.58%; 25.01%, 17.50%] | own Vt check |
-| static IR drop, slice share | 1% | 0.59% (VDD), 0.54% (VSS) [0.67%, 0.57%] | clean sign-off |
-| static IR drop, top share | 2% | 1.74% (VDD) and 1.19% (VSS) base, 1.72% and 1.71% narrow, with every SRAM at 4 mW [base VSS 0.97%] | clean sign-off |
-| power (workload, TT) | | slice 66.3 mW; top 534.9 mW in both revisions [535.6, 535.5] | clean sign-off |
+| SLVT share of cells | <= 32% | slice 3.81%; top 19.90% (base), 15.15% (narrow) [18.43%, 13.47%] | own Vt check |
+| static IR drop, slice share | 1% | 0.59% (VDD), 0.54% (VSS) | clean sign-off |
+| static IR drop, top share | 2% | 1.74% (VDD) and 1.27% (VSS) base, 1.72% and 1.71% narrow, with every SRAM at 4 mW [base VSS 1.19%] | clean sign-off |
+| power (workload, TT) | | slice 66.3 mW; top 535.0 mW in both revisions [534.9] | clean sign-off |
 | DRC (kit deck) and router violations | 0 | 0 at every level | clean sign-off |
-| scan chains | about 1,000 flip-flops, no top chain longer than a slice's | slice 1,012 and 1,013; top 923, 923 and 923 (chain 18 clk then aclk through one lockup latch) [924, 924, 921]; ordered again after the tree; shift simulation passes through all 19 | own scan check |
+| scan chains | about 1,000 flip-flops, no top chain longer than a slice's | slice 1,012 and 1,013; top 923, 924 and 923 (chain 18 clk then aclk through one lockup latch) [923, 923, 923]; ordered again after the tree; shift simulation passes through all 19 | own scan check |
+
+## Release 1.3
+
+Release 1.3 changes the register unit alone in the RTL (`ID` stays
+0x4C504D02). `STATUS` and the B responses of `CMD`, `CNT_SELECT`,
+`ERR_FIRST` and `ERR_SLICE` now follow the core's acknowledgement, taken
+from the second `aclk` edge after `aclk_up` rises. After a core reset that
+samples `rst_n` low at one `aclk` edge, a `CMD` accepted at A0 read as
+under way at r1+2 though the core had dropped it. After `aresetn` sampled
+low at one edge, a `CMD` or `CNT_SELECT` write in the first accepting
+cycle could be answered before the core had taken it. Both cases are in the
+testbench (`reset_transfer`, `reset_axi`) and failed on release 1.2's
+register unit (`runs/release_1_3.rst`). The specification was corrected in
+the same release where it was false of the design or left a reader to guess
+(counter snapshot timing, B bounds, readback slot, slice bus spacing, pin
+order and layers), and the integration notes give the alignment of `aclk`
+to `clk` that the chip must meet.
+
+The slice is release 1.2's. Both tops were laid out again with release
+1.2's flow, pins, outlines and keep-out, and two new settings, each from a
+miss in the first layouts (`doc/plan.rst`, Release 1.3):
+
+- the base top repairs hold after global route on the placement estimate
+  and holds 20 ps of hold at the routed repair (3,377 hold buffers, over
+  its bound, became 990);
+- the narrow top's routed repair aims 25 ps past the clock (setup at SS
+  went from -15.1 ps, on one bus net into slice 6, to +23.5 ps).
+
+The clean `make signoff` of commit 2c6c4bc took 57 min and exited 0, with
+SIGNOFF PASS at every level, every own check passing and 0 pin differences
+against release 1.1 (`runs/clean_signoff_1_3.rst`). Release 1.3 is the tag
+`v1.3`.
 
 ## Release 1.2
 
@@ -122,7 +149,9 @@ Release 1.2 is the function of release 1.1 (RTL and testbench unchanged,
 every pin, the outlines and the keep-out of release 1.1, so that the chip
 can take it in place of 1.1 without a floorplan change (`doc/plan.rst`,
 Recovery; `doc/integration.rst`, Release 1.2). ECO 1's machinery has left
-the tree: the counter clear is in `rtl/` and `tb/`.
+the tree: the counter clear is in `rtl/` and `tb/`. To rebuild release
+1.2, check out e0d684b in a checkout of its own, with an empty build folder,
+and run `make signoff THREADS=7`.
 
 The flow changes, each at a cause found on release 1.1's hold buffers
 (`runs/recovery.rst`):
@@ -154,9 +183,10 @@ The flow changes, each at a cause found on release 1.1's hold buffers
 | base top, all | 4,797 | 2,055 |
 | narrow top, all | 5,294 | 2,477 |
 
-Most of what remains in the tops is one class: the 256-bit write data from
-the AXI register file to the update engine, which keeps far more hold slack
-than it needs (see Status).
+Most of what remained in release 1.2's tops was one class: the 256-bit
+write data from the AXI register file to the update engine, padded against
+the global route's estimate of the update engine's clock. Release 1.3's
+base top repairs that hold on the placement estimate (Release 1.3).
 
 The clean `make signoff` of commit 21a84f7 took 2 h 10 min and exited 0:
 SIGNOFF PASS for `lpm_slice`, `lpm_top-base` and `lpm_top-narrow`, every own
@@ -215,7 +245,7 @@ Verilator and the synthesis, layout, simulation and equivalence tools named in
 | `make handoff` | lays out what is not yet laid out, then `make handoff-views` |
 | `make handoff-views` | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF for each corner and plain SDC for each mode, of both levels in both revisions, under `build/handoff`, from the existing layouts; each view read back once, then the pin comparisons (`build/handoff/pins.rst` across revisions, and each level and revision against the pin lists of release 1.1) |
 | `make signoff THREADS=7` | everything from a clean checkout to GDS, the sign-off command on the slice and then on both tops side by side, and the own checks; `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv` |
-| `make own-checks VARIANT=...`, `make flat-timing`, `make clock-skew`, `make slice-skew`, `make hold-buffers`, `make dont-use-final`, `make vt-share` | the project's own checks on the last whole sign-off runs (`scripts/checks.mk`) |
+| `make own-checks VARIANT=...`, `make flat-timing`, `make clock-skew`, `make clock-alignment`, `make slice-skew`, `make hold-buffers`, `make dont-use-final`, `make vt-share` | the project's own checks on the last whole sign-off runs (`scripts/checks.mk`) |
 | `make hold-classes VARIANT=...`, `make port-budgets VARIANT=...`, `make write-data-stages VARIANT=...` | hold buffers by the class of path they pad, the port budgets that a top gives the slice, and the write data's hold and clocks stage by stage, at FF (`scripts/recovery.mk`) |
 
 The specification is in `doc/`: the plan (`doc/plan.rst`), the interface
