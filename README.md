@@ -31,7 +31,7 @@ tops: [base](runs/images/lpm_top_base_eco1_route.png),
 
 ## Status
 
-Release 1.3 (tag `v1.3`). The clean
+Release 1.3 (tag `v1.3`, release commit 132f5f6). The clean
 `make signoff` of commit 2c6c4bc, from a fresh clone with an empty build
 folder, laid out the slice and both tops at full size and gave SIGNOFF PASS
 for `lpm_slice`, `lpm_top-base` and `lpm_top-narrow`; every own check passed
@@ -140,7 +140,8 @@ miss in the first layouts (`doc/plan.rst`, Release 1.3):
 The clean `make signoff` of commit 2c6c4bc took 57 min and exited 0, with
 SIGNOFF PASS at every level, every own check passing and 0 pin differences
 against release 1.1 (`runs/clean_signoff_1_3.rst`). Release 1.3 is the tag
-`v1.3`.
+`v1.3`, release commit 132f5f6, which adds the records of that run to
+2c6c4bc.
 
 ## Release 1.2
 
