@@ -244,3 +244,6 @@ fresh clone of commit 131215b with an empty build folder, passed in
 4 min 43 s: the model tests, the benches with coverage and mutants, the
 slice through placement with its checks, equivalence and the early
 sign-off of both levels.
+
+The same command in a fresh clone of commit 6b6ca7d (the release records
+added) passed in 6 min 6 s.
